@@ -1,0 +1,290 @@
+Wimborne-DPH interface
+======================
+
+This document specifies what you can see at the ports and registers of ``dph_top``, fully enough to verify the block
+from them. The function behind it is in :doc:`specification`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - sample clock, 75 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - ``clk_core`` domain reset, active low
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 12 each
+     - ``clk_core``
+     - complex sample, two's complement
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - sample valid
+   * - ``smp_trigger``
+     - in
+     - 1
+     - ``clk_core``
+     - shot trigger, a rising edge starts a window
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 25 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - ``pclk`` domain reset, active low
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address, bits 1:0 ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data, zero outside a read access
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - always high, no wait states
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - refused access, valid in the access phase
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - level interrupt, ``FLAGS & IRQ_MASK`` not zero
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - stream clock, 50 MHz
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - ``clk_fab`` domain reset, active low
+   * - ``axis_tdata``
+     - out
+     - 64
+     - ``clk_fab``
+     - result beat
+   * - ``axis_tvalid``, ``axis_tlast``, ``axis_tuser``
+     - out
+     - 1 each
+     - ``clk_fab``
+     - stream control, from registers
+   * - ``axis_tready``
+     - in
+     - 1
+     - ``clk_fab``
+     - sink ready
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - scan shift enable, test mode (tie low in functional use)
+   * - ``scan_core_in``, ``scan_core_out``
+     - in, out
+     - 4 each
+     - ``clk_core``
+     - scan chains
+   * - ``scan_pclk_in``, ``scan_pclk_out``
+     - in, out
+     - 1 each
+     - ``pclk``
+     - scan chain
+   * - ``scan_fab_in``, ``scan_fab_out``
+     - in, out
+     - 1 each
+     - ``clk_fab``
+     - scan chain
+
+Every input is sampled on the rising edge of its clock, and every output changes only after a rising edge of its clock.
+
+Sample interface
+----------------
+
+A sample is taken at every rising edge of ``clk_core``. A trigger is ``smp_trigger`` high at an edge and low at the edge
+before. The sample taken at the trigger's edge is range bin 0 of that shot, and bin ``b`` is taken ``b`` edges later. The
+rules for accepting a trigger, counting invalid samples and forming frames are in :doc:`specification`. The first
+trigger after reset is judged against a previous sample of ``smp_trigger`` of zero.
+
+Result stream
+-------------
+
+Each beat is one range bin, in the format of the result beat table in :doc:`specification`. Beats of a frame leave in
+bin order, 0 to ``L - 1``, and frames leave in the order they completed. ``axis_tvalid``, once high, stays high with
+``axis_tdata``, ``axis_tlast`` and ``axis_tuser`` unchanged until ``axis_tready`` is high at an edge, also when
+``rst_core_n`` is asserted. ``axis_tvalid`` is low while ``rst_fab_n`` is asserted.
+
+With ``axis_tready`` high, the stream keeps up with the core: the result FIFO is read faster than the drain can fill it.
+The block never drops a result for want of FIFO room. When the sink holds ``axis_tready`` low, the drain stops, the
+frame queue fills, and later frames are damaged and dropped by the overrun rule.
+
+APB
+---
+
+The APB port is APB3 without wait states. An access is a setup cycle (``apb_psel`` high, ``apb_penable`` low) followed
+by an access cycle (``apb_penable`` high). ``apb_pready`` is always high. A write takes effect at the end of the access
+cycle, and a read returns the value that the register holds during the access cycle. ``apb_pslverr`` is high in the
+access cycle of a refused access. A refused write changes nothing.
+
+An access is refused when:
+
+* the address holds no register (a read of it returns zero),
+* it writes a read-only register,
+* it writes ``WINDOW_LENGTH``, ``PRESUM_COUNT`` or ``WINDOW_COEFF_n`` while the configuration is locked (``STATUS.CONFIG_OPEN`` low),
+* it writes ``WINDOW_LENGTH`` with a value outside 16 to 256, or ``PRESUM_COUNT`` with a value other than 8 or 16.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CONTROL``
+     - RW
+     - 0x0
+     - [0] ``ENABLE``
+   * - 0x004
+     - ``WINDOW_LENGTH``
+     - RW
+     - 0x100
+     - [8:0] bins in the range window, 16 to 256
+   * - 0x008
+     - ``PRESUM_COUNT``
+     - RW
+     - 0x10
+     - [4:0] shots summed per column, 8 or 16
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0x2
+     - [0] ``CORE_ACTIVE``, [1] ``CONFIG_OPEN``
+   * - 0x010
+     - ``FLAGS``
+     - W1C
+     - 0x0
+     - [0] ``OVERRUN``, [1] ``SAMPLE_INVALID``, [2] ``TRIGGER_IGNORED``, [3] ``FRAME_DROPPED``,
+       [4] ``FRAME_ABANDONED``, [5] ``FRAME_DONE``
+   * - 0x014
+     - ``IRQ_MASK``
+     - RW
+     - 0x0
+     - [5:0] one enable for each bit of ``FLAGS``
+   * - 0x018
+     - ``OVERRUN_COUNT``
+     - RW, write clears
+     - 0x0
+     - [15:0]
+   * - 0x01C
+     - ``INVALID_COUNT``
+     - RW, write clears
+     - 0x0
+     - [15:0]
+   * - 0x020
+     - ``IGNORED_COUNT``
+     - RW, write clears
+     - 0x0
+     - [15:0]
+   * - 0x024
+     - ``DROPPED_COUNT``
+     - RW, write clears
+     - 0x0
+     - [15:0]
+   * - 0x028
+     - ``ABANDONED_COUNT``
+     - RW, write clears
+     - 0x0
+     - [15:0]
+   * - 0x02C
+     - ``FRAME_COUNT``
+     - RW, write clears
+     - 0x0
+     - [15:0]
+   * - 0x040 + 4n
+     - ``WINDOW_COEFF_n`` (n = 0 to 15)
+     - RW
+     - 0xFFFF
+     - [15:0] coefficient of column n, unsigned
+
+Unused bits read as zero and ignore writes. The counters saturate at 0xFFFF. ``CORE_ACTIVE`` is the core-active flag of
+:doc:`specification` after its synchroniser. ``CONFIG_OPEN`` is high while ``ENABLE`` is low and ``CORE_ACTIVE`` has been
+seen low since the last write of ``CONTROL`` that set or cleared ``ENABLE``. It is high after ``presetn``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - An event arrives in the ``pclk`` cycle in which a write clears its flag
+     - The flag is set at the end of that cycle. The event wins.
+   * - Events arrive in the ``pclk`` cycle in which a write clears their counter
+     - The counter ends the cycle holding the count of those events.
+   * - ``CONTROL`` sets ``ENABLE`` while the core is still active after a disable
+     - The configuration load waits until the core is idle, and the run then starts with the values of the registers.
+   * - A configuration write in the same access as ``CONFIG_OPEN`` falling
+     - Cannot happen. ``CONFIG_OPEN`` changes only at the end of a ``CONTROL`` write or when ``CORE_ACTIVE`` is seen low.
+   * - Two triggers closer than ``L`` cycles
+     - The second is ignored and counted, and its window is not opened.
+   * - A column write and the drain's read of the same slot in one cycle
+     - An overrun. The read returns undefined data, and the frame is marked damaged.
+   * - A frame completes while two frames are queued
+     - The waiting frame is dropped and counted, and the new one waits in its place.
+   * - The result FIFO is full
+     - The drain starts no bin, and resumes when there is room. Nothing is lost.
+   * - The result FIFO is empty
+     - ``axis_tvalid`` is low.
+   * - ``rst_core_n`` while a beat is held with ``axis_tready`` low
+     - The beat stays valid until it is accepted. No further beat is presented until both domains are out of reset.
+   * - ``rst_fab_n`` while a frame is being delivered
+     - The rest of that frame is discarded and one abandoned frame is counted. The next beat is bin 0 of the next
+       queued frame.
+   * - ``presetn`` while a window is open
+     - ``ENABLE`` clears. The window finishes, the partial group and frame are discarded, complete frames are delivered.
+   * - An access in the first cycle after a reset ends
+     - Served normally. A trigger in the first ``clk_core`` cycle after ``rst_core_n`` ends is ignored, because the run
+       enable rises only after the configuration load.
+
+Minimum reset lengths and the effect of each reset are in :doc:`specification`. Any order of the resets is allowed.
