@@ -1,0 +1,51 @@
+# Wimborne-DPH build
+
+FLOW_DIR ?= build/flow
+THREADS ?= 8
+DOPPLER_CMULT ?= 2
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SIGNOFF_CONFIG ?= signoff/dph_top.toml
+
+MACRO_NAMES := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_LIBS := $(foreach name,$(MACRO_NAMES),$(FLOW_DIR)/macros/$(name).lib)
+MACRO_LEFS := $(foreach name,$(MACRO_NAMES),$(FLOW_DIR)/macros/$(name).lef)
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place flow-ci check-floorplan picture
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/1_floorplan.def
+place: $(FLOW_DIR)/3_placed.def
+
+$(MACRO_LIBS) $(MACRO_LEFS) &:
+	python3 flow/macro_views.py $(FLOW_DIR)/macros
+
+$(FLOW_DIR)/synth.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(MACRO_LIBS) $(MACRO_LEFS)
+	mkdir -p $(FLOW_DIR)
+	$(run_synthesis)
+
+$(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/synth.v flow/floorplan.py flow/macros.py flow/pins.py flow/floorplan.tcl flow/settings.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/gate_places.tcl flow/floorplan_checks.tcl
+	python3 flow/floorplan.py $(FLOW_DIR)
+	python3 flow/macros.py $(FLOW_DIR)
+	python3 flow/pins.py $(FLOW_DIR)
+	$(call run_stage,floorplan)
+
+$(FLOW_DIR)/2_global.def: $(FLOW_DIR)/1_floorplan.def flow/global_place.tcl flow/scan_stitch.tcl constraints/func.sdc
+	$(call run_stage,global_place)
+
+$(FLOW_DIR)/3_placed.def: $(FLOW_DIR)/2_global.def flow/detail_place.tcl
+	$(call run_stage,detail_place)
+
+# Check the floorplan and scan targets on the legalised placement.
+check-floorplan: $(FLOW_DIR)/3_placed.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FLOW_DIR)/3_placed.def
+
+# Run synthesis through global placement and its legalisation, with the checks that stop a landing.
+flow-ci: $(FLOW_DIR)/3_placed.def check-floorplan
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/3_placed.def --out build/signoff/dph_top.early
+
+picture: $(FLOW_DIR)/3_placed.png
+
+$(FLOW_DIR)/3_placed.png: $(FLOW_DIR)/3_placed.def flow/picture.tcl
+	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1

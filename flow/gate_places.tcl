@@ -1,0 +1,69 @@
+# Clock gate places
+
+# Collect the free stretches of each row once: rows less the taps already placed.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} continue
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+
+# Place a cell at the free site nearest a point, searching outwards by rows and sites; used for every gate and register.
+proc place_near {inst x y} {
+  global taken row_spans site_width row_height
+  set width [[$inst getMaster] getWidth]
+  set row_y [expr {int(round(double($y) / $row_height)) * $row_height}]
+  foreach dy {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    set try_y [expr {$row_y + $dy * $row_height}]
+    if {![dict exists $row_spans $try_y]} continue
+    for {set step 0} {$step < 400} {incr step} {
+      foreach sign {1 -1} {
+        set try_x [expr {(int($x / $site_width) + $sign * $step) * $site_width}]
+        set inside 0
+        foreach span [dict get $row_spans $try_y] {
+          lassign $span low high orient
+          if {$try_x >= $low && $try_x + $width <= $high} { set inside 1; break }
+        }
+        if {!$inside} continue
+        set free 1
+        if {[dict exists $taken $try_y]} {
+          foreach span [dict get $taken $try_y] {
+            lassign $span low high
+            if {$try_x < $high && $try_x + $width > $low} { set free 0; break }
+          }
+        }
+        if {!$free} continue
+        $inst setOrient $orient
+        $inst setLocation $try_x $try_y
+        $inst setPlacementStatus FIRM
+        dict lappend taken $try_y [list $try_x [expr {$try_x + $width}]]
+        return
+      }
+    }
+  }
+  error "gates: no free site near [$inst getName]"
+}
+
+# Hold each gate and its enable register at the site that the floorplan gives, the register just west of the gate.
+source $flow_dir/macro_places.tcl
+foreach site $gate_sites {
+  lassign $site name x y
+  set gate [get_cells $name.u_cell]
+  set enable [get_cells $name.enable_q*]
+  if {[llength $gate] != 1 || [llength $enable] != 1} { error "gates: $name needs one u_cell and one enable_q" }
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  place_near [$block findInst [get_full_name $gate]] $x $y
+  place_near [$block findInst [get_full_name $enable]] [expr {$x - 12 * $site_width}] $y
+  puts "gates: $name placed near [expr {$x / $dbu}] [expr {$y / $dbu}]"
+}

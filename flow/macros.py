@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+# Macro places, keep-outs and clock gate sites
+
+import json
+import os
+import re
+import sys
+
+SITE_WIDTH = 0.46
+ROW_HEIGHT = 2.72
+GCELL = 6.9
+BANK_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
+PRESUM_MASTER = "sky130_sram_1kbyte_1rw1r_32x256_8"
+BANK_WEST_EDGE = 650.0
+BANK_GAP = 60.0
+BANKS_PER_ROW = 4
+HALO = 10.0
+EAST_END_SHARE = 450.0 / 5100.0
+DOPPLER_REGIONS = ["drain", "window", "fft_a", "fft_b", "peak"]
+GATE_OFFSET = 20.0
+
+
+def lef_size(path, name):
+    text = open(path).read()
+    match = re.search(rf"MACRO {name}\b.*?SIZE ([\d.]+) BY ([\d.]+) ;", text, re.S)
+    return float(match.group(1)), float(match.group(2))
+
+
+def snap(value, origin, pitch):
+    return round(origin + round((value - origin) / pitch) * pitch, 3)
+
+
+def main():
+    flow_dir = sys.argv[1]
+    plan = json.load(open(os.path.join(flow_dir, "floorplan.json")))
+    core_left, core_bottom, core_right, core_top = plan["core"]
+    bank_width, bank_height = lef_size(os.path.join(flow_dir, "macros", BANK_MASTER + ".lef"), BANK_MASTER)
+    presum_width, presum_height = lef_size(os.path.join(flow_dir, "macros", PRESUM_MASTER + ".lef"), PRESUM_MASTER)
+
+    # Place banks 0 to 3 along the north edge mirrored and 4 to 7 along the south edge, so both read ports face the centre.
+    macros = []
+    first_x = snap(BANK_WEST_EDGE, core_left, SITE_WIDTH)
+    step = snap(bank_width + BANK_GAP, 0.0, SITE_WIDTH)
+    for index in range(2 * BANKS_PER_ROW):
+        column = index % BANKS_PER_ROW
+        north = index < BANKS_PER_ROW
+        x = round(first_x + column * step, 3)
+        y = round(core_top - bank_height, 3) if north else core_bottom
+        macros.append({"pattern": f"u_bank_{index}.*u_macro", "master": BANK_MASTER, "x": x, "y": y,
+                       "orientation": "MX" if north else "R0", "width": bank_width, "height": bank_height})
+    bank_east = macros[BANKS_PER_ROW - 1]["x"] + bank_width
+
+    # Lift the presum macro off the south edge by less than a routing cell, so that its top edge meets the grid as the banks' do.
+    presum_x = snap(first_x - BANK_GAP - presum_width, core_left, SITE_WIDTH)
+    lift = (0.8 - (core_bottom + presum_height)) % GCELL
+    presum_y = round(core_bottom + lift, 3)
+    macros.append({"pattern": "u_presum.*u_macro", "master": PRESUM_MASTER, "x": presum_x, "y": presum_y,
+                   "orientation": "R0", "width": presum_width, "height": presum_height})
+    if presum_x < core_left + HALO:
+        sys.exit("macros: the presum macro does not fit west of the banks")
+
+    # Cover the channels between neighbouring macros of a row with soft blockages, so the placer leaves their mouths open.
+    channels = []
+    for row in (macros[:BANKS_PER_ROW], [macros[-1]] + macros[BANKS_PER_ROW:2 * BANKS_PER_ROW]):
+        for west, east in zip(row, row[1:]):
+            bottom = max(west["y"], east["y"])
+            top = min(west["y"] + west["height"], east["y"] + east["height"])
+            channels.append([round(west["x"] + west["width"], 3), bottom, east["x"], top])
+
+    # Put each regional gate beside its region, at the centre channel for the banks.
+    centre_y = (core_bottom + core_top) / 2
+    east_start = core_right - EAST_END_SHARE * (core_right - core_left)
+    doppler_west = bank_east + BANK_GAP
+    slot = (east_start - doppler_west) / len(DOPPLER_REGIONS)
+    gates = {"u_gate_trunk": [core_left + GATE_OFFSET, centre_y],
+             "u_gate_presum": [presum_x + presum_width / 2, presum_y + presum_height + GATE_OFFSET]}
+    for index, bank in enumerate(macros[:2 * BANKS_PER_ROW]):
+        north = bank["orientation"] == "MX"
+        y = bank["y"] - GATE_OFFSET if north else bank["y"] + bank["height"] + GATE_OFFSET
+        gates[f"u_gate_bank_{index}"] = [bank["x"] + bank["width"] / 2, y]
+    for index, region in enumerate(DOPPLER_REGIONS):
+        if region != "drain":
+            gates[f"u_gate_{region}"] = [doppler_west + (index + 0.5) * slot, centre_y]
+    gates["u_gate_fifo"] = [(east_start + core_right) / 2, centre_y]
+    gates["u_gate_fab"] = [core_right - GATE_OFFSET, centre_y + GATE_OFFSET]
+    hub = [(core_left + core_right) / 2, centre_y]
+    print(f"macros: banks from x {first_x:.2f} to {bank_east:.2f} um, presum at {presum_x:.2f} lifted {lift:.2f} um, "
+          f"{len(channels)} channels, {len(gates)} gate sites")
+
+    # outputs for the stage scripts and the checks
+    plan.update({"macros": macros, "channels": channels, "gates": gates, "hub": hub, "halo": HALO})
+    json.dump(plan, open(os.path.join(flow_dir, "floorplan.json"), "w"), indent=1)
+    with open(os.path.join(flow_dir, "macro_places.tcl"), "w") as out:
+        out.write(f"set macro_halo {HALO}\n")
+        out.write("set macro_places {\n")
+        for macro in macros:
+            out.write(f"  {{{macro['pattern']} {macro['master']} {macro['x']:.3f} {macro['y']:.3f} {macro['orientation']}}}\n")
+        out.write("}\nset channel_boxes {\n")
+        for box in channels:
+            out.write(f"  {{{' '.join(f'{v:.3f}' for v in box)}}}\n")
+        out.write("}\nset gate_sites {\n")
+        for name, (x, y) in gates.items():
+            out.write(f"  {{{name} {x:.3f} {y:.3f}}}\n")
+        out.write("}\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,21 @@
+# Flow settings
+
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_root $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set macro_names {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+
+# slow corner timing views
+read_liberty $cell_root/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+foreach name $macro_names { read_liberty $flow_dir/macros/$name.lib }
+
+# placement and routing settings
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set signal_layers met1-met4
+set clock_layers met1-met4
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set place_density 0.55
+set flow_max_fanout 24
