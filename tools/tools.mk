@@ -25,3 +25,41 @@ endef
 tool-versions:
 	@$(SYNTH_TOOL) --version
 	@$(PNR_TOOL) -version
+
+# Prove a netlist equal to the RTL. The checker refuses a path through a link and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level below. The scan outputs come off both designs, and
+# scan_en is held low.
+EQUIVALENCE_DIR = $(realpath $(FLOW_DIR))/equivalence
+SCAN_OUTPUTS := scan_core_out scan_pclk_out scan_fab_out
+CELL_LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+empty :=
+space := $(empty) $(empty)
+comma := ,
+EQUIVALENCE_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIB_SLOW) $(realpath $(MACRO_LIBS)),'$(lib)'))
+
+define run_equivalence
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	gatesyn ref --top dph_top -G DOPPLER_CMULT=$(DOPPLER_CMULT) --lib $(CELL_LIB_SLOW) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+	  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) --all-boxes -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES) \
+	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || (cat $(EQUIVALENCE_DIR)/reference.log; exit 1)
+	python3 scripts/remove_ports.py $(FLOW_DIR)/3_placed.v $(EQUIVALENCE_DIR)/in/netlist.v --top dph_top \
+	  $(foreach port,$(SCAN_OUTPUTS),--port $(port))
+	cp -r $(FLOW_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	printf '%s\n' "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: 'dph_top'" \
+	  "verilog_design2_top: 'dph_top'" \
+	  "liberty_files: [$(EQUIVALENCE_LIBS)]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_core', 'clk_fab', 'pclk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: 1800" \
+	  "threads: $(THREADS)" > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > check.log 2>&1; code=$$?; grep -E 'Verdict' check.log; \
+	  if [ $$code -ne 0 ]; then grep -E 'diagnosis|difference' check.log | head -20; exit 1; fi
+endef
