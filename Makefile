@@ -11,6 +11,8 @@ MACRO_LIBS := $(foreach name,$(MACRO_NAMES),$(FLOW_DIR)/macros/$(name).lib)
 MACRO_LEFS := $(foreach name,$(MACRO_NAMES),$(FLOW_DIR)/macros/$(name).lef)
 
 include tools/tools.mk
+include mk/content.mk
+include mk/verify.mk
 
 .PHONY: synth floorplan place flow-ci check-floorplan picture
 

@@ -74,7 +74,7 @@ Ports
      - out
      - 1
      - ``pclk``
-     - always high, no wait states
+     - low only while the ``pclk`` domain is in reset
    * - ``apb_pslverr``
      - out
      - 1
@@ -156,9 +156,12 @@ frame queue fills, and later frames are damaged and dropped by the overrun rule.
 APB
 ---
 
-The APB port is APB3 without wait states. An access is a setup cycle (``apb_psel`` high, ``apb_penable`` low) followed
-by an access cycle (``apb_penable`` high). ``apb_pready`` is always high. A write takes effect at the end of the access
-cycle, and a read returns the value that the register holds during the access cycle. ``apb_pslverr`` is high in the
+The APB port is APB3. An access is a setup cycle (``apb_psel`` high, ``apb_penable`` low) followed by one or more
+access cycles (``apb_penable`` high), the last of which has ``apb_pready`` high. ``apb_pready`` is high whenever the
+``pclk`` domain is out of reset, so accesses take no wait states in normal use. While ``presetn`` is asserted, and until
+the third rising edge of ``pclk`` after it rises, ``apb_pready`` is low, and an access that has started waits and is
+served once the domain is out of reset. A write takes effect at the end of the last access cycle, and a read returns
+the value that the register holds during that cycle. ``apb_pslverr`` is high in the
 access cycle of a refused access. A refused write changes nothing.
 
 An access is refused when:
@@ -246,8 +249,10 @@ Registers
      - 0xFFFF
      - [15:0] coefficient of column n, unsigned
 
-Unused bits read as zero and ignore writes. The counters saturate at 0xFFFF. ``CORE_ACTIVE`` is the core-active flag of
-:doc:`specification` after its synchroniser. ``CONFIG_OPEN`` is high while ``ENABLE`` is low and ``CORE_ACTIVE`` has been
+Unused bits read as zero and ignore writes, except in ``WINDOW_LENGTH`` and ``PRESUM_COUNT``, where the whole written
+word is judged, so that 0x00010100 is refused rather than taken as 256. The counters saturate at 0xFFFF. ``CORE_ACTIVE`` is the core-active flag of
+:doc:`specification` after its synchroniser. It is high while the core's run enable is high, and after a disable until
+the core is idle. ``CONFIG_OPEN`` is high while ``ENABLE`` is low and ``CORE_ACTIVE`` has been
 seen low since the last write of ``CONTROL`` that set or cleared ``ENABLE``. It is high after ``presetn``.
 
 Where requests meet
@@ -283,8 +288,10 @@ Where requests meet
        queued frame.
    * - ``presetn`` while a window is open
      - ``ENABLE`` clears. The window finishes, the partial group and frame are discarded, complete frames are delivered.
-   * - An access in the first cycle after a reset ends
-     - Served normally. A trigger in the first ``clk_core`` cycle after ``rst_core_n`` ends is ignored, because the run
-       enable rises only after the configuration load.
+   * - An access in the first cycle after a reset pin rises
+     - An APB access waits with ``apb_pready`` low until the third ``pclk`` edge after ``presetn`` rises, and is then
+       served. A trigger in the first ``clk_core`` cycles after ``rst_core_n`` rises is ignored, because the run enable
+       rises only after the configuration load, at most 16 cycles after the pin. ``axis_tready`` may be high at any
+       time, and the first beat after a reset is bin 0 of a frame.
 
 Minimum reset lengths and the effect of each reset are in :doc:`specification`. Any order of the resets is allowed.

@@ -98,7 +98,8 @@ with ``smp_valid`` low still advances the bin and adds zero, and it is counted a
 
 A trigger is accepted only while the block is enabled and no window is open. A window is open from the trigger's edge
 through the edge of bin ``L - 1``, so the next trigger can come at the edge after bin ``L - 1``. A trigger that comes while
-a window is open is ignored and counted. A trigger while the block is disabled is ignored and not counted.
+a window is open is ignored and counted. A trigger while the core's run enable is low is ignored and not counted, even
+while a window is still open.
 
 Shots are counted in groups of ``N`` (8 or 16, the presum count). For every bin, shot 0 of a group writes the sample
 alone into the presum macro, and every later shot writes the sum of the stored value and the sample. The sums are 16-bit
@@ -325,7 +326,8 @@ Enable and disable
 The configuration (window length, presum count and the 16 coefficients) is written in ``pclk`` registers and used from
 ``clk_core`` copies. The copies are loaded only when ``clk_core`` starts a run.
 
-``ENABLE`` crosses to ``clk_core`` through a synchroniser. When the synchronised enable is high and the core is idle (no
+``ENABLE`` crosses to ``clk_core`` through a synchroniser. The run enable rises at most 16 ``clk_core`` cycles after
+the ``pclk`` edge that ends the ``CONTROL`` write, or after ``rst_core_n`` rises while ``ENABLE`` is set. When the synchronised enable is high and the core is idle (no
 window, no partial group or frame, nothing in the frame queue, the drain or the Doppler pipeline), ``dph_core_control``
 opens the clock gates of the copies, loads the whole configuration from the ``pclk`` registers, and only then raises the
 core's run enable, which lets triggers in. The ``pclk`` registers are static at that moment, because a configuration
@@ -362,7 +364,7 @@ removed.
    * - dropped frame
      - each waiting frame replaced by a newer one
    * - abandoned frame
-     - each frame whose delivery a reset cut short
+     - each frame whose delivery a reset cut short, counted by the side that was not reset
    * - frame done
      - each frame whose last result entered the result FIFO
 
@@ -406,10 +408,15 @@ pointers and stays in reset until it sees ``rst_core_n`` released. The ``clk_cor
 and shows no room to the drain until it has seen the ``clk_fab`` side leave reset, so both sides restart from empty
 together.
 
+When the ``clk_fab`` side first sees ``rst_core_n``, it counts one abandoned frame if the last beat that it moved to
+the output had ``axis_tlast`` low, or if the FIFO held beats in the cycle before. At most one is counted for each
+``rst_core_n``.
+
 When the ``clk_core`` side sees ``rst_fab_n``, the drain abandons the frame being delivered: it starts no further bin of
 that frame, and every result still in the Doppler pipeline is discarded as it arrives. The drain starts the next frame in
 the queue from bin 0 once the pipeline is empty and both sides of the FIFO are out of reset. One abandoned-frame event is
-counted if a frame was being delivered.
+counted if the drain had started a frame and not yet written its last result into the FIFO. Beats already in the FIFO
+are lost with the ``clk_fab`` side's reset and are not counted again.
 
 After any reset the first beat on the stream is bin 0 of a frame. A sink that was not reset discards a partly
 delivered frame when it sees bin 0 arrive without a ``axis_tlast`` before it.

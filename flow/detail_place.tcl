@@ -27,3 +27,4 @@ report_design_area
 
 write_db $flow_dir/3_placed.odb
 write_def $flow_dir/3_placed.def
+write_verilog $flow_dir/3_placed.v

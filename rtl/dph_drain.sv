@@ -86,6 +86,7 @@ module dph_drain (
   logic [1:0]  head_next;
   logic [1:0]  wait_next;
   logic        dropped;
+  logic [1:0]  complete_id;
   logic [4:0]  in_flight;
   logic        room;
   logic        start;
@@ -144,11 +145,15 @@ module dph_drain (
         wait_next = next_id_q;
         count_next = 2'd2;
       end else begin
-        wait_next = next_id_q;
         dropped = 1'b1;
       end
     end
   end
+
+  // Give a replacing frame the dropped frame's identity
+  // A fresh identity at every completion would wrap onto the head during a
+  // long stall and clear its damage bit.
+  assign complete_id = dropped ? wait_id_q : next_id_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,11 +166,11 @@ module dph_drain (
       queue_count_q <= count_next;
       head_id_q <= head_next;
       wait_id_q <= wait_next;
-      if (frame_complete) begin
+      if (frame_complete && !dropped) begin
         next_id_q <= next_id_q + 2'd1;
       end
       for (int f = 0; f < 4; f++) begin
-        if (frame_complete && (next_id_q == 2'(f))) begin
+        if (frame_complete && (complete_id == 2'(f))) begin
           damage_q[f] <= 1'b0;
         end else if (overrun && (damage_id == 2'(f))) begin
           damage_q[f] <= 1'b1;

@@ -76,6 +76,7 @@ module dph_regs (
   logic [31:0] read_next;
   logic [31:0] read_data_q;
   logic        pslverr_q;
+  logic        ready_q;
   logic        write_allowed_q;
 
   logic [1:0]  settle_q;
@@ -95,8 +96,10 @@ module dph_regs (
 
   // Decode the access
   assign word_index = apb_paddr[11:2];
-  assign setup = apb_psel & !apb_penable;
-  assign access = apb_psel & apb_penable;
+  // Treat an access cycle that waits on reset like a setup cycle, so
+  // that it is judged one cycle before it completes.
+  assign setup = apb_psel & (!apb_penable | !ready_q);
+  assign access = apb_psel & apb_penable & ready_q;
 
   assign hit_control = word_index == 10'd0;
   assign hit_window_length = word_index == 10'd1;
@@ -142,14 +145,16 @@ module dph_regs (
   assign write_counter = {6{write_access}} & hit_counter;
 
   // Register the response
-  // A transfer whose setup cycle falls in the reset is ignored as a whole, since its gate requests were
-  // held off too.
+  // PREADY stays low for one edge after the reset is released, which
+  // gives a transfer that started in reset its setup-like cycle.
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
+      ready_q <= 1'b0;
       pslverr_q <= 1'b0;
       write_allowed_q <= 1'b0;
       read_data_q <= 32'd0;
     end else begin
+      ready_q <= 1'b1;
       pslverr_q <= setup & refused;
       write_allowed_q <= write_setup;
       read_data_q <= (setup & !apb_pwrite) ? read_next : 32'd0;
@@ -158,7 +163,7 @@ module dph_regs (
 
   assign apb_prdata = read_data_q;
   assign apb_pslverr = pslverr_q;
-  assign apb_pready = 1'b1;
+  assign apb_pready = ready_q;
 
   // Select the value held in the access cycle
   always_comb begin

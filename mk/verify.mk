@@ -1,0 +1,56 @@
+# Verification targets
+
+BENCH_DIR ?= build/bench
+MODEL_DIR := build/models
+SRAM_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+BENCH_FILES := tb/dph_tb_pkg.sv tb/dph_tb.sv
+CELL_MODELS := tb/cells/sky130_fd_sc_hd__sdlclkp_4.sv
+
+.PHONY: model-test bench bench-build equivalence signoff-function ci
+
+# Quiet run-time copies of the SRAM models, which print every access as shipped
+$(MODEL_DIR)/sram_models.v: $(call content,sram-models,$(wildcard $(SRAM_MODEL_DIR)/sky130_sram_*_1rw1r_32x*_8.v))
+	mkdir -p $(MODEL_DIR)
+	sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' $(SRAM_MODEL_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	  $(SRAM_MODEL_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.v > $@
+
+# Check the reference model against its own tests
+model-test:
+	python3 tests/test_model.py
+
+# Build the testbench in Verilator as the sign-off does
+$(BENCH_DIR)/obj/Vdph_tb: $(call content,bench-sources,$(RTL_FILES) $(BENCH_FILES) tb/dph_tb_runs.svh $(CELL_MODELS)) $(MODEL_DIR)/sram_models.v
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j $(THREADS) \
+	  --top-module dph_tb -Itb --Mdir $(BENCH_DIR)/obj $(MODEL_DIR)/sram_models.v $(CELL_MODELS) $(RTL_FILES) \
+	  $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -20 $(BENCH_DIR)/build.log; exit 1)
+
+bench-build: $(BENCH_DIR)/obj/Vdph_tb
+
+# Run every bench run of design.json and count the results
+bench: $(BENCH_DIR)/obj/Vdph_tb
+	python3 scripts/run_bench.py --design design.json --program $< --out $(BENCH_DIR)
+
+# Prove the placed netlist equal to the RTL
+equivalence: $(FLOW_DIR)/3_placed.v
+	$(run_equivalence)
+
+# Run the sign-off's function checks that every landing must pass
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dph_top.function
+
+# Run every step that a landing must pass, each to its end, and count them
+CI_STEPS ?= model-test signoff-function flow-ci equivalence
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+$(FLOW_DIR)/3_placed.v: $(FLOW_DIR)/3_placed.def ;

@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+"""Run every testbench run listed in design.json and count the results."""
+
+import argparse
+import json
+import pathlib
+import subprocess
+import sys
+import time
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--program", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--timeout", type=float, default=120.0)
+    args = parser.parse_args()
+
+    design = json.load(open(args.design))
+    period = design["clocks"][0]["period_ns"]
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    passed = 0
+    failed = 0
+    for plusargs in design["bench"]["plusargs"]:
+        name = plusargs.replace("+", "").replace(" ", ",")
+        words = plusargs.split() + [f"+period_ns={period}"]
+        log = out / f"{name}.log"
+
+        # Run one and read its last line
+        start = time.monotonic()
+        try:
+            done = subprocess.run([args.program, *words], capture_output=True, text=True, timeout=args.timeout)
+            text = done.stdout + done.stderr
+            code = done.returncode
+        except subprocess.TimeoutExpired as expired:
+            text = (expired.stdout or b"").decode(errors="replace") + "\ntime-out\n"
+            code = -1
+        seconds = time.monotonic() - start
+        log.write_text(text)
+        # Skip the simulator's own closing report
+        lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
+        ok = code == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in text
+        passed += ok
+        failed += not ok
+        print(f"{'pass' if ok else 'FAIL'} {name} ({seconds:.1f} s){'' if ok else ', see ' + str(log)}", flush=True)
+
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed or not passed else 0)
+
+
+if __name__ == "__main__":
+    main()
