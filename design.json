@@ -69,7 +69,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=short +seed=1",

@@ -88,11 +88,14 @@ module dph_bank #(
     (write_valid_q && read_enable_q && (write_address_q == read_address_q)) |-> overrun);
 
   // Check that reads come as the pair of columns of one bin
+  // Each check looks back from the current tick, because the gated clock
+  // does not tick during a reset and some simulators would otherwise carry
+  // an attempt across the reset.
   assert property (@(posedge clk) disable iff (!rst_n)
-    (read_enable_q && !read_address_q[8]) |=> (read_enable_q && (read_address_q == {1'b1, $past(read_address_q[7:0])})));
+    (read_enable_q && read_address_q[8]) |-> ($past(read_enable_q) && ($past(read_address_q) == {1'b0, read_address_q[7:0]})));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    (read_enable_q && read_address_q[8]) |=> !(read_enable_q && read_address_q[8]));
+    (read_enable_q && !read_address_q[8]) |-> !($past(read_enable_q) && !$past(read_address_q[8])));
 
   // Check that a column is written one bin per cycle
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -1,0 +1,248 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import dph_model as model  # noqa: E402
+
+COMMAND = "python3 model/make_cases.py"
+STIM_MARK = 0x5354
+BEAT_MARK = 0x4254
+
+
+def random_coefficients(rng):
+    values = [rng.randrange(0x10000) for _ in range(16)]
+    values[rng.randrange(16)] = 0xFFFF
+    values[rng.randrange(16)] = 0
+    return values
+
+
+def plain_shots(count, gap=0, first_gap=4, frame_gap=None, shots_per_frame=None):
+    shots = [model.Shot(gap=gap) for _ in range(count)]
+    shots[0].gap = first_gap
+    if frame_gap is not None:
+        for index in range(shots_per_frame, count, shots_per_frame):
+            shots[index].gap = frame_gap
+    return shots
+
+
+def busy_shots(rng, count, length, shots_per_frame, frame_gap):
+    """Shots with random gaps, trigger lengths, ignored triggers and invalid samples."""
+    shots = []
+    for index in range(count):
+        gap = rng.choice((0, 0, 1, 2, 5))
+        if index == 0:
+            gap = 4
+        elif index % shots_per_frame == 0:
+            gap = frame_gap
+        hold = rng.choice((1, 1, 2, 3))
+        ignored_at = 0
+        if rng.random() < 0.15:
+            ignored_at = rng.randrange(1, length - hold - 1)
+        invalid = ()
+        draw = rng.random()
+        if draw < 0.1:
+            first = rng.randrange(length - 1)
+            invalid = (first, first + 1)
+        elif draw < 0.2:
+            invalid = (rng.randrange(length),)
+        shots.append(model.Shot(gap=gap, hold=hold, ignored_at=ignored_at, invalid_bins=invalid,
+                                gap_invalid=gap > 0 and rng.random() < 0.3))
+    for index, shot in enumerate(shots[:-1]):
+        following = shots[index + 1]
+        if shot.ignored_at and shot.hold + shot.ignored_at > length + following.gap - 2:
+            shot.ignored_at = 0
+    return shots
+
+
+# Cases of each run
+def case_workload(rng):
+    shots = plain_shots(2 * 256 + 16)
+    return [model.Phase(length=256, presum=16, seed=11, shots=shots)]
+
+
+def case_short(rng):
+    coefficients = random_coefficients(rng)
+    phases = [
+        model.Phase(length=16, presum=8, coefficients=coefficients, seed=21,
+                    shots=busy_shots(rng, 4 * 128, 16, 128, 240)),
+        model.Phase(length=16, presum=8, coefficients=coefficients, seed=22, pattern=model.PATTERN_EXTREME,
+                    shots=plain_shots(2 * 128, first_gap=300, frame_gap=240, shots_per_frame=128)),
+        model.Phase(length=16, presum=8, coefficients=coefficients, seed=23, pattern=model.PATTERN_IMPULSE,
+                    shots=plain_shots(128, first_gap=300)),
+        model.Phase(length=16, presum=8, coefficients=coefficients, seed=24, pattern=model.PATTERN_MINIMUM,
+                    shots=plain_shots(128, first_gap=300)),
+        model.Phase(length=37, presum=16, coefficients=random_coefficients(rng), seed=25,
+                    shots=busy_shots(rng, 256, 37, 256, 0)),
+    ]
+    return phases
+
+
+def case_stall(rng):
+    shots = plain_shots(2 * 128, frame_gap=9000, shots_per_frame=128)
+    return [model.Phase(length=64, presum=8, coefficients=random_coefficients(rng), seed=31, shots=shots)]
+
+
+def case_overrun(rng):
+    slow = model.Phase(length=16, presum=8, seed=41, shots=plain_shots(2 * 128 + 8, gap=20))
+    sweep_shots = plain_shots(16 * 128 + 8)
+    for frame in range(1, 17):
+        sweep_shots[frame * 128].gap = (frame - 1) % 15
+    sweep = model.Phase(length=16, presum=8, seed=42, shots=sweep_shots)
+    back_to_back = model.Phase(length=256, presum=8, seed=43, shots=plain_shots(2 * 128 + 8))
+    return [slow, sweep, back_to_back]
+
+
+def case_drop(rng):
+    shots = plain_shots(5 * 128, frame_gap=300, shots_per_frame=128)
+    return [model.Phase(length=32, presum=8, coefficients=random_coefficients(rng), seed=51, shots=shots)]
+
+
+def case_config(rng):
+    phases = []
+    coefficients = random_coefficients(rng)
+    for trial in range(5):
+        shots = busy_shots(rng, 128, 16, 128, 0)
+        shots[126].ignored_at = 0
+        shots[127] = model.Shot()
+        phases.append(model.Phase(length=16, presum=8, coefficients=coefficients, seed=61 + trial, shots=shots))
+    changed = random_coefficients(rng)
+    phases.append(model.Phase(length=20, presum=16, coefficients=changed, seed=66,
+                              shots=plain_shots(256 + 10)))
+    phases.append(model.Phase(length=20, presum=16, coefficients=changed, seed=67, shots=plain_shots(256)))
+    return phases
+
+
+def case_flags(rng):
+    shots = plain_shots(128, gap=200)
+    for index, shot in enumerate(shots):
+        shot.invalid_bins = (5,)
+        if index % 8 == 7:
+            shot.invalid_bins = (3, 4)
+            shot.ignored_at = 6
+    return [model.Phase(length=16, presum=8, coefficients=random_coefficients(rng), seed=71, shots=shots)]
+
+
+def reset_sweep_phases(rng, seed, count):
+    coefficients = random_coefficients(rng)
+    phases = [model.Phase(length=20, presum=8, coefficients=coefficients, seed=seed + k,
+                          shots=plain_shots(128)) for k in range(count)]
+    phases.append(model.Phase(length=20, presum=8, coefficients=coefficients, seed=seed + count,
+                              shots=plain_shots(2 * 128)))
+    return phases
+
+
+def case_reset_core(rng):
+    return reset_sweep_phases(rng, 100, 18)
+
+
+def case_reset_fab(rng):
+    return reset_sweep_phases(rng, 200, 18)
+
+
+def case_reset_apb(rng):
+    first = model.Phase(length=16, presum=8, coefficients=random_coefficients(rng), seed=81,
+                        shots=plain_shots(128 + 60, frame_gap=240, shots_per_frame=128))
+    second = model.Phase(length=24, presum=8, coefficients=random_coefficients(rng), seed=82,
+                         shots=plain_shots(128))
+    return [first, second]
+
+
+def case_reset_min(rng):
+    phases = [model.Phase(length=16, presum=8, seed=91 + k, shots=plain_shots(128)) for k in range(20)]
+    phases.append(model.Phase(length=16, presum=8, seed=90, shots=[model.Shot(gap=8, invalid_bins=(3,))
+                                                                   for _ in range(100)]))
+    return phases
+
+
+CASES = {
+    "workload": case_workload,
+    "short": case_short,
+    "stall": case_stall,
+    "overrun": case_overrun,
+    "drop": case_drop,
+    "config": case_config,
+    "flags": case_flags,
+    "reset_core": case_reset_core,
+    "reset_fab": case_reset_fab,
+    "reset_apb": case_reset_apb,
+    "reset_min": case_reset_min,
+}
+
+
+# File writing
+def stim_words(number, phase):
+    words = [
+        STIM_MARK << 48 | number << 40 | phase.length << 28 | phase.presum << 20 | phase.pattern << 16
+        | len(phase.shots),
+        phase.seed << 32 | phase.tail,
+    ]
+    for group in range(4):
+        word = 0
+        for j in range(4):
+            word |= phase.coefficients[4 * group + j] << (16 * j)
+        words.append(word)
+    for shot in phase.shots:
+        invalid = list(shot.invalid_bins) + [None, None]
+        first = 0 if invalid[0] is None else invalid[0] + 1
+        second = 0 if invalid[1] is None else invalid[1] + 1
+        words.append(shot.gap | shot.hold << 16 | shot.ignored_at << 28 | first << 40 | second << 49
+                     | int(shot.gap_invalid) << 58)
+    return words
+
+
+def beat_words(number, phase, result):
+    words = [
+        BEAT_MARK << 48 | number << 40 | phase.length << 28 | len(result.frames),
+        result.invalid_count << 32 | result.ignored_count << 16,
+        result.overrun_min << 32 | result.overrun_max,
+    ]
+    for frame in result.frames:
+        words.append(frame.last_sample << 32 | frame.overrun_min << 16 | frame.overrun_max)
+        words.extend(frame.beats2)
+        words.extend(frame.beats1)
+    return words
+
+
+def write_hex(path, words, note):
+    with open(path, "w") as handle:
+        handle.write(f"// generated by {COMMAND}, do not edit\n")
+        handle.write(f"// {note}\n")
+        for word in words:
+            handle.write(f"{word:016x}\n")
+
+
+def generate(name, out_dir):
+    rng = random.Random(f"dph-{name}")
+    phases = CASES[name](rng)
+    stim = []
+    beats = []
+    for number, phase in enumerate(phases):
+        result = model.run_phase(phase)
+        stim.extend(stim_words(number, phase))
+        beats.extend(beat_words(number, phase, result))
+        print(f"{name}: phase {number} L={phase.length} N={phase.presum} shots={len(phase.shots)} "
+              f"frames={len(result.frames)} edges={result.end} invalid={result.invalid_count} "
+              f"ignored={result.ignored_count} overrun={result.overrun_min}..{result.overrun_max}")
+    write_hex(os.path.join(out_dir, f"{name}.stim.hex"), stim, f"stimulus of run {name}, {len(phases)} phases")
+    write_hex(os.path.join(out_dir, f"{name}.beats.hex"), beats, f"expected beats of run {name}")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the testbench's stimulus and expected beats.")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
+                                                      "cases"))
+    parser.add_argument("names", nargs="*", help=f"runs to write (default all: {' '.join(CASES)})")
+    args = parser.parse_args(argv)
+    os.makedirs(args.out, exist_ok=True)
+    for name in args.names or CASES:
+        generate(name, args.out)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
