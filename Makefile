@@ -13,12 +13,18 @@ MACRO_LEFS := $(foreach name,$(MACRO_NAMES),$(FLOW_DIR)/macros/$(name).lef)
 include tools/tools.mk
 include mk/content.mk
 include mk/verify.mk
+include mk/checks.mk
 
-.PHONY: synth floorplan place flow-ci check-floorplan picture
+.PHONY: synth floorplan place flow-ci check-floorplan picture cts global-route route gds eco final-picture
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/1_floorplan.def
 place: $(FLOW_DIR)/3_placed.def
+cts: $(FLOW_DIR)/4_cts.def
+global-route: $(FLOW_DIR)/5_global_route.def
+route: $(FLOW_DIR)/6_final.def
+gds: $(FLOW_DIR)/6_final.gds
+eco: $(FLOW_DIR)/7_eco.def
 
 $(MACRO_LIBS) $(MACRO_LEFS) &:
 	python3 flow/macro_views.py $(FLOW_DIR)/macros
@@ -39,6 +45,23 @@ $(FLOW_DIR)/2_global.def: $(FLOW_DIR)/1_floorplan.def flow/global_place.tcl flow
 $(FLOW_DIR)/3_placed.def: $(FLOW_DIR)/2_global.def flow/detail_place.tcl
 	$(call run_stage,detail_place)
 
+$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/3_placed.def flow/clock_tree.tcl
+	$(call run_stage,clock_tree)
+
+$(FLOW_DIR)/5_global_route.def: $(FLOW_DIR)/4_cts.def flow/global_route.tcl
+	$(call run_stage,global_route)
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_global_route.def flow/detail_route.tcl
+	$(call run_stage,detail_route)
+
+# Merge the cell and SRAM layouts into the routed DEF.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
+	python3 flow/gds.py $(FLOW_DIR) $(FLOW_DIR)/6_final.def $@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
+
+# Repair the routed layout once more, on the sign-off parasitics in ECO_SPEF_DIR where given.
+$(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/6_final.def flow/eco.tcl
+	$(call run_stage,eco)
+
 # Check the floorplan and scan targets on the legalised placement.
 check-floorplan: $(FLOW_DIR)/3_placed.def
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FLOW_DIR)/3_placed.def
@@ -51,3 +74,8 @@ picture: $(FLOW_DIR)/3_placed.png
 
 $(FLOW_DIR)/3_placed.png: $(FLOW_DIR)/3_placed.def flow/picture.tcl
 	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+final-picture: $(FLOW_DIR)/6_final.png
+
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
+	FLOW_DIR=$(FLOW_DIR) PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1

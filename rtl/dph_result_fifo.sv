@@ -214,6 +214,8 @@ module dph_result_fifo (
       read_gray_q <= 5'd0;
       frame_open_q <= 1'b0;
       axis_tvalid <= 1'b0;
+      axis_tuser <= 1'b0;
+      axis_tlast <= 1'b0;
     end else begin
       if (!fab_active_q) begin
         read_binary_q <= 5'd0;
@@ -229,14 +231,16 @@ module dph_result_fifo (
       end else if (axis_tready) begin
         axis_tvalid <= 1'b0;
       end
+      if (load) begin
+        axis_tuser <= read_word[65];
+        axis_tlast <= read_word[64];
+      end
     end
   end
 
-  // Register the beat
+  // Register the beat data
   always_ff @(posedge clk_fab_gated) begin
     if (load) begin
-      axis_tuser <= read_word[65];
-      axis_tlast <= read_word[64];
       axis_tdata <= read_word[63:0];
     end
   end

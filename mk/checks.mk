@@ -1,0 +1,73 @@
+# Design checks beyond the sign-off
+
+CHECKS_DIR ?= build/checks
+SIMULATOR_HOOK ?= tools/simulate.sh
+MODEL_DIR ?= build/models
+ROUTED_DEF ?= $(FLOW_DIR)/6_final.def
+ROUTED_NAME = $(basename $(notdir $(ROUTED_DEF)))
+
+# The routed layout once it exists, else the placed one. Extracted parasitics go only with the routed layout.
+LAYOUT_DEF ?= $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(FLOW_DIR)/3_placed.def)
+LAYOUT_IS_ROUTED = $(filter $(ROUTED_DEF),$(LAYOUT_DEF))
+CHECKS_NETLIST = $(CHECKS_DIR)/netlist/$(basename $(notdir $(LAYOUT_DEF))).v
+CHECKS_MODELS = $(MODEL_DIR)/sram_models.v
+
+.PHONY: scan-sim xcheck clock-report clock-report-placed idle-power checks-test
+
+# Take the flow's outputs as they stand. No check names them as prerequisites, so that make never reruns a flow
+# stage for a check. A netlist or SPEF is written again when its layout is newer.
+define layout_netlist
+	@test -f $(LAYOUT_DEF) || (echo "missing layout $(LAYOUT_DEF)"; echo FAIL; exit 1)
+	@mkdir -p $(CHECKS_DIR)/netlist
+	@[ $(CHECKS_NETLIST) -nt $(LAYOUT_DEF) ] || (echo "writing $(CHECKS_NETLIST)" && \
+	  FLOW_DIR=$(FLOW_DIR) LAYOUT_DEF=$(LAYOUT_DEF) NETLIST=$(CHECKS_NETLIST) openroad -threads $(THREADS) -exit -no_init \
+	  scripts/write_netlist.tcl > $(CHECKS_DIR)/netlist/write_netlist.log 2>&1 || \
+	  (tail -20 $(CHECKS_DIR)/netlist/write_netlist.log; rm -f $(CHECKS_NETLIST); echo FAIL; exit 1))
+endef
+
+# Extract the routed layout with the kit's rules for one corner, $(1) being max or nom
+define routed_parasitics
+	@test -f $(ROUTED_DEF) || (echo "missing routed layout $(ROUTED_DEF)"; echo FAIL; exit 1)
+	@mkdir -p $(CHECKS_DIR)/parasitics
+	@[ $(CHECKS_DIR)/parasitics/$(ROUTED_NAME).$(1).spef -nt $(ROUTED_DEF) ] || \
+	  (echo "extracting $(ROUTED_DEF) with the $(1) rules" && \
+	  FLOW_DIR=$(FLOW_DIR) LAYOUT_DEF=$(ROUTED_DEF) RC_CORNER=$(1) SPEF=$(CHECKS_DIR)/parasitics/$(ROUTED_NAME).$(1).spef \
+	  openroad -threads $(THREADS) -exit -no_init scripts/extract_parasitics.tcl \
+	  > $(CHECKS_DIR)/parasitics/$(ROUTED_NAME).$(1).log 2>&1 || (tail -20 $(CHECKS_DIR)/parasitics/$(ROUTED_NAME).$(1).log; \
+	  rm -f $(CHECKS_DIR)/parasitics/$(ROUTED_NAME).$(1).spef; echo FAIL; exit 1))
+endef
+
+# Shift a pattern through every scan chain of the stitched netlist
+scan-sim: $(CHECKS_MODELS)
+	$(layout_netlist)
+	THREADS=$(THREADS) python3 scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --models $(CHECKS_MODELS) \
+	  --flow-log $(FLOW_DIR)/global_place.log --simulator $(SIMULATOR_HOOK) --out $(CHECKS_DIR)/scan
+
+# Show that no control output is unknown after the minimum resets, in the RTL and the synthesized netlist
+xcheck: $(CHECKS_MODELS)
+	THREADS=$(THREADS) python3 scripts/xcheck.py --netlist $(FLOW_DIR)/synth.v --models $(CHECKS_MODELS) \
+	  --simulator $(SIMULATOR_HOOK) --out $(CHECKS_DIR)/xcheck
+
+# Report the clock trees of the routed layout with extracted parasitics
+clock-report:
+	$(call routed_parasitics,max)
+	THREADS=$(THREADS) python3 scripts/clock_report.py --layout $(ROUTED_DEF) \
+	  --spef $(CHECKS_DIR)/parasitics/$(ROUTED_NAME).max.spef \
+	  --flow-dir $(FLOW_DIR) --out $(CHECKS_DIR)/clock
+
+# Estimate the same figures on the placed layout, with parasitics from the placement
+clock-report-placed:
+	THREADS=$(THREADS) python3 scripts/clock_report.py --layout $(FLOW_DIR)/3_placed.def --flow-dir $(FLOW_DIR) \
+	  --out $(CHECKS_DIR)/clock
+
+# Compare idle and workload standard-cell power of the layout at the typical corner
+idle-power: $(CHECKS_MODELS)
+	$(layout_netlist)
+	$(if $(LAYOUT_IS_ROUTED),$(call routed_parasitics,nom))
+	THREADS=$(THREADS) python3 scripts/idle_power.py --netlist $(CHECKS_NETLIST) --layout $(LAYOUT_DEF) \
+	  $(if $(LAYOUT_IS_ROUTED),--spef $(CHECKS_DIR)/parasitics/$(ROUTED_NAME).nom.spef) \
+	  --flow-dir $(FLOW_DIR) --models $(CHECKS_MODELS) --simulator $(SIMULATOR_HOOK) --out $(CHECKS_DIR)/power
+
+# See each check fail on its bad input
+checks-test: $(CHECKS_MODELS)
+	THREADS=$(THREADS) python3 tests/test_checks.py

@@ -1,0 +1,230 @@
+# Clock tree report
+
+set cell_root $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set macro_dir $::env(FLOW_DIR)/macros
+set layout_def $::env(CLOCK_DEF)
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set report_path $::env(CLOCK_REPORT)
+
+# limits in ns
+set core_insertion_limit 4.0
+set core_skew_limit 0.7
+set gate_spread_limit 0.25
+set side_insertion_limit 3.0
+set side_skew_limit 0.5
+set gated_share_limit 90.0
+
+# Refuse to start on missing inputs, so that nothing is reported from a partial design.
+foreach path [concat $layout_def $spef [glob -nocomplain $macro_dir/*.lef $macro_dir/*.lib]] {
+  if {![file isfile $path]} { error "clock report: missing input $path" }
+}
+if {[llength [glob -nocomplain $macro_dir/*.lib]] == 0} { error "clock report: no macro views in $macro_dir" }
+
+# slow corner views and the layout
+read_lef $cell_root/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $cell_root/lef/sky130_fd_sc_hd.lef
+foreach lef [glob $macro_dir/*.lef] { read_lef $lef }
+read_liberty $cell_root/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+foreach lib [glob $macro_dir/*.lib] { read_liberty $lib }
+read_def $layout_def
+set block [ord::get_db_block]
+
+# Count the signal nets with two or more pins that carry routed wires.
+set routable 0
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  incr routable
+  if {[$net getWire] ne "NULL"} { incr routed }
+}
+set routed_pct [expr {$routable ? 100.0 * $routed / $routable : 0.0}]
+puts [format "clock report: %d of %d signal nets routed (%.1f%%)" $routed $routable $routed_pct]
+
+# Take extracted parasitics only with a routed layout, else estimate them from the placement and say so.
+if {$spef ne ""} {
+  if {$routed_pct < 99.0} {
+    error "clock report: refused, $layout_def is not routed, so no routed figure can come from it with $spef"
+  }
+  set stage "routed, extracted parasitics"
+} else {
+  set stage "placed estimate, parasitics from placement, not a routed figure"
+}
+
+# functional constraints with the 5% late derate, with port delays from the built tree on a routed layout
+if {$spef ne ""} { set ::clock_tree_built 1 }
+read_sdc constraints/func.sdc
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+set_propagated_clock [all_clocks]
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -placement
+}
+report_worst_slack -max
+puts "clock report: $stage"
+
+# Name the region that a clock gate instance feeds, or give the instance for a gate inside a unit.
+proc region_of_gate {name} {
+  if {![regexp {^u_gate_(\w+)\.u_cell$} $name -> region]} { return [string map {.u_cell ""} $name] }
+  if {$region eq "trunk"} { return "trunk-only" }
+  return [string map {bank_ bank} $region]
+}
+
+# Walk one clock net down through buffers, inverters and gates, and file every clock pin under its region.
+set buffer_pattern {^sky130_fd_sc_hd__(clkbuf|buf|bufbuf|clkinv|clkinvlp|inv|bufinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$}
+proc walk {net region} {
+  global buffer_pattern sinks gates other_loads
+  if {$net eq "NULL"} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[string match *__diode_* $master]} continue
+    if {[string match *dlclkp* $master]} {
+      lappend gates [list $pin_name $region]
+      walk [[$inst findITerm GCLK] getNet] [region_of_gate [$inst getName]]
+    } elseif {[regexp $buffer_pattern $master]} {
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} { set output [$inst findITerm Y] }
+      walk [$output getNet] $region
+    } elseif {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] in {CLK CLK_N}} {
+      lappend sinks [list $pin_name $region [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]]
+    } else {
+      lappend other_loads $pin_name
+    }
+  }
+}
+
+# Late and early clock arrival at a pin in ns.
+proc arrival {pin_name min_max} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
+  if {$path eq "NULL"} { error "clock report: no clock arrives at $pin_name" }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+# Spread of late arrivals over a list of pins.
+proc spread {pins} {
+  set late [lmap pin $pins { arrival $pin max }]
+  list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]
+}
+
+set report [open $report_path w]
+proc line {text} {
+  global report
+  puts $text
+  puts $report $text
+}
+set failures {}
+proc judge {name value limit} {
+  global failures
+  set verdict [expr {$value <= $limit ? "pass" : "FAIL"}]
+  line [format "figure %-28s %8.3f ns  limit %5.2f  %s" $name $value $limit $verdict]
+  if {$verdict ne "pass"} { lappend failures "$name [format %.3f $value] over $limit" }
+}
+
+line "Clock report of $layout_def"
+line "stage: $stage"
+line "corner: ss 100C 1.60V, late derate 1.05, early 0.95, propagated clocks"
+line ""
+
+# clk_core by region
+set sinks {}
+set gates {}
+set other_loads {}
+walk [[$block findBTerm clk_core] getNet] free-running
+line "late arrivals at the clock pins of registers and macros"
+line [format "%-14s %8s %8s %10s %10s %8s" region registers macros "first ns" "last ns" "skew ns"]
+set regions [lsort -unique [lmap sink $sinks { lindex $sink 1 }]]
+set core_pins {}
+set region_registers {}
+foreach region $regions {
+  set pins {}
+  set registers 0
+  set macros 0
+  foreach sink $sinks {
+    lassign $sink pin sink_region kind
+    if {$sink_region ne $region} continue
+    lappend pins $pin
+    if {$kind eq "macro"} { incr macros } else { incr registers }
+  }
+  lassign [spread $pins] first last
+  dict set region_registers $region $registers
+  lappend core_pins {*}$pins
+  line [format "%-14s %8d %8d %10.3f %10.3f %8.3f" $region $registers $macros $first $last [expr {$last - $first}]]
+}
+if {[llength $other_loads]} {
+  line "clk_core also reaches [llength $other_loads] pins that are no clock pin, first [lindex $other_loads 0]"
+  lappend failures "clk_core reaches [llength $other_loads] pins that are no clock pin"
+}
+lassign [spread $core_pins] core_first core_last
+line ""
+judge clk_core_insertion $core_last $core_insertion_limit
+judge clk_core_skew [expr {$core_last - $core_first}] $core_skew_limit
+
+# Arrivals at the regional gates, which the trunk gate feeds, and at the presum gate
+set gate_pins {}
+foreach gate $gates {
+  lassign $gate pin
+  if {[string match u_gate_trunk.* $pin]} continue
+  lappend gate_pins $pin
+}
+if {[llength $gate_pins] < 2} { error "clock report: [llength $gate_pins] regional gates found on clk_core" }
+line ""
+line [format "%-26s %10s %10s" "gate clock pin" "early ns" "late ns"]
+set window 0.0
+foreach pin $gate_pins {
+  set late [arrival $pin max]
+  set early [arrival $pin min]
+  line [format "%-26s %10.3f %10.3f" $pin $early $late]
+  foreach other $gate_pins {
+    if {$other ne $pin} { set window [expr {max($window, $late - [arrival $other min])}] }
+  }
+}
+lassign [spread $gate_pins] gate_first gate_last
+judge regional_gate_spread [expr {$gate_last - $gate_first}] $gate_spread_limit
+line [format "figure %-28s %8.3f ns  (late at one gate against early at another)" regional_gate_window $window]
+
+# share of clk_core registers behind a regional gate
+set total 0
+set free 0
+set trunk 0
+dict for {region count} $region_registers {
+  incr total $count
+  if {$region eq "free-running"} { incr free $count }
+  if {$region eq "trunk-only"} { incr trunk $count }
+}
+set share [expr {100.0 * ($total - $free - $trunk) / $total}]
+set any_gate [expr {100.0 * ($total - $free) / $total}]
+line ""
+line [format "clk_core registers: %d, free-running %d, behind the trunk gate alone %d" $total $free $trunk]
+line [format "figure %-28s %8.1f %%   (behind any gate %.1f%%)  limit %.0f  %s" regional_gate_share $share $any_gate \
+        $gated_share_limit [expr {$share >= $gated_share_limit ? "pass" : "FAIL"}]]
+if {$share < $gated_share_limit} { lappend failures "regional gate share [format %.1f $share]% under $gated_share_limit%" }
+
+# pclk and clk_fab
+foreach clock {pclk clk_fab} {
+  set sinks {}
+  set gates {}
+  set other_loads {}
+  walk [[$block findBTerm $clock] getNet] $clock
+  set pins [lmap sink $sinks { lindex $sink 0 }]
+  if {![llength $pins]} { error "clock report: $clock reaches no register" }
+  lassign [spread $pins] first last
+  line ""
+  set gated [llength [lmap sink $sinks { if {[lindex $sink 1] eq $clock} continue; set sink }]]
+  line [format "%s: %d sinks, %d of them behind a gate" $clock [llength $pins] $gated]
+  judge ${clock}_insertion $last $side_insertion_limit
+  judge ${clock}_skew [expr {$last - $first}] $side_skew_limit
+}
+
+# verdict
+line ""
+foreach failure $failures { line "failure: $failure" }
+line [expr {[llength $failures] ? "FAIL" : "PASS"} ]
+close $report
+if {[llength $failures]} { exit 1 }

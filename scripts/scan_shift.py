@@ -1,0 +1,169 @@
+#!/usr/bin/env python3
+# Scan shift simulation
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from simulation import CELL_DEFINES, CELL_MODELS, finish, need_files, say, simulate  # noqa: E402
+
+CHAINS = [
+    ("core_0", "scan_core_in[0]", "scan_core_out[0]"),
+    ("core_1", "scan_core_in[1]", "scan_core_out[1]"),
+    ("core_2", "scan_core_in[2]", "scan_core_out[2]"),
+    ("core_3", "scan_core_in[3]", "scan_core_out[3]"),
+    ("pclk", "scan_pclk_in", "scan_pclk_out"),
+    ("fab", "scan_fab_in", "scan_fab_out"),
+]
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|probec_p)_\d+$")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|bufinv|clkinv|clkinvlp)_\d+$")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
+
+
+def net_name(text):
+    return text[1:] if text.startswith("\\") else text
+
+
+def read_netlist(path):
+    """Map each net to its readers as (instance, master, pin) and each instance to its pins."""
+    readers = {}
+    pins_of = {}
+    count = 0
+    for master, name, body in INSTANCE.findall(open(path).read()):
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {pin: net_name(net) for pin, net in PIN.findall(body)}
+        pins_of[net_name(name)] = (master, pins)
+        for pin, net in pins.items():
+            if pin not in ("Q", "Q_N", "X", "Y"):
+                readers.setdefault(net, []).append((net_name(name), master, pin))
+        count += 1
+    if count == 0:
+        raise RuntimeError(f"no instance read from {path}")
+    return readers, pins_of
+
+
+def next_stage(readers, pins_of, net, end):
+    """Find the scan inputs and the port that a net reaches through buffers and inverters, with their polarity."""
+    found = []
+    pending = [(net, False)]
+    seen = set()
+    while pending:
+        net, inverted = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net == end:
+            found.append((None, inverted))
+        for instance, master, pin in readers.get(net, []):
+            if pin == "SCD":
+                found.append((instance, inverted))
+            elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
+                outputs = pins_of[instance][1]
+                output = outputs.get("X") or outputs.get("Y")
+                if output:
+                    pending.append((output, inverted ^ bool(INVERTER.match(master))))
+    return found
+
+
+def trace(readers, pins_of, name, start, end):
+    """Follow one chain from its input port to its output port."""
+    order = []
+    inverted = False
+    net = start
+    visited = set()
+    while True:
+        found = next_stage(readers, pins_of, net, end)
+        if len(found) != 1:
+            raise RuntimeError(f"chain {name} reaches {len(found)} scan inputs or ports from net {net}")
+        instance, polarity = found[0]
+        inverted ^= polarity
+        if instance is None:
+            return order, inverted
+        if instance in visited:
+            raise RuntimeError(f"chain {name} loops at {instance}")
+        visited.add(instance)
+        order.append(instance)
+        outputs = pins_of[instance][1]
+        net = outputs.get("Q") or outputs.get("Q_N")
+        inverted ^= "Q" not in outputs
+        if net is None:
+            raise RuntimeError(f"chain {name} ends at {instance}, whose output is open")
+
+
+def flow_lengths(path):
+    found = re.findall(r"chain (\S+) from \S+ to \S+, (\d+) flops", open(path).read())
+    return {name: int(count) for name, count in found}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of the stitched netlist.")
+    parser.add_argument("--netlist", required=True, help="stitched netlist of dph_top")
+    parser.add_argument("--bench", default="tb/dph_scan_tb.sv")
+    parser.add_argument("--models", nargs="*", default=[], help="macro models")
+    parser.add_argument("--flow-log", help="stage log with the stitcher's chain lengths, compared when given")
+    parser.add_argument("--simulator", default="tools/simulate.sh", help="simulator hook")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--timeout", type=int, default=900)
+    options = parser.parse_args()
+    os.makedirs(options.out, exist_ok=True)
+    failures = []
+
+    try:
+        # Trace the chains
+        need_files([options.netlist, options.bench] + options.models)
+        say(f"reading {options.netlist}")
+        readers, pins_of = read_netlist(options.netlist)
+        flops = sum(1 for _, pins in pins_of.values() if "SCD" in pins)
+        say(f"{len(pins_of)} instances, {flops} scan flops")
+        chains = {}
+        with open(os.path.join(options.out, "chains.txt"), "w") as report:
+            for name, start, end in CHAINS:
+                order, inverted = trace(readers, pins_of, name, start, end)
+                chains[name] = (len(order), inverted)
+                say(f"chain {name}: {len(order)} flops from {start} to {end}{', inverted' if inverted else ''}")
+                report.write(f"chain {name} {len(order)} {start} {end} inverted={inverted}\n")
+                report.writelines(f"  {instance}\n" for instance in order)
+        on_chains = sum(length for length, _ in chains.values())
+        if on_chains != flops:
+            failures.append(f"{flops - on_chains} scan flops are on no chain")
+
+        # Compare with the stitcher's own count
+        if options.flow_log:
+            need_files([options.flow_log])
+            stitched = flow_lengths(options.flow_log)
+            if not stitched:
+                raise RuntimeError(f"no chain length found in {options.flow_log}")
+            for name, (length, _) in chains.items():
+                if stitched.get(name) != length:
+                    failures.append(f"chain {name}: {length} flops traced, stitcher reported {stitched.get(name)}")
+
+        # Shift through every chain at once
+        plusargs = [f"+{name}={length}" for name, (length, _) in chains.items()]
+        plusargs += [f"+{name}_inverted={int(inverted)}" for name, (_, inverted) in chains.items()]
+        log = os.path.join(options.out, "scan_shift.log")
+        lines = simulate(options.simulator, "dph_scan_tb", log,
+                         CELL_DEFINES + CELL_MODELS + options.models + [options.netlist, options.bench] + plusargs,
+                         options.timeout, netlist=True)
+
+        # Read the bench's verdict for each chain
+        for name in chains:
+            found = [line for line in lines if line.startswith(f"chain {name}: ")]
+            if not found:
+                failures.append(f"chain {name}: no result in {log}")
+                continue
+            say(found[0])
+            if not found[0].startswith(f"chain {name}: pass"):
+                failures.append(found[0])
+        if "SCAN PASS" not in lines:
+            failures.append(f"no SCAN PASS line in {log}")
+    except (OSError, RuntimeError) as error:
+        failures.append(str(error))
+    finish(failures)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,62 @@
+# Check scripts against their bad inputs
+
+import os
+import subprocess
+import sys
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+OUT = os.path.join("build", "checks", "bad")
+PLACED = os.path.join("build", "flow", "3_placed.def")
+
+
+def run_failing(command, expected):
+    """Run a check that must fail, and see that it says why and ends with FAIL."""
+    print("running " + " ".join(command), flush=True)
+    done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=1200)
+    lines = done.stdout.splitlines()
+    for line in lines:
+        print("  | " + line)
+    assert done.returncode != 0, "the check passed on its bad input"
+    assert lines and lines[-1] == "FAIL", "the check did not end with a FAIL line"
+    assert any(expected in line for line in lines if line.startswith("failure: ")), f"no failure names '{expected}'"
+
+
+def test_scan_shift_sees_open_scan_enable():
+    # Bad input: tests/cases/scan_enable_open.v, whose fab chain has a middle flop with its scan enable tied low.
+    run_failing([sys.executable, "scripts/scan_shift.py", "--netlist", "tests/cases/scan_enable_open.v",
+                 "--out", os.path.join(OUT, "scan")], "chain fab: FAIL")
+
+
+def test_xcheck_sees_unreset_interrupt():
+    # Bad input: tests/cases/xcheck_unreset_irq.sv, a top whose irq register has no reset.
+    run_failing([sys.executable, "scripts/xcheck.py", "--rtl", "tests/cases/xcheck_unreset_irq.sv",
+                 "--out", os.path.join(OUT, "xcheck")], "output irq: FAIL")
+
+
+def test_clock_report_refuses_unrouted_layout():
+    # Bad input: tests/cases/clock_unrouted.spef, parasitics offered with the placed layout, which has no wires.
+    run_failing([sys.executable, "scripts/clock_report.py", "--layout", PLACED, "--spef",
+                 "tests/cases/clock_unrouted.spef", "--out", os.path.join(OUT, "clock")], "refused")
+
+
+def test_idle_power_refuses_foreign_activity():
+    # Bad input: tests/cases/idle_power_foreign.saif, activity of another design that names none of the layout's nets.
+    run_failing([sys.executable, "scripts/idle_power.py", "--layout", PLACED,
+                 "--workload-activity", "tests/cases/idle_power_foreign.saif",
+                 "--idle-activity", "tests/cases/idle_power_foreign.saif", "--out", os.path.join(OUT, "power")],
+                "driven nets have activity")
+
+
+TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+
+if __name__ == "__main__":
+    failed = 0
+    for test in TESTS:
+        try:
+            test()
+            print(f"pass {test.__name__}")
+        except Exception as error:  # noqa: BLE001
+            failed += 1
+            print(f"FAIL {test.__name__}: {error}")
+    print(f"{len(TESTS) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
