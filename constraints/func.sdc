@@ -84,9 +84,17 @@ set_max_delay -ignore_clock_latency 13.0 -from [get_clocks clk_fab] -to [get_clo
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 
-# Bound the configuration handshake and the status toggles in the same way. The copies are loaded only while
-# clk_core is stopped, and each request and flag passes a synchroniser.
+# Bound the enable, the configuration load and the event handshake in the same way. The configuration is static
+# while it is loaded, the event counts are static while their request is high, and each request, acknowledge and
+# flag passes a synchroniser.
 set_max_delay -ignore_clock_latency 13.0 -from [get_clocks pclk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 13.0 -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+
+# Bound the abandoned-frame handshake between the stream and the register file, whose request and acknowledge each
+# pass a synchroniser.
+set_max_delay -ignore_clock_latency 13.0 -from [get_clocks clk_fab] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 13.0 -from [get_clocks pclk] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_fab]

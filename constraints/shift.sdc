@@ -13,6 +13,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold the resets inactive while the chains shift, as the tester does, since a reset would clear the chains.
+set_case_analysis 1 [get_ports {rst_core_n rst_fab_n presetn}]
+
 # derates
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
@@ -65,3 +68,7 @@ set_max_delay -ignore_clock_latency 13.0 -from [get_clocks pclk] -to [get_clocks
 set_max_delay -ignore_clock_latency 13.0 -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 13.0 -from [get_clocks clk_fab] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 13.0 -from [get_clocks pclk] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_fab]

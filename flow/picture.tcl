@@ -5,5 +5,6 @@ set cell_root $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 read_lef $cell_root/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef $cell_root/lef/sky130_fd_sc_hd.lef
 foreach name {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} { read_lef $flow_dir/macros/$name.lef }
-read_def $flow_dir/3_placed.def
-save_image -resolution 2.0 $flow_dir/3_placed.png
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_placed"}]
+read_def $flow_dir/$stage.def
+save_image -resolution 2.0 $flow_dir/$stage.png

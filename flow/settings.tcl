@@ -5,9 +5,16 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_root $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set macro_names {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 
-# slow corner timing views
-read_liberty $cell_root/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-foreach name $macro_names { read_liberty $flow_dir/macros/$name.lib }
+# Load the slow and the fast corner, so that every repair sees setup and hold. The SRAMs have one typical view, which
+# serves both.
+define_corners slow fast
+read_liberty -corner slow $cell_root/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $cell_root/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach name $macro_names {
+  read_liberty -corner slow $flow_dir/macros/$name.lib
+  read_liberty -corner fast $flow_dir/macros/$name.lib
+}
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
 
 # placement and routing settings
 set site unithd

@@ -42,3 +42,9 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 15
+
+# APB byte address
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the register file decodes word addresses, and the interface specifies bits 1:0 of apb_paddr as ignored"

@@ -1,0 +1,58 @@
+# Global route stage
+
+source flow/settings.tcl
+read_db $flow_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route the trunk at double width and spacing, along met3 with met4 for its north-south legs.
+create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+set trunk_nets [list [[[$block findInst u_gate_trunk.u_cell] findITerm GCLK] getNet]]
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(spine|hub|branch)} [$inst getName]]} { lappend trunk_nets [[$inst findITerm X] getNet] }
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_net_routing -layers met3-met4 [get_nets [$net getName]]
+}
+puts "route: [llength $trunk_nets] trunk nets on the trunk rule"
+
+# Leave more room on the lower layers, which the cell pins and the macro channels crowd.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3-met4 0.1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -congestion_report_file $flow_dir/5_congestion.rpt -allow_congestion
+
+# timing on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair on the routes, keeping a fifth of the slew limit in hand for the extracted wires, then protect the long nets
+# from antennas.
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_placement -verbose
+
+# timing after repair
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format end > $flow_dir/5_global_route_timing.rpt
+report_checks -path_delay max -digits 3 -format full_clock_expanded >> $flow_dir/5_global_route_timing.rpt
+report_checks -path_delay min -digits 3 -format full_clock_expanded >> $flow_dir/5_global_route_timing.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $flow_dir/5_global_route.odb
+write_def $flow_dir/5_global_route.def
