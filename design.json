@@ -81,7 +81,7 @@
       "+test=reset_core +seed=1",
       "+test=reset_fab +seed=1",
       "+test=reset_apb +seed=1",
-      "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_min +seed=1 +verilator+rand+reset+1",
       "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },

@@ -313,12 +313,46 @@ Latencies
      - sample of bin ``b`` taken on the last shot of a group
      - write of bin ``b`` into its bank
    * - ``T_DRAIN``
-     - to be measured
+     - at most 4,200
      - write of bin ``L - 1`` of column 15
      - write of the frame's last result into the result FIFO, with ``axis_tready`` high
 
-The frame drain time ``T_DRAIN`` is at most 4,200 cycles for 256 bins. It is the 4,096 reads plus the pipeline: drain
-start 4, read path 4, window 3, FFT 24, power 3, peak picker 22 and FIFO write 2 cycles in the budget, 62 in all.
+The frame drain time ``T_DRAIN`` is at most 4,200 cycles for 256 bins. It is the 4,096 reads plus the pipeline. The
+budget and the RTL compare as follows, in cycles (the RTL's figures for ``DOPPLER_CMULT = 2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget
+     - RTL
+   * - drain start, to the first read command
+     - 4
+     - 2
+   * - read path, command to window input
+     - 4
+     - 4
+   * - window
+     - 3
+     - 3
+   * - FFT, sample in to the same index out
+     - 24
+     - 23 (21 with ``DOPPLER_CMULT = 1``)
+   * - power
+     - 3
+     - 3
+   * - peak picker, from the bin's last power
+     - 22
+     - 19
+   * - FIFO write
+     - 2
+     - 2
+   * - total beyond the 4,096 reads
+     - 62
+     - 56
+
+The testbench measures 4,155 cycles at the ports for 256 bins, which includes the FIFO crossing and so bounds
+``T_DRAIN`` from above.
 
 Enable and disable
 ------------------
@@ -467,8 +501,9 @@ pipeline holds a bin, the result FIFO is not empty as ``clk_core`` sees it, a co
 pending, or a FIFO reset is being handled. With no shots, only the free-running west end, the ``clk_fab``
 synchronisers and the ``pclk`` register file's unconditional registers toggle.
 
-Only about 60 ``clk_core`` registers run free: the input registers, the trigger logic, the busy register, the trunk
-gate's enable register and the synchronisers that must see an enable or a clear while idle.
+Only 68 ``clk_core`` registers run free: the input registers and one delay stage of the sample (52), the trigger
+logic and busy register, the enable registers of the trunk and presum gates, the reset synchroniser and the
+synchronisers and load sequence that must see an enable or a clear while idle.
 
 The clock budget at ss with the 5% late derate is 0.2 ns for the port and root split, 0.45 ns for the trunk gate, 1.6 ns
 from the trunk to each regional gate's clock pin (spread 0.1 ns), 0.45 ns for the regional gate and 1.0 ns for a local

@@ -36,7 +36,7 @@ equivalence: $(FLOW_DIR)/3_placed.v
 	$(run_equivalence)
 
 # Run the sign-off's function checks that every landing must pass
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dph_top.function

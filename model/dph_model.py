@@ -228,6 +228,7 @@ class Shot:
     ignored_at: int = 0
     invalid_bins: tuple = ()
     gap_invalid: bool = False
+    window_invalid: bool = False
 
 
 @dataclass
@@ -294,6 +295,9 @@ def input_levels(phase):
             window_of[start + b] = (index, b)
         for b in shot.invalid_bins:
             valid[start + b] = 0
+        if shot.window_invalid:
+            for b in range(phase.length):
+                valid[start + b] = 0
         if shot.gap_invalid and index > 0:
             for t in range(start - shot.gap, start):
                 valid[t] = 0

@@ -124,7 +124,10 @@ def case_flags(rng):
         if index % 8 == 7:
             shot.invalid_bins = (3, 4)
             shot.ignored_at = 6
-    return [model.Phase(length=16, presum=8, coefficients=random_coefficients(rng), seed=71, shots=shots)]
+    silent = [model.Shot(window_invalid=True) for _ in range(256)]
+    silent[0].gap = 4
+    return [model.Phase(length=16, presum=8, coefficients=random_coefficients(rng), seed=71, shots=shots),
+            model.Phase(length=256, presum=16, seed=72, shots=silent)]
 
 
 def reset_sweep_phases(rng, seed, count):
@@ -149,7 +152,8 @@ def case_reset_apb(rng):
                         shots=plain_shots(128 + 60, frame_gap=240, shots_per_frame=128))
     second = model.Phase(length=24, presum=8, coefficients=random_coefficients(rng), seed=82,
                          shots=plain_shots(128))
-    return [first, second]
+    silent = model.Phase(length=256, presum=16, seed=83, shots=[model.Shot(gap=4, window_invalid=True)])
+    return [first, second, silent]
 
 
 def case_reset_min(rng):
@@ -191,7 +195,7 @@ def stim_words(number, phase):
         first = 0 if invalid[0] is None else invalid[0] + 1
         second = 0 if invalid[1] is None else invalid[1] + 1
         words.append(shot.gap | shot.hold << 16 | shot.ignored_at << 28 | first << 40 | second << 49
-                     | int(shot.gap_invalid) << 58)
+                     | int(shot.gap_invalid) << 58 | int(shot.window_invalid) << 59)
     return words
 
 

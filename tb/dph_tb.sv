@@ -38,7 +38,8 @@ module dph_tb;
   logic axis_tlast;
   logic axis_tuser;
 
-  // scan, held off
+  // scan held off, test mode raised by one run
+  logic test_mode = 1'b0;
   logic [3:0] scan_core_out;
   logic scan_pclk_out;
   logic scan_fab_out;
@@ -51,7 +52,7 @@ module dph_tb;
     .smp_valid     (smp_valid),
     .smp_trigger   (smp_trigger),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_core_in  (4'b0),
     .scan_core_out (scan_core_out),
     .pclk          (pclk),
@@ -83,6 +84,9 @@ module dph_tb;
   int seed = 1;
   real core_period = 13.333;
   int errors = 0;
+
+  // Outputs are judged once the first reset has reached every register
+  bit judging = 1'b0;
   longint core_cycle = 0;
   longint fab_cycle = 0;
   longint pclk_cycle = 0;
@@ -397,6 +401,7 @@ module dph_tb;
     int invalid_a;
     int invalid_b;
     bit gap_invalid;
+    bit window_invalid;
     int length;
     int column;
     logic [23:0] value;
@@ -407,6 +412,7 @@ module dph_tb;
     invalid_a = plain ? 0 : int'(record[48:40]);
     invalid_b = plain ? 0 : int'(record[57:49]);
     gap_invalid = !plain && record[58] && shot > 0;
+    window_invalid = !plain && record[59];
     length = ph_length[phase];
     column = (shot / ph_presum[phase]) % 16;
     drv_phase = phase;
@@ -425,7 +431,8 @@ module dph_tb;
       drv_bin = b;
       value = sample_value(ph_seed[phase], ph_pattern[phase], shot, b, column);
       smp_trigger = (b < hold) || (ignored_at != 0 && b == hold + ignored_at);
-      smp_valid = !((invalid_a != 0 && b == invalid_a - 1) || (invalid_b != 0 && b == invalid_b - 1));
+      smp_valid = !(window_invalid || (invalid_a != 0 && b == invalid_a - 1)
+                    || (invalid_b != 0 && b == invalid_b - 1));
       if ((invalid_a != 0 && b == invalid_a - 1) || (invalid_b != 0 && b == invalid_b - 1))
         invalid_sample_cycle = core_cycle;
       smp_i = value[11:0];
@@ -707,7 +714,7 @@ module dph_tb;
   endtask
 
   always @(posedge clk_fab) begin
-    if (rst_fab_n === 1'b1 && axis_tvalid === 1'b1 && axis_tready === 1'b1) begin
+    if (judging && rst_fab_n === 1'b1 && axis_tvalid === 1'b1 && axis_tready === 1'b1) begin
       score_beat(axis_tdata, axis_tlast, axis_tuser);
       if (axis_tlast) tlast_seen = 1'b0;
     end
@@ -743,7 +750,9 @@ module dph_tb;
   always @(posedge clk_fab) begin
     bit new_beat;
     if (core_reset_active) fab_edges_in_core_reset++;
-    if (rst_fab_n !== 1'b1) begin
+    if (!judging) begin
+      held = 1'b0;
+    end else if (rst_fab_n !== 1'b1) begin
       if (axis_tvalid !== 1'b0) fail("axis_tvalid high while rst_fab_n is asserted");
       held = 1'b0;
     end else begin
@@ -769,8 +778,10 @@ module dph_tb;
     fab_reset_since = 1'b0;
   end
 
-  // APB protocol checks, mid-cycle
+  // APB protocol checks, mid-cycle. In test mode the reset synchronisers are bypassed, so apb_pready may rise at
+  // the first pclk edge after presetn.
   localparam int PREADY_EDGES = 3;
+  localparam int PREADY_EDGES_TEST = 1;
   bit apb_reset_seen = 1'b0;
   int pclk_edges_out_of_reset = 0;
 
@@ -785,16 +796,18 @@ module dph_tb;
 
   // apb_pready is judged at all times: low in reset and up to the third pclk edge after presetn rises, then high
   always @(negedge pclk) begin
-    if (apb_reset_seen) begin
-      if (pclk_edges_out_of_reset < PREADY_EDGES && apb_pready !== 1'b0)
+    int edges;
+    edges = test_mode ? PREADY_EDGES_TEST : PREADY_EDGES;
+    if (judging && apb_reset_seen) begin
+      if (pclk_edges_out_of_reset < edges && apb_pready !== 1'b0)
         fail($sformatf("apb_pready is %b %0d pclk edges after presetn, low expected", apb_pready,
                        pclk_edges_out_of_reset));
-      if (pclk_edges_out_of_reset >= PREADY_EDGES && apb_pready !== 1'b1)
+      if (pclk_edges_out_of_reset >= edges && apb_pready !== 1'b1)
         fail($sformatf("apb_pready is %b out of reset", apb_pready));
     end
-    if (presetn === 1'b1 && !apb_psel && apb_prdata !== 32'h0)
+    if (judging && presetn === 1'b1 && !apb_psel && apb_prdata !== 32'h0)
       fail($sformatf("apb_prdata is %08h outside a read access", apb_prdata));
-    if (presetn === 1'b1 && apb_psel && apb_pwrite && apb_prdata !== 32'h0)
+    if (judging && presetn === 1'b1 && apb_psel && apb_pwrite && apb_prdata !== 32'h0)
       fail($sformatf("apb_prdata is %08h in a write access", apb_prdata));
   end
 
@@ -802,7 +815,7 @@ module dph_tb;
   realtime irq_high_time = -1;
   always @(posedge pclk) begin
     if (irq === 1'b1 && irq_high_time < 0) irq_high_time = $realtime;
-    if (presetn === 1'b1 && $isunknown(irq)) fail("irq unknown");
+    if (judging && presetn === 1'b1 && $isunknown(irq)) fail("irq unknown");
   end
 
   // Resets
@@ -830,7 +843,7 @@ module dph_tb;
   // Assert every reset before the first clock edge, release it for two edges of its clock and assert it again.
   // A two-state or random start can leave a reset synchroniser's output low with no falling edge, and registers
   // behind a closed clock gate then keep their start state. The short release gives every synchroniser its fall,
-  // as the level-sensitive clear of a real register would.
+  // as the level-sensitive clear of a real register would, and the outputs are judged from the second assertion on.
   localparam real RESET_FIRST_NS = 160.0;
 
   task automatic assert_resets_from_start();
@@ -862,6 +875,7 @@ module dph_tb;
         presetn = 1'b0;
       end
     join
+    judging = 1'b1;
   endtask
 
   task automatic power_on_reset(input real core_ns = 200.0, input real fab_ns = 230.0, input real apb_ns = 310.0);

@@ -237,6 +237,55 @@
     wait_config_open();
   endtask
 
+  // Send every register's address with one more address bit set, where that lands on no register, a read and a
+  // write that the register would take. Each must be refused, read zero and leave the register as it was.
+  function automatic bit is_register(input logic [11:0] address);
+    return address[1:0] == 2'b00 && (address <= REG_FRAME_COUNT
+                                      || (address >= REG_COEFF_BASE && address < REG_COEFF_BASE + 12'h40));
+  endfunction
+
+  task automatic alias_sweep();
+    logic [11:0] registers [$];
+    logic [31:0] reset_value;
+    logic [31:0] write_value;
+    int aliases;
+    for (int a = 0; a <= int'(REG_FRAME_COUNT); a += 4) registers.push_back(12'(a));
+    for (int n = 0; n < 16; n++) registers.push_back(REG_COEFF_BASE + 12'(4 * n));
+    aliases = 0;
+    foreach (registers[r]) begin
+      logic [11:0] target;
+      target = registers[r];
+      case (target)
+        REG_CONTROL: begin reset_value = 32'h0; write_value = 32'h1; end
+        REG_WINDOW_LENGTH: begin reset_value = 32'h100; write_value = 32'd32; end
+        REG_PRESUM_COUNT: begin reset_value = 32'h10; write_value = 32'd8; end
+        REG_STATUS: begin reset_value = 32'h2; write_value = 32'h0; end
+        REG_IRQ_MASK: begin reset_value = 32'h0; write_value = 32'h3F; end
+        REG_FLAGS: begin reset_value = 32'h0; write_value = 32'h3F; end
+        default: begin
+          reset_value = (target >= REG_COEFF_BASE) ? 32'hFFFF : 32'h0;
+          write_value = (target >= REG_COEFF_BASE) ? 32'h1234 + 32'(target) : 32'h0;
+        end
+      endcase
+      for (int b = 2; b < 12; b++) begin
+        logic [11:0] address;
+        logic [31:0] data;
+        bit error;
+        address = target ^ (12'h1 << b);
+        if (is_register(address)) continue;
+        aliases++;
+        apb_read(address, data, error);
+        if (!error || data !== 32'h0)
+          fail($sformatf("read of %03h, an alias of %03h, gave %08h, error %b", address, target, data, error));
+        apb_write(address, write_value, error);
+        if (!error) fail($sformatf("write of %03h, an alias of %03h, accepted", address, target));
+      end
+      expect_reg(target, reset_value);
+    end
+    check_reset_values();
+    note($sformatf("%0d aliases of %0d registers refused", aliases, registers.size()));
+  endtask
+
   // Configuration locking, disable with late triggers, re-enable with new settings
   task automatic run_config();
     logic [11:0] empty_addresses [6];
@@ -275,6 +324,7 @@
       apb_write(address, 32'hFFFF_FFFF, error);
       if (!error) fail($sformatf("write of empty address %03h accepted", address));
     end
+    alias_sweep();
     write_ok(REG_CONTROL, 32'hFFFF_FFFE);
     expect_reg(REG_CONTROL, 32'h0);
     write_ok(REG_COEFF_BASE + 12'h4, 32'hABCD_1234);
@@ -495,6 +545,25 @@
     expect_reg(REG_INVALID_COUNT, 32'h1);
     expect_reg(REG_IGNORED_COUNT, 32'h0);
     expect_reg(REG_FLAGS, FLAG_INVALID);
+
+    // Run 256 shots of 256 invalid samples, which saturates INVALID_COUNT and gives a frame of zero powers
+    note("65,536 invalid samples against a 16-bit counter");
+    configure(1);
+    write_ok(REG_FLAGS, 32'h3F);
+    write_ok(REG_INVALID_COUNT, 32'h0);
+    write_ok(REG_FRAME_COUNT, 32'h0);
+    enable_run();
+    expect_phase(1);
+    drive_phase(1);
+    wait_delivered();
+    wait_pclk(40);
+    expect_reg(REG_INVALID_COUNT, 32'hFFFF);
+    expect_reg(REG_FRAME_COUNT, 32'h1);
+    expect_reg(REG_FLAGS, FLAG_INVALID | FLAG_DONE);
+    write_ok(REG_INVALID_COUNT, 32'h0);
+    expect_reg(REG_INVALID_COUNT, 32'h0);
+    disable_run();
+    wait_config_open();
   endtask
 
   // One reset at every FIFO fill level with the stream stalled, then once in mid-traffic
@@ -662,6 +731,62 @@
     wait_delivered();
     disable_run();
     wait_config_open();
+
+    // Hold presetn from bin 1 to past the end of a window of invalid samples. The 256 events wait in clk_core for
+    // the transfer, which carries its saturated count of 255 once presetn is released.
+    note("presetn held through a window of 256 invalid samples");
+    configure(2);
+    enable_run();
+    fork
+      drive_phase(2);
+      begin
+        wait (drv_phase == 2 && drv_bin == 1);
+        presetn = 1'b0;
+        wait_core(300);
+        presetn = 1'b1;
+      end
+    join
+    wait_pclk(40);
+    expect_reg(REG_INVALID_COUNT, 32'd255);
+    expect_reg(REG_FLAGS, FLAG_INVALID);
+    wait_config_open();
+
+    // Cut a frame with rst_fab_n while presetn is held, so that the abandoned frame crosses once presetn is released
+    note("rst_fab_n with presetn held and a frame longer than the FIFO stalled");
+    configure(1);
+    write_ok(REG_FLAGS, 32'h3F);
+    ready_mode = READY_STALL;
+    enable_run();
+    expect_frame(1, 0, 1'b1);
+    drive_phase(1);
+    wait_core(400);
+    presetn = 1'b0;
+    wait_core(20);
+    pulse_reset(1'b0, 1'b1, 1'b0);
+    wait_core(100);
+    presetn = 1'b1;
+    ready_mode = READY_RANDOM;
+    wait_pclk(40);
+    expect_reg(REG_ABANDONED_COUNT, 32'h1);
+    expect_reg(REG_FLAGS, FLAG_ABANDONED);
+    expect_reg(REG_FRAME_COUNT, 32'h0);
+    wait_config_open();
+    pass_optional();
+
+    // Raise test_mode with scan_en low, so that every reset skips its synchroniser
+    note("resets in test mode");
+    test_mode = 1'b1;
+    pulse_reset(1'b1, 1'b1, 1'b1);
+    check_reset_values();
+    test_mode = 1'b0;
+    wait_pclk(2);
+    configure(1);
+    enable_run();
+    expect_phase(1);
+    drive_phase(1);
+    wait_delivered();
+    disable_run();
+    wait_config_open();
   endtask
 
   // Minimum-length resets from a random start and across every crossing
@@ -773,6 +898,28 @@
         configure(0);
         enable_run();
       end
+      abandon_current();
+    end
+
+    // Reset the core at a different cycle of a bin and a different bin of the drain each time. Any valid, select or
+    // count that the reset misses would spoil the next frame, whose every beat is compared.
+    note("rst_core_n at each cycle of a bin in the Doppler pipeline, each followed by a frame");
+    read_reg(REG_ABANDONED_COUNT, abandoned);
+    ready_mode = READY_ALWAYS;
+    release_cycle = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      expect_frame(19, 0);
+      wait_core_since(release_cycle, RUN_ENABLE_EDGES - 1 - FIRST_GAP);
+      presented = 1'b0;
+      drive_phase(19);
+      wait_core(50 + 17 * offset);
+      rst_core_n = 1'b0;
+      #(80.0);
+      cut = presented && !presented_last;
+      rst_core_n = 1'b1;
+      release_cycle = core_cycle;
+      wait_core(300);
+      check_core_abandon(cut, abandoned);
       abandon_current();
     end
 

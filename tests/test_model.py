@@ -153,6 +153,18 @@ def test_sequencer_rules():
     print("sequencer: ignored triggers, invalid samples and frames")
 
 
+def test_invalid_window():
+    # Every sample of every shot invalid: the sums are zero and each beat carries only its bin
+    shots = [model.Shot(window_invalid=True) for _ in range(128)]
+    phase = model.Phase(length=16, presum=8, shots=shots)
+    result = model.run_phase(phase)
+    assert result.invalid_count == 128 * 16
+    assert len(result.frames) == 1
+    assert result.frames[0].beats2 == [b << 56 for b in range(16)]
+    assert result.frames[0].beats1 == result.frames[0].beats2
+    print("sequencer: a window of invalid samples gives zero beats")
+
+
 def test_trigger_after_disable():
     # Trigger at bin 24 and smp_valid low at bin 40 of a 64-bin window, with the run enable falling at bin 10
     shot = model.Shot(gap=4, hold=1, ignored_at=23, invalid_bins=(40,))
