@@ -63,3 +63,9 @@ define run_equivalence
 	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > check.log 2>&1; code=$$?; grep -E 'Verdict' check.log; \
 	  if [ $$code -ne 0 ]; then grep -E 'diagnosis|difference' check.log | head -20; exit 1; fi
 endef
+
+# Write the hand-off views of one corner, $(1), with the extraction rules $(2), in a session of their own
+define run_views
+	FLOW_DIR=$(FLOW_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(1) VIEW_RC=$(2) VIEW_LAYOUT=$(VIEW_LAYOUT) \
+	  $(PNR_TOOL) -threads $(THREADS) -exit -no_init flow/views.tcl > $(VIEW_DIR)/views.$(1).log 2>&1
+endef
