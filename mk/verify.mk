@@ -6,7 +6,7 @@ SRAM_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 BENCH_FILES := tb/dph_tb_pkg.sv tb/dph_tb.sv
 CELL_MODELS := tb/cells/sky130_fd_sc_hd__sdlclkp_4.sv
 
-.PHONY: model-test bench bench-build equivalence signoff-function ci
+.PHONY: model-test bench bench-build equivalence signoff-function ci views
 
 # Quiet run-time copies of the SRAM models, which print every access as shipped
 $(MODEL_DIR)/sram_models.v: $(call content,sram-models,$(wildcard $(SRAM_MODEL_DIR)/sky130_sram_*_1rw1r_32x*_8.v))
@@ -54,3 +54,21 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 $(FLOW_DIR)/3_placed.v: $(FLOW_DIR)/3_placed.def ;
+
+# Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and the constraints of both modes
+VIEW_DIR ?= build/views
+VIEW_LAYOUT ?= 6_final
+VIEW_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+
+# The views take the layout as it stands, so that asking for them never reruns a flow stage.
+views: flow/views.tcl constraints/func.sdc constraints/shift.sdc
+	test -f $(FLOW_DIR)/$(VIEW_LAYOUT).odb && test -f $(FLOW_DIR)/6_final.gds
+	mkdir -p $(VIEW_DIR)
+	grep -v 'set_driving_cell' constraints/func.sdc > $(VIEW_DIR)/func_views.sdc
+	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
+	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/dph_top.gds
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; rc=$${pair##*:}; \
+	  $(call run_views,$$corner,$$rc) || exit 1; \
+	done
+	ls -l $(VIEW_DIR)

@@ -48,3 +48,42 @@ load_ff = 15
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the register file decodes word addresses, and the interface specifies bits 1:0 of apb_paddr as ignored"
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n", "presetn"]
+to = ["u_reset_sync_core.release_first_q", "u_reset_sync_core.release_second_q", "u_reset_sync_fab.release_first_q", "u_reset_sync_fab.release_second_q", "u_reset_sync_pclk.release_first_q", "u_reset_sync_pclk.release_second_q"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through each domain's two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_fab.release_second_q", "u_result_fifo.core_alive_q"]
+modes = ["func"]
+reason = "each side of the result FIFO sees the other side's reset state through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.enable_q", "u_core_control.core_active_q", "u_core_control.request_q", "u_regs.event_acknowledge_q", "u_result_fifo.abandon_request_q", "u_regs.abandon_acknowledge_q", "u_result_fifo.fab_active_q", "u_result_fifo.read_gray_q", "u_result_fifo.write_gray_q"]
+reason = "the enable and core-active levels, the request and acknowledge of the two four-phase event handshakes, the FIFO's read-active bit and its Gray pointers, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.window_length_q", "u_regs.presum_16_q", "u_regs.gen_coeff[*].coeff_q"]
+reason = "the configuration is static while ENABLE is set, and the clk_core copies load only after the synchronised enable has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_control.counts_q"]
+reason = "the event counts are static while the event request is high, and the register file takes them after its synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_result_fifo.storage"]
+reason = "a FIFO word is written before its write pointer moves, and is read only once the Gray write pointer has passed its synchroniser"
+
+# registers that synthesis restructured
+[[retimed]]
+registers = ["u_fft.u_stage1.delay_valid", "u_fft.u_stage1.out_valid"]
+reason = "synthesis simplifies the first FFT stage's valid bits with an invariant that holds from reset; the equivalence checker proves the netlist equal to the RTL"
