@@ -19,15 +19,16 @@ holds only for a start of 15 edges or less, so that is the slowest start the mod
 ``python3 model/make_cases.py`` writes a stimulus file and an expected-beat file for each run into ``tests/cases/``.
 A stimulus file holds, for each phase of a run, the window length, the presum count, the coefficients, the sample
 pattern and seed, and one record for each shot (the gap before its trigger, the trigger length, an extra trigger
-inside the window, up to two invalid bins, and invalid samples in the gap). Sample values are not stored. The
-testbench and the model both derive them from the seed, the shot number within the phase and the bin, so the files
-stay small. The patterns are random full-scale samples, random extremes (-2048 and 2047), an impulse in column 0
-(a flat spectrum, which checks the tie rule) and constant -2048 (which saturates the float).
+inside the window, up to two invalid bins or a window of invalid samples, and invalid samples in the gap). Sample
+values are not stored. The testbench and the model both derive them from the seed, the shot number within the
+phase and the bin, so the files stay small. The patterns are random full-scale samples, random extremes (-2048 and
+2047), an impulse in column 0 (a flat spectrum, which checks the tie rule) and constant -2048 (which saturates the
+float).
 
 ``python3 tests/test_model.py`` checks the model itself. It compares both FFT structures with numpy within
 rounding, checks the exact rotations, the float edges and saturation, the tie rule, the neighbours and the noise
-floor, the sequencer rules (a trigger after a disable inside an open window included) and the overrun rule, and it
-feeds one deliberately corrupted input that must be caught.
+floor, the sequencer rules (a trigger after a disable inside an open window and a frame of invalid samples
+included) and the overrun rule, and it feeds one deliberately corrupted input that must be caught.
 
 Testbench
 ---------
@@ -36,11 +37,12 @@ Testbench
 at unrelated phases. The bench changes its inputs 1 ns after the edge of their clock.
 
 Every run starts the same way. The three resets are asserted at 0.5 ns, before the first clock edge, released after
-160 ns for two edges of their own clock, and asserted again. Verilator starts in two states (zeros, or random values
-with ``+verilator+rand+reset+2``), so a reset synchroniser can start low, and a reset that stays low from time zero
-then never makes the falling edge that clears the registers behind a closed clock gate. The short release gives
-every synchroniser that edge, as the level-sensitive clear of a real register would. Each run then releases the
-resets at its own lengths (the minimum lengths in ``reset_min``).
+160 ns for two edges of their own clock, and asserted again. Verilator starts from zeros, from all ones
+(``+verilator+rand+reset+1``) or from random values (``+verilator+rand+reset+2``), so a reset synchroniser can start
+low, and a reset that stays low from time zero then never makes the falling edge that clears the registers behind a
+closed clock gate. The short release gives every synchroniser that edge, as the level-sensitive clear of a real
+register would. The bench judges no output before the second assertion and every output from then on. Each run then
+releases the resets at its own lengths (the minimum lengths in ``reset_min``).
 
 The run enable must rise within 16 ``clk_core`` cycles of the ``pclk`` edge that ends the ``CONTROL`` write, so
 every enable places the first trigger of the run at the 17th ``clk_core`` edge after that ``pclk`` edge. A refused
@@ -58,9 +60,9 @@ The parts of the bench are:
   ``axis_tlast`` and the damage verdict on the last beat,
 * protocol checks: ``axis_tvalid`` held with its beat unchanged until ``axis_tready``, ``axis_tvalid`` low while
   ``rst_fab_n`` is asserted, no new beat while ``rst_core_n`` is asserted (beyond the four ``clk_fab`` edges its
-  synchroniser may take), ``apb_pready`` low while ``presetn`` is asserted and up to the third ``pclk`` edge after
-  it rises and high from the fourth on, in every cycle and not only in accesses, and ``apb_prdata`` zero outside a
-  read access,
+  synchroniser may take), ``apb_pready`` low while ``presetn`` is asserted and until the third ``pclk`` edge after
+  it rises and high from that edge on (from the first edge with ``test_mode`` high, where the synchroniser is
+  bypassed), in every cycle and not only in accesses, and ``apb_prdata`` zero outside a read access,
 * a watchdog of 40 ms of simulated time (``+limit_ms`` changes it).
 
 A frame whose beat has ``axis_tuser`` high is compared on its bin number and ``axis_tlast`` only, since an overrun
@@ -114,16 +116,19 @@ bound of ``T_DRAIN``, and the run fails above 4,212.
      - 0.2
    * - ``+test=config +seed=1``
      - Refused accesses (ranges, the whole word of ``WINDOW_LENGTH`` and ``PRESUM_COUNT`` such as 0x00010100,
-       read-only, empty addresses, locked configuration), unused bits ignored elsewhere, a trigger in each of the
-       first five ``clk_core`` cycles after a disable with the partial frame discarded or completed, a configuration
-       write right after the disable refused, new settings used exactly, enable again while the core is active
-     - 0.2
+       read-only, empty addresses, locked configuration), a read and a write at every empty address one address bit
+       away from a register (152 pairs, 0x408 against 0x008 among them) refused with the register unchanged, unused
+       bits ignored elsewhere, a trigger in each of the first five ``clk_core`` cycles after a disable with the
+       partial frame discarded or completed, a configuration write right after the disable refused, new settings
+       used exactly, enable again while the core is active
+     - 0.3
    * - ``+test=flags +seed=1``
      - Two invalid samples in adjacent cycles, ignored triggers, triggers while disabled, a flag clear and a
        counter clear swept across the arrival of an event, irq against ``FLAGS & IRQ_MASK``, counter clears, a
        disable inside a 64-bin window followed by a trigger in that window (not counted) and invalid samples inside
-       and after it (one counted)
-     - 0.2
+       and after it (one counted), then 256 shots of 256 invalid samples (``INVALID_COUNT`` saturated at 0xFFFF, a
+       frame of zero powers compared)
+     - 0.7
    * - ``+test=reset_core +seed=1``
      - ``rst_core_n`` alone at every FIFO fill level with a beat held, the held beat kept until taken, an APB
        access and a trigger in the first cycle after the reset, abandoned frames by the ``clk_fab`` rule, then a
@@ -137,21 +142,25 @@ bound of ``T_DRAIN``, and the run fails above 4,212.
      - ``presetn`` alone in mid-window while a frame drains: the frame intact, the partial frame discarded, an
        access started in the first cycle after the reset waiting for ``apb_pready``, register reset values,
        ``STATUS`` with ``CONFIG_OPEN`` and ``CORE_ACTIVE`` both high while the frame drains, then a run on settings
-       written afterwards
-     - 0.1
-   * - ``+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+11``
-     - From a random start, the three resets at 80, 80 and 160 ns together and a ``STATUS`` read started as
-       ``presetn`` rises, then each reset alone and all together across an event transfer, across a beat crossing the
-       FIFO (with the abandoned count of each) and across the configuration load, and a whole frame whose first
-       trigger comes 17 ``clk_core`` edges after ``rst_core_n`` rises
-     - 0.5
+       written afterwards, ``presetn`` held through a window of 256 invalid samples that gather behind a pending
+       transfer (255 counted, the saturated count of one transfer), ``rst_fab_n`` under ``presetn``, and the three
+       resets with ``test_mode`` high, where ``apb_pready`` rises at the first ``pclk`` edge
+     - 0.2
+   * - ``+test=reset_min +seed=1 +verilator+rand+reset+1``
+     - From a start of all ones, the three resets at 80, 80 and 160 ns together and a ``STATUS`` read started as
+       ``presetn`` rises, then each reset alone and all together across an event transfer and across a beat
+       crossing the FIFO (with the abandoned count of each), ``rst_core_n`` at 16 points of a frame's drain, one in
+       each cycle of a bin, each followed by a frame compared from its bin 0, ``rst_core_n`` across the
+       configuration load, and a whole frame whose first trigger comes 17 ``clk_core`` edges after ``rst_core_n``
+       rises
+     - 0.9
    * - ``+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+12``
-     - The same from another random start
-     - 0.5
+     - The same from a random start
+     - 0.9
 
-The seconds are Verilator run times of the RTL on one thread, about 5 s for all twelve runs. The bench also runs in
+The seconds are Verilator run times of the RTL on one thread, about 7 s for all twelve runs. The bench also runs in
 the team's four-state simulator (see ``tools/``) with the clock gate model ``tb/cells/sky130_fd_sc_hd__sdlclkp_4.sv``
-and the kit's SRAM models, where ``workload`` takes 0.5 s and the other runs 0.2 to 0.4 s, build included.
+and the kit's SRAM models, where ``workload`` takes 0.5 s and the other runs 0.2 to 0.9 s, build included.
 
 Review cases
 ------------
@@ -198,6 +207,47 @@ Review cases
    * - Abandoned frames counted by the side that was not reset
      - ``reset_fab``, ``reset_core``, ``reset_min``
 
+Coverage
+--------
+
+The sign-off's coverage check (``signoff run signoff/dph_top.toml --only coverage``) runs the twelve runs above on
+the RTL. They reach 100% of the lines (827 of 827) and 99.4% of the branches (347 of 349), against a bar of 90% for
+each, with no code excluded. The two branches not reached are the arms of the register file's event and
+abandoned-frame handshakes that find the synchronised request still high in their last test. A request held
+across ``presetn`` (``reset_apb``) and the resets across transfers in ``reset_min`` do not reach them.
+
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants from all modules and 20 from the control logic. The runs catch 27 of
+the 30 (26 needed) and 17 of the 20 (14 needed), with one of each proved equivalent and two control mutants set
+aside by rule. The six survivors change nothing that the ports show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Reason
+   * - ``u_peak.result_valid`` inverted in the FIFO storage gate's request
+     - It changes only when the storage clock runs, which no port shows.
+   * - One term of the presum gate's events-pending request inverted
+     - It changes only when the presum clock runs, which no port shows.
+   * - ``u_peak.result_lead`` never reset
+     - A stale value after ``rst_core_n`` holds the FIFO storage gate's request until the peak region's next edge
+       reloads it, before any result.
+   * - ``u_window.part_valid`` never reset
+     - The window region is clocked for the configuration load after every ``rst_core_n``, before the first bin,
+       and that reloads it. ``reset_min`` resets the core in each cycle of a bin and compares the next frame.
+   * - ``u_result_fifo.fab_active_q`` never reset
+     - No run shows a difference, including ``rst_fab_n`` at every FIFO fill level and ``reset_min`` from a start of
+       all ones. The register is reloaded before the ports depend on it.
+   * - Enable register of a coefficient's clock gate never reset
+     - It runs on the free ``pclk``, which gives it at least four edges with no write request during ``presetn``, and
+       the coefficient that it gates is held in reset meanwhile.
+
+A start of all ones does not show these lost resets, because each register is reloaded in reset or before its first
+use.
+
 Limits
 ------
 
@@ -205,6 +255,8 @@ A few rules cannot be told apart at the ports. A column write in the same cycle 
 counts the same as a drain that starts one edge later, so that case is covered by the sweep but not isolated. The
 FIFO's fill is not visible, so after ``rst_core_n`` with no beat of an unfinished frame at the output the abandoned
 count is only bounded to zero or one. The specification gives no number for the fall of the run enable after a
-disable, and ``config`` takes five ``clk_core`` cycles as the latest trigger that may still be accepted. The counter
-saturation at 0xFFFF is not reached. Only the default ``DOPPLER_CMULT`` is simulated, and the model covers the other
-structure.
+disable, and ``config`` takes five ``clk_core`` cycles as the latest trigger that may still be accepted. The
+specification does not say whether a transfer that is pending when ``presetn`` is asserted is recorded after it, so
+``reset_apb`` allows the ignored trigger and the abandoned frame that wait across ``presetn`` to be counted or lost,
+and judges only the saturated count of 255 behind them. The counters' saturation is reached for
+``INVALID_COUNT`` alone. Only the default ``DOPPLER_CMULT`` is simulated, and the model covers the other structure.

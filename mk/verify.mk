@@ -6,7 +6,7 @@ SRAM_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 BENCH_FILES := tb/dph_tb_pkg.sv tb/dph_tb.sv
 CELL_MODELS := tb/cells/sky130_fd_sc_hd__sdlclkp_4.sv
 
-.PHONY: model-test bench bench-build equivalence signoff-function ci views
+.PHONY: model-test bench bench-build equivalence signoff-function ci views signoff
 
 # Quiet run-time copies of the SRAM models, which print every access as shipped
 $(MODEL_DIR)/sram_models.v: $(call content,sram-models,$(wildcard $(SRAM_MODEL_DIR)/sky130_sram_*_1rw1r_32x*_8.v))
@@ -36,7 +36,7 @@ equivalence: $(FLOW_DIR)/3_placed.v
 	$(run_equivalence)
 
 # Run the sign-off's function checks that every landing must pass
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dph_top.function
@@ -72,3 +72,20 @@ views: flow/views.tcl constraints/func.sdc constraints/shift.sdc
 	  $(call run_views,$$corner,$$rc) || exit 1; \
 	done
 	ls -l $(VIEW_DIR)
+
+# Rebuild every stage to GDS, then run the whole sign-off and the project's own checks, each to its end
+SIGNOFF_OUT ?= build/signoff/dph_top
+OWN_CHECKS ?= checks-test scan-sim xcheck clock-report idle-power
+
+signoff: gds
+	@passed=0; failed=0; \
+	echo "signoff: whole run into $(SIGNOFF_OUT)"; \
+	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff: the sign-off command FAILED"; fi; \
+	for step in $(OWN_CHECKS) views; do \
+	  echo "signoff: make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -152,7 +152,8 @@ def case_reset_apb(rng):
                         shots=plain_shots(128 + 60, frame_gap=240, shots_per_frame=128))
     second = model.Phase(length=24, presum=8, coefficients=random_coefficients(rng), seed=82,
                          shots=plain_shots(128))
-    silent = model.Phase(length=256, presum=16, seed=83, shots=[model.Shot(gap=4, window_invalid=True)])
+    silent = model.Phase(length=256, presum=16, seed=83,
+                         shots=[model.Shot(gap=4, ignored_at=249), model.Shot(window_invalid=True)])
     return [first, second, silent]
 
 
