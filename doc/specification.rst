@@ -382,7 +382,8 @@ event is lost however close together they come. Each transfer carries the number
 transfer (8 bits each, saturating). The logic that holds them keeps its clock on until the acknowledge has returned.
 The ``pclk`` side adds each count to its counter and sets the sticky flag of any kind with a non-zero count. A reset of
 either domain returns its half of the handshake to idle, and no transfer is recorded for a request that the reset
-removed.
+removed. A request that is already high when the ``pclk`` side leaves reset may have been recorded before the reset,
+so it is acknowledged and not recorded. Its events are lost with the counters that ``presetn`` cleared.
 
 .. list-table::
    :header-rows: 1
