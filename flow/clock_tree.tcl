@@ -5,11 +5,13 @@ read_db $flow_dir/3_placed.odb
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
+
 set dbu [$block getDefUnits]
 
 # clock cells
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set branch_cell sky130_fd_sc_hd__clkbuf_16
+set feed_cell sky130_fd_sc_hd__clkbuf_4
 set spine_step 3000.0
 set regional_gates {u_gate_bank_0 u_gate_bank_1 u_gate_bank_2 u_gate_bank_3 u_gate_bank_4 u_gate_bank_5 u_gate_bank_6
   u_gate_bank_7 u_gate_window u_gate_fft_a u_gate_fft_b u_gate_peak u_gate_fifo}
@@ -49,7 +51,7 @@ set clock_cells {}
 
 # Move each gate and its enable register to the middle of the registers that it clocks. The placer spreads a
 # region away from the site that the floorplan gave its gate, and a gate far from its registers lengthens its local tree.
-foreach name [concat $regional_gates u_gate_presum] {
+foreach name [concat $regional_gates u_gate_presum u_gate_fab] {
   set gate [$block findInst $name.u_cell]
   set enable [$block findInst [get_full_name [get_cells $name.enable_q*]]]
   set xs {}
@@ -70,6 +72,24 @@ foreach name [concat $regional_gates u_gate_presum] {
 
 # Put a buffer on every data port, so that no port meets logic directly.
 buffer_ports -inputs -outputs
+
+# Buffer the scan controls by hand beside their pins, since buffer_ports skips inputs under case analysis and both
+# switch in the shift mode.
+foreach port {scan_en test_mode} {
+  set pin_box [[$block findBTerm $port] getBBox]
+  insert_buffer -net [get_nets $port] -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name input_$port -net_name ${port}_buffered \
+    -location [list [expr {[$pin_box xMin] / $dbu + 8}] [expr {[$pin_box yMin] / $dbu}]]
+}
+
+# Keep the nets between the data ports and their buffers as they are. Repair otherwise buffers a port net again
+# far from its pin, and the long wire from the pin breaks the slew limit and the antenna rule.
+set port_nets {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in {clk_core pclk clk_fab}} continue
+  lappend port_nets [get_nets -of_objects $port]
+}
+set_dont_touch $port_nets
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
@@ -96,15 +116,15 @@ puts "clock: [llength $free_pins] free-running sinks, [llength $gate_pins] regio
 
 # Split the root beside the pin: the trunk gate stays on the port's net, the rest goes behind one root buffer.
 lassign [inst_centre $trunk_gate] root_x root_y
-set free_root [clock_cell $trunk_cell clock_free_root [expr {$root_x + 10}] $root_y \
+set free_root [clock_cell $feed_cell clock_free_root [expr {$root_x + 10}] $root_y \
   [concat $free_pins [list [$presum_gate findITerm CLK]]]]
 
 # Feed the presum gate from the free-running root through its own cell, where its padding will go.
 lassign [inst_centre $presum_gate] x y
-set presum_feed [clock_cell $branch_cell clock_presum_feed [expr {$x - 10}] $y [list [$presum_gate findITerm CLK]]]
+set presum_feed [clock_cell $feed_cell clock_presum_feed [expr {$x - 10}] $y [list [$presum_gate findITerm CLK]]]
 
 # Hang the free-running registers behind one cell of their own, where their padding will go.
-set free_feed [clock_cell $trunk_cell clock_free_feed [expr {$root_x + 20}] $root_y $free_pins]
+set free_feed [clock_cell $feed_cell clock_free_feed [expr {$root_x + 20}] $root_y $free_pins]
 
 # Group the gates by halving them by their places until a group spans at most one branch.
 proc group_gates {pins} {
@@ -146,26 +166,50 @@ foreach side {west east} sign {-1 1} {
   lappend trunk_nets [output_net $inst]
   lappend half_pins [input_pin $inst]
 }
-set hub [clock_cell $trunk_cell clock_hub $hub_x $centre_y $half_pins]
-lappend trunk_nets [output_net $hub]
 puts [format "clock: trunk hub at %.0f %.0f" $hub_x $centre_y]
 
-# Run the trunk from the gate to the hub, the first buffer beside the gate and the rest a step apart.
+# Run the trunk from the gate straight to the two hub drivers, the first buffer beside the gate and the rest a step
+# apart. A cell at the hub that only split the wire cost a whole stage of insertion.
 set stages [expr {max(1, int(ceil(($hub_x - $root_x) / $spine_step)))}]
-set next_pin [input_pin $hub]
+set next_pins $half_pins
 for {set index $stages} {$index >= 1} {incr index -1} {
   set x [expr {$root_x + 10 + ($index - 1) * ($hub_x - $root_x) / $stages}]
-  set inst [clock_cell $trunk_cell clock_spine_$index $x $centre_y [list $next_pin]]
+  set inst [clock_cell $trunk_cell clock_spine_$index $x $centre_y $next_pins]
   lappend trunk_nets [output_net $inst]
-  set next_pin [input_pin $inst]
+  set next_pins [list [input_pin $inst]]
 }
 lappend trunk_nets $trunk_net
 
-# Feed the trunk-only registers from the hub, where their padding will go.
-set trunk_only_feed [clock_cell $trunk_cell clock_trunk_only_feed $hub_x [expr {$centre_y - 10}] $trunk_only_pins]
-set feed_pin [input_pin $trunk_only_feed]
-$feed_pin disconnect
-$feed_pin connect [output_net $hub]
+# Tap the trunk-only registers from the nearest spine or branch cell, each group behind a feed of its own where its
+# padding will go. One tree along the whole strip would reach every register late.
+set taps [lmap net $trunk_nets { if {$net eq $trunk_net} continue; set net }]
+set tap_groups {}
+foreach iterm $trunk_only_pins {
+  lassign [inst_centre [$iterm getInst]] x y
+  set best ""
+  set best_distance 1e9
+  foreach net $taps {
+    set driver [lindex [lmap pin [$net getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0]
+    lassign [inst_centre [$driver getInst]] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance < $best_distance} { set best $net; set best_distance $distance }
+  }
+  dict lappend tap_groups $best $iterm
+}
+set trunk_only_feeds {}
+set index 0
+dict for {net pins} $tap_groups {
+  set xs [lmap iterm $pins { lindex [inst_centre [$iterm getInst]] 0 }]
+  set ys [lmap iterm $pins { lindex [inst_centre [$iterm getInst]] 1 }]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set feed [clock_cell $branch_cell clock_trunk_only_feed_[incr index] $x $y $pins]
+  set feed_pin [input_pin $feed]
+  $feed_pin disconnect
+  $feed_pin connect $net
+  lappend trunk_only_feeds $feed
+  puts [format "clock: trunk-only feed %d at %.0f %.0f taps %s for %d registers" $index $x $y [$net getName] [llength $pins]]
+}
 
 # legalise the new cells
 detailed_placement
@@ -198,11 +242,13 @@ proc pad_pin {iterm target name} {
 set_propagated_clock [all_clocks]
 set delay_steps {sky130_fd_sc_hd__clkdlybuf4s50_1 0.9 sky130_fd_sc_hd__clkbuf_2 0.25 sky130_fd_sc_hd__clkbuf_1 0.12}
 
-# Balance the gates: pad each gate clock pin up to the latest one, the presum gate included.
+# Balance the gates: pad each gate clock pin up to 0.15 ns short of the latest one, the presum gate included. The
+# estimate reads the gates fed over long trunk wires 0.25 to 0.3 ns later than extraction, and those behind padding
+# cells only 0.1 ns later, so padding up to the latest pushed the padded gates past the others once routed.
 estimate_parasitics -placement
 set gate_arrivals {}
 foreach iterm $gate_pins { dict set gate_arrivals $iterm [arrival $iterm] }
-set target [tcl::mathfunc::max {*}[dict values $gate_arrivals]]
+set target [expr {[tcl::mathfunc::max {*}[dict values $gate_arrivals]] - 0.15}]
 puts [format "clock: gate arrivals %.3f to %.3f ns before padding" [tcl::mathfunc::min {*}[dict values $gate_arrivals]] $target]
 foreach iterm [concat $gate_pins [list [$presum_gate findITerm CLK]]] {
   set name [string map {.u_cell ""} [[$iterm getInst] getName]]
@@ -217,8 +263,10 @@ foreach iterm [concat $gate_pins [list [$presum_gate findITerm CLK]]] {
 }
 
 # Put the registers that pclk and clk_fab reach directly behind a feed of their own, beside their gates, where their
-# padding will go.
+# padding will go, and drive the feed and the gates from a root cell beside the pin. Without it the port's weak driver
+# meets the wire to the first cell of the tree.
 set other_groups {}
+set other_roots {}
 foreach clock {pclk clk_fab} {
   set net [$block findNet $clock]
   set direct {}
@@ -232,17 +280,24 @@ foreach clock {pclk clk_fab} {
     }
   }
   lassign [inst_centre [[lindex $direct 0] getInst]] x y
-  set feed [clock_cell $branch_cell clock_${clock}_feed $x $y $direct]
+  set feed [clock_cell $feed_cell clock_${clock}_feed $x $y $direct]
   dict set other_groups $clock [concat [list [output_net $feed]] $gated]
+  set pin_box [[$block findBTerm $clock] getBBox]
+  set root [clock_cell $trunk_cell clock_${clock}_root [expr {[$pin_box xMin] / $dbu - 10}] [expr {[$pin_box yMin] / $dbu}] \
+    [net_loads $net]]
+  dict set other_roots $clock [output_net $root]
 }
 
 # Build the local trees below every gate and feed, and the pclk and clk_fab trees, with the tree builder. Each net
 # behind a gate gets a tree only if it is listed, and the tree builder leaves the balance between them to the padding
 # below.
-set local_nets [list [output_net $free_feed] [output_net $trunk_only_feed] [[$presum_gate findITerm GCLK] getNet]]
+set local_nets [concat [list [output_net $free_feed]] [lmap feed $trunk_only_feeds { output_net $feed }] \
+  [list [[$presum_gate findITerm GCLK] getNet]]]
 foreach iterm $gate_pins { lappend local_nets [[[$iterm getInst] findITerm GCLK] getNet] }
 set tree_nets [lmap net $local_nets { $net getName }]
-foreach clock {pclk clk_fab} { lappend tree_nets $clock {*}[lmap net [dict get $other_groups $clock] { $net getName }] }
+foreach clock {pclk clk_fab} {
+  lappend tree_nets [[dict get $other_roots $clock] getName] {*}[lmap net [dict get $other_groups $clock] { $net getName }]
+}
 clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none -max_skew 0.1 -no_tree_balance -no_timing \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
@@ -255,6 +310,7 @@ proc leaf_arrivals {net} {
     set pending [lassign $pending net]
     foreach iterm [net_loads $net] {
       set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4"} continue
       set output [$inst findITerm X]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet]; continue }
       set time [arrival $iterm]
@@ -277,16 +333,24 @@ proc report_leaves {nets} {
   return $middles
 }
 
-# Pad the roots of a family of trees until each middle arrival meets that of the latest.
-proc balance_leaves {nets} {
+# Pad the roots of a family of trees until each middle arrival meets that of the latest, or comes 0.15 ns short of it
+# for the trees that reach it through padding cells alone, which the estimate reads nearly as extraction does, while
+# it reads the others late. A large buffer always drives the tree itself, so that no small delay cell meets the wire of
+# a whole tree.
+proc balance_leaves {nets {short_nets {}}} {
   set middles [report_leaves $nets]
-  set target [tcl::mathfunc::max {*}[dict values $middles]]
-  dict for {net middle} $middles {
+  set latest [tcl::mathfunc::max {*}[dict values $middles]]
+  foreach net $nets {
+    set middle [dict get $middles $net]
+    set target [expr {$net in $short_nets ? $latest - 0.15 : $latest}]
     set count 0
-    if {$target - $middle > 0.2} {
+    if {$target - $middle > 0.7 * [lindex $::delay_steps end]} {
       set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
       lassign [inst_centre [$driver getInst]] x y
       clock_cell $::branch_cell clock_leaf_pad[incr ::pad_count] $x $y [net_loads $net]
+      estimate_parasitics -placement
+      lassign [leaf_arrivals $net] low high
+      set middle [expr {($low + $high) / 2}]
     }
     while {$count < 12} {
       set late [expr {$target - $middle}]
@@ -305,7 +369,7 @@ proc balance_leaves {nets} {
 }
 # Pad the local trees of clk_core to one leaf latency, then those of pclk and of clk_fab.
 set pad_count 0
-balance_leaves $local_nets
+balance_leaves $local_nets [list [output_net $free_feed] [[$presum_gate findITerm GCLK] getNet]]
 foreach clock {pclk clk_fab} { balance_leaves [dict get $other_groups $clock] }
 
 # legalise and hold the hand-placed clock cells
@@ -325,7 +389,7 @@ report_worst_slack -min
 
 # repair setup and hold at both corners
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_design
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 detailed_placement

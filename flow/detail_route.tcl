@@ -5,15 +5,28 @@ read_db $flow_dir/5_global_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
+
+# Free the scan controls, which both modes hold constant, so that repair also keeps their nets within the slew limit
+# that sign-off checks on them. Neither has a port delay in this mode, so no path through them is timed.
+unset_case_analysis [get_ports {test_mode scan_en}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # route
 detailed_route -output_drc $flow_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 
 # Repair antennas once more on the detailed wires and route the changed nets again. The router's own check passes
-# long met4 nets that the sign-off check finds up to a quarter over the ratio.
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+# long met4 nets that the sign-off check finds up to a quarter over the ratio. Keep the new diodes clear of the tie
+# cells, whose poly contacts break the npc spacing rule beside them.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
+detailed_placement
 detailed_route -output_drc $flow_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+
+# Repair slew, setup and hold on the extracted wires with the kit's worst-case rules, keeping a fifth of the slew limit
+# in hand. Long scan, reset and port nets came out up to 0.45 ns over the limit against the estimates of the routes.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+repair_routed_timing -extract_args [list -ext_model_file $rules] -design_args {-slew_margin 20 -cap_margin 10} \
+  -setup_margin 0.05 -hold_margin 0.03
 write_db $flow_dir/5_route.odb
 
 # fill the rows and tie the new cells to the supplies

@@ -7,6 +7,10 @@ read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Free the scan controls, which both modes hold constant, so that repair also keeps their nets within the slew limit
+# that sign-off checks on them.
+unset_case_analysis [get_ports {test_mode scan_en}]
+
 # Time on the sign-off parasitics where a sign-off run has left them, else on the global routes.
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 set spef_read 0
@@ -32,7 +36,8 @@ repair_timing -hold -hold_margin 0.03
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
+detailed_placement
 detailed_route -output_drc $flow_dir/7_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 
 # fill and check

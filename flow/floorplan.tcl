@@ -49,23 +49,21 @@ foreach box $channel_boxes {
   [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
 }
 
-# Keep the input, the sequencer and the presum at the west end beside the presum gate and the
-# trunk gate. Left free, the placer pulls the sequencer towards the banks and stretches the presum tree and the
-# free-running tree across the strip.
-set west_units {u_input.* u_sequencer.* u_presum.* u_reset_sync_core.*}
-set west_region [odb::dbRegion_create $block west_end]
-set west_edge [expr {round([lindex [lsearch -inline -exact -index 0 $macro_places {u_bank_0.*u_macro}] 2] * $dbu) - round($macro_halo * $dbu)}]
-set core [$block getCoreArea]
-odb::dbBox_create $west_region [$core xMin] [$core yMin] $west_edge [$core yMax]
-set west_group [odb::dbGroup_create $west_region west_end]
-set members 0
-foreach pattern $west_units {
-  foreach cell [get_cells -quiet $pattern] {
-    $west_group addInst [$block findInst [get_full_name $cell]]
-    incr members
+# Keep the registers of the units that the floorplan places in their regions.
+foreach unit_region $unit_regions {
+  lassign $unit_region name x1 y1 x2 y2 patterns
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach pattern $patterns {
+    foreach cell [get_cells -quiet $pattern] {
+      $group addInst [$block findInst [get_full_name $cell]]
+      incr members
+    }
   }
+  puts [format "floorplan: %d cells kept in %s, x %.0f to %.0f um" $members $name $x1 $x2]
 }
-puts "floorplan: $members cells kept west of [expr {$west_edge / $dbu}] um"
 
 # pins
 source $flow_dir/pin_places.tcl

@@ -5,6 +5,10 @@ read_db $flow_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
+
+# Free the scan controls, which both modes hold constant, so that repair also keeps their nets within the slew limit
+# that sign-off checks on them. Neither has a port delay in this mode, so no path through them is timed.
+unset_case_analysis [get_ports {test_mode scan_en}]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -33,15 +37,17 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair on the routes, keeping a fifth of the slew limit in hand for the extracted wires, then protect the long nets
-# from antennas.
-repair_design -slew_margin 20
+# Repair on the routes, keeping a quarter of the slew limit in hand for the extracted wires, then protect the long nets
+# from antennas with half the ratio in hand, since the sign-off check reads long met4 nets up to a quarter over the
+# router's own.
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
+detailed_placement
 check_placement -verbose
 
 # timing after repair

@@ -17,6 +17,10 @@ BANKS_PER_ROW = 4
 HALO = 10.0
 EAST_END_SHARE = 450.0 / 5100.0
 DOPPLER_REGIONS = ["drain", "window", "fft_a", "fft_b", "peak"]
+WEST_UNITS = ["u_input", "u_sequencer", "u_presum", "u_reset_sync_core", "u_core_control"]
+EAST_UNITS = ["u_regs", "u_reset_sync_pclk"]
+BANK_BAND = 60.0
+PIN_STRIP = 30.0
 GATE_OFFSET = 20.0
 
 
@@ -84,11 +88,26 @@ def main():
     gates["u_gate_fifo"] = [(east_start + core_right) / 2, centre_y]
     gates["u_gate_fab"] = [core_right - GATE_OFFSET, centre_y + GATE_OFFSET]
     hub = [(core_left + core_right) / 2, centre_y]
+
+    # Hold the registers of the west-end units, of each bank, of the window and of the register file where the plan puts
+    # them. Left free, the placer spreads a bank's registers over two macro widths, pulls the register file in among
+    # the banks and stretches every tree that clocks them. A region holds only the named registers, since synthesis
+    # leaves the logic unnamed, and the placer closes it to all other cells, so each bank's band is kept narrow and the
+    # end regions leave a strip along the pin edges for the port buffers.
+    regions = [["west_end", core_left + PIN_STRIP, core_bottom, first_x - HALO, core_top, WEST_UNITS]]
+    for index, bank in enumerate(macros[:2 * BANKS_PER_ROW]):
+        north = bank["orientation"] == "MX"
+        low = bank["y"] - HALO - BANK_BAND if north else bank["y"] + bank["height"] + HALO
+        regions.append([f"bank_{index}", bank["x"], low, bank["x"] + bank["width"], low + BANK_BAND, [f"u_bank_{index}"]])
+    channel_bottom = core_bottom + bank_height + HALO
+    channel_top = core_top - bank_height - HALO
+    regions.append(["window", doppler_west, channel_bottom, doppler_west + 2 * slot, channel_top, ["u_window"]])
+    regions.append(["east_end", east_start, core_bottom, core_right - PIN_STRIP, core_top, EAST_UNITS])
     print(f"macros: banks from x {first_x:.2f} to {bank_east:.2f} um, presum at {presum_x:.2f} lifted {lift:.2f} um, "
           f"{len(channels)} channels, {len(gates)} gate sites")
 
     # outputs for the stage scripts and the checks
-    plan.update({"macros": macros, "channels": channels, "gates": gates, "hub": hub, "halo": HALO})
+    plan.update({"macros": macros, "channels": channels, "gates": gates, "hub": hub, "halo": HALO, "regions": regions})
     json.dump(plan, open(os.path.join(flow_dir, "floorplan.json"), "w"), indent=1)
     with open(os.path.join(flow_dir, "macro_places.tcl"), "w") as out:
         out.write(f"set macro_halo {HALO}\n")
@@ -101,6 +120,9 @@ def main():
         out.write("}\nset gate_sites {\n")
         for name, (x, y) in gates.items():
             out.write(f"  {{{name} {x:.3f} {y:.3f}}}\n")
+        out.write("}\nset unit_regions {\n")
+        for name, x1, y1, x2, y2, units in regions:
+            out.write(f"  {{{name} {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} {{{' '.join(unit + '.*' for unit in units)}}}}}\n")
         out.write("}\n")
 
 

@@ -6,7 +6,7 @@ SRAM_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 BENCH_FILES := tb/dph_tb_pkg.sv tb/dph_tb.sv
 CELL_MODELS := tb/cells/sky130_fd_sc_hd__sdlclkp_4.sv
 
-.PHONY: model-test bench bench-build equivalence signoff-function ci views signoff
+.PHONY: model-test bench bench-build equivalence signoff-function ci views signoff readme-picture
 
 # Quiet run-time copies of the SRAM models, which print every access as shipped
 $(MODEL_DIR)/sram_models.v: $(call content,sram-models,$(wildcard $(SRAM_MODEL_DIR)/sky130_sram_*_1rw1r_32x*_8.v))
@@ -89,3 +89,9 @@ signoff: gds
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Draw the small picture of the routed layout that the README shows
+readme-picture:
+	test -f $(FLOW_DIR)/6_final.def
+	FLOW_DIR=$(FLOW_DIR) PICTURE_STAGE=6_final PICTURE_RESOLUTION=5.0 PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1
