@@ -47,6 +47,19 @@ def test_idle_power_refuses_foreign_activity():
                 "driven nets have activity")
 
 
+def test_floorplan_check_sees_bad_layout():
+    # Bad input: tests/cases/floorplan_bad.def, a die of the wrong shape with pins on a long edge and no chains.
+    command = [sys.executable, "scripts/check_floorplan.py", "--floorplan", "tests/cases/floorplan_bad.def",
+               "--placed", "tests/cases/floorplan_bad.def"]
+    print("running " + " ".join(command), flush=True)
+    done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
+    lines = (done.stdout + done.stderr).splitlines()
+    for line in lines:
+        print("  | " + line)
+    assert done.returncode != 0, "the check passed on its bad input"
+    assert lines and lines[-1].startswith("check_floorplan:") and lines[-1].endswith("failed"), "no failure count"
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 if __name__ == "__main__":
