@@ -29,37 +29,40 @@ eco: $(FLOW_DIR)/7_eco.def
 $(MACRO_LIBS) $(MACRO_LEFS) &:
 	python3 flow/macro_views.py $(FLOW_DIR)/macros
 
-$(FLOW_DIR)/synth.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(MACRO_LIBS) $(MACRO_LEFS)
+# Each stage depends on the content of its inputs through a stamp, so that a touched file redoes nothing.
+FLOW_STAMP = $(subst /,_,$(FLOW_DIR))
+
+$(FLOW_DIR)/synth.v: $(call content,$(FLOW_STAMP)-synth,$(RTL_FILES) constraints/func.sdc tools/synth.tcl $(MACRO_LIBS) $(MACRO_LEFS))
 	mkdir -p $(FLOW_DIR)
 	$(run_synthesis)
 
-$(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/synth.v flow/floorplan.py flow/macros.py flow/pins.py flow/floorplan.tcl flow/settings.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/gate_places.tcl flow/floorplan_checks.tcl
+$(FLOW_DIR)/1_floorplan.def: $(call content,$(FLOW_STAMP)-floorplan,$(FLOW_DIR)/synth.v flow/floorplan.py flow/macros.py flow/pins.py flow/floorplan.tcl flow/settings.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/gate_places.tcl flow/floorplan_checks.tcl)
 	python3 flow/floorplan.py $(FLOW_DIR)
 	python3 flow/macros.py $(FLOW_DIR)
 	python3 flow/pins.py $(FLOW_DIR)
 	$(call run_stage,floorplan)
 
-$(FLOW_DIR)/2_global.def: $(FLOW_DIR)/1_floorplan.def flow/global_place.tcl flow/scan_stitch.tcl constraints/func.sdc
+$(FLOW_DIR)/2_global.def: $(call content,$(FLOW_STAMP)-global,$(FLOW_DIR)/1_floorplan.def flow/global_place.tcl flow/scan_stitch.tcl constraints/func.sdc)
 	$(call run_stage,global_place)
 
-$(FLOW_DIR)/3_placed.def: $(FLOW_DIR)/2_global.def flow/detail_place.tcl
+$(FLOW_DIR)/3_placed.def: $(call content,$(FLOW_STAMP)-placed,$(FLOW_DIR)/2_global.def flow/detail_place.tcl)
 	$(call run_stage,detail_place)
 
-$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/3_placed.def flow/clock_tree.tcl
+$(FLOW_DIR)/4_cts.def: $(call content,$(FLOW_STAMP)-cts,$(FLOW_DIR)/3_placed.def flow/clock_tree.tcl flow/reset_tree.tcl constraints/func.sdc)
 	$(call run_stage,clock_tree)
 
-$(FLOW_DIR)/5_global_route.def: $(FLOW_DIR)/4_cts.def flow/global_route.tcl
+$(FLOW_DIR)/5_global_route.def: $(call content,$(FLOW_STAMP)-global-route,$(FLOW_DIR)/4_cts.def flow/global_route.tcl)
 	$(call run_stage,global_route)
 
-$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/5_global_route.def flow/detail_route.tcl
+$(FLOW_DIR)/6_final.def: $(call content,$(FLOW_STAMP)-route,$(FLOW_DIR)/5_global_route.def flow/detail_route.tcl)
 	$(call run_stage,detail_route)
 
 # Merge the cell and SRAM layouts into the routed DEF.
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
+$(FLOW_DIR)/6_final.gds: $(call content,$(FLOW_STAMP)-gds,$(FLOW_DIR)/6_final.def flow/gds.py)
 	python3 flow/gds.py $(FLOW_DIR) $(FLOW_DIR)/6_final.def $@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
 
 # Repair the routed layout once more, on the sign-off parasitics in ECO_SPEF_DIR where given.
-$(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/6_final.def flow/eco.tcl
+$(FLOW_DIR)/7_eco.def: $(call content,$(FLOW_STAMP)-eco,$(FLOW_DIR)/6_final.def flow/eco.tcl)
 	$(call run_stage,eco)
 
 # Check the floorplan and scan targets on the legalised placement.

@@ -51,7 +51,9 @@ set clock_cells {}
 
 # Move each gate and its enable register to the middle of the registers that it clocks. The placer spreads a
 # region away from the site that the floorplan gave its gate, and a gate far from its registers lengthens its local tree.
+# The bank gates stay in the gaps beside their macros, since the middle of their registers lies over the macro.
 foreach name [concat $regional_gates u_gate_presum u_gate_fab] {
+  if {[string match u_gate_bank_* $name]} continue
   set gate [$block findInst $name.u_cell]
   set enable [$block findInst [get_full_name [get_cells $name.enable_q*]]]
   set xs {}
@@ -69,6 +71,9 @@ foreach name [concat $regional_gates u_gate_presum u_gate_fab] {
   $enable setLocation [expr {round(($x - 6.0) * $dbu)}] [expr {round($y * $dbu)}]
   puts [format "clock: %s moved to %.0f %.0f beside its %d registers" $name $x $y [llength $xs]]
 }
+
+# Build the core reset tree once the enable registers beside the gates have their places.
+source flow/reset_tree.tcl
 
 # Put a buffer on every data port, so that no port meets logic directly.
 buffer_ports -inputs -outputs
@@ -211,6 +216,26 @@ dict for {net pins} $tap_groups {
   puts [format "clock: trunk-only feed %d at %.0f %.0f taps %s for %d registers" $index $x $y [$net getName] [llength $pins]]
 }
 
+# Split each bank's tree into a write side in its outer channel, with the macro's write clock, and a read side in the
+# centre channel, each behind a feed of its own beside the gate, so that the gate drives no long wire. One tree round
+# the macro reached its far side late, and every other tree was padded to it.
+set bank_feeds {}
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  if {![string match u_gate_bank_* [$gate getName]]} continue
+  set bank [string map {u_gate_ u_ .u_cell ""} [$gate getName]]
+  set sides {}
+  foreach load [net_loads [[$gate findITerm GCLK] getNet]] {
+    set write [expr {[string match $bank.write_* [[$load getInst] getName]] || [[$load getMTerm] getName] eq "clk0"}]
+    dict lappend sides [expr {$write ? "write" : "read"}] $load
+  }
+  lassign [inst_centre $gate] x y
+  dict for {side pins} $sides {
+    lappend bank_feeds [clock_cell $branch_cell clock_${bank}_${side}_feed $x $y $pins]
+    puts [format "clock: %s %s feed at %.0f %.0f for %d sinks" $bank $side $x $y [llength $pins]]
+  }
+}
+
 # legalise the new cells
 detailed_placement
 foreach inst $clock_cells { $inst setPlacementStatus FIRM }
@@ -293,7 +318,11 @@ foreach clock {pclk clk_fab} {
 # below.
 set local_nets [concat [list [output_net $free_feed]] [lmap feed $trunk_only_feeds { output_net $feed }] \
   [list [[$presum_gate findITerm GCLK] getNet]]]
-foreach iterm $gate_pins { lappend local_nets [[[$iterm getInst] findITerm GCLK] getNet] }
+foreach iterm $gate_pins {
+  if {[string match u_gate_bank_* [[$iterm getInst] getName]]} continue
+  lappend local_nets [[[$iterm getInst] findITerm GCLK] getNet]
+}
+lappend local_nets {*}[lmap feed $bank_feeds { output_net $feed }]
 set tree_nets [lmap net $local_nets { $net getName }]
 foreach clock {pclk clk_fab} {
   lappend tree_nets [[dict get $other_roots $clock] getName] {*}[lmap net [dict get $other_groups $clock] { $net getName }]

@@ -15,7 +15,7 @@ SITE_WIDTH = 0.46
 ROW_HEIGHT = 2.72
 GCELL = 6.9
 BANK_HEIGHT = 416.54
-OUTER_CHANNEL = 45.0
+EDGE_MARGIN = 45.0
 SIDE_MARGIN = 10.0
 
 
@@ -65,15 +65,17 @@ def main():
     core_area = (cell_area + macro_area) / UTILISATION
     print(f"floorplan: cells {cell_area:.0f} um2 ({flops} scan flops), macros {macro_area:.0f} um2, core {core_area:.0f} um2")
 
-    # Put the core's bottom edge where the south banks' top edges fall just above a routing cell boundary, about 0.8 um.
-    bottom_rows = round(OUTER_CHANNEL / ROW_HEIGHT)
+    # Put the core's bottom edge where the south banks' top edges, whole routing cells above it, fall just above a routing
+    # cell boundary, about 0.8 um.
+    bottom_rows = round(EDGE_MARGIN / ROW_HEIGHT)
     candidates = [k for k in range(bottom_rows - 4, bottom_rows + 5) if align_to_gcell(k * ROW_HEIGHT + BANK_HEIGHT, 0.8, 0.4)]
     if not candidates:
         sys.exit("floorplan: no bottom margin puts the south banks on the routing grid")
-    bottom_rows = min(candidates, key=lambda k: abs(k * ROW_HEIGHT - OUTER_CHANNEL))
+    bottom_rows = min(candidates, key=lambda k: abs(k * ROW_HEIGHT - EDGE_MARGIN))
     core_bottom = round(bottom_rows * ROW_HEIGHT, 3)
 
-    # Pick the row count nearest the height that gives a 4:1 die around the core that puts the core's top edge, where the north banks end, on the same grid.
+    # Pick the row count nearest the height that gives a 4:1 die around the core that puts the core's top edge on the
+    # same grid, and with it the north banks' outer edges, whole routing cells below.
     core_left = math.ceil(SIDE_MARGIN / SITE_WIDTH) * SITE_WIDTH
     linear = 2 * ASPECT * core_bottom - 2 * core_left
     height = (-linear + math.sqrt(linear * linear + 4 * ASPECT * core_area)) / (2 * ASPECT)

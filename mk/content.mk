@@ -7,7 +7,7 @@ STAMP_DIR ?= build/stamps
 content = $(STAMP_DIR)/$(1).sha256$(eval $(call content_rule,$(1),$(2)))
 
 define content_rule
-$(STAMP_DIR)/$(1).sha256: FORCE
+$(STAMP_DIR)/$(1).sha256: $(2) FORCE
 	@mkdir -p $(STAMP_DIR)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi

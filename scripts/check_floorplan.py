@@ -16,6 +16,8 @@ WEST = ["clk_core", "rst_core_n", "smp_", "scan_en", "test_mode", "scan_core_"]
 EAST = ["pclk", "presetn", "apb_", "irq", "clk_fab", "rst_fab_n", "axis_", "scan_pclk_", "scan_fab_"]
 ROUTING_LAYERS = ["met1", "met2", "met3", "met4"]
 BANK_GAP = 60.0
+# Write ports face an outer channel of at least 45 um inside the core, wide enough for rows and diodes
+OUTER_CHANNEL = (45.0, 60.0)
 CORE_CHAINS = 4
 
 failures = []
@@ -95,12 +97,13 @@ def check_macros(components, sizes, core, halo):
         if bank:
             north = int(bank.group(1)) < 4
             wanted = "FS" if north else "N"
-            edge = abs(y + height - core[3]) if north else abs(y - core[1])
-            check(orient == wanted and edge < 0.01 and status in ("FIXED", "FIRM"),
-                  f"{name} {orient} (MX is FS in DEF), {edge:.2f} um from its core edge, {status}")
+            edge = (core[3] - (y + height)) if north else (y - core[1])
+            check(orient == wanted and OUTER_CHANNEL[0] <= edge <= OUTER_CHANNEL[1] and status in ("FIXED", "FIRM"),
+                  f"{name} {orient} (MX is FS in DEF), outer channel {edge:.2f} um to its core edge, {status}")
         elif name.startswith("u_presum."):
-            check(orient == "N" and abs(y - core[1]) < 6.9 and status in ("FIXED", "FIRM"),
-                  f"{name} {orient} on the south edge, {status}")
+            edge = y - core[1]
+            check(orient == "N" and OUTER_CHANNEL[0] <= edge <= OUTER_CHANNEL[1] and status in ("FIXED", "FIRM"),
+                  f"{name} {orient} on the south side, outer channel {edge:.2f} um, {status}")
         else:
             check(False, f"{name} is no known macro")
     for row_start in (0, 4):
