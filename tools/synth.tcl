@@ -11,7 +11,9 @@ foreach view $option(-macro_libs) { read_liberty $view }
 read_lef -tech $cell_root/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef $cell_root/lef/sky130_fd_sc_hd.lef
 foreach view $option(-macro_lefs) { read_lef $view }
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+# Leave out and2_0, whose poly-cut shape lies within the npc.2 spacing of an abutting o21ai_0 or and2_0 on the
+# left, which the layout decks flag and the router does not see.
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # Keep every register of the text under its own name and polarity, so that sign-off can pair them with the RTL.
 set_register_policy keep
