@@ -14,7 +14,9 @@ foreach name $macro_names {
   read_liberty -corner slow $flow_dir/macros/$name.lib
   read_liberty -corner fast $flow_dir/macros/$name.lib
 }
-set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+# Leave out and2_0, whose poly-cut shape lies within the npc.2 spacing of an abutting o21ai_0 or and2_0 on the
+# left, which the layout decks flag and the router does not see.
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # placement and routing settings
 set site unithd
