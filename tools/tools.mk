@@ -69,3 +69,33 @@ define run_views
 	FLOW_DIR=$(FLOW_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(1) VIEW_RC=$(2) VIEW_LAYOUT=$(VIEW_LAYOUT) \
 	  $(PNR_TOOL) -threads $(THREADS) -exit -no_init flow/views.tcl > $(VIEW_DIR)/views.$(1).log 2>&1
 endef
+
+# Check the antennas of a routed DEF with OpenROAD; ANTENNA_DEF names the layout and ANTENNA_OUT the report and list.
+ANTENNA_CHECK = FLOW_DIR=$(FLOW_DIR) openroad -threads $(THREADS) -exit -no_init flow/antenna_check.tcl
+
+# Check the routed layout, then repair it and check again, up to ECO_ROUNDS times. A round puts diodes on the pins
+# that the last check listed, and the rounds end once the check is clean or finds no fewer pins.
+ECO_ROUNDS ?= 3
+
+define run_eco
+	rm -f $(FLOW_DIR)/7_eco_antenna_* $(FLOW_DIR)/eco.*.log
+	ANTENNA_DEF=$(FLOW_DIR)/6_final.def ANTENNA_OUT=$(FLOW_DIR)/7_eco_antenna_0 $(ANTENNA_CHECK) \
+	  > $(FLOW_DIR)/7_eco_antenna_0.log 2>&1 || (tail -20 $(FLOW_DIR)/7_eco_antenna_0.log; exit 1)
+	@grep '^antenna:' $(FLOW_DIR)/7_eco_antenna_0.log
+	@input=6_final; before=$$(wc -l < $(FLOW_DIR)/7_eco_antenna_0.txt); \
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  echo "eco: round $$round on $$input, $$before pins to protect"; \
+	  FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ECO_ROUND=$$round ECO_INPUT=$$input \
+	    ECO_VIOLATIONS=$(FLOW_DIR)/7_eco_antenna_$$((round - 1)).txt \
+	    $(PNR_TOOL) -threads $(THREADS) -exit -no_init flow/eco.tcl > $(FLOW_DIR)/eco.$$round.log 2>&1 \
+	    || { tail -40 $(FLOW_DIR)/eco.$$round.log; exit 1; }; \
+	  if grep -E '$(UNMATCHED_CONSTRAINT)' $(FLOW_DIR)/eco.$$round.log; then exit 1; fi; \
+	  grep -E '^(eco:|worst slack|tns)' $(FLOW_DIR)/eco.$$round.log; \
+	  ANTENNA_DEF=$(FLOW_DIR)/7_eco.def ANTENNA_OUT=$(FLOW_DIR)/7_eco_antenna_$$round $(ANTENNA_CHECK) \
+	    > $(FLOW_DIR)/7_eco_antenna_$$round.log 2>&1 || { tail -20 $(FLOW_DIR)/7_eco_antenna_$$round.log; exit 1; }; \
+	  grep '^antenna:' $(FLOW_DIR)/7_eco_antenna_$$round.log; \
+	  after=$$(wc -l < $(FLOW_DIR)/7_eco_antenna_$$round.txt); \
+	  if [ $$after -eq 0 ] || [ $$after -ge $$before ]; then break; fi; \
+	  before=$$after; input=7_eco; \
+	done
+endef
