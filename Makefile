@@ -23,7 +23,7 @@ place: $(FLOW_DIR)/3_placed.def
 cts: $(FLOW_DIR)/4_cts.def
 global-route: $(FLOW_DIR)/5_global_route.def
 route: $(FLOW_DIR)/6_final.def
-gds: $(FLOW_DIR)/6_final.gds
+gds: $(FLOW_DIR)/7_eco.gds
 eco: $(FLOW_DIR)/7_eco.def
 
 $(MACRO_LIBS) $(MACRO_LEFS) &:
@@ -61,9 +61,14 @@ $(FLOW_DIR)/6_final.def: $(call content,$(FLOW_STAMP)-route,$(FLOW_DIR)/5_global
 $(FLOW_DIR)/6_final.gds: $(call content,$(FLOW_STAMP)-gds,$(FLOW_DIR)/6_final.def flow/gds.py)
 	python3 flow/gds.py $(FLOW_DIR) $(FLOW_DIR)/6_final.def $@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
 
-# Repair the routed layout once more, on the sign-off parasitics in ECO_SPEF_DIR where given.
-$(FLOW_DIR)/7_eco.def: $(call content,$(FLOW_STAMP)-eco,$(FLOW_DIR)/6_final.def flow/eco.tcl)
-	$(call run_stage,eco)
+# Repair the routed layout once more, on the sign-off parasitics in ECO_SPEF_DIR where given, and protect the pins
+# that the antenna check finds over their ratio.
+$(FLOW_DIR)/7_eco.def: $(call content,$(FLOW_STAMP)-eco,$(FLOW_DIR)/6_final.def flow/eco.tcl flow/antenna_check.tcl)
+	$(run_eco)
+
+# Merge the cell and SRAM layouts into the repaired DEF.
+$(FLOW_DIR)/7_eco.gds: $(call content,$(FLOW_STAMP)-eco-gds,$(FLOW_DIR)/7_eco.def flow/gds.py)
+	python3 flow/gds.py $(FLOW_DIR) $(FLOW_DIR)/7_eco.def $@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
 
 # Check the floorplan and scan targets on the legalised placement.
 check-floorplan: $(FLOW_DIR)/3_placed.def

@@ -1,7 +1,8 @@
-# Routed timing repair
+# Routed timing and antenna repair
 
 source flow/settings.tcl
-read_db $flow_dir/6_final.odb
+set round $::env(ECO_ROUND)
+read_db $flow_dir/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
@@ -22,29 +23,84 @@ foreach {corner name} {slow slow fast fast} {
   }
 }
 if {!$spef_read} { estimate_parasitics -global_routing }
-puts "eco: $spef_read corners timed on extracted parasitics"
+puts "eco: round $round, $spef_read corners timed on extracted parasitics"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# repair the last slew, setup and hold misses in place
+# repair the last slew, setup and hold misses in place, in the first round only
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.03
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {$round == 1} {
+  repair_design
+  repair_timing -setup -setup_margin 0.02
+  repair_timing -hold -hold_margin 0.03
+  detailed_placement
+}
+
+# Put the diodes that the antenna check of the routed layout asks for on each pin it lists, at the pin. The list
+# comes from OpenROAD's check, since the router's own check reads long met4 nets at about a quarter of their
+# side-area ratio and passes them.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set touched {}
+set diodes {}
+set list [open $::env(ECO_VIOLATIONS)]
+while {[gets $list line] >= 0} {
+  lassign [split $line \t] net_name inst_name pin_name count
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+    puts "eco: no pin $inst_name/$pin_name, net $net_name left as it is"
+    continue
+  }
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  for {set i 0} {$i < $count} {incr i} {
+    set diode [odb::dbInst_create $block $diode_master antenna_diode_${round}_[llength $diodes]]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    lappend diodes $diode
+    set new($diode) 1
+  }
+  if {[lsearch -exact $touched $net] < 0} {
+    lappend touched $net
+  }
+}
+close $list
+puts "eco: round $round, [llength $diodes] diodes on [llength $touched] nets"
+
+# Legalise the diodes alone: lock every other placed cell around the legalisation and free it again after.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists new($inst)]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# route the touched nets again
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 global_route -end_incremental
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
-detailed_placement
 detailed_route -output_drc $flow_dir/7_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 
 # fill and check
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose
-check_antennas -report_file $flow_dir/7_eco_antenna.rpt
 drt::check_drc -output_file $flow_dir/7_eco_check_drc.rpt
 
 # timing after the round

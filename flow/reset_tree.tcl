@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set reset_span 700.0
+set reset_span 400.0
 
 # Return the synchronised core reset: the output of the test bypass mux that reads the synchroniser's second stage.
 proc reset_net {} {
@@ -84,9 +84,9 @@ set old_buffers [net_buffers [reset_net]]
 if {[llength $old_buffers]} { remove_buffers [get_cells [lmap inst $old_buffers { $inst getName }]] }
 
 # Build the tree from the leaves up, at most 20 reset pins within 200 um a leaf buffer and 8 leaf buffers a branch,
-# with the root beside the mux and a repeater every 700 um between levels. Left to repair, the net grew into chains of
+# with the root beside the mux and a repeater every 400 um between levels. Left to repair, the net grew into chains of
 # up to 56 buffers whose recovery slack moved with every change of the clock tree, and leaf nets that reached a far
-# pin still grew chains of 17.
+# pin still grew chains of 17. Repeaters 700 um apart left 1.19 ns of slew at the leaf inputs at ss.
 set net [reset_net]
 set leaves {}
 foreach iterm [$net getITerms] {

@@ -3,7 +3,7 @@
 CHECKS_DIR ?= build/checks
 SIMULATOR_HOOK ?= tools/simulate.sh
 MODEL_DIR ?= build/models
-ROUTED_DEF ?= $(FLOW_DIR)/6_final.def
+ROUTED_DEF ?= $(FLOW_DIR)/7_eco.def
 ROUTED_NAME = $(basename $(notdir $(ROUTED_DEF)))
 
 # The routed layout once it exists, else the placed one. Extracted parasitics go only with the routed layout.

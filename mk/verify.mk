@@ -57,16 +57,16 @@ $(FLOW_DIR)/3_placed.v: $(FLOW_DIR)/3_placed.def ;
 
 # Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and the constraints of both modes
 VIEW_DIR ?= build/views
-VIEW_LAYOUT ?= 6_final
+VIEW_LAYOUT ?= 7_eco
 VIEW_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 
 # The views take the layout as it stands, so that asking for them never reruns a flow stage.
 views: flow/views.tcl constraints/func.sdc constraints/shift.sdc
-	test -f $(FLOW_DIR)/$(VIEW_LAYOUT).odb && test -f $(FLOW_DIR)/6_final.gds
+	test -f $(FLOW_DIR)/$(VIEW_LAYOUT).odb && test -f $(FLOW_DIR)/$(VIEW_LAYOUT).gds
 	mkdir -p $(VIEW_DIR)
 	grep -v 'set_driving_cell' constraints/func.sdc > $(VIEW_DIR)/func_views.sdc
 	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
-	cp $(FLOW_DIR)/6_final.gds $(VIEW_DIR)/dph_top.gds
+	cp $(FLOW_DIR)/$(VIEW_LAYOUT).gds $(VIEW_DIR)/dph_top.gds
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; rc=$${pair##*:}; \
 	  $(call run_views,$$corner,$$rc) || exit 1; \
@@ -92,6 +92,6 @@ signoff: gds
 
 # Draw the small picture of the routed layout that the README shows
 readme-picture:
-	test -f $(FLOW_DIR)/6_final.def
-	FLOW_DIR=$(FLOW_DIR) PICTURE_STAGE=6_final PICTURE_RESOLUTION=5.0 PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	test -f $(FLOW_DIR)/7_eco.def
+	FLOW_DIR=$(FLOW_DIR) PICTURE_STAGE=7_eco PICTURE_RESOLUTION=5.0 PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1
