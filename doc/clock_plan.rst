@@ -21,117 +21,117 @@ crosses about 2.6 mm to the hub and up to 2 mm more to a gate.
 
    * - Segment (ss, 5% late derate)
      - Planned
-     - Measured, run G16
-   * - port and root split
-     - 0.2 ns
-     - 
-   * - trunk gate
-     - 0.45 ns
-     - 
-   * - trunk to each regional gate clock pin
-     - 1.6 ns, spread 0.1 ns
-     - gate pins at 3.02 to 3.14 ns, spread 0.12 ns
+     - Measured, run R07
+   * - root to the trunk-fed regional gates' clock pins
+     - 2.25 ns, spread 0.1 ns
+     - 3.06 to 3.27 ns, spread 0.20 ns
+   * - root to the presum gate's clock pin
+     - as the others
+     - 2.93 ns
    * - regional gate and local tree
      - 1.45 ns
-     - 1.1 to 1.4 ns, 1.8 ns in the peak region
+     - 1.7 to 2.1 ns with the padding to one leaf latency
    * - insertion to every sink, SRAM clock pins included
      - 3.7 ns (target 4.0)
-     - 5.46 ns
+     - 5.32 ns
    * - skew
      - 0.4 ns (target 0.7)
-     - 0.40 ns
+     - 0.49 ns
 
 Measured latency by region
 --------------------------
 
-The figures come from ``make clock-report`` on the routed layout of run G16 with parasitics extracted by the kit's
-maximum rules, at ss with the 5% late derate. They rest partly on the SRAMs' typical-only views, so the SRAM clock
-pins' figures are estimates.
+The figures come from ``make clock-report`` on the ECO'd routed layout of run R07, with parasitics extracted by the
+kit's maximum rules, at ss with the 5% late derate. The SRAM clock pins' figures rest on the macros' typical-only
+views and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Registers / macros
-     - Latest arrival (ns)
+     - Arrivals (ns)
      - Skew (ns)
    * - presum
      - 242 / 2
-     - 5.30
-     - 0.18
+     - 4.85 to 5.00
+     - 0.15
    * - bank0 to bank7
      - 86 / 2 each
-     - 5.18 to 5.46
-     - 0.04 to 0.08
+     - 4.96 to 5.20
+     - 0.03 to 0.18
    * - window
      - 410
-     - 5.29
-     - 0.04
+     - 5.27 to 5.32
+     - 0.05
    * - fft_a
      - 1,060
-     - 5.27
-     - 0.06
+     - 5.23 to 5.27
+     - 0.04
    * - fft_b
      - 229
-     - 5.31
-     - 0.03
+     - 5.09 to 5.10
+     - 0.01
    * - peak
      - 1,335
-     - 5.33
-     - 0.12
+     - 5.23 to 5.28
+     - 0.04
    * - fifo
      - 1,056
-     - 5.20
+     - 5.14 to 5.17
      - 0.03
    * - free-running
      - 68
-     - 5.08
-     - 0.03
+     - 4.83 to 4.85
+     - 0.02
    * - trunk only
      - 402
-     - 5.42
-     - 0.17
+     - 5.07 to 5.22
+     - 0.15
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
-     - Run G16
+     - Run R07
    * - ``clk_core`` insertion, every sink
      - at most 4.0 ns
-     - 5.46 ns, missed
+     - 5.32 ns, missed
    * - ``clk_core`` skew
      - at most 0.7 ns
-     - 0.40 ns
+     - 0.49 ns
    * - spread of the regional gates' clock-pin arrivals
      - at most 0.25 ns
-     - 0.12 ns
+     - 0.34 ns, missed (0.20 ns without the presum gate)
    * - window between one gate's late and another's early arrival
      - reported
-     - 0.41 ns
+     - 0.62 ns
    * - ``pclk`` insertion and skew
      - 3.0 ns and 0.5 ns
-     - 2.72 ns and 0.25 ns
+     - 2.84 ns and 0.32 ns
    * - ``clk_fab`` insertion and skew
      - 3.0 ns and 0.5 ns
-     - 2.33 ns and 0.10 ns
+     - 1.87 ns and 0.12 ns
    * - share of ``clk_core`` registers behind a regional gate
      - at least 90%
      - 91.4% (5,020 of 5,490)
    * - idle standard-cell power against the sustained workload
      - at most 15%
-     - 14.75% (1.203 against 8.159 mW, estimate)
+     - 12.5% (1.18 against 9.40 mW, estimate)
 
-Why insertion is missed
------------------------
+Why the targets are missed
+--------------------------
 
 The gate clock pins are reached at about 3.1 ns rather than the planned 2.25 ns. Each buffer stage on the trunk costs
 0.35 to 0.9 ns at ss with the wire it drives, and trials that repeated the spine more often made it slower, since the
 added stage cost more than the wire it shortened. The local trees then take 1.1 to 1.4 ns, and since every region is
-padded to the slowest, every sink lands near 5.1 to 5.5 ns. The target stays open (see ``signoff/pending``), and the
-trials are recorded in ``runs/``. Setup and hold are met in both modes at every corner with these latencies, because
-the clock is balanced across the strip.
+padded to the slowest, every sink lands near 5.0 to 5.3 ns. Setup and hold are met in both modes at every corner with
+these latencies, because the clock is balanced across the strip.
+
+The gate spread was 0.12 ns on run G16 and rose to 0.34 ns when the outer channels moved the bank gates. The presum
+gate, padded on the free-running branch, is now reached 0.33 ns before the latest east gate. Both misses stand in
+``signoff/pending``, and the trials are recorded in ``runs/``.
 
 Gating
 ------

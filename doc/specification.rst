@@ -514,7 +514,14 @@ Floorplan
 ---------
 
 The die is a 4:1 strip with its long axis east-west. Its size follows from the synthesised cell area with scan
-registers and the macro area at 45% starting utilisation.
+registers and the macro area at 45% starting utilisation. At RTL freeze the cells take 284,178 um2 (6,088 scan
+registers) and the nine macros 2,467,020 um2, so the core is 6,113,773 um2. At an aspect of 4:1 on whole rows and
+sites that gives a core of 5,108.8 x 1,196.8 um (440 rows of 11,106 sites) and a die of 5,129.0 x 1,289.3 um (aspect
+3.98).
+
+Across the strip the two bank rows take 2 x 416.5 um. Each bank stands 48.3 um (seven 6.9 um routing cells) inside the
+core's long edge, which leaves its write port an outer channel with rows, taps and room for antenna diodes, and the
+centre channel takes the remaining 267 um.
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +539,7 @@ registers and the macro area at 45% starting utilisation.
      - result FIFO, register file, stream output
 
 The read port of every bank (``dout1``, ``addr1``, ``clk1``) faces the centre channel and the write port faces the outer
-channel. The power grid is met1 rails, met4 stripes running north-south and met5 stripes running east-west, with met5
+channel, where each bank's write registers sit. The power grid is met1 rails, met4 stripes running north-south and met5 stripes running east-west, with met5
 straps over the macros. Signals and clocks use met1 to met4.
 
 The two long crossings of the strip, the column write bus from the presum to the banks and the read chain from the

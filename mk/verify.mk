@@ -75,12 +75,13 @@ views: flow/views.tcl constraints/func.sdc constraints/shift.sdc
 
 # Rebuild every stage to GDS, then run the whole sign-off and the project's own checks, each to its end
 SIGNOFF_OUT ?= build/signoff/dph_top
+SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= checks-test scan-sim xcheck clock-report idle-power
 
 signoff: gds
 	@passed=0; failed=0; \
 	echo "signoff: whole run into $(SIGNOFF_OUT)"; \
-	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); then passed=$$((passed + 1)); \
+	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "signoff: the sign-off command FAILED"; fi; \
 	for step in $(OWN_CHECKS) views; do \
 	  echo "signoff: make $$step"; \

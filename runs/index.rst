@@ -71,7 +71,7 @@ macro power) are estimates.
      - :doc:`r04_first_route`
    * - G16
      - c29d08e
-     - GDS, full sign-off (FAIL)
+     - GDS, sign-off stopped after power (FAIL)
      - +0.386
      - 0
      - +0.116
@@ -79,3 +79,23 @@ macro power) are estimates.
      - 
      - 
      - :doc:`r05_clock_rework`
+   * - R06
+     - 797a713
+     - GDS from a clean checkout, full sign-off (FAIL)
+     - +0.386
+     - 0
+     - +0.116
+     - 0
+     - 5
+     - 345,688
+     - :doc:`r06_release_run`
+   * - R07
+     - f608efa
+     - ECO'd GDS, full sign-off (PASS), own checks (2 misses)
+     - +0.534
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 341,131
+     - :doc:`r07_final`

@@ -83,7 +83,8 @@ regions that shorten the local trees, and padding aimed below the slowest region
 about 3.1 ns, since each trunk stage costs 0.35 to 0.9 ns at ss, and the local trees take 1.1 to 1.4 ns. It stays a
 listed miss with its best figure.
 
-The second full sign-off of G16 (``build/signoff/full2``) passed slack, structure, equivalence, crossings, bench,
-coverage, placement, the grid and power, and failed on antenna (68 nets, 66 of them SRAM inputs, most on the write
+The second sign-off of G16 stopped after its power check, when the process that had started it ended, so drc, lvs
+and the checks after them did not run on it (R06 ran them on the same flow). Up to there it passed slack, structure,
+equivalence, crossings, bench, coverage, placement, the grid and power, and failed on antenna (68 nets, 66 of them SRAM inputs, most on the write
 ports, whose pins lie on the core edge with no rows beside them for a diode) and electrical (bank 0 ``din0[10]`` at
 1.02 ns against 1.0 ns, on one of those nets).
