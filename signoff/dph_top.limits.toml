@@ -95,3 +95,10 @@ load_ff = 15
 [[goal]]
 figure = "bench_frame_drain_cycles"
 max = 4200
+
+# outline at RTL freeze: the core at 45% starting utilisation of the frozen netlist's cells with scan flops
+# (284,178 um2) and the nine macros (2,467,020 um2) is 6,113,773 um2; at 4:1 with a core margin of up to
+# about 18 um on every side the die is at most 6,350,000 um2
+[[goal]]
+figure = "die_area_um2"
+max = 6350000
