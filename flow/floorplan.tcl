@@ -49,21 +49,92 @@ foreach box $channel_boxes {
   [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
 }
 
-# Keep the registers of the units that the floorplan places in their regions.
+# Return the loads of a net as instances, its driver left out.
+proc net_load_insts {net} {
+  lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; $iterm getInst }
+}
+
+# Return the instances that a region's words name: a pattern of register names, the registers on a clock port
+# (clock:NAME) or those behind a clock gate (gate:NAME).
+proc region_members {word} {
+  global block
+  if {[regexp {^clock:(.+)$} $word -> name]} { return [net_load_insts [$block findNet $name]] }
+  if {[regexp {^gate:(.+)$} $word -> name]} {
+    return [net_load_insts [[[$block findInst $name.u_cell] findITerm GCLK] getNet]]
+  }
+  lmap cell [get_cells -quiet $word] { $block findInst [get_full_name $cell] }
+}
+
+# Keep the registers of the units that the floorplan places in their regions. A register joins the first region
+# that names it.
+set owner {}
+set logic_regions {}
 foreach unit_region $unit_regions {
-  lassign $unit_region name x1 y1 x2 y2 patterns
+  lassign $unit_region name x1 y1 x2 y2 words
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
   set group [odb::dbGroup_create $region $name]
   set members 0
-  foreach pattern $patterns {
-    foreach cell [get_cells -quiet $pattern] {
-      $group addInst [$block findInst [get_full_name $cell]]
+  foreach word $words {
+    if {$word eq "logic"} { lappend logic_regions $name; continue }
+    foreach inst [region_members $word] {
+      if {[[$inst getMaster] isBlock] || [dict exists $owner [$inst getName]]} continue
+      dict set owner [$inst getName] $name
+      $group addInst $inst
       incr members
     }
   }
+  dict set region_groups $name $group
   puts [format "floorplan: %d cells kept in %s, x %.0f to %.0f um" $members $name $x1 $x2]
 }
+
+# Return the regions of the registers, macros and clock gates that a logic cell reaches forwards, or that reach it
+# backwards, through other logic; a port counts as no region and an unkept register as "free".
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && ![$master isSequential] && ![string match *dlclkp* [$master getName]]}
+}
+proc reached {inst direction} {
+  global owner reach
+  set key [$inst getName],$direction
+  if {[info exists reach($key)]} { return $reach($key) }
+  set reach($key) {}
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set output [$iterm isOutputSignal]
+    if {$output != ($direction eq "forward")} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] == $output} continue
+      set next [$other getInst]
+      if {[is_logic $next]} {
+        lappend found {*}[reached $next $direction]
+      } elseif {[dict exists $owner [$next getName]]} {
+        lappend found [dict get $owner [$next getName]]
+      } else {
+        lappend found free
+      }
+    }
+  }
+  set reach($key) [lsort -unique $found]
+}
+
+# Keep a logic cell with its region where that region alone feeds it and reads it, so that a fenced unit keeps the
+# logic between its registers. Left outside, that logic is legalised round the fence, far from its registers.
+set kept {}
+foreach inst [$block getInsts] {
+  if {![is_logic $inst] || [[$inst getMaster] getType] ne "CORE"} continue
+  set forward [reached $inst forward]
+  set backward [reached $inst backward]
+  if {[llength $forward] != 1 || [lindex $forward 0] ni $logic_regions} continue
+  set name [lindex $forward 0]
+  if {[llength $backward] > 1 || ([llength $backward] == 1 && [lindex $backward 0] ne $name)} continue
+  [dict get $region_groups $name] addInst $inst
+  dict incr kept $name
+}
+dict for {name count} $kept { puts "floorplan: $count logic cells kept with $name" }
 
 # pins
 source $flow_dir/pin_places.tcl

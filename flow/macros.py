@@ -18,9 +18,11 @@ OUTER_CHANNEL = 45.0
 BANKS_PER_ROW = 4
 HALO = 10.0
 EAST_END_SHARE = 450.0 / 5100.0
-DOPPLER_REGIONS = ["drain", "window", "fft_a", "fft_b", "peak"]
+DOPPLER_GATES = ["window", "fft_a", "fft_b", "peak", "fifo"]
+DOPPLER_WIDTH = 500.0
+DOPPLER_UNITS = ["u_window", "u_fft", "u_power", "u_peak", "u_result_fifo"]
 WEST_UNITS = ["u_input", "u_sequencer", "u_presum", "u_reset_sync_core", "u_core_control"]
-EAST_UNITS = ["u_regs", "u_reset_sync_pclk"]
+EAST_UNITS = ["u_regs", "u_reset_sync_pclk", "u_reset_sync_fab"]
 WRITE_REGISTERS = ["write_valid_q", "write_address_q", "write_data_q"]
 READ_REGISTERS = ["read_enable_q", "read_address_q", "macro_read_q", "select_q", "capture_q"]
 BANK_BAND = 60.0
@@ -87,18 +89,17 @@ def main():
     centre_y = (core_bottom + core_top) / 2
     east_start = core_right - EAST_END_SHARE * (core_right - core_left)
     doppler_west = bank_east + BANK_GAP
-    slot = (east_start - doppler_west) / len(DOPPLER_REGIONS)
     gates = {"u_gate_trunk": [core_left + GATE_OFFSET, centre_y],
              "u_gate_presum": [presum_x + presum_width / 2, presum_y + presum_height + GATE_OFFSET]}
     for index, bank in enumerate(macros[:2 * BANKS_PER_ROW]):
         north = bank["orientation"] == "MX"
         y = bank["y"] - HALO - BANK_BAND / 2 if north else bank["y"] + bank["height"] + HALO + BANK_BAND / 2
         gates[f"u_gate_bank_{index}"] = [bank["x"] - BANK_GAP / 2, y]
-    for index, region in enumerate(DOPPLER_REGIONS):
-        if region != "drain":
-            gates[f"u_gate_{region}"] = [doppler_west + (index + 0.5) * slot, centre_y]
-    gates["u_gate_fifo"] = [(east_start + core_right) / 2, centre_y]
-    gates["u_gate_fab"] = [core_right - GATE_OFFSET, centre_y + GATE_OFFSET]
+    doppler_east = doppler_west + DOPPLER_WIDTH
+    slot = (core_top - core_bottom) / len(DOPPLER_GATES)
+    for index, region in enumerate(DOPPLER_GATES):
+        gates[f"u_gate_{region}"] = [doppler_west + DOPPLER_WIDTH / 2, core_bottom + (index + 0.5) * slot]
+    gates["u_gate_fab"] = [(east_start + core_right) / 2, centre_y]
     hub = [(core_left + core_right) / 2, centre_y]
 
     # Hold the registers of the west-end units, of each bank, of the window and of the register file where the plan puts
@@ -126,9 +127,14 @@ def main():
                         [f"u_bank_{index}.{name}*" for name in WRITE_REGISTERS]])
     channel_bottom = macros[BANKS_PER_ROW]["y"] + bank_height + HALO
     channel_top = macros[0]["y"] - HALO
-    regions.append(["window", doppler_west, channel_bottom, doppler_west + 2 * slot, channel_top, ["u_window.*"]])
-    east_units = [unit + ".*" for unit in EAST_UNITS]
+
+    # Pack the Doppler units, the result FIFO's storage and the drain's result registers against the east end of the
+    # banks, with the logic that only they read, so that the last clk_core sink lies about 4 mm from the clock pin.
+    # Only the register file and the FIFO's clk_fab side stay at the east end, by their pins.
+    east_units = [unit + ".*" for unit in EAST_UNITS] + ["clock:clk_fab", "gate:u_gate_fab", "u_gate_fab.*", "logic"]
     regions.append(["east_end", east_start, core_bottom, core_right - PIN_STRIP, core_top, east_units])
+    doppler = [f"u_gate_{region}.*" for region in DOPPLER_GATES] + [unit + ".*" for unit in DOPPLER_UNITS]
+    regions.append(["doppler", doppler_west, core_bottom, doppler_east, core_top, doppler + ["u_drain.write_result_q*", "logic"]])
     print(f"macros: banks from x {first_x:.2f} to {bank_east:.2f} um with {outer:.2f} um outer channels, presum at "
           f"{presum_x:.2f} lifted {lift:.2f} um, centre channel {channel_top - channel_bottom + 2 * HALO:.2f} um, "
           f"{len(channels)} channels, {len(gates)} gate sites")
