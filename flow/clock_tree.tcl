@@ -4,17 +4,31 @@ source flow/settings.tcl
 read_db $flow_dir/3_placed.odb
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
+stage_hook parasitics
 set block [ord::get_db_block]
 
 set dbu [$block getDefUnits]
 
-# clock cells
-set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set branch_cell sky130_fd_sc_hd__clkbuf_16
+# clock cells and the shape of the clk_core tree
+set gate_master sky130_fd_sc_hd__sdlclkp_4
+set repeater_cell sky130_fd_sc_hd__clkinv_16
+set branch_buffer sky130_fd_sc_hd__clkbuf_16
+set leaf_cell sky130_fd_sc_hd__clkbuf_16
+set polarity_cell sky130_fd_sc_hd__clkinv_2
 set feed_cell sky130_fd_sc_hd__clkbuf_4
-set spine_step 3000.0
+set branch_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_stages 4
+set clone_limit 16
+set clone_span 100.0
+set leaf_limit 6
+set leaf_span 150.0
+set branch_limit 5
+set branch_span 700.0
+set gap_width 100.0
 set regional_gates {u_gate_bank_0 u_gate_bank_1 u_gate_bank_2 u_gate_bank_3 u_gate_bank_4 u_gate_bank_5 u_gate_bank_6
   u_gate_bank_7 u_gate_window u_gate_fft_a u_gate_fft_b u_gate_peak u_gate_fifo}
+set centre_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2.0 / $dbu}]
 
 # Return the centre of an instance in microns.
 proc inst_centre {inst} {
@@ -27,52 +41,119 @@ proc net_loads {net} {
   lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }
 }
 
-# Insert one clock cell in front of the given load pins at a point, in the placement region that holds the point,
-# and return it.
-proc clock_cell {master name x y pins} {
-  set names [lmap iterm $pins { get_full_name [get_pins [$iterm getName /]] }]
-  set inst [insert_buffer -buffer_cell $master -load_pins [get_pins $names] -location [list $x $y] \
-    -buffer_name $name -net_name ${name}_net -load_pins_on_diff_nets]
-  set inst [$::block findInst [get_full_name $inst]]
-  lappend ::clock_cells $inst
+# Put a new cell at a point, in the placement region that holds the point, so that legalisation keeps it there.
+proc place_cell {inst x y} {
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
   foreach region [$::block getRegions] {
     foreach box [$region getBoundaries] {
       if {$x * $::dbu >= [$box xMin] && $x * $::dbu < [$box xMax] && $y * $::dbu >= [$box yMin] && $y * $::dbu < [$box yMax]} {
         [lindex [$region getGroups] 0] addInst $inst
+        return
       }
     }
   }
+}
+
+# Create a buffer, inverter or delay cell at a point, driven from a net, and move the given load pins to its output,
+# which gets the cell's name with _net.
+proc new_cell {master name x y input_net loads} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  [$inst findITerm A] connect $input_net
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} { set output [$inst findITerm Y] }
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  $output connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  place_cell $inst $x $y
+  lappend ::clock_cells $inst
   return $inst
 }
-
-proc output_net {inst} { [$inst findITerm X] getNet }
-proc input_pin {inst} { $inst findITerm A }
+proc clock_cell {master name x y pins} {
+  new_cell $master $name $x $y [[lindex $pins 0] getNet] $pins
+}
+proc output_net {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} { set output [$inst findITerm Y] }
+  $output getNet
+}
+set db [ord::get_db]
 set clock_cells {}
 
-# Move each gate and its enable register to the middle of the registers that it clocks. The placer spreads a
-# region away from the site that the floorplan gave its gate, and a gate far from its registers lengthens its local tree.
-# The bank gates stay in the gaps beside their macros, since the middle of their registers lies over the macro.
-foreach name [concat $regional_gates u_gate_presum u_gate_fab] {
-  if {[string match u_gate_bank_* $name]} continue
-  set gate [$block findInst $name.u_cell]
-  set enable [$block findInst [get_full_name [get_cells $name.enable_q*]]]
-  set xs {}
-  set ys {}
-  foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
-    lassign [inst_centre [$iterm getInst]] x y
-    lappend xs $x
-    lappend ys $y
+# Split items {x y weight payload} into groups of at most the limit in weight and the span in width plus height.
+# Cut at a gap wider than gap_width on either axis where there is one, so that no group straddles a macro, else
+# across the longer side, in shares that leave each part whole groups.
+proc cluster {items limit span} {
+  set total [tcl::mathop::+ 0 {*}[lmap item $items { lindex $item 2 }]]
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {($total <= $limit && $width + $height <= $span) || [llength $items] < 2} { return [list $items] }
+  set best_gap 0
+  foreach axis {0 1} {
+    set sorted [lsort -real -index $axis $items]
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+      if {$gap > $best_gap} { lassign [list $gap $axis $index] best_gap best_axis best_index }
+    }
   }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  $gate setPlacementStatus PLACED
-  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $enable setPlacementStatus PLACED
-  $enable setLocation [expr {round(($x - 6.0) * $dbu)}] [expr {round($y * $dbu)}]
-  puts [format "clock: %s moved to %.0f %.0f beside its %d registers" $name $x $y [llength $xs]]
+  if {$best_gap > $::gap_width} {
+    set sorted [lsort -real -index $best_axis $items]
+    return [concat [cluster [lrange $sorted 0 $best_index-1] $limit $span] \
+      [cluster [lrange $sorted $best_index end] $limit $span]]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set groups [expr {max(2, int(ceil(double($total) / $limit)))}]
+  set share [expr {double($groups / 2) / $groups * $total}]
+  set sum 0
+  for {set index 0} {$index < [llength $sorted] - 1} {incr index} {
+    set sum [expr {$sum + [lindex $sorted $index 2]}]
+    if {$sum >= $share} break
+  }
+  set index [expr {min($index, [llength $sorted] - 2)}]
+  concat [cluster [lrange $sorted 0 $index] $limit $span] [cluster [lrange $sorted $index+1 end] $limit $span]
 }
 
-# Build the core reset tree once the enable registers beside the gates have their places.
+# Return the weighted centre of a group of items.
+proc group_centre {items} {
+  set total 0.0
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    lassign $item item_x item_y weight
+    set total [expr {$total + $weight}]
+    set x [expr {$x + $weight * $item_x}]
+    set y [expr {$y + $weight * $item_y}]
+  }
+  list [expr {$x / $total}] [expr {$y / $total}]
+}
+
+# Return the clock pins of a net as items at the pins' own places, an SRAM clock pin weighing as three registers.
+# The two clock pins of an SRAM lie at opposite ends of the macro.
+proc pin_items {pins} {
+  lmap iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [inst_centre [$iterm getInst]] x y } else { set x [expr {$x / $::dbu}]; set y [expr {$y / $::dbu}] }
+    list $x $y [expr {[[[$iterm getInst] getMaster] isBlock] ? 3 : 1}] $iterm
+  }
+}
+
+# Move each regional gate's enable register to the middle of the registers that the gate clocks, where its clones
+# will stand.
+foreach name [concat $regional_gates u_gate_presum] {
+  set gate [$block findInst $name.u_cell]
+  set enable [$block findInst [get_full_name [get_cells $name.enable_q*]]]
+  lassign [group_centre [pin_items [net_loads [[$gate findITerm GCLK] getNet]]]] x y
+  $enable setPlacementStatus PLACED
+  $enable setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+
+# Build the core reset tree once the enable registers have their places.
 source flow/reset_tree.tcl
 
 # Put a buffer on every data port, so that no port meets logic directly.
@@ -98,167 +179,191 @@ set_dont_touch $port_nets
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
-# Sort the sinks of the root and of the trunk: gate clock pins on one side, registers on the other.
+# Clone each regional gate and the presum gate at the leaf level: one clone among each group of at most clone_limit
+# registers or SRAM clock pins, so that no driver stands between a gate and its registers. The gate itself takes the
+# first group, and the clones share its clock, enable and test enable.
+set clones {}
+foreach name [concat $regional_gates u_gate_presum] {
+  set gate [$block findInst $name.u_cell]
+  set groups [cluster [pin_items [net_loads [[$gate findITerm GCLK] getNet]]] $clone_limit $clone_span]
+  set index 0
+  foreach group $groups {
+    lassign [group_centre $group] x y
+    if {$index == 0} {
+      set clone $gate
+      $gate setPlacementStatus PLACED
+      place_cell $gate $x $y
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] $name.u_cell_$index]
+      foreach pin {CLK GATE SCE} { [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+      set net [odb::dbNet_create $block $name.gclk_$index]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach item $group {
+        set iterm [lindex $item 3]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      place_cell $clone $x $y
+    }
+    dict lappend clones $name $clone
+    incr index
+  }
+  puts [format "clock: %s in %d clones of %s registers" $name [llength $groups] \
+    [join [lmap group $groups { tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }] }] ,]]
+}
+
+# Sort the sinks of the root and of the trunk gate.
 set root_net [$block findNet clk_core]
 set trunk_gate [$block findInst u_gate_trunk.u_cell]
-set presum_gate [$block findInst u_gate_presum.u_cell]
 set trunk_net [[$trunk_gate findITerm GCLK] getNet]
+set presum_clones [dict get $clones u_gate_presum]
 set free_pins {}
+set presum_pins {}
 foreach iterm [net_loads $root_net] {
-  if {[$iterm getInst] ni [list $trunk_gate $presum_gate]} { lappend free_pins $iterm }
+  set inst [$iterm getInst]
+  if {$inst eq $trunk_gate} continue
+  if {$inst in $presum_clones} { lappend presum_pins $iterm } else { lappend free_pins $iterm }
 }
 set gate_pins {}
 set trunk_only_pins {}
 foreach iterm [net_loads $trunk_net] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4"} {
-    lappend gate_pins $iterm
-  } else {
-    lappend trunk_only_pins $iterm
-  }
+  if {[[[$iterm getInst] getMaster] getName] eq $gate_master} { lappend gate_pins $iterm } else { lappend trunk_only_pins $iterm }
 }
-puts "clock: [llength $free_pins] free-running sinks, [llength $gate_pins] regional gates, [llength $trunk_only_pins] trunk-only sinks"
+puts "clock: [llength $free_pins] free-running sinks, [llength $presum_pins] presum clones,\
+  [llength $gate_pins] regional gate clones, [llength $trunk_only_pins] trunk-only sinks"
 
 # Split the root beside the pin: the trunk gate stays on the port's net, the rest goes behind one root buffer.
 lassign [inst_centre $trunk_gate] root_x root_y
-set free_root [clock_cell $feed_cell clock_free_root [expr {$root_x + 10}] $root_y \
-  [concat $free_pins [list [$presum_gate findITerm CLK]]]]
+set free_root [new_cell $feed_cell clock_free_root [expr {$root_x + 10}] $root_y $root_net [concat $free_pins $presum_pins]]
+set free_net [output_net $free_root]
 
-# Feed the presum gate from the free-running root through its own cell, where its padding will go.
-lassign [inst_centre $presum_gate] x y
-set presum_feed [clock_cell $feed_cell clock_presum_feed [expr {$x - 10}] $y [list [$presum_gate findITerm CLK]]]
-
-# Hang the free-running registers behind one cell of their own, where their padding will go.
-set free_feed [clock_cell $feed_cell clock_free_feed [expr {$root_x + 20}] $root_y $free_pins]
-
-# Group the gates by halving them by their places until a group spans at most one branch.
-proc group_gates {pins} {
-  set places [lmap iterm $pins { concat [inst_centre [$iterm getInst]] [list $iterm] }]
-  set xs [lmap place $places { lindex $place 0 }]
-  set ys [lmap place $places { lindex $place 1 }]
-  set x_mid [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y_mid [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  if {$span <= $::branch_span} { return [list [list $x_mid $y_mid $pins]] }
-  set west [lmap place $places { if {[lindex $place 0] > $x_mid} continue; lindex $place 2 }]
-  set east [lmap place $places { if {[lindex $place 0] <= $x_mid} continue; lindex $place 2 }]
-  concat [group_gates $west] [group_gates $east]
-}
-set branch_span 800.0
-set centre_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2.0 / $dbu}]
-set groups [group_gates $gate_pins]
-
-# Drive each group from a branch buffer at its middle on the centre line, and every branch from the hub.
-set trunk_nets {}
-set branch_pins {}
+# Hang the free-running registers and those behind the trunk gate alone in groups behind feeds of their own, as
+# the clones hang behind the gates.
+set free_feeds {}
 set index 0
-foreach group $groups {
-  lassign $group x y pins
-  set inst [clock_cell $branch_cell clock_branch_[incr index] $x $centre_y $pins]
-  lappend trunk_nets [output_net $inst]
-  lappend branch_pins [input_pin $inst]
-  puts [format "clock: branch %d at %.0f drives %s" $index $x [lmap iterm $pins { string map {.u_cell ""} [[$iterm getInst] getName] }]]
+foreach group [cluster [pin_items $free_pins] $clone_limit $clone_span] {
+  lassign [group_centre $group] x y
+  lappend free_feeds [new_cell $feed_cell clock_free_feed_[incr index] $x $y $free_net [lmap item $group { lindex $item 3 }]]
 }
-set xs [lmap group $groups { lindex $group 0 }]
-set hub_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-
-# Split the hub into a west and an east driver, so that no cell at the hub drives more than half the branch wire.
-set half_pins {}
-foreach side {west east} sign {-1 1} {
-  set pins [lmap pin $branch_pins group $groups { if {($sign < 0) != ([lindex $group 0] < $hub_x)} continue; set pin }]
-  if {![llength $pins]} continue
-  set inst [clock_cell $trunk_cell clock_hub_$side [expr {$hub_x + $sign * 10}] $centre_y $pins]
-  lappend trunk_nets [output_net $inst]
-  lappend half_pins [input_pin $inst]
-}
-puts [format "clock: trunk hub at %.0f %.0f" $hub_x $centre_y]
-
-# Run the trunk from the gate straight to the two hub drivers, the first buffer beside the gate and the rest a step
-# apart. A cell at the hub that only split the wire cost a whole stage of insertion.
-set stages [expr {max(1, int(ceil(($hub_x - $root_x) / $spine_step)))}]
-set next_pins $half_pins
-for {set index $stages} {$index >= 1} {incr index -1} {
-  set x [expr {$root_x + 10 + ($index - 1) * ($hub_x - $root_x) / $stages}]
-  set inst [clock_cell $trunk_cell clock_spine_$index $x $centre_y $next_pins]
-  lappend trunk_nets [output_net $inst]
-  set next_pins [list [input_pin $inst]]
-}
-lappend trunk_nets $trunk_net
-
-# Tap the trunk-only registers from the nearest spine or branch cell, each group behind a feed of its own where its
-# padding will go. One tree along the whole strip would reach every register late.
-set taps [lmap net $trunk_nets { if {$net eq $trunk_net} continue; set net }]
-set tap_groups {}
-foreach iterm $trunk_only_pins {
-  lassign [inst_centre [$iterm getInst]] x y
-  set best ""
-  set best_distance 1e9
-  foreach net $taps {
-    set driver [lindex [lmap pin [$net getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0]
-    lassign [inst_centre [$driver getInst]] tap_x tap_y
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance < $best_distance} { set best $net; set best_distance $distance }
-  }
-  dict lappend tap_groups $best $iterm
-}
-set trunk_only_feeds {}
+set trunk_feeds {}
 set index 0
-dict for {net pins} $tap_groups {
-  set xs [lmap iterm $pins { lindex [inst_centre [$iterm getInst]] 0 }]
-  set ys [lmap iterm $pins { lindex [inst_centre [$iterm getInst]] 1 }]
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set feed [clock_cell $branch_cell clock_trunk_only_feed_[incr index] $x $y $pins]
-  set feed_pin [input_pin $feed]
-  $feed_pin disconnect
-  $feed_pin connect $net
-  lappend trunk_only_feeds $feed
-  puts [format "clock: trunk-only feed %d at %.0f %.0f taps %s for %d registers" $index $x $y [$net getName] [llength $pins]]
+foreach group [cluster [pin_items $trunk_only_pins] $clone_limit $clone_span] {
+  lassign [group_centre $group] x y
+  lappend trunk_feeds [new_cell $feed_cell clock_trunk_feed_[incr index] $x $y $trunk_net [lmap item $group { lindex $item 3 }]]
 }
 
-# Split each bank's tree into a write side in its outer channel, with the macro's write clock, and a read side in the
-# centre channel, each behind a feed of its own beside the gate, so that the gate drives no long wire. One tree round
-# the macro reached its far side late, and every other tree was padded to it.
-set bank_feeds {}
-foreach iterm $gate_pins {
-  set gate [$iterm getInst]
-  if {![string match u_gate_bank_* [$gate getName]]} continue
-  set bank [string map {u_gate_ u_ .u_cell ""} [$gate getName]]
-  set sides {}
-  foreach load [net_loads [[$gate findITerm GCLK] getNet]] {
-    set write [expr {[string match $bank.write_* [[$load getInst] getName]] || [[$load getMTerm] getName] eq "clk0"}]
-    dict lappend sides [expr {$write ? "write" : "read"}] $load
+# Group the clock pins of the clones and the feeds behind the trunk gate into leaves, and the leaves into branches,
+# the north and the south half apart.
+set leaf_items [pin_items [concat $gate_pins [lmap feed $trunk_feeds { $feed findITerm A }]]]
+set leaves [cluster $leaf_items $leaf_limit $leaf_span]
+set branches {}
+foreach half {south north} {
+  set items {}
+  foreach leaf $leaves {
+    lassign [group_centre $leaf] x y
+    if {($y >= $centre_y) == ($half eq "north")} { lappend items [list $x $y 1 $leaf] }
   }
-  lassign [inst_centre $gate] x y
-  dict for {side pins} $sides {
-    lappend bank_feeds [clock_cell $branch_cell clock_${bank}_${side}_feed $x $y $pins]
-    puts [format "clock: %s %s feed at %.0f %.0f for %d sinks" $bank $side $x $y [llength $pins]]
+  if {[llength $items]} { lappend branches {*}[cluster $items $branch_limit $branch_span] }
+}
+set branch_xs [lmap branch $branches { lindex [group_centre $branch] 0 }]
+puts "clock: [llength $leaves] leaves in [llength $branches] branches"
+
+# Run the trunk from the gate along the centre line in clkinv_16 stages of equal length to the last branch, the
+# first inverter beside the gate. A branch taps the stage that passes it through a clkbuf_16, which loads the trunk
+# a fifth as much as a clkinv_16. Where that stage is inverted, a small inverter ahead of the buffer gives every
+# clone the clock's rising edge, and its delay is taken from the padding that the early branches need anyway.
+set first_x [expr {$root_x + 8}]
+set last_x [tcl::mathfunc::max {*}$branch_xs]
+set step [expr {($last_x - $first_x) / $trunk_stages}]
+set stage_nets {}
+set input $trunk_net
+for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+  set x [expr {$first_x + ($stage - 1) * $step}]
+  set inst [new_cell $repeater_cell clock_trunk_$stage $x $centre_y $input {}]
+  set input [output_net $inst]
+  lappend stage_nets $input
+}
+puts [format "clock: trunk of %d stages of %.0f um from x %.0f to %.0f" $trunk_stages $step $first_x $last_x]
+
+# Build each branch driver on the centre line below its leaves, and each leaf driver among its clones.
+set branch_drivers {}
+set leaf_drivers {}
+set index 0
+foreach branch $branches x $branch_xs {
+  set stage [expr {min($trunk_stages, int(floor(($x - $first_x) / $step)) + 1)}]
+  set input [lindex $stage_nets $stage-1]
+  incr index
+  if {$stage % 2} { set input [output_net [new_cell $polarity_cell clock_branch_${index}_polarity [expr {$x - 4}] $centre_y $input {}]] }
+  set driver [new_cell $branch_buffer clock_branch_$index $x $centre_y $input {}]
+  lappend branch_drivers $driver
+  set leaf_index 0
+  foreach item $branch {
+    set leaf [lindex $item 3]
+    lassign [group_centre $leaf] leaf_x leaf_y
+    lappend leaf_drivers [new_cell $leaf_cell clock_leaf_${index}_[incr leaf_index] $leaf_x $leaf_y [output_net $driver] \
+      [lmap pin_item $leaf { lindex $pin_item 3 }]]
+  }
+  puts [format "clock: branch %d at x %.0f taps stage %d, %d leaves" $index $x $stage [llength $branch]]
+}
+
+# Drive the presum clones and the free-running feeds from the free root through a branch and leaves of their own,
+# where their padding will go.
+set presum_leaves [cluster [pin_items [concat $presum_pins [lmap feed $free_feeds { $feed findITerm A }]]] $leaf_limit $leaf_span]
+set items [lmap leaf $presum_leaves { concat [group_centre $leaf] 1 [list $leaf] }]
+set presum_branches {}
+set index 0
+foreach branch [cluster $items $branch_limit $branch_span] {
+  lassign [group_centre $branch] x y
+  set driver [new_cell $branch_buffer clock_presum_branch_[incr index] $x $y $free_net {}]
+  lappend presum_branches $driver
+  set leaf_index 0
+  foreach item $branch {
+    set leaf [lindex $item 3]
+    lassign [group_centre $leaf] leaf_x leaf_y
+    lappend leaf_drivers [new_cell $leaf_cell clock_presum_leaf_${index}_[incr leaf_index] $leaf_x $leaf_y [output_net $driver] \
+      [lmap pin_item $leaf { lindex $pin_item 3 }]]
   }
 }
 
 # legalise the new cells
+global_connect
 detailed_placement
 foreach inst $clock_cells { $inst setPlacementStatus FIRM }
+foreach group [dict values $clones] { foreach inst $group { $inst setPlacementStatus FIRM } }
 
-# Return the latest arrival at a pin at the slow corner, with the late derate.
+# Return the latest arrival of the clock's rising edge at a pin at the slow corner, with the late derate. Behind an
+# odd number of inverters that edge falls, and the pin's rising edge comes from the clock's falling one.
 proc arrival {iterm} {
-  get_property [get_pins [$iterm getName /]] arrival_max_rise
+  set pin [get_pins [$iterm getName /]]
+  expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
 }
 
-# Pad a pin with delay cells, the longest that fits first, until it comes within half the shortest of the target.
-proc pad_pin {iterm target name} {
+# Pad a pin with delay cells until the figure that the measure command gives, the pin's arrival by default, comes
+# within the shortest cell's delay of the target: try the longest cell first, and take a cell out again where it
+# would pass the target by more than pad_tolerance.
+proc pad_pin {iterm target name {measure ""}} {
+  if {$measure eq ""} { set measure [list arrival $iterm] }
   set count 0
   estimate_parasitics -placement
-  while {$count < 12} {
-    set late [expr {$target - [arrival $iterm]}]
-    set master ""
-    foreach {cell step} $::delay_steps {
-      if {$late > 0.7 * $step} { set master $cell; break }
+  foreach master $::pad_cells {
+    while {$count < 12 && [{*}$measure] < $target - $::pad_tolerance} {
+      set input_net [$iterm getNet]
+      lassign [inst_centre [$iterm getInst]] x y
+      incr count
+      set pad [new_cell $master ${name}_pad[incr ::pad_serial] [expr {$x - 4}] $y $input_net [list $iterm]]
+      estimate_parasitics -placement
+      if {[{*}$measure] <= $target + $::pad_tolerance} continue
+      set pad_net [output_net $pad]
+      $iterm disconnect
+      $iterm connect $input_net
+      set ::clock_cells [lrange $::clock_cells 0 end-1]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      incr count -1
+      estimate_parasitics -placement
+      break
     }
-    if {$master eq ""} break
-    lassign [inst_centre [$iterm getInst]] x y
-    clock_cell $master ${name}_pad[incr count] $x $y [list $iterm]
-    estimate_parasitics -placement
   }
   return $count
 }
@@ -266,26 +371,93 @@ proc pad_pin {iterm target name} {
 # Time the clocks through the new cells, and pad with these cells and their delays at the slow corner.
 set_propagated_clock [all_clocks]
 set delay_steps {sky130_fd_sc_hd__clkdlybuf4s50_1 0.9 sky130_fd_sc_hd__clkbuf_2 0.25 sky130_fd_sc_hd__clkbuf_1 0.12}
+set pad_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_8}
+set pad_tolerance 0.02
+set pad_serial 0
+set leaf_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 
-# Balance the gates: pad each gate clock pin up to 0.15 ns short of the latest one, the presum gate included. The
-# estimate reads the gates fed over long trunk wires 0.25 to 0.3 ns later than extraction, and those behind padding
-# cells only 0.1 ns later, so padding up to the latest pushed the padded gates past the others once routed.
-estimate_parasitics -placement
-set gate_arrivals {}
-foreach iterm $gate_pins { dict set gate_arrivals $iterm [arrival $iterm] }
-set target [expr {[tcl::mathfunc::max {*}[dict values $gate_arrivals]] - 0.15}]
-puts [format "clock: gate arrivals %.3f to %.3f ns before padding" [tcl::mathfunc::min {*}[dict values $gate_arrivals]] $target]
-foreach iterm [concat $gate_pins [list [$presum_gate findITerm CLK]]] {
-  set name [string map {.u_cell ""} [[$iterm getInst] getName]]
-  pad_pin $iterm $target clock_$name
+# Report the trunk stage by stage.
+proc report_trunk {} {
+  estimate_parasitics -placement
+  set previous [arrival [$::trunk_gate findITerm CLK]]
+  puts [format "clock: trunk gate clock pin at %.3f ns" $previous]
+  foreach stage [lsort -integer [lmap inst $::clock_cells { if {![regexp {^clock_trunk_(\d+)$} [$inst getName] -> n]} continue; set n }]] {
+    set inst [$::block findInst clock_trunk_$stage]
+    set time [arrival [$inst findITerm A]]
+    puts [format "clock: trunk stage %d input at %.3f ns, %.3f ns after the last" $stage $time [expr {$time - $previous}]]
+    set previous $time
+  }
 }
+report_trunk
+
+# Balance the branches: pad each branch driver, the presum branch included, up to the latest branch driver's input.
+estimate_parasitics -placement
+set branch_pins [lmap driver [concat $branch_drivers $presum_branches] { $driver findITerm A }]
+set branch_arrivals [lmap iterm $branch_pins { arrival $iterm }]
+set target [tcl::mathfunc::max {*}$branch_arrivals]
+puts [format "clock: branch inputs %.3f to %.3f ns before padding" [tcl::mathfunc::min {*}$branch_arrivals] $target]
+foreach iterm $branch_pins {
+  pad_pin $iterm $target [[$iterm getInst] getName]
+}
+estimate_parasitics -placement
+set branch_arrivals [lmap iterm $branch_pins { arrival $iterm }]
+puts [format "clock: branch inputs %.3f to %.3f ns after padding" [tcl::mathfunc::min {*}$branch_arrivals] [tcl::mathfunc::max {*}$branch_arrivals]]
+global_connect
 detailed_placement
 foreach inst $clock_cells { $inst setPlacementStatus FIRM }
+estimate_parasitics -placement
+set branch_arrivals [lmap iterm $branch_pins { arrival $iterm }]
+puts [format "clock: branch inputs %.3f to %.3f ns after legalising" [tcl::mathfunc::min {*}$branch_arrivals] [tcl::mathfunc::max {*}$branch_arrivals]]
+
+# Return the middle of the arrivals at the clones behind a leaf driver.
+proc leaf_middle {driver} {
+  set times [lmap iterm [net_loads [output_net $driver]] { arrival $iterm }]
+  expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+}
+
+# Balance the clones: pad each leaf driver until its clones' middle arrival meets the latest. A second round takes
+# up what the first left, since each pad lightens its branch and so moves the other leaves on it.
+estimate_parasitics -placement
+set leaf_middles [concat {*}[lmap driver $leaf_drivers { list $driver [leaf_middle $driver] }]]
+set target [tcl::mathfunc::max {*}[dict values $leaf_middles]]
+foreach {driver middle} [lrange [lsort -real -decreasing -stride 2 -index 1 $leaf_middles] 0 15] {
+  set box [[output_net $driver] getTermBBox]
+  puts [format "clock: leaf %-20s clones at %.3f ns, %d clones over %.0f um, input at %.3f ns" [$driver getName] $middle \
+    [llength [net_loads [output_net $driver]]] [expr {([$box dx] + [$box dy]) / $dbu}] [arrival [$driver findITerm A]]]
+}
+foreach round {1 2} {
+  foreach driver $leaf_drivers {
+    pad_pin [$driver findITerm A] $target [$driver getName] [list leaf_middle $driver]
+  }
+
+  # Take up the rest, which is less than the shortest pad, by the leaf driver's size: the smallest that keeps its
+  # clones within pad_tolerance of the target.
+  foreach driver $leaf_drivers {
+    set best [$driver getMaster]
+    foreach master $leaf_sizes {
+      $driver swapMaster [$db findMaster $master]
+      estimate_parasitics -placement
+      if {[leaf_middle $driver] > $target + $pad_tolerance} break
+      set best [$driver getMaster]
+    }
+    $driver swapMaster $best
+  }
+  foreach inst $clock_cells { $inst setPlacementStatus PLACED }
+  global_connect
+  detailed_placement
+  foreach inst $clock_cells { $inst setPlacementStatus FIRM }
+  estimate_parasitics -placement
+  set middles [lmap driver $leaf_drivers { leaf_middle $driver }]
+  puts [format "clock: leaf round %d, clones' middles %.3f to %.3f ns against %.3f" $round \
+    [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] $target]
+}
 set_dont_touch [lmap inst $clock_cells { get_cells [$inst getName] }]
 estimate_parasitics -placement
-foreach iterm [concat $gate_pins [list [$presum_gate findITerm CLK]]] {
-  puts [format "clock: %-16s clock pin at %.3f ns" [string map {.u_cell ""} [[$iterm getInst] getName]] [arrival $iterm]]
-}
+set gate_arrivals [lmap iterm [concat $gate_pins $presum_pins] { arrival $iterm }]
+puts [format "clock: %d gate clock pins at %.3f to %.3f ns" [llength $gate_arrivals] \
+  [tcl::mathfunc::min {*}$gate_arrivals] [tcl::mathfunc::max {*}$gate_arrivals]]
 
 # Put the registers that pclk and clk_fab reach directly behind a feed of their own, beside their gates, where their
 # padding will go, and drive the feed and the gates from a root cell beside the pin. Without it the port's weak driver
@@ -313,17 +485,9 @@ foreach clock {pclk clk_fab} {
   dict set other_roots $clock [output_net $root]
 }
 
-# Build the local trees below every gate and feed, and the pclk and clk_fab trees, with the tree builder. Each net
-# behind a gate gets a tree only if it is listed, and the tree builder leaves the balance between them to the padding
-# below.
-set local_nets [concat [list [output_net $free_feed]] [lmap feed $trunk_only_feeds { output_net $feed }] \
-  [list [[$presum_gate findITerm GCLK] getNet]]]
-foreach iterm $gate_pins {
-  if {[string match u_gate_bank_* [[$iterm getInst] getName]]} continue
-  lappend local_nets [[[$iterm getInst] findITerm GCLK] getNet]
-}
-lappend local_nets {*}[lmap feed $bank_feeds { output_net $feed }]
-set tree_nets [lmap net $local_nets { $net getName }]
+# Build the pclk and clk_fab trees with the tree builder. Each net behind a gate gets a tree only if it is listed,
+# and the tree builder leaves the balance between them to the padding below.
+set tree_nets {}
 foreach clock {pclk clk_fab} {
   lappend tree_nets [[dict get $other_roots $clock] getName] {*}[lmap net [dict get $other_groups $clock] { $net getName }]
 }
@@ -396,16 +560,15 @@ proc balance_leaves {nets {short_nets {}}} {
     }
   }
 }
-# Pad the local trees of clk_core to one leaf latency, then those of pclk and of clk_fab.
+# Pad the pclk and clk_fab trees each to one leaf latency.
 set pad_count 0
-balance_leaves $local_nets [list [output_net $free_feed] [[$presum_gate findITerm GCLK] getNet]]
 foreach clock {pclk clk_fab} { balance_leaves [dict get $other_groups $clock] }
 
 # legalise and hold the hand-placed clock cells
+global_connect
 detailed_placement
 foreach inst $clock_cells { $inst setPlacementStatus FIRM }
 set_dont_touch [lmap inst $clock_cells { get_cells [$inst getName] }]
-report_leaves $local_nets
 report_clock_latency -scenes slow > $flow_dir/4_clock_latency.rpt
 report_clock_latency -scenes fast >> $flow_dir/4_clock_latency.rpt
 

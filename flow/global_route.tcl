@@ -5,6 +5,7 @@ read_db $flow_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
+stage_hook parasitics
 
 # Free the scan controls, which both modes hold constant, so that repair also keeps their nets within the slew limit
 # that sign-off checks on them. Neither has a port delay in this mode, so no path through them is timed.
@@ -12,11 +13,15 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Route the trunk at double width and spacing, along met3 with met4 for its north-south legs.
+# Route the trunk and the branches at double width and spacing, along met3 with met4 for the branches' north-south
+# legs.
 create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
 set trunk_nets [list [[[$block findInst u_gate_trunk.u_cell] findITerm GCLK] getNet]]
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(spine|hub|branch)} [$inst getName]]} { lappend trunk_nets [[$inst findITerm X] getNet] }
+  if {![regexp {^clock_(trunk|branch|presum_branch)_\d+$} [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} { set output [$inst findITerm Y] }
+  lappend trunk_nets [$output getNet]
 }
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]

@@ -12,7 +12,7 @@ LAYOUT_IS_ROUTED = $(filter $(ROUTED_DEF),$(LAYOUT_DEF))
 CHECKS_NETLIST = $(CHECKS_DIR)/netlist/$(basename $(notdir $(LAYOUT_DEF))).v
 CHECKS_MODELS = $(MODEL_DIR)/sram_models.v
 
-.PHONY: scan-sim xcheck clock-report clock-report-placed idle-power checks-test
+.PHONY: scan-sim xcheck clock-report clock-report-tree idle-power checks-test bench-probes bench-checks-test
 
 # Take the flow's outputs as they stand. No check names them as prerequisites, so that make never reruns a flow
 # stage for a check. A netlist or SPEF is written again when its layout is newer.
@@ -55,9 +55,9 @@ clock-report:
 	  --spef $(CHECKS_DIR)/parasitics/$(ROUTED_NAME).max.spef \
 	  --flow-dir $(FLOW_DIR) --out $(CHECKS_DIR)/clock
 
-# Estimate the same figures on the placed layout, with parasitics from the placement
-clock-report-placed:
-	THREADS=$(THREADS) python3 scripts/clock_report.py --layout $(FLOW_DIR)/3_placed.def --flow-dir $(FLOW_DIR) \
+# Estimate the same figures once the tree is built, with parasitics from the placement
+clock-report-tree:
+	THREADS=$(THREADS) python3 scripts/clock_report.py --layout $(FLOW_DIR)/4_cts.def --flow-dir $(FLOW_DIR) \
 	  --out $(CHECKS_DIR)/clock
 
 # Compare idle and workload standard-cell power of the layout at the typical corner
@@ -71,3 +71,21 @@ idle-power: $(CHECKS_MODELS)
 # See each check fail on its bad input
 checks-test: $(CHECKS_MODELS)
 	THREADS=$(THREADS) python3 tests/test_checks.py
+
+# Build the testbench with its internal checks bound in, as the sign-off builds the bench, and run every run
+PROBE_DIR ?= $(CHECKS_DIR)/bench_probes
+PROBE_FILES := tb/dph_tb_probes.sv tb/dph_tb_resets.svh
+
+$(PROBE_DIR)/obj/Vdph_tb: $(call content,bench-probes,$(RTL_FILES) $(BENCH_FILES) tb/dph_tb_runs.svh $(PROBE_FILES) $(CELL_MODELS)) $(CHECKS_MODELS)
+	mkdir -p $(PROBE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j $(THREADS) \
+	  --top-module dph_tb -Itb --Mdir $(PROBE_DIR)/obj $(CHECKS_MODELS) $(CELL_MODELS) $(RTL_FILES) \
+	  $(BENCH_FILES) tb/dph_tb_probes.sv > $(PROBE_DIR)/build.log 2>&1 || (tail -20 $(PROBE_DIR)/build.log; exit 1)
+
+bench-probes: $(PROBE_DIR)/obj/Vdph_tb
+	python3 scripts/run_bench.py --design design.json --program $< --out $(PROBE_DIR)
+
+# See each internal check fail on its bad input, in the four-state simulator
+bench-checks-test: $(CHECKS_MODELS)
+	THREADS=$(THREADS) CHECKS_DIR=$(CHECKS_DIR) MODEL_DIR=$(MODEL_DIR) SIMULATOR_HOOK=$(SIMULATOR_HOOK) \
+	  python3 tests/test_bench_checks.py

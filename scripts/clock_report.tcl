@@ -68,7 +68,7 @@ puts "clock report: $stage"
 
 # Name the region that a clock gate instance feeds, or give the instance for a gate inside a unit.
 proc region_of_gate {name} {
-  if {![regexp {^u_gate_(\w+)\.u_cell$} $name -> region]} { return [string map {.u_cell ""} $name] }
+  if {![regexp {^u_gate_(\w+)\.u_cell(_\d+)?$} $name -> region]} { return [regsub {\.u_cell(_\d+)?$} $name ""] }
   if {$region eq "trunk"} { return "trunk-only" }
   return [string map {bank_ bank} $region]
 }
@@ -99,12 +99,17 @@ proc walk {net region} {
   }
 }
 
-# Late and early clock arrival at a pin in ns.
+# Late and early arrival of the clock's rising edge at a pin in ns. Behind an odd number of inverters that edge
+# falls, and the pin's rising edge comes from the clock's falling one half a period later.
 proc arrival {pin_name min_max} {
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
-  if {$path eq "NULL"} { error "clock report: no clock arrives at $pin_name" }
-  return [expr {[$path arrival] * 1e9}]
+  set times {}
+  foreach edge {rise fall} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex $edge $min_max]
+    if {$path ne "NULL"} { lappend times [expr {[$path arrival] * 1e9}] }
+  }
+  if {![llength $times]} { error "clock report: no clock arrives at $pin_name" }
+  return [tcl::mathfunc::min {*}$times]
 }
 
 # Spread of late arrivals over a list of pins.
@@ -174,20 +179,61 @@ foreach gate $gates {
   lappend gate_pins $pin
 }
 if {[llength $gate_pins] < 2} { error "clock report: [llength $gate_pins] regional gates found on clk_core" }
-line ""
-line [format "%-26s %10s %10s" "gate clock pin" "early ns" "late ns"]
-set window 0.0
+set gate_early {}
+set gate_late {}
 foreach pin $gate_pins {
-  set late [arrival $pin max]
-  set early [arrival $pin min]
-  line [format "%-26s %10.3f %10.3f" $pin $early $late]
-  foreach other $gate_pins {
-    if {$other ne $pin} { set window [expr {max($window, $late - [arrival $other min])}] }
-  }
+  dict set gate_late $pin [arrival $pin max]
+  dict set gate_early $pin [arrival $pin min]
 }
-lassign [spread $gate_pins] gate_first gate_last
+line ""
+line [format "%-14s %6s %10s %10s" "gate clones" count "first ns" "last ns"]
+set gate_regions {}
+foreach gate $gates {
+  lassign $gate pin
+  if {[dict exists $gate_late $pin]} { dict lappend gate_regions [region_of_gate [lindex [split $pin /] 0]] $pin }
+}
+foreach region [lsort [dict keys $gate_regions]] {
+  set times [lmap pin [dict get $gate_regions $region] { dict get $gate_late $pin }]
+  line [format "%-14s %6d %10.3f %10.3f" $region [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+foreach pin $gate_pins {
+  puts $report [format "gate clock pin %-30s early %.3f late %.3f" $pin [dict get $gate_early $pin] [dict get $gate_late $pin]]
+}
+set gate_first [tcl::mathfunc::min {*}[dict values $gate_late]]
+set gate_last [tcl::mathfunc::max {*}[dict values $gate_late]]
 judge regional_gate_spread [expr {$gate_last - $gate_first}] $gate_spread_limit
+set window [expr {$gate_last - [tcl::mathfunc::min {*}[dict values $gate_early]]}]
 line [format "figure %-28s %8.3f ns  (late at one gate against early at another)" regional_gate_window $window]
+
+# Trace the clock path of the latest sink back to the port, and give each cell on it with its delay.
+proc trace_back {pin_name} {
+  set stages {}
+  set inst_name [lindex [split $pin_name /] 0]
+  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm [lindex [split $pin_name /] 1]]
+  while {1} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set output "[$inst getName]/[[$driver getMTerm] getName]"
+    set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    lappend stages [list [$inst getName] [[$inst getMaster] getName] [arrival $output max]]
+    set iterm $input
+  }
+  lreverse $stages
+}
+set latest_pin [lindex [lsort -real -decreasing -index 1 [lmap pin $core_pins { list $pin [arrival $pin max] }]] 0 0]
+line ""
+line "clock path of the latest clk_core sink, $latest_pin"
+line [format "%-34s %-32s %9s %9s" cell master "out ns" "stage ns"]
+set previous 0.0
+foreach stage [trace_back $latest_pin] {
+  lassign $stage name master time
+  line [format "%-34s %-32s %9.3f %9.3f" $name [string map {sky130_fd_sc_hd__ ""} $master] $time [expr {$time - $previous}]]
+  set previous $time
+}
+line [format "%-34s %-32s %9.3f %9.3f" $latest_pin sink [arrival $latest_pin max] [expr {[arrival $latest_pin max] - $previous}]]
 
 # share of clk_core registers behind a regional gate
 set total 0
