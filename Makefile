@@ -42,19 +42,19 @@ $(FLOW_DIR)/1_floorplan.def: $(call content,$(FLOW_STAMP)-floorplan,$(FLOW_DIR)/
 	python3 flow/pins.py $(FLOW_DIR)
 	$(call run_stage,floorplan)
 
-$(FLOW_DIR)/2_global.def: $(call content,$(FLOW_STAMP)-global,$(FLOW_DIR)/1_floorplan.def flow/global_place.tcl flow/scan_stitch.tcl constraints/func.sdc)
+$(FLOW_DIR)/2_global.def: $(call content,$(FLOW_STAMP)-global,$(FLOW_DIR)/1_floorplan.def flow/global_place.tcl flow/scan_stitch.tcl constraints/func.sdc $(STAGE_HOOK_FILES))
 	$(call run_stage,global_place)
 
-$(FLOW_DIR)/3_placed.def: $(call content,$(FLOW_STAMP)-placed,$(FLOW_DIR)/2_global.def flow/detail_place.tcl)
+$(FLOW_DIR)/3_placed.def: $(call content,$(FLOW_STAMP)-placed,$(FLOW_DIR)/2_global.def flow/detail_place.tcl $(STAGE_HOOK_FILES))
 	$(call run_stage,detail_place)
 
-$(FLOW_DIR)/4_cts.def: $(call content,$(FLOW_STAMP)-cts,$(FLOW_DIR)/3_placed.def flow/clock_tree.tcl flow/reset_tree.tcl constraints/func.sdc)
+$(FLOW_DIR)/4_cts.def: $(call content,$(FLOW_STAMP)-cts,$(FLOW_DIR)/3_placed.def flow/clock_tree.tcl flow/reset_tree.tcl constraints/func.sdc $(STAGE_HOOK_FILES))
 	$(call run_stage,clock_tree)
 
-$(FLOW_DIR)/5_global_route.def: $(call content,$(FLOW_STAMP)-global-route,$(FLOW_DIR)/4_cts.def flow/global_route.tcl)
+$(FLOW_DIR)/5_global_route.def: $(call content,$(FLOW_STAMP)-global-route,$(FLOW_DIR)/4_cts.def flow/global_route.tcl $(STAGE_HOOK_FILES))
 	$(call run_stage,global_route)
 
-$(FLOW_DIR)/6_final.def: $(call content,$(FLOW_STAMP)-route,$(FLOW_DIR)/5_global_route.def flow/detail_route.tcl)
+$(FLOW_DIR)/6_final.def: $(call content,$(FLOW_STAMP)-route,$(FLOW_DIR)/5_global_route.def flow/detail_route.tcl $(STAGE_HOOK_FILES))
 	$(call run_stage,detail_route)
 
 # Merge the cell and SRAM layouts into the routed DEF.
@@ -63,7 +63,7 @@ $(FLOW_DIR)/6_final.gds: $(call content,$(FLOW_STAMP)-gds,$(FLOW_DIR)/6_final.de
 
 # Repair the routed layout once more, on the sign-off parasitics in ECO_SPEF_DIR where given, and protect the pins
 # that the antenna check finds over their ratio.
-$(FLOW_DIR)/7_eco.def: $(call content,$(FLOW_STAMP)-eco,$(FLOW_DIR)/6_final.def flow/eco.tcl flow/antenna_check.tcl)
+$(FLOW_DIR)/7_eco.def: $(call content,$(FLOW_STAMP)-eco,$(FLOW_DIR)/6_final.def flow/eco.tcl flow/antenna_check.tcl $(STAGE_HOOK_FILES))
 	$(run_eco)
 
 # Merge the cell and SRAM layouts into the repaired DEF.

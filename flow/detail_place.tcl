@@ -4,6 +4,7 @@ source flow/settings.tcl
 read_db $flow_dir/2_global.odb
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
+stage_hook parasitics
 
 # repair and legalise
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -5,6 +5,7 @@ read_db $flow_dir/5_global_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
+stage_hook parasitics
 
 # Free the scan controls, which both modes hold constant, so that repair also keeps their nets within the slew limit
 # that sign-off checks on them. Neither has a port delay in this mode, so no path through them is timed.

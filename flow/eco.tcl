@@ -6,6 +6,7 @@ read_db $flow_dir/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
+stage_hook parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Free the scan controls, which both modes hold constant, so that repair also keeps their nets within the slew limit

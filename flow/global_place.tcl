@@ -4,6 +4,7 @@ source flow/settings.tcl
 read_db $flow_dir/1_floorplan.odb
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
+stage_hook parasitics
 
 # Spread the cells once by wire length alone, to give the scan chains their order.
 global_placement -density $place_density

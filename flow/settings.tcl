@@ -1,6 +1,13 @@
 # Flow settings
 
 set flow_dir $::env(FLOW_DIR)
+
+# Source the tool's own settings for a step, from the folder that the make include names, where it has a file for it.
+proc stage_hook {name} {
+  if {![info exists ::env(STAGE_HOOKS)]} return
+  set path $::env(STAGE_HOOKS)/$name.tcl
+  if {[file exists $path]} { uplevel #0 [list source $path] }
+}
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_root $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set macro_names {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
