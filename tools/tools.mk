@@ -15,8 +15,11 @@ endef
 # nothing, so the stage fails on those warnings in its log.
 UNMATCHED_CONSTRAINT := WARNING STA-[0-9]+\] .*(not found|does nothing)
 
+STAGE_HOOKS := tools/hooks
+STAGE_HOOK_FILES := $(wildcard $(STAGE_HOOKS)/*.tcl)
+
 define run_stage
-	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) $(PNR_TOOL) -threads $(THREADS) -exit -no_init flow/$(1).tcl \
+	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) STAGE_HOOKS=$(STAGE_HOOKS) $(PNR_TOOL) -threads $(THREADS) -exit -no_init flow/$(1).tcl \
 	  > $(FLOW_DIR)/$(1).log 2>&1 || (tail -40 $(FLOW_DIR)/$(1).log; exit 1)
 	! grep -E '$(UNMATCHED_CONSTRAINT)' $(FLOW_DIR)/$(1).log
 endef
@@ -85,7 +88,7 @@ define run_eco
 	@input=6_final; before=$$(wc -l < $(FLOW_DIR)/7_eco_antenna_0.txt); \
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  echo "eco: round $$round on $$input, $$before pins to protect"; \
-	  FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) ECO_ROUND=$$round ECO_INPUT=$$input \
+	  FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) STAGE_HOOKS=$(STAGE_HOOKS) ECO_ROUND=$$round ECO_INPUT=$$input \
 	    ECO_VIOLATIONS=$(FLOW_DIR)/7_eco_antenna_$$((round - 1)).txt \
 	    $(PNR_TOOL) -threads $(THREADS) -exit -no_init flow/eco.tcl > $(FLOW_DIR)/eco.$$round.log 2>&1 \
 	    || { tail -40 $(FLOW_DIR)/eco.$$round.log; exit 1; }; \
