@@ -4,8 +4,9 @@ Wimborne-DPH verification plan
 The block is verified at its ports against a bit-exact reference model, ``model/dph_model.py``, written from
 :doc:`specification` and :doc:`interface`. The self-checking testbench ``dph_tb`` (``tb/dph_tb.sv``,
 ``tb/dph_tb_pkg.sv`` and ``tb/dph_tb_runs.svh``) instantiates ``dph_top`` with its default parameters as ``dut``
-and reads nothing inside it. Each run is selected by plusargs, ends with ``BENCH PASS`` or ``BENCH FAIL`` and builds
-with ``verilator --binary --timing``.
+and reads nothing inside it, so that the sign-off can run it on the RTL and on the gate-level netlists alike. Each run
+is selected by plusargs, ends with ``BENCH PASS`` or ``BENCH FAIL`` and builds with ``verilator --binary --timing``.
+A second build binds internal checks into the same bench (see Internal checks).
 
 Reference model and test vectors
 --------------------------------
@@ -63,6 +64,9 @@ The parts of the bench are:
   synchroniser may take), ``apb_pready`` low while ``presetn`` is asserted and until the third ``pclk`` edge after
   it rises and high from that edge on (from the first edge with ``test_mode`` high, where the synchroniser is
   bypassed), in every cycle and not only in accesses, and ``apb_prdata`` zero outside a read access,
+* a quiet phase, in which the bench holds the inputs with no trigger for 2,000 ``clk_core`` cycles, starting 100
+  cycles after the last frame has left, and no beat may appear (the settling cycles let the last event reach
+  ``pclk`` and the FIFO's read pointer cross back),
 * a watchdog of 40 ms of simulated time (``+limit_ms`` changes it).
 
 A frame whose beat has ``axis_tuser`` high is compared on its bin number and ``axis_tlast`` only, since an overrun
@@ -93,8 +97,8 @@ bound of ``T_DRAIN``, and the run fails above 4,212.
    * - ``+test=workload``
      - Reset values, presum 16 at 256 bins with back-to-back triggers for two frames and column 0 of a third,
        every beat (bins L-4 to L-1 of every column included), no overrun, drain figure, counters, ``STATUS``
-       while running
-     - 1.0
+       while running, a quiet phase after the disable
+     - 1.2
    * - ``+test=short +seed=1``
      - 16 bins at presum 8 with random coefficients, random trigger lengths and gaps, ignored triggers, single and
        adjacent invalid samples, invalid samples outside windows, extreme, impulse and minimum samples, random
@@ -109,7 +113,7 @@ bound of ``T_DRAIN``, and the run fails above 4,212.
      - Slow shots (no flag), column 0 overtaking the drain at 16 bins with its start swept over 15 edges (each
        frame's overrunning writes within the model's bounds, ``axis_tuser`` on the last beat), presum 8 at 256
        bins back-to-back (every frame damaged), irq on overrun
-     - 0.9
+     - 1.0
    * - ``+test=drop +seed=1``
      - A stall that fills the queue: the head frame damaged and marked on its last beat, three frames dropped,
        counted and never sent, the last frame intact with ``axis_tuser`` low on every beat
@@ -128,16 +132,16 @@ bound of ``T_DRAIN``, and the run fails above 4,212.
        disable inside a 64-bin window followed by a trigger in that window (not counted) and invalid samples inside
        and after it (one counted), then 256 shots of 256 invalid samples (``INVALID_COUNT`` saturated at 0xFFFF, a
        frame of zero powers compared)
-     - 0.7
+     - 0.9
    * - ``+test=reset_core +seed=1``
      - ``rst_core_n`` alone at every FIFO fill level with a beat held, the held beat kept until taken, an APB
        access and a trigger in the first cycle after the reset, abandoned frames by the ``clk_fab`` rule, then a
        reset with a frame queued (all lost)
-     - 0.5
+     - 0.7
    * - ``+test=reset_fab +seed=1``
      - ``rst_fab_n`` alone at every FIFO fill level, an abandoned frame counted each time, ``axis_tready`` high in
        the first cycle after the reset, then the queued frame delivered whole from bin 0
-     - 0.5
+     - 0.6
    * - ``+test=reset_apb +seed=1``
      - ``presetn`` alone in mid-window while a frame drains: the frame intact, the partial frame discarded, an
        access started in the first cycle after the reset waiting for ``apb_pready``, register reset values,
@@ -145,22 +149,146 @@ bound of ``T_DRAIN``, and the run fails above 4,212.
        written afterwards, ``presetn`` held through a window of 256 invalid samples that gather behind a pending
        transfer (255 counted, the saturated count of one transfer), ``rst_fab_n`` under ``presetn``, and the three
        resets with ``test_mode`` high, where ``apb_pready`` rises at the first ``pclk`` edge
-     - 0.2
+     - 0.1
    * - ``+test=reset_min +seed=1 +verilator+rand+reset+1``
      - From a start of all ones, the three resets at 80, 80 and 160 ns together and a ``STATUS`` read started as
        ``presetn`` rises, then each reset alone and all together across an event transfer and across a beat
        crossing the FIFO (with the abandoned count of each), ``rst_core_n`` at 16 points of a frame's drain, one in
        each cycle of a bin, each followed by a frame compared from its bin 0, ``rst_core_n`` across the
        configuration load, and a whole frame whose first trigger comes 17 ``clk_core`` edges after ``rst_core_n``
-       rises
+       rises, then a quiet phase with the run enabled
      - 0.9
    * - ``+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+12``
      - The same from a random start
      - 0.9
 
-The seconds are Verilator run times of the RTL on one thread, about 7 s for all twelve runs. The bench also runs in
-the team's four-state simulator (see ``tools/``) with the clock gate model ``tb/cells/sky130_fd_sc_hd__sdlclkp_4.sv``
-and the kit's SRAM models, where ``workload`` takes 0.5 s and the other runs 0.2 to 0.9 s, build included.
+The seconds are Verilator's processor times of the RTL on one thread, the best of five, about 7.4 s for all twelve
+runs. The bench also runs in the team's four-state simulator (see ``tools/``) with the clock gate model
+``tb/cells/sky130_fd_sc_hd__sdlclkp_4.sv`` and the kit's SRAM models, where each run takes 0.2 to 0.7 s, build
+included.
+
+Internal checks
+---------------
+
+Some rules live inside the block: the latency to the presum macro, the clock gates and the reset values. Their checks
+are in ``tb/dph_tb_probes.sv``, a module that binds itself into ``dph_tb`` and reads the design by hierarchical
+reference. The sign-off's bench must not reach inside the design, and its gate-level runs have no hierarchy to reach, so
+``design.json`` leaves this file out. ``make bench-probes`` builds the bench with it in Verilator, as the sign-off
+builds the bench, and runs the twelve runs of ``design.json``. Every check is active in every run, the ``idle`` check in
+the quiet phases of ``workload`` and ``reset_min``. A miss counts as a bench failure, so the run ends with
+``BENCH FAIL``, and each check prints its counts before the verdict.
+
+The checks sample the design mid-cycle, at the falling edge of ``clk_core``, where every register holds what the
+next rising edge samples. A gate passes that edge when its enable register is high, or ``test_mode`` is high, and a
+gate on the trunk needs the trunk gate to pass it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it requires
+   * - ``T_WB``
+     - Bin 0 of every window is written into the presum macro exactly ``T_WB`` (6) edges after its trigger edge. The
+       trigger edge is the one at which the input register sees ``smp_trigger`` rise, and the write is
+       ``write_enable`` high with ``write_address`` 0 at the port pins of ``u_presum.u_sram``, at an edge of its clock
+       pin. Every window that the sequencer starts (``start_q``) must have its write, and every such write must
+       belong to a started window. A run that saw triggers and checked no shot fails.
+   * - ``presum gate``
+     - When the sequencer's busy register ``busy_q`` rises, the presum clock passes the next ``clk_core`` edge.
+       The gate's enable register ``u_gate_presum.enable_q`` rises at the same edge as ``busy_q``, because both take
+       the accepted trigger, and the cell's latched enable opens the clock one cycle after ``busy_q`` rose.
+   * - ``gate``
+     - Each regional gate (``u_gate_bank_0`` to ``u_gate_bank_7``, ``window``, ``fft_a``, ``fft_b``, ``peak``,
+       ``fifo`` and ``presum``) passes every edge at which its region has work, as the next table defines it.
+   * - ``idle``
+     - No gated clock has an edge in a quiet phase: the trunk, the fourteen regional clocks, the read side's
+       ``clk_fab_gated``, and the register file's clocks of ``WINDOW_LENGTH``, ``IRQ_MASK`` and each coefficient.
+   * - ``reset``
+     - Each of the 262 registers with an asynchronous reset holds its reset value 1 ps after the reset of its side
+       falls at its pin, and again 1 ps after it is released. The reset synchronisers' own registers are judged at
+       the fall only. A release is judged only after a fall, since a register whose reset pin has been low since
+       time zero keeps its start value in simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Work at an edge
+   * - bank ``k``
+     - a column write for bank ``k`` on the column bus (``column_valid`` with ``column_number[3:1]`` = ``k``), a
+       read command for it (``read_valid`` with ``read_bank`` = ``k``), or any of the bank's ``write_valid_q``,
+       ``read_enable_q``, ``macro_read_q`` and ``select_q``
+   * - window
+     - ``in_valid``, ``sample_valid``, ``part_valid`` or ``out_valid``, or the last step of the configuration load
+       (``config_load`` in ``STEP_COEFF``), at whose end the coefficient copies are written
+   * - fft_a
+     - the window's output valid, or any valid of stages 1 and 2 (``stage1_busy``, ``stage2_busy``)
+   * - fft_b
+     - the valid out of stage 2, or any valid of stages 3 and 4
+   * - peak
+     - ``fft_valid``, the valids of ``dph_power``, and the peak picker's ``sample_valid``, ``held_valid``,
+       ``finish``, a result step in progress, ``result_lead`` and ``result_valid``
+   * - fifo
+     - a write into the FIFO storage (``write_enable`` of ``u_result_fifo``)
+   * - presum
+     - ``start_q``, ``bin_valid_q``, ``bin_valid_delay_q``, an ignored trigger, the collection of the event counts
+       (``event_collect``), ``config_load``, ``sequence_clear``, or one of the presum's ``stage2_valid_q``,
+       ``stage3_valid_q`` and ``write_valid_q``
+
+The list of reset values, ``tb/dph_tb_resets.svh``, is written by ``python3 tests/make_reset_checks.py``, which
+elaborates the RTL with Yosys and takes every register with an asynchronous reset, its value and its reset net.
+After you change the RTL, run it again, since ``make bench-checks-test`` fails while the list differs from the RTL.
+It includes ``u_peak.result_lead``, ``u_window.part_valid``,
+``u_result_fifo.fab_active_q`` and the enable register of each coefficient's clock gate.
+
+``make bench-checks-test`` (``python3 tests/test_bench_checks.py``) shows each check failing once. It runs the bench
+with the checks in the team's four-state simulator, from its unknown start, on the RTL and on copies of it with one
+of the patches in ``tests/cases`` applied, and it checks that the reset list matches the RTL. The last column tells
+whether the bench without the internal checks fails too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - Run
+     - Check that fails
+     - At the ports
+   * - ``presum_write_late``
+     - one more register stage in front of the presum macro's write port
+     - ``short``
+     - ``T_WB``
+     - passes
+   * - ``presum_address_shift``
+     - every presum write one address up, so that bin 0 is never written
+     - ``short``
+     - ``T_WB`` (no shot checked)
+     - fails
+   * - ``presum_request_late``
+     - the presum request without the accepted trigger
+     - ``short``
+     - ``presum gate``
+     - fails
+   * - ``fft_request_late``
+     - the ``fft_a`` request without the window's lead
+     - ``short``
+     - ``gate`` (``fft_a``)
+     - fails
+   * - ``trunk_store_inverted``
+     - ``result_valid`` inverted in the trunk's request, a surviving mutant
+     - ``workload``
+     - ``idle`` (``clk_trunk``)
+     - passes
+   * - ``events_pending_inverted``
+     - the ignored-count term of ``events_pending`` inverted, a surviving mutant
+     - ``workload``
+     - ``idle`` (``clk_trunk``, ``clk_presum``)
+     - passes
+   * - ``peak_lead_unreset``, ``window_part_unreset``, ``fifo_active_unreset``, ``coeff_gate_unreset``
+     - the four lost resets among the surviving mutants, applied together
+     - ``reset_min``
+     - ``reset``, once for each register
+     - passes
 
 Review cases
 ------------
@@ -171,13 +299,16 @@ Review cases
    * - Case
      - Runs
    * - DR-1 presum clock stopped before the last bins were written
-     - ``workload`` and ``short`` compare bins L-4 to L-1 of every column and need every frame drained
+     - ``workload`` and ``short`` compare bins L-4 to L-1 of every column and need every frame drained, and the
+       internal ``gate`` and ``presum gate`` checks hold the presum clock on from the busy register's rise to the
+       last write
    * - DR-2 overrun flagged on odd columns
      - ``overrun`` (slow shots, overtaking column 0), ``workload`` (presum 16 back-to-back, no flag)
    * - DR-3 stalled stream froze the drain
      - ``stall`` (5,000-cycle stall, every result once, flag cleared while idle)
    * - DR-4 stale select and valid after gating
-     - every run compares every bin, consecutive bins included, with the model
+     - every run compares every bin, consecutive bins included, with the model, and the internal ``gate`` check
+       needs an edge while any valid or select register of a region is still high
    * - DR-5 configuration changed under a running window
      - ``config`` (triggers after the disable, refused writes), ``reset_apb`` (``presetn`` in mid-window)
    * - DR-6 one-sided resets of the FIFO
@@ -206,47 +337,97 @@ Review cases
      - ``stall`` (disable with a frame queued), ``reset_apb`` (``presetn`` while a frame drains)
    * - Abandoned frames counted by the side that was not reset
      - ``reset_fab``, ``reset_core``, ``reset_min``
+   * - Bin 0 of every shot written back ``T_WB`` edges after its trigger
+     - every run (internal ``T_WB`` check, on every shot)
+   * - No gated clock runs once the pipeline is empty
+     - ``workload`` (disabled) and ``reset_min`` (enabled), in their quiet phases (internal ``idle`` check)
+   * - Every register with a reset takes its value in reset and keeps it until released
+     - every reset of every run, ``reset_min`` from a start of all ones and from a random start (internal
+       ``reset`` check)
 
 Coverage
 --------
 
-The sign-off's coverage check (``signoff run signoff/dph_top.toml --only coverage``) runs the twelve runs above on
-the RTL. They reach 100% of the lines (827 of 827) and 99.4% of the branches (347 of 349), against a bar of 90% for
-each, with no code excluded. The two branches not reached are the arms of the register file's event and
-abandoned-frame handshakes that find the synchronised request still high in their last test. A request held
-across ``presetn`` (``reset_apb``) and the resets across transfers in ``reset_min`` do not reach them.
+The sign-off's coverage check runs the twelve runs of ``design.json`` on the RTL, without the internal checks. In the
+function sign-off of this bench (``signoff run signoff/dph_top.toml --only bench,mutants,coverage -j 4``) they reach
+100% of the lines (827 of 827) and 99.4% of the branches (347 of 349), against a bar of 90% for each, with no code
+excluded. The two branches not reached are the empty ``else`` arms of the register file's event and abandoned-frame
+handshakes (``rtl/dph_regs.sv``, lines 325 and 367), taken when the synchronised request is high while ``settled``
+is still low. No reset leads there. ``settle_q`` and the request's synchroniser share the register file's reset and
+both take two ``pclk`` edges, so the synchronised request is never high before ``settled``. Only a start state that
+no reset gives reaches these arms, and the bench judges nothing before its first reset, so they have no directed
+case.
 
 Mutants
 -------
 
-The sign-off's mutant check draws 30 mutants from all modules and 20 from the control logic. The runs catch 27 of
-the 30 (26 needed) and 17 of the 20 (14 needed), with one of each proved equivalent and two control mutants set
-aside by rule. The six survivors change nothing that the ports show:
+The sign-off's mutant check draws 30 mutants from all modules and 20 from the control logic. In the same function
+sign-off the runs catch 27 of the 30 (26 needed) and 17 of the 20 (14 needed), with one of each proved equivalent
+and two control mutants set aside by rule. The check runs the bench of ``design.json``, which may not reach inside
+the design, so the same six survive. None of them changes what the ports show, and each now fails an internal check
+(the patch of ``tests/cases`` that stands for it in brackets):
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
-     - Reason
-   * - ``u_peak.result_valid`` inverted in the FIFO storage gate's request
-     - It changes only when the storage clock runs, which no port shows.
-   * - One term of the presum gate's events-pending request inverted
-     - It changes only when the presum clock runs, which no port shows.
+     - Why the ports show nothing
+     - Internal check that fails
+   * - ``u_peak.result_valid`` inverted in ``fifo_store_busy``, the trunk's request for the FIFO storage
+     - The trunk runs while no result is valid, which costs power and changes no result.
+     - ``idle``: ``clk_trunk`` runs in the quiet phase (``trunk_store_inverted``)
+   * - The ignored-count term of ``events_pending`` inverted
+     - The presum and trunk clocks run with no event pending, and the counts are still collected at every edge.
+     - ``idle``: ``clk_trunk`` and ``clk_presum`` run in the quiet phase (``events_pending_inverted``)
    * - ``u_peak.result_lead`` never reset
-     - A stale value after ``rst_core_n`` holds the FIFO storage gate's request until the peak region's next edge
-       reloads it, before any result.
+     - A stale value after ``rst_core_n`` holds the trunk on until the peak region's next edge reloads it, before any
+       result.
+     - ``reset``, from an unknown or all-ones start (``peak_lead_unreset``)
    * - ``u_window.part_valid`` never reset
      - The window region is clocked for the configuration load after every ``rst_core_n``, before the first bin,
        and that reloads it. ``reset_min`` resets the core in each cycle of a bin and compares the next frame.
+     - ``reset``, from an unknown or all-ones start (``window_part_unreset``)
    * - ``u_result_fifo.fab_active_q`` never reset
-     - No run shows a difference, including ``rst_fab_n`` at every FIFO fill level and ``reset_min`` from a start of
-       all ones. The register is reloaded before the ports depend on it.
+     - The register is reloaded from the synchronised core state at the first ``clk_fab`` edge in reset, before
+       the ports depend on it.
+     - ``reset``, at every ``rst_fab_n`` while the read side is active (``fifo_active_unreset``)
    * - Enable register of a coefficient's clock gate never reset
      - It runs on the free ``pclk``, which gives it at least four edges with no write request during ``presetn``, and
        the coefficient that it gates is held in reset meanwhile.
+     - ``reset``, from an unknown or all-ones start (``coeff_gate_unreset``)
 
-A start of all ones does not show these lost resets, because each register is reloaded in reset or before its first
-use.
+A start of all ones does not show these lost resets at the ports, because each register is reloaded in reset or
+before its first use. The internal checks are run by ``make bench-probes``, not by the sign-off, so the sign-off's
+figures stay at 27 and 17.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``make bench``
+     - 12 of 12 runs pass in Verilator
+     - 4 min 15 s to build, 7.4 s to run
+   * - ``make bench-probes``
+     - 12 of 12 runs pass in Verilator with every internal check
+     - 4 min 55 s to build, 9.2 s to run
+   * - ``make bench-checks-test``
+     - 8 of 8 tests pass in the four-state simulator
+     - 14 s
+   * - the twelve runs in the four-state simulator, without and with the internal checks
+     - all pass
+     - 4.9 s without and 5.6 s with the checks, builds included
+   * - ``signoff run signoff/dph_top.toml --only bench,mutants,coverage -j 4``
+     - ``SIGNOFF PARTIAL``, 3 passed: bench 12 of 12, coverage and mutants as above
+     - 6 min 51 s, with bench (95 s) and coverage (101 s) beside mutants (411 s)
+
+``presum_write_late`` and the four lost resets were also built into the Verilator bench with the internal checks, and
+fail there as in the four-state simulator. The gate-level runs and the rest of the sign-off were not run for this
+change of the bench, and the internal checks cannot run on a netlist, whose hierarchy is flattened.
 
 Limits
 ------
@@ -260,3 +441,5 @@ specification does not say whether a transfer that is pending when ``presetn`` i
 ``reset_apb`` allows the ignored trigger and the abandoned frame that wait across ``presetn`` to be counted or lost,
 and judges only the saturated count of 255 behind them. The counters' saturation is reached for
 ``INVALID_COUNT`` alone. Only the default ``DOPPLER_CMULT`` is simulated, and the model covers the other structure.
+The internal checks name registers of the RTL, so they run on the RTL alone, and the sign-off's mutant and coverage
+figures do not count them.

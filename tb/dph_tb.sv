@@ -84,6 +84,7 @@ module dph_tb;
   int seed = 1;
   real core_period = 13.333;
   int errors = 0;
+  bit closing = 1'b0;
 
   // Outputs are judged once the first reset has reached every register
   bit judging = 1'b0;
@@ -818,6 +819,23 @@ module dph_tb;
     if (judging && presetn === 1'b1 && $isunknown(irq)) fail("irq unknown");
   end
 
+  // Hold the inputs with no trigger once every frame has left. The first QUIET_SETTLE cycles let the last event
+  // reach pclk and the FIFO's read pointer cross back, and no beat may come in the quiet phase after them.
+  localparam int QUIET_SETTLE = 100;
+  bit quiet = 1'b0;
+
+  task automatic quiet_phase(input int cycles);
+    drive_idle(QUIET_SETTLE);
+    note($sformatf("quiet for %0d clk_core cycles", cycles));
+    quiet = 1'b1;
+    drive_idle(cycles);
+    quiet = 1'b0;
+  endtask
+
+  always @(posedge clk_fab) begin
+    if (quiet && axis_tvalid !== 1'b0) fail("axis_tvalid high in the quiet phase");
+  end
+
   // Resets
   task automatic pulse_reset(input bit core, input bit fab, input bit apb, input real core_ns = 80.0,
                              input real fab_ns = 80.0, input real apb_ns = 160.0);
@@ -951,6 +969,10 @@ module dph_tb;
       "reset_min": run_reset_min();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
+
+    // Give a bound checker one step to report before the verdict
+    closing = 1'b1;
+    #1;
     note($sformatf("%0d beats taken, %0d compared, %0d frames delivered, %0d skipped, %0d cut, %0d held-beat checks",
                    beats_total, beats_compared, frames_delivered, frames_skipped, frames_cut, stream_checks));
     note($sformatf("%0d APB wait states", apb_wait_states));

@@ -27,6 +27,7 @@ package dph_tb_pkg;
   localparam logic [31:0] FLAG_ABANDONED = 32'h10;
   localparam logic [31:0] FLAG_DONE      = 32'h20;
 
+  localparam int T_WB = 6;
   localparam int T_COL = 7;
 
   // case file markers

@@ -35,6 +35,7 @@
                                                    drain_figure));
     end
     $display("FIGURE cycles %0d", core_cycle);
+    quiet_phase(2000);
   endtask
 
   // Short windows, coefficients, ignored triggers, invalid samples and a random sink
@@ -946,6 +947,7 @@
     wait_core_since(release_cycle, RUN_ENABLE_EDGES - 1 - FIRST_GAP);
     drive_phase(19);
     wait_delivered();
+    quiet_phase(2000);
     expect_reg(REG_OVERRUN_COUNT, 32'h0);
     expect_reg(REG_DROPPED_COUNT, 32'h0);
     expect_reg(REG_IGNORED_COUNT, 32'h0);
