@@ -15,12 +15,12 @@ set repeater_cell sky130_fd_sc_hd__clkinv_16
 set branch_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_cell sky130_fd_sc_hd__clkbuf_16
 set polarity_cell sky130_fd_sc_hd__clkinv_2
-set feed_cell sky130_fd_sc_hd__clkbuf_4
+set feed_cell sky130_fd_sc_hd__clkbuf_8
 set branch_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_stages 4
-set clone_limit 16
-set clone_span 100.0
+set clone_limit 8
+set clone_span 60.0
 set leaf_limit 6
 set leaf_span 150.0
 set branch_limit 5
@@ -177,6 +177,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 set_dont_touch $port_nets
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+claim_region_cells
 detailed_placement
 
 # Clone each regional gate and the presum gate at the leaf level: one clone among each group of at most clone_limit
@@ -235,7 +236,7 @@ puts "clock: [llength $free_pins] free-running sinks, [llength $presum_pins] pre
 
 # Split the root beside the pin: the trunk gate stays on the port's net, the rest goes behind one root buffer.
 lassign [inst_centre $trunk_gate] root_x root_y
-set free_root [new_cell $feed_cell clock_free_root [expr {$root_x + 10}] $root_y $root_net [concat $free_pins $presum_pins]]
+set free_root [new_cell $branch_buffer clock_free_root [expr {$root_x + 10}] $root_y $root_net [concat $free_pins $presum_pins]]
 set free_net [output_net $free_root]
 
 # Hang the free-running registers and those behind the trunk gate alone in groups behind feeds of their own, as
@@ -313,9 +314,11 @@ set presum_leaves [cluster [pin_items [concat $presum_pins [lmap feed $free_feed
 set items [lmap leaf $presum_leaves { concat [group_centre $leaf] 1 [list $leaf] }]
 set presum_branches {}
 set index 0
+lassign [group_centre $items] x y
+set presum_root [new_cell $branch_buffer clock_presum_root $x $y $free_net {}]
 foreach branch [cluster $items $branch_limit $branch_span] {
   lassign [group_centre $branch] x y
-  set driver [new_cell $branch_buffer clock_presum_branch_[incr index] $x $y $free_net {}]
+  set driver [new_cell $branch_buffer clock_presum_branch_[incr index] $x $y [output_net $presum_root] {}]
   lappend presum_branches $driver
   set leaf_index 0
   foreach item $branch {
@@ -328,6 +331,7 @@ foreach branch [cluster $items $branch_limit $branch_span] {
 
 # legalise the new cells
 global_connect
+claim_region_cells
 detailed_placement
 foreach inst $clock_cells { $inst setPlacementStatus FIRM }
 foreach group [dict values $clones] { foreach inst $group { $inst setPlacementStatus FIRM } }
@@ -341,19 +345,20 @@ proc arrival {iterm} {
 
 # Pad a pin with delay cells until the figure that the measure command gives, the pin's arrival by default, comes
 # within the shortest cell's delay of the target: try the longest cell first, and take a cell out again where it
-# would pass the target by more than pad_tolerance.
+# would pass the target by more than pad_tolerance and by more than the pin was short of it.
 proc pad_pin {iterm target name {measure ""}} {
   if {$measure eq ""} { set measure [list arrival $iterm] }
   set count 0
   estimate_parasitics -placement
   foreach master $::pad_cells {
-    while {$count < 12 && [{*}$measure] < $target - $::pad_tolerance} {
+    while {$count < 12 && [set before [{*}$measure]] < $target - $::pad_tolerance} {
       set input_net [$iterm getNet]
       lassign [inst_centre [$iterm getInst]] x y
       incr count
       set pad [new_cell $master ${name}_pad[incr ::pad_serial] [expr {$x - 4}] $y $input_net [list $iterm]]
       estimate_parasitics -placement
-      if {[{*}$measure] <= $target + $::pad_tolerance} continue
+      set after [{*}$measure]
+      if {$after <= $target + $::pad_tolerance} continue
       set pad_net [output_net $pad]
       $iterm disconnect
       $iterm connect $input_net
@@ -376,7 +381,7 @@ set pad_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
   sky130_fd_sc_hd__clkbuf_8}
 set pad_tolerance 0.02
 set pad_serial 0
-set leaf_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set leaf_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 
 # Report the trunk stage by stage.
 proc report_trunk {} {
@@ -398,13 +403,21 @@ set branch_pins [lmap driver [concat $branch_drivers $presum_branches] { $driver
 set branch_arrivals [lmap iterm $branch_pins { arrival $iterm }]
 set target [tcl::mathfunc::max {*}$branch_arrivals]
 puts [format "clock: branch inputs %.3f to %.3f ns before padding" [tcl::mathfunc::min {*}$branch_arrivals] $target]
-foreach iterm $branch_pins {
+foreach iterm [lmap driver $branch_drivers { $driver findITerm A }] {
   pad_pin $iterm $target [[$iterm getInst] getName]
 }
+
+# Pad the presum branches together, ahead of the buffer that they share, so that one chain of delay cells toggles
+# on the free-running side rather than one a branch.
+proc presum_branch_arrival {} {
+  tcl::mathfunc::max {*}[lmap driver $::presum_branches { arrival [$driver findITerm A] }]
+}
+pad_pin [$presum_root findITerm A] $target clock_presum_root presum_branch_arrival
 estimate_parasitics -placement
 set branch_arrivals [lmap iterm $branch_pins { arrival $iterm }]
 puts [format "clock: branch inputs %.3f to %.3f ns after padding" [tcl::mathfunc::min {*}$branch_arrivals] [tcl::mathfunc::max {*}$branch_arrivals]]
 global_connect
+claim_region_cells
 detailed_placement
 foreach inst $clock_cells { $inst setPlacementStatus FIRM }
 estimate_parasitics -placement
@@ -446,6 +459,7 @@ foreach round {1 2} {
   }
   foreach inst $clock_cells { $inst setPlacementStatus PLACED }
   global_connect
+  claim_region_cells
   detailed_placement
   foreach inst $clock_cells { $inst setPlacementStatus FIRM }
   estimate_parasitics -placement
@@ -566,6 +580,7 @@ foreach clock {pclk clk_fab} { balance_leaves [dict get $other_groups $clock] }
 
 # legalise and hold the hand-placed clock cells
 global_connect
+claim_region_cells
 detailed_placement
 foreach inst $clock_cells { $inst setPlacementStatus FIRM }
 set_dont_touch [lmap inst $clock_cells { get_cells [$inst getName] }]
@@ -584,6 +599,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
+claim_region_cells
 detailed_placement
 check_placement -verbose
 

@@ -11,6 +11,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_max_fanout $flow_max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
+claim_region_cells
 detailed_placement
 improve_placement
 optimize_mirroring

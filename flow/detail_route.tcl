@@ -20,6 +20,7 @@ detailed_route -output_drc $flow_dir/5_route_drc.rpt -bottom_routing_layer met1 
 # cells, whose poly contacts break the npc spacing rule beside them.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
+claim_region_cells
 detailed_placement
 detailed_route -output_drc $flow_dir/5_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 

@@ -37,6 +37,7 @@ if {$round == 1} {
   repair_design
   repair_timing -setup -setup_margin 0.02
   repair_timing -hold -hold_margin 0.03
+  claim_region_cells
   detailed_placement
 }
 
@@ -83,6 +84,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+claim_region_cells
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -13,21 +13,18 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Route the trunk and the branches at double width and spacing, along met3 with met4 for the branches' north-south
-# legs.
-create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+# Collect the trunk and branch nets, which the tool's own settings keep on met3 and met4 where it can, at the
+# default width and spacing that the tree stage's estimate assumes. At double width and spacing the last trunk stage
+# came out 0.11 ns slower than its estimate.
 set trunk_nets [list [[[$block findInst u_gate_trunk.u_cell] findITerm GCLK] getNet]]
 foreach inst [$block getInsts] {
-  if {![regexp {^clock_(trunk|branch|presum_branch)_\d+$} [$inst getName]]} continue
+  if {![regexp {^clock_(trunk|branch|presum_root|presum_branch)_?\d*$} [$inst getName]]} continue
   set output [$inst findITerm X]
   if {$output eq "NULL"} { set output [$inst findITerm Y] }
   lappend trunk_nets [$output getNet]
 }
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers met3-met4 [get_nets [$net getName]]
-}
-puts "route: [llength $trunk_nets] trunk nets on the trunk rule"
+stage_hook trunk_routing
+puts "route: [llength $trunk_nets] trunk and branch nets"
 
 # Leave more room on the lower layers, which the cell pins and the macro channels crowd.
 set_global_routing_layer_adjustment met1 0.45
@@ -48,10 +45,12 @@ report_tns
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+claim_region_cells
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
+claim_region_cells
 detailed_placement
 check_placement -verbose
 

@@ -102,12 +102,13 @@ def main():
     gates["u_gate_fab"] = [(east_start + core_right) / 2, centre_y]
     hub = [(core_left + core_right) / 2, centre_y]
 
-    # Hold the registers of the west-end units, of each bank, of the window and of the register file where the plan puts
-    # them. Left free, the placer spreads a bank's registers over two macro widths, pulls the register file in among
-    # the banks and stretches every tree that clocks them. A region holds only the named registers, since synthesis
-    # leaves the logic unnamed, and the placer closes it to all other cells, so each bank's band is kept narrow and the
-    # end regions leave a strip along the pin edges for the port buffers.
-    west_units = [unit + ".*" for unit in WEST_UNITS]
+    # Hold the registers of the west-end units, of each bank and of the register file where the plan puts them. Left
+    # free, the placer spreads a bank's registers over two macro widths, pulls the register file in among the banks and
+    # stretches every tree that clocks them. Synthesis leaves the logic unnamed, so a region holds the named registers
+    # and, where it says "logic", the logic that only its own registers feed and read. The placer closes a region to
+    # all other cells, so each bank's band is kept narrow and the end regions leave a strip along the pin edges for
+    # the port buffers.
+    west_units = [unit + ".*" for unit in WEST_UNITS] + ["logic"]
     regions = [["west_end", core_left + PIN_STRIP, core_bottom, first_x - HALO, core_top, west_units]]
     for index, bank in enumerate(macros[:2 * BANKS_PER_ROW]):
         north = bank["orientation"] == "MX"

@@ -4,10 +4,18 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set reset_span 400.0
 
-# Return the synchronised core reset: the output of the test bypass mux that reads the synchroniser's second stage.
+# Return the synchronised core reset: the output of the test bypass mux that reads the synchroniser's second stage,
+# through any buffer that repair put between them.
 proc reset_net {} {
-  foreach iterm [[$::block findNet u_reset_sync_core.release_second_q] getITerms] {
-    if {[string match *mux2* [[[$iterm getInst] getMaster] getName]]} { return [[[$iterm getInst] findITerm X] getNet] }
+  set pending [list [$::block findNet u_reset_sync_core.release_second_q]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match *mux2* $master]} { return [[[$iterm getInst] findITerm X] getNet] }
+      if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} { lappend pending [[[$iterm getInst] findITerm X] getNet] }
+    }
   }
   error "reset: no bypass mux after u_reset_sync_core"
 }

@@ -35,3 +35,32 @@ set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set place_density 0.55
 set flow_max_fanout 24
+
+# Put each placed cell of no group into the region that holds its centre, before each legalisation. Port, repair and
+# clock buffers join no group when they are made, and legalisation otherwise moves them out of every region, so that
+# a buffer on an SRAM output beside its pin ended 290 um away.
+proc claim_region_cells {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+    }
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region_box $boxes {
+      lassign $region_box x1 y1 x2 y2 group
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "legalise: $count cells joined the region they stand in"
+}

@@ -162,6 +162,17 @@ foreach region $regions {
   lappend core_pins {*}$pins
   line [format "%-14s %8d %8d %10.3f %10.3f %8.3f" $region $registers $macros $first $last [expr {$last - $first}]]
 }
+# A register or SRAM clock pin that the clock reaches through an odd number of inverters captures on the falling edge:
+# its rising edge then arrives later than its falling one.
+set inverted {}
+foreach pin $core_pins {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set rise [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  set fall [sta::vertex_worst_arrival_path_rf $vertex fall max]
+  if {$rise eq "NULL" || ($fall ne "NULL" && [$rise arrival] > [$fall arrival])} { lappend inverted $pin }
+}
+line [format "clk_core sinks on the falling edge: %d" [llength $inverted]]
+if {[llength $inverted]} { lappend failures "[llength $inverted] clk_core sinks on the falling edge, first [lindex $inverted 0]" }
 if {[llength $other_loads]} {
   line "clk_core also reaches [llength $other_loads] pins that are no clock pin, first [lindex $other_loads 0]"
   lappend failures "clk_core reaches [llength $other_loads] pins that are no clock pin"
@@ -223,6 +234,33 @@ proc trace_back {pin_name} {
   }
   lreverse $stages
 }
+# Give the trunk stage by stage, and the arrivals at each level of the fan-out below it, by the flow's cell names.
+line ""
+line [format "%-30s %10s %10s" "trunk stage input" "at ns" "stage ns"]
+set previous [arrival u_gate_trunk.u_cell/CLK max]
+line [format "%-30s %10.3f" "u_gate_trunk.u_cell/CLK" $previous]
+set stage 1
+while {[$block findInst clock_trunk_$stage] ne "NULL"} {
+  set time [arrival clock_trunk_$stage/A max]
+  line [format "%-30s %10.3f %10.3f" clock_trunk_$stage/A $time [expr {$time - $previous}]]
+  set previous $time
+  incr stage
+}
+set levels {branch {^clock_(presum_)?branch_\d+$} leaf {^clock_(presum_)?leaf_\d+_\d+$}}
+line [format "%-30s %10s %10s %10s %10s %6s" level "in first" "in last" "out first" "out last" cells]
+foreach {level pattern} $levels {
+  set inputs {}
+  set outputs {}
+  foreach inst [$block getInsts] {
+    if {![regexp $pattern [$inst getName]]} continue
+    lappend inputs [arrival [$inst getName]/A max]
+    lappend outputs [arrival [$inst getName]/X max]
+  }
+  if {![llength $inputs]} continue
+  line [format "%-30s %10.3f %10.3f %10.3f %10.3f %6d" $level [tcl::mathfunc::min {*}$inputs] [tcl::mathfunc::max {*}$inputs] \
+    [tcl::mathfunc::min {*}$outputs] [tcl::mathfunc::max {*}$outputs] [llength $inputs]]
+}
+
 set latest_pin [lindex [lsort -real -decreasing -index 1 [lmap pin $core_pins { list $pin [arrival $pin max] }]] 0 0]
 line ""
 line "clock path of the latest clk_core sink, $latest_pin"
