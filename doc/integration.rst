@@ -1,75 +1,311 @@
 Integration notes
 =================
 
-``dph_top`` is delivered as a hard block: routed GDS, LEF, Liberty timing views, the netlist, SPEF and the constraints
-of both modes. This document tells you what the chip around it must provide. The ports and registers are specified in
-:doc:`interface`.
+``dph_top`` is a hard block on sky130hd, a strip of 5,129.0 x 1,289.3 um with its long axis east-west. Its signals
+and clocks are routed on met1 to met4, and its power grid ends in supply straps on met5. The nine SRAM macros sit
+inside the outline. Every signal pin is on met3 on one of the two short edges, so you can abut other blocks along the
+long edges. The ports, registers and their behaviour are specified in :doc:`interface`, and the figures below come
+from the views of the ECO'd routed layout of run R07.
 
-Placement in the chip
+The block in the chip
 ---------------------
 
-The block is a strip of about 5,130 x 1,290 um with its long axis east-west. The sample interface, ``clk_core`` and
-the west scan ports are on the west edge. APB, the stream, their clocks and resets and the east scan ports are on the
-east edge. No pin is on the long edges, so the laser transmit controller to the north and the processor's memory to
-the south can abut it.
+The block sits in a strip between the laser transmit controller to the north and the processor's memory to the
+south. The sample interface, ``clk_core`` and the west scan ports face the front end on the west edge. APB, the
+result stream, their clocks and resets and the east scan ports are on the east edge. The block keeps its cells 46.24
+um inside the long edges and 10.12 um inside the short edges, and only its pins reach the outline, so the neighbours
+to the north and south can abut it.
 
-Signals and clocks inside the block use met1 to met4. The supplies ``VPWR`` and ``VGND`` are on met4 stripes and met5
-straps, and the chip grid connects to the met5 straps. The nine SRAM macros are inside the block.
+Do not route over the block below met5. The LEF obstructs li1 and met1 to met4 over the whole outline. On met5 the
+block has only its 88 supply straps, each 1.6 um wide with 12.0 um between neighbouring straps, and chip wires on
+met5 can pass over the block between them.
 
-Clocks and resets
------------------
+The block needs the following from the chip around it:
 
-.. list-table::
+* ``VDD`` and ``VSS`` on every one of its met5 straps (see Power).
+* ``clk_core`` on the west edge, and ``pclk`` and ``clk_fab`` on the east edge, with the chip's clock trees balanced
+  against the insertion delays in the clock table.
+* Inputs that meet the budgets of the pin table with a driver no weaker than ``sky130_fd_sc_hd__buf_2``, and no more
+  than 15 fF on each output. The budgets were closed with these two figures.
+* Each reset held for at least its minimum length.
+* ``test_mode`` and ``scan_en`` tied low in functional use, and driven by the chip's test access in scan.
+
+Pins
+----
+
+Every signal pin is a met3 rectangle of 0.8 x 0.3 um at the edge of the outline. The y position is measured from the
+south edge. A budget is the latest arrival of an input after its clock edge, or the time that an output needs outside
+the block before the next edge, and counts from the mean clock arrival at the block's registers. A reset's budget is
+the bound on its path inside the block. A pin tied to a value is held there by case analysis in that mode. The table
+is generated from the LEF and the SDC of the views by ``make pin-table``.
+
+.. include:: pins.inc
+
+Clocks
+------
+
+The three functional clocks are asynchronous to each other, and every crossing inside the block passes a
+synchroniser. In scan shift the chip drives the 25 MHz scan clock onto all three clock ports. The insertion delay is
+the block's delay from the clock pin to its registers' clock pins, for a rising edge with a 0.08 ns transition at the
+pin, as the timing models give it without derates.
+
+.. list-table:: Clocks, run R07
    :header-rows: 1
 
    * - Clock
-     - Period
      - Source
+     - Period (ns)
+     - Insertion at ss (ns)
+     - Insertion at ff (ns)
    * - ``clk_core``
-     - 13.333 ns
      - the front end's sample clock from the chip clock generator
-   * - ``pclk``
-     - 40 ns
-     - the APB clock
+     - 13.333
+     - 4.49 to 4.96
+     - 1.67 to 1.84
    * - ``clk_fab``
-     - 20 ns
      - the stream fabric clock
+     - 20.0
+     - 1.59 to 1.70
+     - 0.60 to 0.62
+   * - ``pclk``
+     - the APB clock
+     - 40.0
+     - 2.31 to 2.62
+     - 0.86 to 1.00
+   * - scan clock
+     - the chip's test access, on all three ports
+     - 40.0
+     - as above, with every clock gate open
+     - as above
 
-The three clocks are asynchronous to each other, and every crossing inside the block is synchronised. In scan shift
-all three ports carry the 25 MHz scan clock. Each reset is asynchronous and must be held for at least its minimum
-length (``rst_core_n`` and ``rst_fab_n`` 80 ns, ``presetn`` 160 ns). Any order of the resets is allowed.
+The block's ``clk_core`` insertion misses its 4.0 ns target, as :doc:`clock_plan` explains, and setup and hold are
+met inside the block at every corner with these delays. The port budgets count from the block's own mean arrival, so
+clock the chip's registers that talk to the block about as late as the block's registers, or bring the clock to the
+block's pin correspondingly earlier. The timing models include the insertion delay in every arc, so a timing run of
+the chip shows the result directly.
 
-Port budgets
-------------
+Resets
+------
 
-.. list-table::
+Each reset is active low, asserted asynchronously and released through a two-stage synchroniser in its own domain.
+The three resets may be asserted and released in any order. The table gives what you see at the ports when one
+domain is reset alone. The full effect is in :doc:`specification`.
+
+.. list-table:: Resets
    :header-rows: 1
 
-   * - Interface
-     - Mode
-     - Budget
-   * - samples and trigger
-     - func
-     - inputs arrive at most 5.3 ns after ``clk_core``
-   * - stream
-     - func
-     - 10 ns in and out of ``clk_fab``
-   * - APB and ``irq``
-     - func
-     - 18 ns in and out of ``pclk``
-   * - every port
-     - shift
-     - 12 ns in and out
+   * - Reset
+     - Minimum length
+     - At the ports, when asserted alone
+   * - ``rst_core_n``
+     - 80 ns
+     - A beat that is valid on the stream stays valid until the sink takes it, and no further beat comes until both
+       ``clk_core`` and ``clk_fab`` are out of reset. The APB registers keep their values. Queued frames and pending
+       events are lost, and a frame that was being delivered is counted as abandoned. The next beat is bin 0 of a
+       new frame. While ``ENABLE`` is set, triggers are ignored until the configuration has been loaded again, at
+       most 16 ``clk_core`` cycles after the pin rises.
+   * - ``rst_fab_n``
+     - 80 ns
+     - ``axis_tvalid`` is low while the reset is asserted. The rest of the frame being delivered is discarded and
+       counted in ``ABANDONED_COUNT``, and the next beat is bin 0 of the next queued frame.
+   * - ``presetn``
+     - 160 ns
+     - Every register returns to its reset value, so ``ENABLE`` clears, the core stops after its open window and
+       ``irq`` is low. ``apb_pready`` is low until the third ``pclk`` edge after the pin rises, and an access that
+       started meanwhile waits. Complete frames are still delivered on the stream.
 
-Budgets count from the mean clock arrival at the block's registers. Every input is assumed driven by
-``sky130_fd_sc_hd__buf_2`` and every output loaded with 15 fF.
-
-Test
+Scan
 ----
 
-Tie ``test_mode`` and ``scan_en`` low in functional use. In scan shift, set both high. Every clock gate then opens and
-the reset synchronisers are bypassed. The four ``clk_core`` chains, the ``pclk`` chain and the ``clk_fab`` chain each
-hold registers of one clock only.
+Every register except the SRAM contents is on one of six chains, and each chain holds registers of one clock only,
+so no lockup latch is needed. The chains were stitched by location after the first global placement.
+
+.. list-table:: Scan chains, run R07
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Scan in
+     - Scan out
+     - Length (registers)
+   * - core 0 to 3
+     - ``clk_core``
+     - ``scan_core_in[3:0]``
+     - ``scan_core_out[3:0]``
+     - 1,373, 1,372, 1,373, 1,372
+   * - pclk
+     - ``pclk``
+     - ``scan_pclk_in``
+     - ``scan_pclk_out``
+     - 494
+   * - fab
+     - ``clk_fab``
+     - ``scan_fab_in``
+     - ``scan_fab_out``
+     - 104
+
+.. list-table:: Scan settings
+   :header-rows: 1
+
+   * - Phase
+     - ``test_mode``
+     - ``scan_en``
+     - Resets
+     - Clocks
+   * - shift
+     - 1
+     - 1
+     - held high
+     - 25 MHz on all three ports, 12 ns budget on every port
+   * - capture
+     - 1
+     - 0
+     - held high
+     - the capture pulses of the pattern
+   * - functional use
+     - 0
+     - 0
+     - as in the Resets table
+     - the functional clocks
+
+``test_mode`` opens every clock gate and takes each reset straight from its pin, past the synchroniser, so a pattern
+can also drive the resets. The shift constraints are ``shift.sdc``. No SDC is delivered for capture, so you check
+capture timing with your own constraints.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.8 V, and ground ``VSS``. Both are pins on met5 only, as 44 straps each that run
+east-west from x = 10.12 um to x = 5,118.88 um. Join the chip's met5 straps to them at the same y positions, either
+across the block or onto their ends at the short edges. The met4 stripes below are no pins, since the LEF obstructs
+met4 over the whole outline.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of one net (um)
+     - Position
+   * - met1
+     - east-west
+     - 0.48
+     - 5.44
+     - on the cell rails, at every row edge
+   * - met4
+     - north-south
+     - 1.6
+     - 54.28
+     - within y = 48.72 um to 1,243.84 um
+   * - met5
+     - east-west
+     - 1.6
+     - 27.2
+     - ``VSS`` centred at y = 59.84 um and ``VDD`` at y = 73.44 um, then every 27.2 um, the pins
+
+The SRAMs' own met4 supply pins are joined to the met5 straps that pass over them. The figures below are at tt with
+the sustained workload (presum 16, 256 bins and back-to-back triggers) and with no shots. The SRAMs have a typical
+view only, so every figure that rests on them is an estimate.
+
+.. list-table:: Power, run R07
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - whole block, workload, with 8 mW for each of the nine SRAMs
+     - 85.5 mW (about 48 mA), estimate
+     - sign-off
+   * - standard cells, workload
+     - 9.40 mW
+     - ``make idle-power``
+   * - standard cells, idle
+     - 1.18 mW
+     - ``make idle-power``
+   * - SRAMs, idle (leakage of their typical view)
+     - 0.15 mW, estimate
+     - ``make idle-power``
+   * - static IR drop on ``VDD``, every strap fed, 8 mW for each active SRAM
+     - 0.054% (0.98 mV), estimate, against a limit of 3%
+     - sign-off
+
+The IR drop figure assumes that the chip feeds every met5 strap at the block's pins. If your grid feeds fewer, the
+drop inside the block grows.
+
+Views
+-----
+
+``make views`` builds every view into ``build/views`` from the final routed and ECO'd layout (``FLOW_DIR`` and
+``VIEW_DIR`` choose other folders) and then runs ``make views-check``. It never reruns a flow stage. The parasitics
+are extracted from the routed DEF with the kit's rules, as the sign-off extracts them, and the timing models are
+timed with them. ``make views-test`` shows the check failing on a LEF without a pin and on a truncated Liberty.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dph_top.gds``
+     - the routed layout merged with the cell and SRAM layouts. Read ``dph_top`` as the top cell, since the unused
+       cells of the kit's library also stand at the top level of the file.
+   * - ``dph_top.lef``
+     - ``CLASS BLOCK``, the size, 196 signal pins on met3 at the short edges with their antenna figures, ``VDD`` and
+       ``VSS`` as met5 straps, and obstructions over the whole outline on li1 and met1 to met4
+   * - ``dph_top.ss_100C_1v60.lib``, ``dph_top.ff_n40C_1v95.lib``
+     - timing models of the functional mode, each written in a session with only its corner loaded, from
+       ``func.sdc`` without its ``set_driving_cell`` lines. They hold the setup and hold of every input, the delay
+       to every output, the insertion delay, least period and pulse width of each clock. The file header names the
+       figures that rest on the SRAMs' typical view, which at ff is the ``clk_core`` least period.
+   * - ``dph_top.v``
+     - the netlist without supplies, fill or tap cells (26,263 instances)
+   * - ``dph_top.pg.v``
+     - the netlist with ``VDD`` and ``VSS`` on every cell, fill and taps included (460,391 instances)
+   * - ``dph_top.ss_100C_1v60.spef``, ``dph_top.tt_025C_1v80.spef``, ``dph_top.ff_n40C_1v95.spef``
+     - parasitics with the kit's maximum, nominal and minimum rules, the corners of the sign-off
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of the functional and the scan shift mode, as the block was signed off with them
+
+The SDC sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which gives each port budget a reference register
+at the mean clock arrival. Set ``::clock_tree_built`` to 1 before you read the SDC on the routed netlist, and read
+one mode in each timer session, because the procedure keeps a record of the input delays that it has placed.
+
+How the views were read
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` reads each view with the tool that integration would use and fails on anything missing or
+unread. The place-and-route tool reads the LEF and both timing models as a macro in an empty top: a netlist that
+holds ``dph_top`` alone, a floorplan around it, the block placed, its pins reported and the top timed through it with
+``func.sdc``.
+
+.. list-table:: Reads of the views, run R07
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - Result
+   * - LEF
+     - place-and-route tool, as a macro
+     - placed, 5,129.00 x 1,289.28 um, 38 signal pins on the west edge and 158 on the east edge, all on met3 and in
+       the netlist's directions, 44 ``VDD`` and 44 ``VSS`` shapes on met5
+   * - Liberty, ss and ff
+     - place-and-route tool, with the LEF
+     - the netlist's 196 port bits at both corners, and worst slack through the block of +5.205 ns setup and
+       +0.800 ns hold at ss, +6.955 ns and +0.263 ns at ff
+   * - netlist, SPEF and SDC
+     - timer (``sta``), one session for each mode with all three corners
+     - worst setup at ss +0.534 ns in func and +5.621 ns in shift, worst hold at ff +0.118 ns in both modes, as at
+       sign-off. Every driver with a load has parasitics. The 367 drivers without them have no load.
+   * - netlist with supplies
+     - place-and-route tool, against the kit's LEF
+     - 460,391 instances, the 26,263 of the plain netlist and the fill and tap cells, with no supply pin open
+   * - GDS
+     - KLayout
+     - top cell ``dph_top``, outline equal to the LEF's, a label for every port and for ``VDD`` and ``VSS``
+
+The check does not run layout rules or LVS on the GDS, which is the file that the sign-off checked in run R07. It
+does not check the LEF's antenna figures, and it times the models only with ideal clocks in the empty top and the
+block's own constraints. No Liberty is written at tt, and no model covers the shift mode.
 
 Firmware
 --------
@@ -81,7 +317,7 @@ A typical start-up is:
 #. Write ``IRQ_MASK``, then set ``ENABLE`` in ``CONTROL``.
 #. Start the laser triggers.
 
-To change the configuration, clear ``ENABLE``, wait for ``STATUS.CONFIG_OPEN``, write the registers and set ``ENABLE``
-again. Frames that completed before the disable are still delivered. Discard a frame whose last beat has
-``axis_tuser`` high. After a reset, a sink that was not reset discards a partly delivered frame when a beat with range
-bin 0 arrives without an ``axis_tlast`` before it.
+To change the configuration, clear ``ENABLE``, wait for ``STATUS.CONFIG_OPEN``, write the registers and set
+``ENABLE`` again. Frames that completed before the disable are still delivered. Discard a frame whose last beat has
+``axis_tuser`` high. After a reset, a sink that was not reset discards a partly delivered frame when a beat with
+range bin 0 arrives without an ``axis_tlast`` before it.

@@ -55,23 +55,56 @@ ci:
 	[ $$failed -eq 0 ]
 $(FLOW_DIR)/3_placed.v: $(FLOW_DIR)/3_placed.def ;
 
-# Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and the constraints of both modes
+# Hand-off views: GDS, LEF, Liberty at ss and ff, both netlists, SPEF at each sign-off corner and the SDC of both modes
 VIEW_DIR ?= build/views
 VIEW_LAYOUT ?= 7_eco
 VIEW_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+VIEW_MODEL_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEW_CHECK_DIR = $(VIEW_DIR)/work/check
+VIEW_RUN ?= R07
 
-# The views take the layout as it stands, so that asking for them never reruns a flow stage.
-views: flow/views.tcl constraints/func.sdc constraints/shift.sdc
-	test -f $(FLOW_DIR)/$(VIEW_LAYOUT).odb && test -f $(FLOW_DIR)/$(VIEW_LAYOUT).gds
-	mkdir -p $(VIEW_DIR)
-	grep -v 'set_driving_cell' constraints/func.sdc > $(VIEW_DIR)/func_views.sdc
+.PHONY: views-check views-test pin-table
+
+# The views take the layout as it stands, so that asking for them never reruns a flow stage. Old views are removed
+# first, so that a view that fails to be written is never checked in its place. The parasitics come from the routed
+# DEF, extracted as the sign-off extracts them, and the timing models are timed with them.
+views: flow/views.tcl scripts/extract_parasitics.tcl constraints/func.sdc constraints/shift.sdc
+	for kind in odb def gds; do \
+	  test -f $(FLOW_DIR)/$(VIEW_LAYOUT).$$kind || { echo "views: missing $(FLOW_DIR)/$(VIEW_LAYOUT).$$kind"; exit 1; }; \
+	done
+	rm -rf $(VIEW_DIR)/work && rm -f $(VIEW_DIR)/dph_top.* $(VIEW_DIR)/*.sdc $(VIEW_DIR)/views.*.log
+	mkdir -p $(VIEW_DIR)/work
 	cp constraints/func.sdc constraints/shift.sdc $(VIEW_DIR)/
 	cp $(FLOW_DIR)/$(VIEW_LAYOUT).gds $(VIEW_DIR)/dph_top.gds
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; rc=$${pair##*:}; \
-	  $(call run_views,$$corner,$$rc) || exit 1; \
+	  echo "views: $$corner parasitics with the $$rc extraction rules"; \
+	  FLOW_DIR=$(FLOW_DIR) LAYOUT_DEF=$(FLOW_DIR)/$(VIEW_LAYOUT).def RC_CORNER=$$rc \
+	    SPEF=$(VIEW_DIR)/dph_top.$$corner.spef openroad -threads $(THREADS) -exit -no_init scripts/extract_parasitics.tcl \
+	    > $(VIEW_DIR)/work/spef.$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/work/spef.$$corner.log; exit 1; }; \
 	done
-	ls -l $(VIEW_DIR)
+	grep -v 'set_driving_cell' constraints/func.sdc > $(VIEW_DIR)/work/func_model.sdc
+	for pair in $(filter $(addsuffix :%,$(VIEW_MODEL_CORNERS)),$(VIEW_CORNERS)); do \
+	  corner=$${pair%%:*}; rc=$${pair##*:}; \
+	  echo "views: $$corner timing model"; \
+	  $(call run_views,$$corner,$$rc) || { tail -20 $(VIEW_DIR)/views.$$corner.log; exit 1; }; \
+	  grep '^views:' $(VIEW_DIR)/views.$$corner.log; \
+	  if grep -E '$(UNMATCHED_CONSTRAINT)' $(VIEW_DIR)/views.$$corner.log; then exit 1; fi; \
+	done
+	$(MAKE) --no-print-directory views-check
+
+# Read every view once with the tool that the chip's integration would use
+views-check:
+	python3 scripts/check_views.py --views $(VIEW_DIR) --pnr "$(PNR_TOOL)" --threads $(THREADS) --out $(VIEW_CHECK_DIR)
+
+# See the view check fail on a LEF without a pin and on a truncated Liberty
+views-test:
+	python3 tests/test_views.py --views $(VIEW_DIR) --pnr "$(PNR_TOOL)" --threads $(THREADS) --out $(VIEW_DIR)/work/bad
+
+# Write the pin table of the integration notes from the LEF and the SDC of the views of run VIEW_RUN
+pin-table:
+	python3 scripts/pin_table.py --lef $(VIEW_DIR)/dph_top.lef --func-sdc $(VIEW_DIR)/func.sdc \
+	  --shift-sdc $(VIEW_DIR)/shift.sdc --run $(VIEW_RUN) --out doc/pins.inc
 
 # Rebuild every stage to GDS, then run the whole sign-off and the project's own checks, each to its end
 SIGNOFF_OUT ?= build/signoff/dph_top
