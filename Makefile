@@ -61,9 +61,16 @@ $(FLOW_DIR)/6_final.def: $(call content,$(FLOW_STAMP)-route,$(FLOW_DIR)/5_global
 $(FLOW_DIR)/6_final.gds: $(call content,$(FLOW_STAMP)-gds,$(FLOW_DIR)/6_final.def flow/gds.py)
 	python3 flow/gds.py $(FLOW_DIR) $(FLOW_DIR)/6_final.def $@ > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
 
-# Repair the routed layout once more, on the sign-off parasitics in ECO_SPEF_DIR where given, and protect the pins
+# Repair the routed layout once more, on its parasitics extracted as the sign-off extracts them, and protect the pins
 # that the antenna check finds over their ratio.
-$(FLOW_DIR)/7_eco.def: $(call content,$(FLOW_STAMP)-eco,$(FLOW_DIR)/6_final.def flow/eco.tcl flow/antenna_check.tcl $(STAGE_HOOK_FILES))
+ECO_SPEF_DIR = $(FLOW_DIR)/eco_parasitics
+$(FLOW_DIR)/7_eco.def: $(call content,$(FLOW_STAMP)-eco,$(FLOW_DIR)/6_final.def flow/eco.tcl flow/antenna_check.tcl scripts/extract_parasitics.tcl $(STAGE_HOOK_FILES))
+	rm -rf $(ECO_SPEF_DIR) && mkdir -p $(ECO_SPEF_DIR)
+	for pair in slow:max fast:min; do \
+	  FLOW_DIR=$(FLOW_DIR) LAYOUT_DEF=$(FLOW_DIR)/6_final.def RC_CORNER=$${pair##*:} SPEF=$(ECO_SPEF_DIR)/6_final.$${pair%%:*}.spef \
+	    openroad -threads $(THREADS) -exit -no_init scripts/extract_parasitics.tcl > $(ECO_SPEF_DIR)/$${pair%%:*}.log 2>&1 \
+	    || { tail -20 $(ECO_SPEF_DIR)/$${pair%%:*}.log; exit 1; }; \
+	done
 	$(run_eco)
 
 # Merge the cell and SRAM layouts into the repaired DEF.

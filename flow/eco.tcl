@@ -13,12 +13,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # that sign-off checks on them.
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-# Time on the sign-off parasitics where a sign-off run has left them, else on the global routes.
+# Time the first round on the parasitics extracted from its input, as the sign-off extracts them, and later rounds,
+# whose input has changed, on the global routes.
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 set spef_read 0
 foreach {corner name} {slow slow fast fast} {
   set files [glob -nocomplain $spef_dir/*$name*.spef]
-  if {$spef_dir ne "" && [llength $files]} {
+  if {$spef_dir ne "" && $round == 1 && [llength $files]} {
     read_spef -corner $corner [lindex $files 0]
     incr spef_read
   }
@@ -29,24 +30,36 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# repair the last slew, setup and hold misses in place, in the first round only
+# Repair the last slew, capacitance, setup and hold misses in place, in the first round only, and note each net of a
+# cell that repair added, resized or moved, so that it is routed again.
 remove_fillers
 global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+set touched {}
 if {$round == 1} {
-  repair_design
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.02
   repair_timing -hold -hold_margin 0.03
   claim_region_cells
   detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched $net] < 0} { lappend touched $net }
+    }
+  }
+  puts "eco: round $round, repair touched [llength $touched] nets"
 }
 
 # Put the diodes that the antenna check of the routed layout asks for on each pin it lists, at the pin. The list
 # comes from OpenROAD's check, since the router's own check reads long met4 nets at about a quarter of their
 # side-area ratio and passes them.
-set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set touched {}
 set diodes {}
 set list [open $::env(ECO_VIOLATIONS)]
 while {[gets $list line] >= 0} {

@@ -42,7 +42,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dph_top.function
 
 # Run every step that a landing must pass, each to its end, and count them
-CI_STEPS ?= model-test signoff-function flow-ci equivalence
+CI_STEPS ?= model-test signoff-function bench-probes bench-checks-test flow-ci equivalence
 
 ci:
 	@passed=0; failed=0; \
@@ -109,14 +109,14 @@ pin-table:
 # Rebuild every stage to GDS, then run the whole sign-off and the project's own checks, each to its end
 SIGNOFF_OUT ?= build/signoff/dph_top
 SIGNOFF_FLAGS ?=
-OWN_CHECKS ?= checks-test scan-sim xcheck clock-report idle-power
+OWN_CHECKS ?= checks-test bench-probes bench-checks-test check-floorplan scan-sim xcheck clock-report idle-power views views-test
 
 signoff: gds
 	@passed=0; failed=0; \
 	echo "signoff: whole run into $(SIGNOFF_OUT)"; \
 	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "signoff: the sign-off command FAILED"; fi; \
-	for step in $(OWN_CHECKS) views; do \
+	for step in $(OWN_CHECKS); do \
 	  echo "signoff: make $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
