@@ -88,7 +88,7 @@ define run_eco
 	@input=6_final; before=$$(wc -l < $(FLOW_DIR)/7_eco_antenna_0.txt); \
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  echo "eco: round $$round on $$input, $$before pins to protect"; \
-	  FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) STAGE_HOOKS=$(STAGE_HOOKS) ECO_ROUND=$$round ECO_INPUT=$$input \
+	  FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) STAGE_HOOKS=$(STAGE_HOOKS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_ROUND=$$round ECO_INPUT=$$input \
 	    ECO_VIOLATIONS=$(FLOW_DIR)/7_eco_antenna_$$((round - 1)).txt \
 	    $(PNR_TOOL) -threads $(THREADS) -exit -no_init flow/eco.tcl > $(FLOW_DIR)/eco.$$round.log 2>&1 \
 	    || { tail -40 $(FLOW_DIR)/eco.$$round.log; exit 1; }; \
