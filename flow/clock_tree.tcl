@@ -9,15 +9,22 @@ set block [ord::get_db_block]
 
 set dbu [$block getDefUnits]
 
-# clock cells and the shape of the clk_core tree
+# clock cells
 set gate_master sky130_fd_sc_hd__sdlclkp_4
 set repeater_cell sky130_fd_sc_hd__clkinv_16
 set branch_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_cell sky130_fd_sc_hd__clkbuf_16
 set polarity_cell sky130_fd_sc_hd__clkinv_2
 set feed_cell sky130_fd_sc_hd__clkbuf_8
-set branch_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_cell sky130_fd_sc_hd__clkbuf_16
+
+# Build the root buffer, the free-running feeds and the presum leaves, which run while every gate is off, from
+# smaller cells, which draw less power at each edge and give part of the presum padding for nothing. The buffer that
+# drives the presum leaves keeps clkbuf_16, since the estimate read presum branches of clkbuf_8 0.07 ns early against
+# extraction.
+set free_buffer sky130_fd_sc_hd__clkbuf_8
+set free_feed_cell sky130_fd_sc_hd__clkbuf_4
+
+# shape of the clk_core tree
 set trunk_stages 4
 set clone_limit 8
 set clone_span 60.0
@@ -236,7 +243,7 @@ puts "clock: [llength $free_pins] free-running sinks, [llength $presum_pins] pre
 
 # Split the root beside the pin: the trunk gate stays on the port's net, the rest goes behind one root buffer.
 lassign [inst_centre $trunk_gate] root_x root_y
-set free_root [new_cell $branch_buffer clock_free_root [expr {$root_x + 10}] $root_y $root_net [concat $free_pins $presum_pins]]
+set free_root [new_cell $free_buffer clock_free_root [expr {$root_x + 10}] $root_y $root_net [concat $free_pins $presum_pins]]
 set free_net [output_net $free_root]
 
 # Hang the free-running registers and those behind the trunk gate alone in groups behind feeds of their own, as
@@ -245,7 +252,7 @@ set free_feeds {}
 set index 0
 foreach group [cluster [pin_items $free_pins] $clone_limit $clone_span] {
   lassign [group_centre $group] x y
-  lappend free_feeds [new_cell $feed_cell clock_free_feed_[incr index] $x $y $free_net [lmap item $group { lindex $item 3 }]]
+  lappend free_feeds [new_cell $free_feed_cell clock_free_feed_[incr index] $x $y $free_net [lmap item $group { lindex $item 3 }]]
 }
 set trunk_feeds {}
 set index 0
@@ -290,6 +297,8 @@ puts [format "clock: trunk of %d stages of %.0f um from x %.0f to %.0f" $trunk_s
 # Build each branch driver on the centre line below its leaves, and each leaf driver among its clones.
 set branch_drivers {}
 set leaf_drivers {}
+set leaf_stage {}
+set branch_stage {}
 set index 0
 foreach branch $branches x $branch_xs {
   set stage [expr {min($trunk_stages, int(floor(($x - $first_x) / $step)) + 1)}]
@@ -304,29 +313,24 @@ foreach branch $branches x $branch_xs {
     lassign [group_centre $leaf] leaf_x leaf_y
     lappend leaf_drivers [new_cell $leaf_cell clock_leaf_${index}_[incr leaf_index] $leaf_x $leaf_y [output_net $driver] \
       [lmap pin_item $leaf { lindex $pin_item 3 }]]
+    dict set leaf_stage [lindex $leaf_drivers end] $stage
   }
+  dict set branch_stage $driver $stage
   puts [format "clock: branch %d at x %.0f taps stage %d, %d leaves" $index $x $stage [llength $branch]]
 }
 
-# Drive the presum clones and the free-running feeds from the free root through a branch and leaves of their own,
-# where their padding will go.
+# Drive the presum clones and the free-running feeds from the free root through a buffer and leaves of their own,
+# where their padding will go. They lie in a strip of about 500 x 120 um above the presum macro, which one buffer
+# reaches: a level of branches there drew 0.1 mW more at idle.
 set presum_leaves [cluster [pin_items [concat $presum_pins [lmap feed $free_feeds { $feed findITerm A }]]] $leaf_limit $leaf_span]
-set items [lmap leaf $presum_leaves { concat [group_centre $leaf] 1 [list $leaf] }]
-set presum_branches {}
-set index 0
-lassign [group_centre $items] x y
+lassign [group_centre [lmap leaf $presum_leaves { concat [group_centre $leaf] 1 }]] x y
 set presum_root [new_cell $branch_buffer clock_presum_root $x $y $free_net {}]
-foreach branch [cluster $items $branch_limit $branch_span] {
-  lassign [group_centre $branch] x y
-  set driver [new_cell $branch_buffer clock_presum_branch_[incr index] $x $y [output_net $presum_root] {}]
-  lappend presum_branches $driver
-  set leaf_index 0
-  foreach item $branch {
-    set leaf [lindex $item 3]
-    lassign [group_centre $leaf] leaf_x leaf_y
-    lappend leaf_drivers [new_cell $leaf_cell clock_presum_leaf_${index}_[incr leaf_index] $leaf_x $leaf_y [output_net $driver] \
-      [lmap pin_item $leaf { lindex $pin_item 3 }]]
-  }
+set index 0
+foreach leaf $presum_leaves {
+  lassign [group_centre $leaf] leaf_x leaf_y
+  lappend leaf_drivers [new_cell $free_feed_cell clock_presum_leaf_[incr index] $leaf_x $leaf_y [output_net $presum_root] \
+    [lmap item $leaf { lindex $item 3 }]]
+  dict set leaf_stage [lindex $leaf_drivers end] 0
 }
 
 # legalise the new cells
@@ -397,22 +401,28 @@ proc report_trunk {} {
 }
 report_trunk
 
-# Balance the branches: pad each branch driver, the presum branch included, up to the latest branch driver's input.
+# Return the arrival that a branch or leaf behind the given trunk stage is padded to. The estimate reads each trunk
+# stage and the trunk gate about 0.02 ns slower than extraction (runs R12 to R14, 0.039 ns at the branches of stage 1
+# rising evenly to 0.099 ns at those of stage 4), since it takes every wire at the spacing of a crowded one, and the
+# trunk crosses the open centre channel. So a branch that crosses fewer stages is padded that much less for each
+# stage, and the presum branches, which cross none of the trunk, as if they crossed one.
+set trunk_stage_allowance 0.02
+proc stage_target {target stage} {
+  expr {$target - $::trunk_stage_allowance * ($::trunk_stages - max($stage, 1))}
+}
+
+# Balance the branches: pad each branch driver and the presum buffer up to the latest branch driver's input.
 estimate_parasitics -placement
-set branch_pins [lmap driver [concat $branch_drivers $presum_branches] { $driver findITerm A }]
+set branch_pins [lmap driver [concat $branch_drivers [list $presum_root]] { $driver findITerm A }]
 set branch_arrivals [lmap iterm $branch_pins { arrival $iterm }]
 set target [tcl::mathfunc::max {*}$branch_arrivals]
 puts [format "clock: branch inputs %.3f to %.3f ns before padding" [tcl::mathfunc::min {*}$branch_arrivals] $target]
-foreach iterm [lmap driver $branch_drivers { $driver findITerm A }] {
-  pad_pin $iterm $target [[$iterm getInst] getName]
+foreach driver $branch_drivers {
+  pad_pin [$driver findITerm A] [stage_target $target [dict get $branch_stage $driver]] [$driver getName]
 }
 
-# Pad the presum branches together, ahead of the buffer that they share, so that one chain of delay cells toggles
-# on the free-running side rather than one a branch.
-proc presum_branch_arrival {} {
-  tcl::mathfunc::max {*}[lmap driver $::presum_branches { arrival [$driver findITerm A] }]
-}
-pad_pin [$presum_root findITerm A] $target clock_presum_root presum_branch_arrival
+# Pad the presum buffer, which stands for a branch, so that one chain of delay cells toggles on the free-running side.
+pad_pin [$presum_root findITerm A] [stage_target $target 0] clock_presum_root
 estimate_parasitics -placement
 set branch_arrivals [lmap iterm $branch_pins { arrival $iterm }]
 puts [format "clock: branch inputs %.3f to %.3f ns after padding" [tcl::mathfunc::min {*}$branch_arrivals] [tcl::mathfunc::max {*}$branch_arrivals]]
@@ -430,8 +440,9 @@ proc leaf_middle {driver} {
   expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
 }
 
-# Balance the clones: pad each leaf driver until its clones' middle arrival meets the latest. A second round takes
-# up what the first left, since each pad lightens its branch and so moves the other leaves on it.
+# Balance the clones: pad each leaf driver until its clones' middle arrival meets the latest, less the trunk allowance
+# of its branch. A second round takes up what the first left, since each pad lightens its branch and so moves the
+# other leaves on it.
 estimate_parasitics -placement
 set leaf_middles [concat {*}[lmap driver $leaf_drivers { list $driver [leaf_middle $driver] }]]
 set target [tcl::mathfunc::max {*}[dict values $leaf_middles]]
@@ -442,7 +453,8 @@ foreach {driver middle} [lrange [lsort -real -decreasing -stride 2 -index 1 $lea
 }
 foreach round {1 2} {
   foreach driver $leaf_drivers {
-    pad_pin [$driver findITerm A] $target [$driver getName] [list leaf_middle $driver]
+    pad_pin [$driver findITerm A] [stage_target $target [dict get $leaf_stage $driver]] [$driver getName] \
+      [list leaf_middle $driver]
   }
 
   # Take up the rest, which is less than the shortest pad, by the leaf driver's size: the smallest that keeps its
@@ -452,7 +464,7 @@ foreach round {1 2} {
     foreach master $leaf_sizes {
       $driver swapMaster [$db findMaster $master]
       estimate_parasitics -placement
-      if {[leaf_middle $driver] > $target + $pad_tolerance} break
+      if {[leaf_middle $driver] > [stage_target $target [dict get $leaf_stage $driver]] + $pad_tolerance} break
       set best [$driver getMaster]
     }
     $driver swapMaster $best
@@ -463,9 +475,9 @@ foreach round {1 2} {
   detailed_placement
   foreach inst $clock_cells { $inst setPlacementStatus FIRM }
   estimate_parasitics -placement
-  set middles [lmap driver $leaf_drivers { leaf_middle $driver }]
-  puts [format "clock: leaf round %d, clones' middles %.3f to %.3f ns against %.3f" $round \
-    [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] $target]
+  set misses [lmap driver $leaf_drivers { expr {[leaf_middle $driver] - [stage_target $target [dict get $leaf_stage $driver]]} }]
+  puts [format "clock: leaf round %d, clones' middles %.3f to %+.3f ns from their targets" $round \
+    [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
 }
 set_dont_touch [lmap inst $clock_cells { get_cells [$inst getName] }]
 estimate_parasitics -placement
@@ -494,7 +506,7 @@ foreach clock {pclk clk_fab} {
   set feed [clock_cell $feed_cell clock_${clock}_feed $x $y $direct]
   dict set other_groups $clock [concat [list [output_net $feed]] $gated]
   set pin_box [[$block findBTerm $clock] getBBox]
-  set root [clock_cell $trunk_cell clock_${clock}_root [expr {[$pin_box xMin] / $dbu - 10}] [expr {[$pin_box yMin] / $dbu}] \
+  set root [clock_cell $branch_buffer clock_${clock}_root [expr {[$pin_box xMin] / $dbu - 10}] [expr {[$pin_box yMin] / $dbu}] \
     [net_loads $net]]
   dict set other_roots $clock [output_net $root]
 }
@@ -554,7 +566,7 @@ proc balance_leaves {nets {short_nets {}}} {
     if {$target - $middle > 0.7 * [lindex $::delay_steps end]} {
       set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
       lassign [inst_centre [$driver getInst]] x y
-      clock_cell $::branch_cell clock_leaf_pad[incr ::pad_count] $x $y [net_loads $net]
+      clock_cell $::branch_buffer clock_leaf_pad[incr ::pad_count] $x $y [net_loads $net]
       estimate_parasitics -placement
       lassign [leaf_arrivals $net] low high
       set middle [expr {($low + $high) / 2}]

@@ -246,7 +246,7 @@ while {[$block findInst clock_trunk_$stage] ne "NULL"} {
   set previous $time
   incr stage
 }
-set levels {branch {^clock_(presum_)?branch_\d+$} leaf {^clock_(presum_)?leaf_\d+_\d+$}}
+set levels {branch {^clock_(branch_\d+|presum_root)$} leaf {^clock_(leaf_\d+_\d+|presum_leaf_\d+)$}}
 line [format "%-30s %10s %10s %10s %10s %6s" level "in first" "in last" "out first" "out last" cells]
 foreach {level pattern} $levels {
   set inputs {}
@@ -254,24 +254,29 @@ foreach {level pattern} $levels {
   foreach inst [$block getInsts] {
     if {![regexp $pattern [$inst getName]]} continue
     lappend inputs [arrival [$inst getName]/A max]
-    lappend outputs [arrival [$inst getName]/X max]
+    lappend outputs [arrival [$inst getName]/[expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}] max]
   }
   if {![llength $inputs]} continue
   line [format "%-30s %10.3f %10.3f %10.3f %10.3f %6d" $level [tcl::mathfunc::min {*}$inputs] [tcl::mathfunc::max {*}$inputs] \
     [tcl::mathfunc::min {*}$outputs] [tcl::mathfunc::max {*}$outputs] [llength $inputs]]
 }
 
-set latest_pin [lindex [lsort -real -decreasing -index 1 [lmap pin $core_pins { list $pin [arrival $pin max] }]] 0 0]
-line ""
-line "clock path of the latest clk_core sink, $latest_pin"
-line [format "%-34s %-32s %9s %9s" cell master "out ns" "stage ns"]
-set previous 0.0
-foreach stage [trace_back $latest_pin] {
-  lassign $stage name master time
-  line [format "%-34s %-32s %9.3f %9.3f" $name [string map {sky130_fd_sc_hd__ ""} $master] $time [expr {$time - $previous}]]
-  set previous $time
+# Trace the latest sink of all, and the latest behind the trunk gate.
+set ranked [lsort -real -decreasing -index 1 [lmap sink $sinks { list [lindex $sink 0] [arrival [lindex $sink 0] max] [lindex $sink 1] }]]
+set trunk_fed [lsearch -inline -not -regexp -index 2 $ranked {^(presum|free-running)$}]
+foreach {label latest_pin} [list "the latest clk_core sink" [lindex $ranked 0 0] "the latest sink behind the trunk gate" \
+    [lindex $trunk_fed 0]] {
+  line ""
+  line "clock path of $label, $latest_pin"
+  line [format "%-34s %-32s %9s %9s" cell master "out ns" "stage ns"]
+  set previous 0.0
+  foreach stage [trace_back $latest_pin] {
+    lassign $stage name master time
+    line [format "%-34s %-32s %9.3f %9.3f" $name [string map {sky130_fd_sc_hd__ ""} $master] $time [expr {$time - $previous}]]
+    set previous $time
+  }
+  line [format "%-34s %-32s %9.3f %9.3f" $latest_pin sink [arrival $latest_pin max] [expr {[arrival $latest_pin max] - $previous}]]
 }
-line [format "%-34s %-32s %9.3f %9.3f" $latest_pin sink [arrival $latest_pin max] [expr {[arrival $latest_pin max] - $previous}]]
 
 # share of clk_core registers behind a regional gate
 set total 0

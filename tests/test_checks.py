@@ -1,6 +1,7 @@
 # Check scripts against their bad inputs
 
 import os
+import re
 import subprocess
 import sys
 
@@ -37,6 +38,24 @@ def test_clock_report_refuses_unrouted_layout():
     # Bad input: tests/cases/clock_unrouted.spef, parasitics offered with the placed layout, which has no wires.
     run_failing([sys.executable, "scripts/clock_report.py", "--layout", PLACED, "--spef",
                  "tests/cases/clock_unrouted.spef", "--out", os.path.join(OUT, "clock")], "refused")
+
+
+def test_clock_report_sees_falling_edge_sink():
+    # Bad input: the tree stage's layout with the first leaf buffer made an inverter of the same drive, written into
+    # build/checks/bad, so that its clones and their registers see the clock's falling edge.
+    source = os.path.join(ROOT, "build", "flow", "4_cts.def")
+    text = open(source).read()
+    leaf = re.search(r"^\s*- (clock_leaf_\d+_\d+) sky130_fd_sc_hd__clkbuf_(\d+) ", text, re.M)
+    assert leaf, f"no leaf buffer in {source}"
+    name, drive = leaf.groups()
+    text = text.replace(leaf.group(0), leaf.group(0).replace("clkbuf_", "clkinv_"), 1)
+    text, count = re.subn(rf"\( {name} X \)", f"( {name} Y )", text)
+    assert count == 1, f"{name}'s output found {count} times"
+    os.makedirs(os.path.join(ROOT, OUT), exist_ok=True)
+    bad = os.path.join(OUT, "clock_inverted_leaf.def")
+    open(os.path.join(ROOT, bad), "w").write(text)
+    run_failing([sys.executable, "scripts/clock_report.py", "--layout", bad, "--out", os.path.join(OUT, "clock")],
+                "falling edge")
 
 
 def test_idle_power_refuses_foreign_activity():
