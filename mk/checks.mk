@@ -12,7 +12,7 @@ LAYOUT_IS_ROUTED = $(filter $(ROUTED_DEF),$(LAYOUT_DEF))
 CHECKS_NETLIST = $(CHECKS_DIR)/netlist/$(basename $(notdir $(LAYOUT_DEF))).v
 CHECKS_MODELS = $(MODEL_DIR)/sram_models.v
 
-.PHONY: scan-sim xcheck clock-report clock-report-tree idle-power checks-test bench-probes bench-checks-test
+.PHONY: scan-sim xcheck clock-report clock-report-tree clock-tables idle-power checks-test bench-probes bench-checks-test
 
 # Take the flow's outputs as they stand. No check names them as prerequisites, so that make never reruns a flow
 # stage for a check. A netlist or SPEF is written again when its layout is newer.
@@ -89,3 +89,8 @@ bench-probes: $(PROBE_DIR)/obj/Vdph_tb
 bench-checks-test: $(CHECKS_MODELS)
 	THREADS=$(THREADS) CHECKS_DIR=$(CHECKS_DIR) MODEL_DIR=$(MODEL_DIR) SIMULATOR_HOOK=$(SIMULATOR_HOOK) \
 	  python3 tests/test_bench_checks.py
+
+# Write the clock plan's stage and region tables from the routed clock report of run CLOCK_RUN
+CLOCK_RUN ?= $(error name the run with CLOCK_RUN=)
+clock-tables:
+	python3 scripts/clock_tables.py --report $(CHECKS_DIR)/clock/routed.txt --run $(CLOCK_RUN)

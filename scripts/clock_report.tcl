@@ -229,7 +229,7 @@ proc trace_back {pin_name} {
     set inst [$driver getInst]
     set output "[$inst getName]/[[$driver getMTerm] getName]"
     set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
-    lappend stages [list [$inst getName] [[$inst getMaster] getName] [arrival $output max]]
+    lappend stages [list [$inst getName] [[$inst getMaster] getName] [arrival [$input getName /] max] [arrival $output max]]
     set iterm $input
   }
   lreverse $stages
@@ -268,14 +268,16 @@ foreach {label latest_pin} [list "the latest clk_core sink" [lindex $ranked 0 0]
     [lindex $trunk_fed 0]] {
   line ""
   line "clock path of $label, $latest_pin"
-  line [format "%-34s %-32s %9s %9s" cell master "out ns" "stage ns"]
+  line [format "%-34s %-20s %9s %9s %9s" cell master "in ns" "out ns" "stage ns"]
   set previous 0.0
   foreach stage [trace_back $latest_pin] {
-    lassign $stage name master time
-    line [format "%-34s %-32s %9.3f %9.3f" $name [string map {sky130_fd_sc_hd__ ""} $master] $time [expr {$time - $previous}]]
+    lassign $stage name master input time
+    line [format "%-34s %-20s %9.3f %9.3f %9.3f" $name [string map {sky130_fd_sc_hd__ ""} $master] $input $time \
+      [expr {$time - $previous}]]
     set previous $time
   }
-  line [format "%-34s %-32s %9.3f %9.3f" $latest_pin sink [arrival $latest_pin max] [expr {[arrival $latest_pin max] - $previous}]]
+  set time [arrival $latest_pin max]
+  line [format "%-34s %-20s %9.3f %9s %9.3f" $latest_pin sink $time "" [expr {$time - $previous}]]
 }
 
 # share of clk_core registers behind a regional gate
