@@ -174,6 +174,9 @@ foreach port {scan_en test_mode} {
     -location [list [expr {[$pin_box xMin] / $dbu + 8}] [expr {[$pin_box yMin] / $dbu}]]
 }
 
+# Buffer the SRAM outputs that drive far loads beside their pins.
+buffer_sram_outputs 100.0 sram_output
+
 # Keep the nets between the data ports and their buffers as they are. Repair otherwise buffers a port net again
 # far from its pin, and the long wire from the pin breaks the slew limit and the antenna rule.
 set port_nets {}
@@ -609,6 +612,7 @@ report_worst_slack -min
 # repair setup and hold at both corners
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_design -slew_margin 25 -cap_margin 10
+claim_region_cells
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 claim_region_cells

@@ -40,7 +40,50 @@ set touched {}
 if {$round == 1} {
   set before {}
   foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
+  # Bring the presum clones to the middle of the trunk-fed ones. They hang from the root buffer alone, through one
+  # chain of delay cells, so the delay cell next to the presum buffer moves them all together and nothing else. A change
+  # of size keeps every net and its parasitics.
+  set pad_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+  proc clock_arrival {iterm} {
+    set pin [get_pins [$iterm getName /]]
+    expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+  }
+  set presum {}
+  set trunk_fed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_4" || ![regexp {^u_gate_(\w+)\.u_cell} [$inst getName] -> region]} continue
+    if {$region eq "presum"} { lappend presum [$inst findITerm CLK] } elseif {$region ni {trunk fab}} { lappend trunk_fed [$inst findITerm CLK] }
+  }
+  proc middle {pins} {
+    set times [lmap iterm $pins { clock_arrival $iterm }]
+    expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+  }
+  set target [middle $trunk_fed]
+  set pad NULL
+  foreach iterm [[[[$block findInst clock_presum_root] findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {_pad\d+$} [[$iterm getInst] getName]]} { set pad [$iterm getInst] }
+  }
+  if {$pad ne "NULL"} {
+    puts [format "eco: presum clones' middle %.3f ns, trunk-fed clones' %.3f ns" [middle $presum] $target]
+    $pad setDoNotTouch 0
+    set best [$pad getMaster]
+    set best_error [expr {abs([middle $presum] - $target)}]
+    foreach master $pad_sizes {
+      $pad swapMaster [[ord::get_db] findMaster $master]
+      set error [expr {abs([middle $presum] - $target)}]
+      if {$error < $best_error} { lassign [list [$pad getMaster] $error] best best_error }
+    }
+    $pad swapMaster $best
+    $pad setDoNotTouch 1
+    $pad setPlacementStatus PLACED
+    puts [format "eco: presum clones' middle %.3f ns with %s next to the presum buffer" [middle $presum] [$best getName]]
+  }
+
   repair_design -slew_margin 10 -cap_margin 10
+  buffer_sram_outputs 100.0 eco_sram_output
+  claim_region_cells
   repair_timing -setup -setup_margin 0.02
   repair_timing -hold -hold_margin 0.03
   claim_region_cells

@@ -43,6 +43,7 @@ report_tns
 # from antennas with half the ratio in hand, since the sign-off check reads long met4 nets up to a quarter over the
 # router's own.
 repair_design -slew_margin 25 -cap_margin 10
+claim_region_cells
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 claim_region_cells

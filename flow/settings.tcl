@@ -36,9 +36,10 @@ set pin_layer_vertical met2
 set place_density 0.55
 set flow_max_fanout 24
 
-# Put each placed cell of no group into the region that holds its centre, before each legalisation. Port, repair and
-# clock buffers join no group when they are made, and legalisation otherwise moves them out of every region, so that
-# a buffer on an SRAM output beside its pin ended 290 um away.
+# Put each placed cell of no group into the region that holds its centre, after each repair that adds cells and before
+# each legalisation. Port, repair and clock buffers join no group when they are made, and legalisation, also the one
+# inside timing repair, otherwise moves them out of every region, so that a buffer on an SRAM output beside its pin
+# ended 290 um away.
 proc claim_region_cells {} {
   set block [ord::get_db_block]
   set boxes {}
@@ -63,4 +64,40 @@ proc claim_region_cells {} {
     }
   }
   puts "legalise: $count cells joined the region they stand in"
+}
+
+# Buffer each SRAM output whose farthest load lies more than reach um from its pin, just outside the macro's keep-out
+# beside the pin, so that the macro drives a short stub only; the buffers' names begin with the prefix. The output
+# limit of 27.6 fF allows about 150 um of wire, and repair had buffered presum outputs 280 um away, at the edges of the
+# west end's region.
+proc buffer_sram_outputs {reach prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      lassign [$iterm getAvgXY] found x y
+      set x [expr {double($x) / $dbu}]
+      set y [expr {double($y) / $dbu}]
+      set farthest 0.0
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set load_box [[$load getInst] getBBox]
+        set load_x [expr {([$load_box xMin] + [$load_box xMax]) / 2.0 / $dbu}]
+        set load_y [expr {([$load_box yMin] + [$load_box yMax]) / 2.0 / $dbu}]
+        set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+      }
+      if {$farthest <= $reach} continue
+      set edges [list [expr {$y - [$box yMin] / $dbu}] 0 -15 [expr {[$box yMax] / $dbu - $y}] 0 15 \
+        [expr {$x - [$box xMin] / $dbu}] -15 0 [expr {[$box xMax] / $dbu - $x}] 15 0]
+      lassign [lrange [lsort -real -stride 3 -index 0 $edges] 1 2] dx dy
+      set name ${prefix}_[incr count]
+      insert_buffer -net [get_nets [[$iterm getNet] getName]] -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -buffer_name $name -net_name ${name}_net -location [list [expr {$x + $dx}] [expr {$y + $dy}]]
+    }
+  }
+  puts "legalise: $count SRAM outputs buffered beside their pins"
 }
