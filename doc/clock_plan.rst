@@ -1,145 +1,57 @@
 Clock plan
 ==========
 
-``clk_core`` enters on the west edge of the strip. A root buffer beside the pin feeds the free-running west end and
-two gates: the presum gate ``u_gate_presum``, which sits on the free-running branch beside the presum logic, and the
-trunk gate ``u_gate_trunk``. Behind the trunk gate a spine of clock buffers on met3 and met4, at double width and
-spacing, runs east to two hub drivers near the middle of the strip, which branch to the thirteen trunk-fed regional
-gates (banks 0 to 7, window, fft_a, fft_b, peak, fifo). Every gate's enable register sits beside it. The tree builder
-makes the local tree below each gate, and every region, the free-running sinks and the trunk-only sinks are padded to
-one leaf latency. ``pclk`` and ``clk_fab`` enter on the east edge, each with a root buffer beside its pin, and the
-tree builder makes their trees.
+``clk_core`` enters at mid-height on the west edge. Beside the pin the port drives the trunk gate ``u_gate_trunk`` and
+a root buffer for the side that runs while every gate is off. Behind the trunk gate a ``clkinv_16`` stands beside it,
+and four ``clkinv_16`` stages of 1 mm run east along the centre line on met3 to the east end of the Doppler region
+near x = 4,060 um. Branches tap the stage that passes them through a ``clkbuf_16`` (behind a ``clkinv_2`` where that
+stage is inverted) and run north or south on met4, each to at most five leaf buffers. Every regional gate (banks 0 to
+7, window, fft_a, fft_b, peak, fifo) is cloned among its registers: each clone clocks at most eight registers within 60
+um, an SRAM clock pin counting as three, with no driver between the clone and them, and every clone shares its
+region's enable register. A leaf buffer drives up to six clones within 150 um. The registers that only the trunk gate
+clocks hang in groups of up to eight behind ``clkbuf_8`` feeds, which the leaves drive as they drive clones. On the root
+side, one chain of delay cells and one ``clkbuf_16`` drive the leaves of the presum gate's clones and of the feeds of the
+68 free-running registers. ``pclk`` and ``clk_fab`` enter on the east edge, each with a root buffer beside its pin, and
+the tree builder makes their trees.
 
-Budget
-------
+The branches, and then the leaves, are padded to the latest with delay cells that are taken out again where they
+overshoot, and each leaf buffer is sized down where that brings its clones nearer. The tree stage estimates wires from
+the kit's slow extraction rules, which read each trunk stage about 0.02 ns slower than extraction, so a branch or leaf
+that crosses fewer trunk stages is padded 0.02 ns less for each. The ECO stage repairs the routed layout on its
+extracted parasitics and leaves the clock cells as they are.
 
-The budget follows from the strip. At ss a clock buffer stage costs about 1 ns for each pF it drives, and the trunk
-crosses about 2.6 mm to the hub and up to 2 mm more to a gate.
+Stage budget
+------------
 
-.. list-table::
-   :header-rows: 1
+``scripts/clock_budget.py`` walks the latest trunk-fed path of ``flow/clock_stages.json`` through the ss 1.60 V 100 C
+Liberty tables, at the transition that each stage receives from the one before, with the platform's met3 and met4
+wire model and the 5% late derate. A stage's delay includes the wire it drives. The model puts all of a stage's wire
+capacitance at its driver, so it reads the long stages slow. The measured column comes from the clock report on the
+final routed layout with extracted parasitics: the trunk rows from the trunk itself (the last up to the latest branch
+input), and the branch, leaf and clone rows from the traced path of the latest sink behind the trunk gate, whose
+delay cells are given apart.
 
-   * - Segment (ss, 5% late derate)
-     - Planned
-     - Measured, run R07
-   * - root to the trunk-fed regional gates' clock pins
-     - 2.25 ns, spread 0.1 ns
-     - 3.06 to 3.27 ns, spread 0.20 ns
-   * - root to the presum gate's clock pin
-     - as the others
-     - 2.93 ns
-   * - regional gate and local tree
-     - 1.45 ns
-     - 1.7 to 2.1 ns with the padding to one leaf latency
-   * - insertion to every sink, SRAM clock pins included
-     - 3.7 ns (target 4.0)
-     - 5.32 ns
-   * - skew
-     - 0.4 ns (target 0.7)
-     - 0.49 ns
+.. include:: ../runs/clock_stages.inc
 
-Measured latency by region
---------------------------
-
-The figures come from ``make clock-report`` on the ECO'd routed layout of run R07, with parasitics extracted by the
-kit's maximum rules, at ss with the 5% late derate. The SRAM clock pins' figures rest on the macros' typical-only
-views and are estimates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Registers / macros
-     - Arrivals (ns)
-     - Skew (ns)
-   * - presum
-     - 242 / 2
-     - 4.85 to 5.00
-     - 0.15
-   * - bank0 to bank7
-     - 86 / 2 each
-     - 4.96 to 5.20
-     - 0.03 to 0.18
-   * - window
-     - 410
-     - 5.27 to 5.32
-     - 0.05
-   * - fft_a
-     - 1,060
-     - 5.23 to 5.27
-     - 0.04
-   * - fft_b
-     - 229
-     - 5.09 to 5.10
-     - 0.01
-   * - peak
-     - 1,335
-     - 5.23 to 5.28
-     - 0.04
-   * - fifo
-     - 1,056
-     - 5.14 to 5.17
-     - 0.03
-   * - free-running
-     - 68
-     - 4.83 to 4.85
-     - 0.02
-   * - trunk only
-     - 402
-     - 5.07 to 5.22
-     - 0.15
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Target
-     - Run R07
-   * - ``clk_core`` insertion, every sink
-     - at most 4.0 ns
-     - 5.32 ns, missed
-   * - ``clk_core`` skew
-     - at most 0.7 ns
-     - 0.49 ns
-   * - spread of the regional gates' clock-pin arrivals
-     - at most 0.25 ns
-     - 0.34 ns, missed (0.20 ns without the presum gate)
-   * - window between one gate's late and another's early arrival
-     - reported
-     - 0.62 ns
-   * - ``pclk`` insertion and skew
-     - 3.0 ns and 0.5 ns
-     - 2.84 ns and 0.32 ns
-   * - ``clk_fab`` insertion and skew
-     - 3.0 ns and 0.5 ns
-     - 1.87 ns and 0.12 ns
-   * - share of ``clk_core`` registers behind a regional gate
-     - at least 90%
-     - 91.4% (5,020 of 5,490)
-   * - idle standard-cell power against the sustained workload
-     - at most 15%
-     - 12.5% (1.18 against 9.40 mW, estimate)
-
-Why the targets are missed
---------------------------
-
-The gate clock pins are reached at about 3.1 ns rather than the planned 2.25 ns. Each buffer stage on the trunk costs
-0.35 to 0.9 ns at ss with the wire it drives, and trials that repeated the spine more often made it slower, since the
-added stage cost more than the wire it shortened. The local trees then take 1.1 to 1.4 ns, and since every region is
-padded to the slowest, every sink lands near 5.0 to 5.3 ns. Setup and hold are met in both modes at every corner with
-these latencies, because the clock is balanced across the strip.
-
-The gate spread was 0.12 ns on run G16 and rose to 0.34 ns when the outer channels moved the bank gates. The presum
-gate, padded on the free-running branch, is now reached 0.33 ns before the latest east gate. Both misses stand in
-``signoff/pending``, and the trials are recorded in ``runs/``.
+Three earlier trunks of ``clkbuf_16`` stages that each drove 2 to 2.6 mm reached the gates at about 3.1 ns. A
+``clkbuf_16`` costs about 0.17 ns intrinsic and 1.0 ns for each pF, against 0.05 ns and 0.65 ns for a ``clkinv_16``,
+and the study in the script gives 0.39 ns for each mm of ``clkinv_16`` stages at 1 mm against 0.64 ns for
+``clkbuf_16``. Shorter stages cost more than the wire they shorten, and longer ones pass on edges slower than 0.3 ns.
+A gate that drove a local tree cost 1.1 to 1.4 ns below its clock pin, and a clone of eight registers costs about
+0.46 ns.
 
 Gating
 ------
 
 A region's request reaches its gate's enable register one edge before the gated edges it needs. The presum gate's
-request comes from the sequencer's busy register through one cycle of logic, so the first sample of every shot is
-summed. The trunk gate is on while a column write is pending, a frame is queued or draining, the Doppler pipeline holds
-a bin, the FIFO is not empty as ``clk_core`` sees it, or a configuration load, an event transfer or a FIFO reset is
-pending. With no shots, only the west end of the root, the 68 free-running registers, the ``clk_fab`` synchronisers
-and the ``pclk`` register file's ungated registers toggle. In ``shift`` mode ``test_mode`` opens every gate through its
-SCE pin.
+request comes from the sequencer's busy register, so that the presum clock passes the edge after that register rises
+and the first sample of every shot is summed. The trunk gate is on while a column write is pending, a frame is queued
+or draining, the Doppler pipeline holds a bin, the FIFO is not empty as ``clk_core`` sees it, or a configuration load,
+an event transfer or a FIFO reset is pending. With no shots, only the root side (root buffer, delay cells, presum
+leaves and the clock pins of the presum clones), the 68 free-running registers, the ``clk_fab`` synchronisers and the
+``pclk`` register file's ungated registers toggle. In ``shift`` mode ``test_mode`` opens every gate through its SCE pin.
+
+Measured latency by region
+--------------------------
+
+.. include:: ../runs/clock_regions.inc

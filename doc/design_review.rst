@@ -143,3 +143,138 @@ Second review
      - ``axis_tuser`` on the last beat gives the verdict for the frame. The queue holds two frames, and a newer complete
        frame replaces the waiting one, which is counted as dropped and sends nothing.
      - runs ``overrun`` (presum 8 back to back) and ``drop`` (a stall that fills the queue)
+
+Review of the revised clock plan
+--------------------------------
+
+The revised clock plan was reviewed before the flow work by working its stages through the ss, tt and ff Liberty
+tables with the budget script, and by reading the tree script, the constraints and the gating against it. The fix
+column says how the plan and the flow answered each case, and in which run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - A ``clkinv_16`` repeater budgeted from the table rows for a sharp input edge gives 0.25 ns for 0.8 mm of met3.
+       At the edge that the stage before it really passes on, the same stage takes about 0.32 ns with the late
+       derate.
+     - serious
+     - Handled. The budget script walks every stage at the transition that the stage before it delivers (0.23 to 0.33
+       ns into the trunk inverters), and budgets 0.39 to 0.53 ns for each 1 mm stage with its wire, taps and
+       polarity inverters.
+     - clock report on the final routed layout (each trunk stage against its budget)
+   * - CR-2
+     - Gate lines budgeted for the gate cell alone leave out the driver behind it. An ``sdlclkp_4`` with a
+       ``clkbuf_16`` after it takes 0.6 to 0.75 ns, not 0.45 ns.
+     - serious
+     - Handled. Each regional gate is cloned among at most 16 registers or SRAM clock pins with no driver between
+       them, and the clone stage is budgeted with those pins, their wire and the leaf's edge (0.66 ns).
+     - clock report on the final routed layout (insertion for every region, SRAM clock pins included)
+   * - CR-3
+     - At the typical corner a clone's ``sdlclkp_4`` gives its 16 registers an edge of about 0.19 to 0.28 ns, and
+       0.16 ns even with only 5 um of wire to each register. The sign-off limits the slew at register clock pins to
+       150 ps at that corner. A ``clkbuf_4`` feed with 16 registers fails in the same way.
+     - serious
+     - Fixed in run R11. Each clone and each feed clocks at most eight registers within 60 um, and an SRAM clock pin
+       counts as three. The sign-off's clocks check passes, with a worst register clock-pin slew of 133 ps at tt
+       (run R12).
+     - sign-off clocks check (clock-pin slew at tt)
+   * - CR-4
+     - The insertion budget of 3.84 ns leaves out two known terms. The constraints give ``clk_core`` a ``buf_2``
+       driver, which timing adds ahead of the trunk gate and the root buffer (about 0.1 ns at ss), while the budget
+       takes the port as an ideal 0.15 ns edge with no delay. The budget also reads wires from the platform's model,
+       which reads the clones' clock pins about 0.1 ns early against the maximum extraction rules that the tree stage
+       and sign-off use. With both the latest sink lies at about 4.0 ns.
+     - serious
+     - Fixed. The budget now starts from the port's ``buf_2`` (0.30 ns). It still takes the wires from the platform's
+       model, which reads each 1 mm trunk stage 0.08 to 0.15 ns slower than extraction, so the budget is an upper
+       bound; the tree stage estimates from the extraction rules, and the clock report gives each stage measured.
+     - clock report on the final routed layout (insertion and the trunk gate's clock pin)
+   * - CR-5
+     - With every gate off, the root buffer's side still toggles every cycle. It now holds the presum branches with
+       their 2 ns of delay cells, ``clkbuf_16`` branch and leaf drivers, the clock pins of every presum clone and the
+       free-running feeds, where the first pass had one presum gate. The first pass read 1.18 mW at idle, 0.23 mW
+       below 15% of the workload, and this added load comes to about 0.2 mW or more at tt.
+     - serious
+     - Fixed. The root buffer, the free-running feeds and the presum leaves are small cells, and one buffer drives
+       the presum leaves in the 500 x 120 um strip above the presum macro, with one chain of delay cells ahead of
+       it. The branches of clkbuf_16 and clkbuf_8 that this replaced drew about 0.1 mW at idle.
+     - ``make idle-power``
+   * - CR-6
+     - The branches and leaves are balanced on placement estimates before routing, and nothing balances them again.
+       Branch wires that detour between the banks and around the power stripes move whole leaves after routing, and
+       a routed trial of this tree read a gate spread over the 0.25 ns target. The presum clones share only the port
+       with the trunk-fed clones, so their late arrival against another clone's early one differs by about 0.3 ns.
+     - serious
+     - Partly fixed. The estimate from the extraction rules reads every trunk stage about 0.02 ns slow against
+       extraction (runs R12 to R14), so a branch or leaf that crosses fewer stages is padded 0.02 ns less for each.
+       Resizing the leaf drivers and the delay cells on the extracted layout was tried in the ECO stage and left the
+       spread within 0.02 ns of where it was, since each change moved the other branches on its trunk stage; it was
+       not kept. The spread meets its 0.25 ns target; the 0.15 ns aim of the revised plan is not reached.
+     - clock report on the final routed layout (gate spread and the late-against-early window)
+   * - CR-7
+     - The leaves are padded to align the clock pins of the clones and feeds, not the registers behind them. At ss the
+       last stage takes 0.41 ns for a clone of 4 registers, 0.66 ns for one of 16 and 0.34 ns for a ``clkbuf_4``
+       feed of 4, so the trunk-only registers and small groups arrive up to about 0.3 ns early. This adds to the
+       gate spread, and the plan's skew budget of 0.50 ns does not show it.
+     - moderate
+     - Handled by measurement. Clones and feeds hold at most eight registers, so the last stage varies by about
+       0.1 ns, and the clock report reads the skew over every sink at 0.39 to 0.45 ns on the routed layouts of runs
+       R11 to R14.
+     - clock report on the final routed layout (skew over every sink), sign-off clocks check (port registers)
+   * - CR-8
+     - The padding and the leaf sizes are chosen at ss only. A ``clkdlybuf4s50_1`` is 2.5 times faster at ff than at
+       ss, while the wire-loaded trunk is 2.2 times faster, so clones behind the root buffer and behind padded early
+       branches arrive about 0.1 ns early at ff. With 5% early and late derates on the path that the two sides do not
+       have in common, the hold window between the root side and the trunk side is about 0.25 ns.
+     - moderate
+     - Handled. The flow repairs hold at both corners after the tree, after global routing and in the ECO, and the
+       sign-off's hold at ff passes in both modes (+0.09 ns, run R12).
+     - sign-off hold at ff in both modes
+   * - CR-9
+     - An SRAM clock pin shares a clone with up to 13 registers, so it receives an edge of about 0.44 ns at ss. The
+       macro's tables end at 0.04 ns, so its timing is read off their edge, and its own limit of 0.5 ns leaves little
+       room after routing.
+     - moderate
+     - Fixed. An SRAM clock pin counts as three registers in a clone of at most eight. The sign-off's electrical and
+       macro checks pass (run R12). The macro timing stays an estimate.
+     - sign-off electrical checks, clock report on the final routed layout (macro arrivals by region)
+   * - CR-10
+     - Each region's single enable register now drives every clone's enable pin across the region, 80 or more in the
+       largest regions and twice that after CR-3.
+     - minor
+     - Handled. The register is moved to the middle of its region and repair buffers the net. It is launched at the
+       trunk-only latency and captured at the clone's clock pin about 0.5 ns earlier, which leaves more than 10 ns for
+       a buffer tree of about 1.5 ns. Hold is met because the capture edge is the earlier one.
+     - sign-off gating slack at ss and ff, the bench's gate assertions
+   * - CR-11
+     - In ``shift`` mode ``test_mode`` opens every clone and the trunk gate through SCE, and the chains shift at 25 MHz
+       through the same tree. Chains stitched by location cross between the root side and the trunk side, and between
+       feeds and clones.
+     - minor
+     - Handled. The tree is the same in both modes, and the 40 ns period relaxes every setup path. The routing and ECO
+       stages lift the case analysis on ``test_mode`` and ``scan_en``, so that hold repair sees the shift paths with
+       the early sides of CR-7 and CR-8.
+     - sign-off hold at ff in ``shift`` mode, ``make scan-sim``
+   * - CR-12
+     - A clone behind an odd number of inverters would pass the clock's falling edge to its registers. The tree script
+       and the clock report both take the earlier of a pin's rise and fall arrivals, so such a clone would look
+       balanced.
+     - minor
+     - Fixed. The clock report fails on any register or SRAM clock pin that the clock's falling edge reaches, and
+       ``make checks-test`` shows it failing on a layout with one leaf buffer made an inverter.
+     - clock report on the final routed layout
+   * - CR-13
+     - The specification's clock section still describes a trunk at double width and spacing to a central hub, the
+       presum gate on a padded free-running branch, and a budget of 3.7 ns with a 0.45 ns gate and a 1.0 ns local
+       tree. The routing now keeps the trunk at default width and spacing.
+     - minor
+     - Fixed. The specification's clock section gives the structure in brief and refers to the clock plan for the
+       tree, its budget and the measured latencies.
+     - reading of the specification against the clock plan

@@ -459,10 +459,11 @@ delivered frame when it sees bin 0 arrive without a ``axis_tlast`` before it.
 Clocks and gating
 -----------------
 
-``clk_core`` enters on the west edge. Beside the pin the root splits into a short free-running branch for the west end
-and the trunk gate ``u_gate_trunk``, which feeds the rest of the strip. The trunk runs on met3 at double width and
-spacing to a hub near the middle of the strip and branches from there to the regional gates. Each gate is a
-``dph_clock_gate`` with its enable register beside it.
+``clk_core`` enters on the west edge. Beside the pin the root splits into a free-running branch for the west end and
+the trunk gate ``u_gate_trunk``, which feeds the rest of the strip through a trunk of inverter stages along the centre
+line. Each gate is a ``dph_clock_gate`` with its enable register. The layout clones each regional gate among its
+registers, and every clone shares the region's enable register. The clock plan gives the tree, its stage budget and the
+measured latencies.
 
 .. list-table::
    :header-rows: 1
@@ -506,9 +507,9 @@ Only 68 ``clk_core`` registers run free: the input registers and one delay stage
 logic and busy register, the enable registers of the trunk and presum gates, the reset synchroniser and the
 synchronisers and load sequence that must see an enable or a clear while idle.
 
-The clock budget at ss with the 5% late derate is 0.2 ns for the port and root split, 0.45 ns for the trunk gate, 1.6 ns
-from the trunk to each regional gate's clock pin (spread 0.1 ns), 0.45 ns for the regional gate and 1.0 ns for a local
-tree of up to about 1,300 registers, 3.7 ns in all against the 4.0 ns target, with a skew of 0.4 ns against 0.7 ns.
+The ``clk_core`` tree is built from a budget per stage at ss with the 5% late derate, which the clock plan gives. The
+targets are an insertion of at most 4.0 ns to every sink, a skew of 0.7 ns and a spread of 0.25 ns over the arrivals at
+every regional gate and its clones.
 
 Floorplan
 ---------
@@ -516,12 +517,12 @@ Floorplan
 The die is a 4:1 strip with its long axis east-west. Its size follows from the synthesised cell area with scan
 registers and the macro area at 45% starting utilisation. At RTL freeze the cells take 284,178 um2 (6,088 scan
 registers) and the nine macros 2,467,020 um2, so the core is 6,113,773 um2. At an aspect of 4:1 on whole rows and
-sites that gives a core of 5,108.8 x 1,196.8 um (440 rows of 11,106 sites) and a die of 5,129.0 x 1,289.3 um (aspect
-3.98).
+sites that gives a core of 4,940.4 x 1,237.6 um (455 rows of 10,740 sites) and a die of 4,960.6 x 1,248.5 um (aspect
+3.97, 6.19 mm2 against the outline goal of 6.35 mm2), with 10 um between the core and the die on every side.
 
 Across the strip the two bank rows take 2 x 416.5 um. Each bank stands 48.3 um (seven 6.9 um routing cells) inside the
 core's long edge, which leaves its write port an outer channel with rows, taps and room for antenna diodes, and the
-centre channel takes the remaining 267 um.
+centre channel takes the remaining 308 um.
 
 .. list-table::
    :header-rows: 1
@@ -531,12 +532,14 @@ centre channel takes the remaining 267 um.
    * - 0 to 650
      - root split and trunk gate, input, sequencer, presum, presum macro (south edge)
    * - 650 to 3,600
-     - banks 0 to 3 along the north edge (MX) and 4 to 7 along the south edge (R0), 60 um apart, bank logic, trunk hub,
-       write bus and read chain in the centre channel
-   * - 3,600 to 4,650
-     - drain, window, fft_a, fft_b and peak regions, west to east
-   * - 4,650 to east edge
-     - result FIFO, register file, stream output
+     - banks 0 to 3 along the north edge (MX) and 4 to 7 along the south edge (R0), 60 um apart, bank logic, drain,
+       trunk, write bus and read chain in the centre channel
+   * - 3,620 to 4,120
+     - window, FFT, power and peak, the result FIFO's ``clk_core`` side and storage, full height
+   * - 4,120 to 4,515
+     - no registers, the FIFO's read path and the register file's configuration wires cross it
+   * - 4,515 to east edge
+     - the result FIFO's ``clk_fab`` side, stream output and register file
 
 The read port of every bank (``dout1``, ``addr1``, ``clk1``) faces the centre channel and the write port faces the outer
 channel, where each bank's write registers sit. The power grid is met1 rails, met4 stripes running north-south and met5 stripes running east-west, with met5

@@ -3,8 +3,10 @@ Runs
 
 Each row is a run that decided something. WNS and TNS are setup at ss in the functional mode, hold is the worst hold
 slack at ff, both from the sign-off where the run was signed off and from the flow's own timing otherwise. Area is
-the standard-cell area without fill, taps or decap. Figures that rest on the SRAMs' typical-only views (SRAM paths,
-macro power) are estimates.
+the standard-cell area without fill, taps or decap. The gated share is the share of ``clk_core`` registers behind a
+regional gate, and idle power the standard-cell power with no shots against the sustained workload at tt, both from
+the project's own checks. Figures that rest on the SRAMs' typical-only views (SRAM paths, macro and idle power) are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +20,8 @@ macro power) are estimates.
      - Overflow
      - DRC
      - Area (um2)
+     - Gated share
+     - Idle power
      - Record
    * - synthesis
      - 67ecbc7
@@ -28,6 +32,8 @@ macro power) are estimates.
      - 
      - 
      - 244,702
+     - 
+     - 
      - :doc:`r01_first_synthesis`
    * - P1
      - 514961f
@@ -38,10 +44,14 @@ macro power) are estimates.
      - 
      - 
      - 
+     - 
+     - 
      - :doc:`r02_trial_placement`
    * - bench
      - 67ecbc7
      - RTL, 12 runs
+     - 
+     - 
      - 
      - 
      - 
@@ -58,6 +68,8 @@ macro power) are estimates.
      - 0
      - 3
      - 334,465
+     - 
+     - 
      - :doc:`r04_first_route`
    * - F2
      - dd8474b
@@ -68,6 +80,8 @@ macro power) are estimates.
      - 0
      - 0 (flow)
      - 
+     - 
+     - 
      - :doc:`r04_first_route`
    * - G16
      - c29d08e
@@ -76,6 +90,8 @@ macro power) are estimates.
      - 0
      - +0.116
      - 0
+     - 
+     - 
      - 
      - 
      - :doc:`r05_clock_rework`
@@ -88,6 +104,8 @@ macro power) are estimates.
      - 0
      - 5
      - 345,688
+     - 
+     - 14.8%
      - :doc:`r06_release_run`
    * - R07
      - f608efa
@@ -98,4 +116,138 @@ macro power) are estimates.
      - 0
      - 0
      - 341,131
+     - 91.4%
+     - 12.5%
      - :doc:`r07_final`
+   * - R08
+     - 13ad72b
+     - ECO'd GDS, clock report (spread missed)
+     - +0.14 (flow)
+     - 0
+     - +0.07 (flow)
+     - 0
+     - 0 (flow)
+     - 
+     - 91.4%
+     - 
+     - :doc:`r08_gate_clones`
+   * - R09
+     - b875724
+     - ECO'd GDS, clocks and electrical sign-off (FAIL)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 91.4%
+     - 
+     - :doc:`r09_extraction_estimates`
+   * - R10
+     - 
+     - ECO'd GDS, clock report (spread missed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 91.4%
+     - 14.3%
+     - :doc:`r10_default_width`
+   * - R11
+     - c668804
+     - ECO'd GDS, timing, clocks, electrical sign-off (electrical FAIL)
+     - +0.919
+     - 0
+     - +0.057
+     - 
+     - 
+     - 
+     - 91.4%
+     - 
+     - :doc:`r11_eight_register_clones`
+   * - R12
+     - 8d4d6a0
+     - ECO'd GDS, full sign-off (record FAIL), idle power missed
+     - +0.907
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 365,730
+     - 91.4%
+     - 15.7%
+     - :doc:`r12_eco_on_extraction`
+   * - R13
+     - 
+     - ECO'd GDS, clock report (spread missed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 91.4%
+     - 14.5%
+     - :doc:`r13_small_root_side`
+   * - R14
+     - 
+     - ECO'd GDS, idle power missed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 91.4%
+     - 15.1%
+     - :doc:`r14_presum_branches`
+   * - R15
+     - 618a6fe
+     - ECO'd GDS, clock report and idle power (PASS)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 91.4%
+     - 14.3%
+     - :doc:`r15_trunk_allowance`
+   * - R16
+     - 64f75f5
+     - ECO'd GDS, whole sign-off stopped (electrical FAIL)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 91.4%
+     - 14.1%
+     - :doc:`r16_r18_final_tree`
+   * - R17
+     - 
+     - ECO'd GDS, clock report (spread missed)
+     - +1.155
+     - 0
+     - +0.106
+     - 
+     - 
+     - 
+     - 91.4%
+     - 
+     - :doc:`r16_r18_final_tree`
+   * - R18
+     - 09bba13
+     - ECO'd GDS, clock report, idle power, timing, electrical, clocks, antenna sign-off (PASS)
+     - +1.034
+     - 0
+     - +0.105
+     - 6 edges, 1 track each, over the adjusted capacity
+     - 
+     - 
+     - 91.4%
+     - 14.3%
+     - :doc:`r16_r18_final_tree`
