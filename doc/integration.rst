@@ -1,23 +1,23 @@
 Integration notes
 =================
 
-``dph_top`` is a hard block on sky130hd, a strip of 5,129.0 x 1,289.3 um with its long axis east-west. Its signals
+``dph_top`` is a hard block on sky130hd, a strip of 4,960.6 x 1,248.5 um with its long axis east-west. Its signals
 and clocks are routed on met1 to met4, and its power grid ends in supply straps on met5. The nine SRAM macros sit
 inside the outline. Every signal pin is on met3 on one of the two short edges, so you can abut other blocks along the
 long edges. The ports, registers and their behaviour are specified in :doc:`interface`, and the figures below come
-from the views of the ECO'd routed layout of run R07.
+from the views of the ECO'd routed layout of run R19, the release run.
 
 The block in the chip
 ---------------------
 
 The block sits in a strip between the laser transmit controller to the north and the processor's memory to the
 south. The sample interface, ``clk_core`` and the west scan ports face the front end on the west edge. APB, the
-result stream, their clocks and resets and the east scan ports are on the east edge. The block keeps its cells 46.24
+result stream, their clocks and resets and the east scan ports are on the east edge. The block keeps its cells 5.44
 um inside the long edges and 10.12 um inside the short edges, and only its pins reach the outline, so the neighbours
 to the north and south can abut it.
 
 Do not route over the block below met5. The LEF obstructs li1 and met1 to met4 over the whole outline. On met5 the
-block has only its 88 supply straps, each 1.6 um wide with 12.0 um between neighbouring straps, and chip wires on
+block has only its 91 supply straps, each 1.6 um wide with 12.0 um between neighbouring straps, and chip wires on
 met5 can pass over the block between them.
 
 The block needs the following from the chip around it:
@@ -46,10 +46,10 @@ Clocks
 
 The three functional clocks are asynchronous to each other, and every crossing inside the block passes a
 synchroniser. In scan shift the chip drives the 25 MHz scan clock onto all three clock ports. The insertion delay is
-the block's delay from the clock pin to its registers' clock pins, for a rising edge with a 0.08 ns transition at the
-pin, as the timing models give it without derates.
+the block's delay from the clock pin to its registers' clock pins as the timing models give it without derates, over
+the range of input transitions and loads that their tables cover.
 
-.. list-table:: Clocks, run R07
+.. list-table:: Clocks, run R19
    :header-rows: 1
 
    * - Clock
@@ -60,26 +60,26 @@ pin, as the timing models give it without derates.
    * - ``clk_core``
      - the front end's sample clock from the chip clock generator
      - 13.333
-     - 4.49 to 4.96
-     - 1.67 to 1.84
+     - 3.14 to 3.65
+     - 1.23 to 1.55
    * - ``clk_fab``
      - the stream fabric clock
      - 20.0
-     - 1.59 to 1.70
-     - 0.60 to 0.62
+     - 1.48 to 2.01
+     - 0.57 to 0.90
    * - ``pclk``
      - the APB clock
      - 40.0
-     - 2.31 to 2.62
-     - 0.86 to 1.00
+     - 2.07 to 2.51
+     - 0.77 to 1.08
    * - scan clock
      - the chip's test access, on all three ports
      - 40.0
      - as above, with every clock gate open
      - as above
 
-The block's ``clk_core`` insertion misses its 4.0 ns target, as :doc:`clock_plan` explains, and setup and hold are
-met inside the block at every corner with these delays. The port budgets count from the block's own mean arrival, so
+The block's ``clk_core`` insertion meets its 4.0 ns target, as :doc:`clock_plan` gives by region, and setup and hold
+are met inside the block at every corner with these delays. The port budgets count from the block's own mean arrival, so
 clock the chip's registers that talk to the block about as late as the block's registers, or bring the clock to the
 block's pin correspondingly earlier. The timing models include the insertion delay in every arc, so a timing run of
 the chip shows the result directly.
@@ -120,7 +120,7 @@ Scan
 Every register except the SRAM contents is on one of six chains, and each chain holds registers of one clock only,
 so no lockup latch is needed. The chains were stitched by location after the first global placement.
 
-.. list-table:: Scan chains, run R07
+.. list-table:: Scan chains, run R19
    :header-rows: 1
 
    * - Chain
@@ -175,8 +175,8 @@ capture timing with your own constraints.
 Power
 -----
 
-The block has one supply, ``VDD`` at 1.8 V, and ground ``VSS``. Both are pins on met5 only, as 44 straps each that run
-east-west from x = 10.12 um to x = 5,118.88 um. Join the chip's met5 straps to them at the same y positions, either
+The block has one supply, ``VDD`` at 1.8 V, and ground ``VSS``. Both are pins on met5 only, as 45 and 46 straps that run
+east-west from x = 10.12 um to x = 4,950.52 um. Join the chip's met5 straps to them at the same y positions, either
 across the block or onto their ends at the short edges. The met4 stripes below are no pins, since the LEF obstructs
 met4 over the whole outline.
 
@@ -197,37 +197,37 @@ met4 over the whole outline.
      - north-south
      - 1.6
      - 54.28
-     - within y = 48.72 um to 1,243.84 um
+     - within the core, y = 5.44 um to 1,243.04 um
    * - met5
      - east-west
      - 1.6
      - 27.2
-     - ``VSS`` centred at y = 59.84 um and ``VDD`` at y = 73.44 um, then every 27.2 um, the pins
+     - ``VSS`` centred at y = 19.04 um and ``VDD`` at y = 32.64 um, then every 27.2 um, the pins
 
 The SRAMs' own met4 supply pins are joined to the met5 straps that pass over them. The figures below are at tt with
 the sustained workload (presum 16, 256 bins and back-to-back triggers) and with no shots. The SRAMs have a typical
 view only, so every figure that rests on them is an estimate.
 
-.. list-table:: Power, run R07
+.. list-table:: Power, run R19
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
    * - whole block, workload, with 8 mW for each of the nine SRAMs
-     - 85.5 mW (about 48 mA), estimate
+     - 86.1 mW (about 48 mA), estimate
      - sign-off
    * - standard cells, workload
-     - 9.40 mW
+     - 9.74 mW
      - ``make idle-power``
    * - standard cells, idle
-     - 1.18 mW
+     - 1.40 mW (14.35% of the workload)
      - ``make idle-power``
    * - SRAMs, idle (leakage of their typical view)
      - 0.15 mW, estimate
      - ``make idle-power``
    * - static IR drop on ``VDD``, every strap fed, 8 mW for each active SRAM
-     - 0.054% (0.98 mV), estimate, against a limit of 3%
+     - 0.054% (0.97 mV), estimate, against a limit of 3%
      - sign-off
 
 The IR drop figure assumes that the chip feeds every met5 strap at the block's pins. If your grid feeds fewer, the
@@ -278,7 +278,7 @@ unread. The place-and-route tool reads the LEF and both timing models as a macro
 holds ``dph_top`` alone, a floorplan around it, the block placed, its pins reported and the top timed through it with
 ``func.sdc``.
 
-.. list-table:: Reads of the views, run R07
+.. list-table:: Reads of the views, run R19
    :header-rows: 1
 
    * - View
@@ -286,24 +286,24 @@ holds ``dph_top`` alone, a floorplan around it, the block placed, its pins repor
      - Result
    * - LEF
      - place-and-route tool, as a macro
-     - placed, 5,129.00 x 1,289.28 um, 38 signal pins on the west edge and 158 on the east edge, all on met3 and in
-       the netlist's directions, 44 ``VDD`` and 44 ``VSS`` shapes on met5
+     - placed, 4,960.64 x 1,248.48 um, 38 signal pins on the west edge and 158 on the east edge, all on met3 and in
+       the netlist's directions, 45 ``VDD`` and 46 ``VSS`` shapes on met5
    * - Liberty, ss and ff
      - place-and-route tool, with the LEF
-     - the netlist's 196 port bits at both corners, and worst slack through the block of +5.205 ns setup and
-       +0.800 ns hold at ss, +6.955 ns and +0.263 ns at ff
+     - the netlist's 196 port bits at both corners, and worst slack through the block of +5.016 ns setup and
+       +0.826 ns hold at ss, +6.978 ns and +0.243 ns at ff
    * - netlist, SPEF and SDC
      - timer (``sta``), one session for each mode with all three corners
-     - worst setup at ss +0.534 ns in func and +5.621 ns in shift, worst hold at ff +0.118 ns in both modes, as at
-       sign-off. Every driver with a load has parasitics. The 367 drivers without them have no load.
+     - worst setup at ss +1.034 ns in func and +4.924 ns in shift, worst hold at ff +0.105 ns in func, as at
+       sign-off. Every driver with a load has parasitics. The 368 drivers without them have no load.
    * - netlist with supplies
      - place-and-route tool, against the kit's LEF
-     - 460,391 instances, the 26,263 of the plain netlist and the fill and tap cells, with no supply pin open
+     - 460,411 instances, the 28,205 of the plain netlist and the fill and tap cells, with no supply pin open
    * - GDS
      - KLayout
      - top cell ``dph_top``, outline equal to the LEF's, a label for every port and for ``VDD`` and ``VSS``
 
-The check does not run layout rules or LVS on the GDS, which is the file that the sign-off checked in run R07. It
+The check does not run layout rules or LVS on the GDS, which is the file that the sign-off checked in run R19. It
 does not check the LEF's antenna figures, and it times the models only with ideal clocks in the empty top and the
 block's own constraints. No Liberty is written at tt, and no model covers the shift mode.
 

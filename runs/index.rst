@@ -251,3 +251,15 @@ estimates.
      - 91.4%
      - 14.3%
      - :doc:`r16_r18_final_tree`
+   * - R19
+     - 745cd7a
+     - release run from a clean checkout: ECO'd GDS, full sign-off (PASS) and own checks (all pass)
+     - +1.034
+     - 0
+     - +0.105
+     - 6 edges, 1 track each, over the adjusted capacity
+     - 0
+     - 362,740
+     - 91.4%
+     - 14.35%
+     - :doc:`r19_release_run`
