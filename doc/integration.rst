@@ -172,6 +172,11 @@ so no lockup latch is needed. The chains were stitched by location after the fir
 can also drive the resets. The shift constraints are ``shift.sdc``. No SDC is delivered for capture, so you check
 capture timing with your own constraints.
 
+No timing model of the shift mode is written, and the Liberty views time the functional mode only. To time scan
+shift at the chip level, you time the block flat. Read ``dph_top.v`` in the chip's netlist, annotate the block's
+instance with the SPEF of each corner and apply ``shift.sdc`` to it, all of which are among the views. Read the SDC as
+described under Views.
+
 Power
 -----
 
@@ -233,13 +238,18 @@ view only, so every figure that rests on them is an estimate.
 The IR drop figure assumes that the chip feeds every met5 strap at the block's pins. If your grid feeds fewer, the
 drop inside the block grows.
 
+For a power estimate of the chip at tt, ``dph_top.tt_025C_1v80.lib`` gives the block's typical port timing, and
+``dph_top.v`` with ``dph_top.tt_025C_1v80.spef`` gives its typical parasitics. The timing models hold no power data,
+so take the block's own power from the table above, or from a flat power run on the netlist and that SPEF.
+
 Views
 -----
 
 ``make views`` builds every view into ``build/views`` from the final routed and ECO'd layout (``FLOW_DIR`` and
 ``VIEW_DIR`` choose other folders) and then runs ``make views-check``. It never reruns a flow stage. The parasitics
 are extracted from the routed DEF with the kit's rules, as the sign-off extracts them, and the timing models are
-timed with them. ``make views-test`` shows the check failing on a LEF without a pin and on a truncated Liberty.
+timed with them. ``make views-test`` shows the check failing on a LEF without a pin, on a truncated Liberty and on
+a GDS with a cell beside ``dph_top``.
 
 .. list-table:: Views
    :header-rows: 1
@@ -247,16 +257,18 @@ timed with them. ``make views-test`` shows the check failing on a LEF without a 
    * - File
      - Contents
    * - ``dph_top.gds``
-     - the routed layout merged with the cell and SRAM layouts. Read ``dph_top`` as the top cell, since the unused
-       cells of the kit's library also stand at the top level of the file.
+     - the routed layout merged with the cell and SRAM layouts. ``dph_top`` is the only top cell, and the file holds
+       only the cells that it instantiates, so you can merge every top cell of the file into the chip.
    * - ``dph_top.lef``
      - ``CLASS BLOCK``, the size, 196 signal pins on met3 at the short edges with their antenna figures, ``VDD`` and
        ``VSS`` as met5 straps, and obstructions over the whole outline on li1 and met1 to met4
-   * - ``dph_top.ss_100C_1v60.lib``, ``dph_top.ff_n40C_1v95.lib``
-     - timing models of the functional mode, each written in a session with only its corner loaded, from
-       ``func.sdc`` without its ``set_driving_cell`` lines. They hold the setup and hold of every input, the delay
-       to every output, the insertion delay, least period and pulse width of each clock. The file header names the
-       figures that rest on the SRAMs' typical view, which at ff is the ``clk_core`` least period.
+   * - ``dph_top.ss_100C_1v60.lib``, ``dph_top.tt_025C_1v80.lib``, ``dph_top.ff_n40C_1v95.lib``
+     - timing models of the functional mode, each written in a session with only its corner loaded and timed with
+       its corner's SPEF, from ``func.sdc`` without its ``set_driving_cell`` lines. They hold the setup and hold of
+       every input, the delay to every output, the insertion delay, least period and pulse width of each clock. The
+       tt model (1.80 V, 25 C, the kit's nominal extraction rules) is meant for the chip's typical runs, such as its
+       power estimate. The file header names the figures that rest on the SRAMs' typical view, which at ff and at tt
+       is the ``clk_core`` least period. Those figures are estimates at tt as well.
    * - ``dph_top.v``
      - the netlist without supplies, fill or tap cells (26,263 instances)
    * - ``dph_top.pg.v``
@@ -274,11 +286,11 @@ How the views were read
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views-check`` reads each view with the tool that integration would use and fails on anything missing or
-unread. The place-and-route tool reads the LEF and both timing models as a macro in an empty top: a netlist that
+unread. The place-and-route tool reads the LEF and the three timing models as a macro in an empty top: a netlist that
 holds ``dph_top`` alone, a floorplan around it, the block placed, its pins reported and the top timed through it with
 ``func.sdc``.
 
-.. list-table:: Reads of the views, run R19
+.. list-table:: Reads of the views, run R20
    :header-rows: 1
 
    * - View
@@ -288,10 +300,10 @@ holds ``dph_top`` alone, a floorplan around it, the block placed, its pins repor
      - place-and-route tool, as a macro
      - placed, 4,960.64 x 1,248.48 um, 38 signal pins on the west edge and 158 on the east edge, all on met3 and in
        the netlist's directions, 45 ``VDD`` and 46 ``VSS`` shapes on met5
-   * - Liberty, ss and ff
+   * - Liberty, ss, tt and ff
      - place-and-route tool, with the LEF
-     - the netlist's 196 port bits at both corners, and worst slack through the block of +5.016 ns setup and
-       +0.826 ns hold at ss, +6.978 ns and +0.243 ns at ff
+     - the netlist's 196 port bits at every corner, and worst slack through the block of +5.016 ns setup and
+       +0.826 ns hold at ss, +6.645 ns and +0.417 ns at tt, +6.978 ns and +0.243 ns at ff
    * - netlist, SPEF and SDC
      - timer (``sta``), one session for each mode with all three corners
      - worst setup at ss +1.034 ns in func and +4.924 ns in shift, worst hold at ff +0.105 ns in func, as at
@@ -301,11 +313,12 @@ holds ``dph_top`` alone, a floorplan around it, the block placed, its pins repor
      - 460,411 instances, the 28,205 of the plain netlist and the fill and tap cells, with no supply pin open
    * - GDS
      - KLayout
-     - top cell ``dph_top``, outline equal to the LEF's, a label for every port and for ``VDD`` and ``VSS``
+     - ``dph_top`` the only top cell and every cell of the file below it, outline equal to the LEF's, a label for
+       every port and for ``VDD`` and ``VSS``
 
-The check does not run layout rules or LVS on the GDS, which is the file that the sign-off checked in run R19. It
-does not check the LEF's antenna figures, and it times the models only with ideal clocks in the empty top and the
-block's own constraints. No Liberty is written at tt, and no model covers the shift mode.
+The check does not run layout rules or LVS on the GDS, which is the file that the sign-off checked in run R20.
+It does not check the LEF's antenna figures, and it times the models only with ideal clocks in the empty top and the
+block's own constraints. No model covers the shift mode (see Scan).
 
 Firmware
 --------

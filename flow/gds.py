@@ -47,9 +47,19 @@ def main():
         layout.read(source)
         print(f"gds: merged {source}")
 
+    # Remove the library cells that the top does not use. A chip's merge takes every top cell of the file, so the top
+    # must be its only top cell.
+    used = set(top.called_cells()) | {top.cell_index()}
+    unused = [cell.cell_index() for cell in layout.each_cell() if cell.cell_index() not in used]
+    layout.delete_cells(unused)
+    print(f"gds: removed {len(unused)} unused cells, {len(list(layout.each_cell()))} cells left")
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [top.name]:
+        sys.exit(f"gds: top cells {', '.join(tops)}, not {top.name} alone")
+
     # Stop on any used cell that no layout filled.
     empty = sorted(cell.name for cell in layout.each_cell()
-                   if cell.cell_index() != top.cell_index() and cell.is_empty() and cell.parent_cells() > 0)
+                   if cell.cell_index() != top.cell_index() and cell.is_empty())
     if empty:
         sys.exit(f"gds: no layout for {', '.join(empty)}")
 
@@ -65,7 +75,10 @@ def main():
             copied += 1
     print(f"gds: copied {copied} pin shapes to datatype {DRAWN_PIN_DATATYPE}")
 
-    layout.write(gds_path)
+    # Leave out the file's timestamps, so that a rerun writes the same bytes.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(gds_path, save_options)
     print(f"gds: wrote {gds_path}")
 
 

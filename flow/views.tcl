@@ -21,8 +21,8 @@ read_sdc $work_dir/func_model.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name dph_top_$corner $work_dir/dph_top.$corner.lib
 
-# Find the model's figures whose worst path passes an SRAM pin. The macros have a typical view only, which also
-# stands in at this corner, so those figures are estimates.
+# Find the model's figures whose worst path passes an SRAM pin. The macros have a typical view only, so those
+# figures are estimates at every corner.
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*" *]]
 set estimates {}
 foreach end [find_timing_paths -from [all_inputs] -through $sram_pins -group_path_count 1000 -endpoint_path_count 1] {
@@ -49,7 +49,11 @@ close $channel
 set channel [open $view_dir/dph_top.$corner.lib w]
 puts $channel "/* dph_top timing model, functional mode, corner $corner with the kit's $rc extraction rules,"
 puts $channel "   from [file tail $layout] and constraints/func.sdc without its set_driving_cell lines."
-puts $channel "   The SRAM macros have a typical view only, which also stood in at this corner. Figures whose worst"
+if {[string match tt_* $corner]} {
+  puts $channel "   The SRAM macros have a typical view only, which was used at this corner. Figures whose worst"
+} else {
+  puts $channel "   The SRAM macros have a typical view only, which also stood in at this corner. Figures whose worst"
+}
 puts $channel "   path passes an SRAM pin are estimates: [join $estimates {, }]. */"
 puts -nonewline $channel $model
 close $channel

@@ -55,11 +55,11 @@ ci:
 	[ $$failed -eq 0 ]
 $(FLOW_DIR)/3_placed.v: $(FLOW_DIR)/3_placed.def ;
 
-# Hand-off views: GDS, LEF, Liberty at ss and ff, both netlists, SPEF at each sign-off corner and the SDC of both modes
+# Hand-off views: GDS, LEF, Liberty at ss, tt and ff, both netlists, SPEF at each sign-off corner, SDC of both modes
 VIEW_DIR ?= build/views
 VIEW_LAYOUT ?= 7_eco
 VIEW_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
-VIEW_MODEL_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEW_MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_CHECK_DIR = $(VIEW_DIR)/work/check
 VIEW_RUN ?= R07
 
@@ -97,7 +97,7 @@ views: flow/views.tcl scripts/extract_parasitics.tcl constraints/func.sdc constr
 views-check:
 	python3 scripts/check_views.py --views $(VIEW_DIR) --pnr "$(PNR_TOOL)" --threads $(THREADS) --out $(VIEW_CHECK_DIR)
 
-# See the view check fail on a LEF without a pin and on a truncated Liberty
+# See the view check fail on a LEF without a pin, on a truncated Liberty and on a GDS with a second top cell
 views-test:
 	python3 tests/test_views.py --views $(VIEW_DIR) --pnr "$(PNR_TOOL)" --threads $(THREADS) --out $(VIEW_DIR)/work/bad
 

@@ -12,7 +12,7 @@ from simulation import finish, say  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
-MODEL_CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
+MODEL_CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 MODES = ["func", "shift"]
 READS = ["macro", "timing", "supply", "gds"]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -245,7 +245,7 @@ def check_supply(options, instances, log):
 
 
 def check_gds(options, ports, size):
-    """Read the GDS with KLayout: the top cell, its outline and a label for every port."""
+    """Read the GDS with KLayout: the only top cell, its outline and a label for every port."""
     import klayout.db as db
 
     path = os.path.join(options.views, "dph_top.gds")
@@ -257,8 +257,18 @@ def check_gds(options, ports, size):
         return ["gds: no cell dph_top"]
     failures = []
     box = top.dbbox()
+    tops = sorted(cell.name for cell in layout.top_cells())
+    more = f" and {len(tops) - 5} more" if len(tops) > 5 else ""
     say(f"gds: dph_top {box.width():.2f} x {box.height():.2f} um at ({box.left:.2f}, {box.bottom:.2f}), "
-        f"{len(layout.top_cells()) - 1} unused library cells beside it")
+        f"{len(list(layout.each_cell()))} cells, top cells {', '.join(tops[:5])}{more}")
+
+    # An integrator's merge takes every top cell, so dph_top must be the only one and reach every cell
+    if tops != ["dph_top"]:
+        failures.append(f"gds: {len(tops)} top cells, not dph_top alone: {', '.join(tops[:5])}")
+    reached = set(top.called_cells()) | {top.cell_index()}
+    unreached = sorted(cell.name for cell in layout.each_cell() if cell.cell_index() not in reached)
+    if unreached:
+        failures.append(f"gds: {len(unreached)} cells that dph_top does not reach, such as {', '.join(unreached[:5])}")
     if size and (abs(box.width() - size[0]) > 0.005 or abs(box.height() - size[1]) > 0.005 or box.left or box.bottom):
         failures.append(f"gds: dph_top spans {box}, the LEF {size[0]} x {size[1]} um")
     labels = {}
