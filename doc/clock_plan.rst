@@ -14,31 +14,10 @@ side, one chain of delay cells and one ``clkbuf_16`` drive the leaves of the pre
 68 free-running registers. ``pclk`` and ``clk_fab`` enter on the east edge, each with a root buffer beside its pin, and
 the tree builder makes their trees.
 
-The branches, and then the leaves, are padded to the latest with delay cells that are taken out again where they
-overshoot, and each leaf buffer is sized down where that brings its clones nearer. The tree stage estimates wires from
-the kit's slow extraction rules, which read each trunk stage about 0.02 ns slower than extraction, so a branch or leaf
-that crosses fewer trunk stages is padded 0.02 ns less for each. The ECO stage repairs the routed layout on its
-extracted parasitics and leaves the clock cells as they are.
-
-Stage budget
-------------
-
-``scripts/clock_budget.py`` walks the latest trunk-fed path of ``flow/clock_stages.json`` through the ss 1.60 V 100 C
-Liberty tables, at the transition that each stage receives from the one before, with the platform's met3 and met4
-wire model and the 5% late derate. A stage's delay includes the wire it drives. The model puts all of a stage's wire
-capacitance at its driver, so it reads the long stages slow. The measured column comes from the clock report on the
-final routed layout with extracted parasitics: the trunk rows from the trunk itself (the last up to the latest branch
-input), and the branch, leaf and clone rows from the traced path of the latest sink behind the trunk gate, whose
-delay cells are given apart.
-
-.. include:: ../runs/clock_stages.inc
-
-Three earlier trunks of ``clkbuf_16`` stages that each drove 2 to 2.6 mm reached the gates at about 3.1 ns. A
-``clkbuf_16`` costs about 0.17 ns intrinsic and 1.0 ns for each pF, against 0.05 ns and 0.65 ns for a ``clkinv_16``,
-and the study in the script gives 0.39 ns for each mm of ``clkinv_16`` stages at 1 mm against 0.64 ns for
-``clkbuf_16``. Shorter stages cost more than the wire they shorten, and longer ones pass on edges slower than 0.3 ns.
-A gate that drove a local tree cost 1.1 to 1.4 ns below its clock pin, and a clone of eight registers costs about
-0.46 ns.
+The branches, and then the leaves, are padded to the latest with delay cells, less 0.02 ns for each trunk stage that
+they do not cross, since the tree stage's wire estimate reads each trunk stage that much slower than extraction. The
+stage budget behind these choices is in the specification's Clocks and gating section. The ECO stage repairs the
+routed layout on its extracted parasitics and leaves the clock cells as they are.
 
 Gating
 ------

@@ -462,8 +462,8 @@ Clocks and gating
 ``clk_core`` enters on the west edge. Beside the pin the root splits into a free-running branch for the west end and
 the trunk gate ``u_gate_trunk``, which feeds the rest of the strip through a trunk of inverter stages along the centre
 line. Each gate is a ``dph_clock_gate`` with its enable register. The layout clones each regional gate among its
-registers, and every clone shares the region's enable register. The clock plan gives the tree, its stage budget and the
-measured latencies.
+registers, and every clone shares the region's enable register. The clock plan gives the tree and the measured
+latencies per region.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +507,29 @@ Only 68 ``clk_core`` registers run free: the input registers and one delay stage
 logic and busy register, the enable registers of the trunk and presum gates, the reset synchroniser and the
 synchronisers and load sequence that must see an enable or a clear while idle.
 
-The ``clk_core`` tree is built from a budget per stage at ss with the 5% late derate, which the clock plan gives. The
-targets are an insertion of at most 4.0 ns to every sink, a skew of 0.7 ns and a spread of 0.25 ns over the arrivals at
-every regional gate and its clones.
+The targets for ``clk_core`` are an insertion of at most 4.0 ns to every sink, a skew of 0.7 ns and a spread of 0.25 ns
+over the arrivals at every regional gate and its clones. The tree is built from a budget per stage at ss with the 5%
+late derate, given below.
+
+Clock stage budget
+~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_budget.py`` walks the latest trunk-fed path of ``flow/clock_stages.json`` through the ss 1.60 V 100 C
+Liberty tables, at the transition that each stage receives from the one before, with the platform's met3 and met4
+wire model and the 5% late derate. A stage's delay includes the wire it drives. The model puts all of a stage's wire
+capacitance at its driver, so it reads the long stages slow. The measured column comes from the clock report on the
+final routed layout with extracted parasitics: the trunk rows from the trunk itself (the last up to the latest branch
+input), and the branch, leaf and clone rows from the traced path of the latest sink behind the trunk gate, whose
+delay cells are given apart.
+
+.. include:: ../runs/clock_stages.inc
+
+Three earlier trunks of ``clkbuf_16`` stages that each drove 2 to 2.6 mm reached the gates at about 3.1 ns. A
+``clkbuf_16`` costs about 0.17 ns intrinsic and 1.0 ns for each pF, against 0.05 ns and 0.65 ns for a ``clkinv_16``,
+and the study in the script gives 0.39 ns for each mm of ``clkinv_16`` stages at 1 mm against 0.64 ns for
+``clkbuf_16``. Shorter stages cost more than the wire they shorten, and longer ones pass on edges slower than 0.3 ns.
+A gate that drove a local tree cost 1.1 to 1.4 ns below its clock pin, and a clone of eight registers costs about
+0.46 ns.
 
 Floorplan
 ---------
