@@ -263,3 +263,15 @@ estimates.
      - 91.4%
      - 14.35%
      - :doc:`r19_release_run`
+   * - R20
+     - 594a693
+     - release run of 1.0.1 from a clean checkout: ECO'd GDS, full sign-off (PASS) and own checks (all pass)
+     - +1.034
+     - 0
+     - +0.105
+     - 6 edges, 1 track each, over the adjusted capacity
+     - 0
+     - 362,740
+     - 91.4%
+     - 14.35%
+     - :doc:`r20_release_run`
