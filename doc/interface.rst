@@ -168,7 +168,8 @@ An access is refused when:
 
 * the address holds no register (a read of it returns zero),
 * it writes a read-only register,
-* it writes ``WINDOW_LENGTH``, ``PRESUM_COUNT`` or ``WINDOW_COEFF_n`` while the configuration is locked (``STATUS.CONFIG_OPEN`` low),
+* it writes ``WINDOW_LENGTH``, ``PRESUM_COUNT``, ``WINDOW_COEFF_n`` or, from release 1.1, ``PEAK_CONTROL`` while the
+  configuration is locked (``STATUS.CONFIG_OPEN`` low),
 * it writes ``WINDOW_LENGTH`` with a value outside 16 to 256, or ``PRESUM_COUNT`` with a value other than 8 or 16.
 
 Registers
@@ -243,6 +244,11 @@ Registers
      - RW, write clears
      - 0x0
      - [15:0]
+   * - 0x030
+     - ``PEAK_CONTROL``
+     - RW
+     - 0x0
+     - [0] ``DC_EXCLUDE``, leaves the zero-Doppler bin out of the peak search (from release 1.1)
    * - 0x040 + 4n
      - ``WINDOW_COEFF_n`` (n = 0 to 15)
      - RW
@@ -254,6 +260,10 @@ word is judged, so that 0x00010100 is refused rather than taken as 256. The coun
 :doc:`specification` after its synchroniser. It is high while the core's run enable is high, and after a disable until
 the core is idle. ``CONFIG_OPEN`` is high while ``ENABLE`` is low and ``CORE_ACTIVE`` has been
 seen low since the last write of ``CONTROL`` that set or cleared ``ENABLE``. It is high after ``presetn``.
+
+``PEAK_CONTROL`` is part of the configuration from release 1.1. It is reset by ``presetn`` and takes effect at the
+next configuration load, as ``WINDOW_LENGTH`` and ``PRESUM_COUNT`` do. In release 1.0 the address 0x030 holds no
+register, so an access to it is refused.
 
 Where requests meet
 -------------------

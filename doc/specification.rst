@@ -271,6 +271,14 @@ Indices 0 to 7 are positive Doppler shifts and 8 to 15 negative ones. Each power
 length of ``P`` less 8 and ``m = P >> e`` (truncated, so ``m`` is 128 to 255). A value that would need ``e`` over 31
 saturates to 0x1FFF.
 
+From release 1.1, you can leave the zero-Doppler bin out of the peak search by setting ``DC_EXCLUDE`` in
+``PEAK_CONTROL``. This bin holds the return of the telescope's optics and of hard targets, which in the near range
+bins often outweighs the wind signal. While ``DC_EXCLUDE`` is set, the peak picker takes ``P[0]`` as zero wherever it
+uses it and chooses ``k`` from 1 to 15 only, the lowest on a tie. ``P[0]`` is therefore zero in the noise sum, in
+``P[k - 1]`` for ``k = 1`` and in ``P[k + 1]`` for ``k = 15``, and ``k`` is 1 when ``P[1]`` to ``P[15]`` are all zero.
+The noise formula and the beat format are unchanged. While ``DC_EXCLUDE`` is clear, every beat is exactly as in
+release 1.0.
+
 Result beat
 ~~~~~~~~~~~
 
@@ -357,8 +365,9 @@ The testbench measures 4,155 cycles at the ports for 256 bins, which includes th
 Enable and disable
 ------------------
 
-The configuration (window length, presum count and the 16 coefficients) is written in ``pclk`` registers and used from
-``clk_core`` copies. The copies are loaded only when ``clk_core`` starts a run.
+The configuration (window length, presum count, the 16 coefficients and, from release 1.1, ``DC_EXCLUDE``) is
+written in ``pclk`` registers and used from ``clk_core`` copies. The copies are loaded only when ``clk_core`` starts a
+run.
 
 ``ENABLE`` crosses to ``clk_core`` through a synchroniser. The run enable rises at most 16 ``clk_core`` cycles after
 the ``pclk`` edge that ends the ``CONTROL`` write, or after ``rst_core_n`` rises while ``ENABLE`` is set. When the synchronised enable is high and the core is idle (no
