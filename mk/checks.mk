@@ -38,15 +38,19 @@ define routed_parasitics
 endef
 
 # Shift a pattern through every scan chain of the stitched netlist
+SCAN_FLOW_LOG ?= $(FLOW_DIR)/global_place.log
+
 scan-sim: $(CHECKS_MODELS)
 	$(layout_netlist)
 	THREADS=$(THREADS) python3 scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --models $(CHECKS_MODELS) \
-	  --flow-log $(FLOW_DIR)/global_place.log --simulator $(SIMULATOR_HOOK) --out $(CHECKS_DIR)/scan
+	  --flow-log $(SCAN_FLOW_LOG) --simulator $(SIMULATOR_HOOK) --out $(CHECKS_DIR)/scan
 
 # Show that no control output is unknown after the minimum resets, in the RTL and the synthesized netlist
+XCHECK_DESIGN ?= design.json
+
 xcheck: $(CHECKS_MODELS)
-	THREADS=$(THREADS) python3 scripts/xcheck.py --netlist $(FLOW_DIR)/synth.v --models $(CHECKS_MODELS) \
-	  --simulator $(SIMULATOR_HOOK) --out $(CHECKS_DIR)/xcheck
+	THREADS=$(THREADS) python3 scripts/xcheck.py --design $(XCHECK_DESIGN) --netlist $(FLOW_DIR)/synth.v \
+	  --models $(CHECKS_MODELS) --simulator $(SIMULATOR_HOOK) --out $(CHECKS_DIR)/xcheck
 
 # Report the clock trees of the routed layout with extracted parasitics
 clock-report:
