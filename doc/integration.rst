@@ -320,13 +320,26 @@ The check does not run layout rules or LVS on the GDS, which is the file that th
 It does not check the LEF's antenna figures, and it times the models only with ideal clocks in the empty top and the
 block's own constraints. No model covers the shift mode (see Scan).
 
+Releases and changes
+--------------------
+
+Release 1.1 adds ``PEAK_CONTROL`` and DC exclusion in the peak search (see :doc:`interface`). It was made as a
+functional ECO on the routed layout of release 1.0.1, so the ports, pins, pin order, outline and the place of every
+released cell are unchanged, and the LEF and the pin table hold for both releases. ``make views`` builds the views of
+release 1.1 from the ECO'd layout, and ``make views VIEW_RELEASE=1.0`` those of release 1.0.1 from the layout before
+the ECO.
+
+The released layout holds no spare cells. A later change therefore cannot be made in the metal layers alone: like
+release 1.1, it needs new cells placed and the base layers of the block's GDS changed.
+
 Firmware
 --------
 
 A typical start-up is:
 
 #. Release the three resets.
-#. Write ``WINDOW_LENGTH``, ``PRESUM_COUNT`` and the 16 ``WINDOW_COEFF_n``, for example a Hann window.
+#. Write ``WINDOW_LENGTH``, ``PRESUM_COUNT`` and the 16 ``WINDOW_COEFF_n``, for example a Hann window, and from
+   release 1.1 ``PEAK_CONTROL``, whose ``DC_EXCLUDE`` leaves the zero-Doppler bin out of the peak search.
 #. Write ``IRQ_MASK``, then set ``ENABLE`` in ``CONTROL``.
 #. Start the laser triggers.
 

@@ -89,7 +89,8 @@ proc find_net {reference} {
   }
   if {$net eq "NULL"} { error "eco: $reference has no net" }
   set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-  if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
+  set outputs [lmap bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} continue; set bterm }]
+  if {[llength $loads] == 1 && [llength $outputs] == 0} {
     set load [lindex $loads 0]
     if {[regexp {__(clk)?buf_\d+$} [[[$load getInst] getMaster] getName]]} {
       set net [[[$load getInst] findITerm X] getNet]

@@ -88,7 +88,7 @@ ECO_OWN_CHECKS ?= scan-sim xcheck clock-report idle-power
 ECO_CHECK_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) ROUTED_DEF=$(ECO_FLOW_DIR)/9_eco.def CHECKS_DIR=$(ECO_CHECKS_DIR) \
   SCAN_FLOW_LOG=$(ECO_FLOW_DIR)/functional_eco.1.log XCHECK_DESIGN=eco/design.json
 
-.PHONY: eco-checks eco-check-floorplan eco-signoff-function eco-model-test
+.PHONY: eco-checks eco-check-floorplan eco-signoff-function eco-model-test eco-paths
 
 # Run the project's own checks on the ECO'd layout, each to its end.
 eco-checks:
@@ -113,3 +113,18 @@ eco-signoff-function: eco-source
 # Check the patched reference model against its own tests.
 eco-model-test: eco-source
 	python3 $(ECO_SOURCE)/tests/test_model.py
+
+# Report the worst setup path at ss and hold path at ff through the cells that the ECO added, on extracted parasitics.
+ECO_PATHS_DIR ?= $(ECO_CHECKS_DIR)/paths
+eco-paths:
+	mkdir -p $(ECO_PATHS_DIR)
+	for pair in ss_100C_1v60:max ff_n40C_1v95:min; do \
+	  corner=$${pair%%:*}; rc=$${pair##*:}; \
+	  FLOW_DIR=$(ECO_FLOW_DIR) LAYOUT_DEF=$(ECO_FLOW_DIR)/9_eco.def RC_CORNER=$$rc SPEF=$(ECO_PATHS_DIR)/9_eco.$$rc.spef \
+	    openroad -threads $(THREADS) -exit -no_init scripts/extract_parasitics.tcl > $(ECO_PATHS_DIR)/spef.$$rc.log 2>&1 \
+	    || { tail -20 $(ECO_PATHS_DIR)/spef.$$rc.log; exit 1; }; \
+	  FLOW_DIR=$(ECO_FLOW_DIR) LAYOUT_DEF=$(ECO_FLOW_DIR)/9_eco.def SPEF=$(ECO_PATHS_DIR)/9_eco.$$rc.spef PATH_CORNER=$$corner \
+	    RELEASED_CELLS=$(ECO_FLOW_DIR)/released_cells.txt openroad -threads $(THREADS) -exit -no_init scripts/eco_paths.tcl \
+	    > $(ECO_PATHS_DIR)/$$corner.txt 2>&1 || { tail -20 $(ECO_PATHS_DIR)/$$corner.txt; exit 1; }; \
+	  grep -E '^eco paths:|slack' $(ECO_PATHS_DIR)/$$corner.txt; \
+	done

@@ -5,6 +5,7 @@ import argparse
 import hashlib
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -87,6 +88,7 @@ def read_liberty(paths, macro=False):
                 if match:
                     cell["functions"][pin] = match.group(1)
     for cell in cells.values():
+        cell["texts"] = dict(cell["functions"])
         if not cell["sequential"]:
             cell["functions"] = {pin: compile_function(text) for pin, text in cell["functions"].items()}
     return cells
@@ -244,8 +246,8 @@ class Netlist:
 
 
 # Simulate both netlists on the same random values at every register output, macro output and input port, with the
-# scan controls low. Equal values on every pattern are taken as equal functions; the sign-off's equivalence check
-# proves the result.
+# scan controls low. Equal values on every pattern mark the inputs whose function is unchanged; a released net of
+# the same values is reused in a new cone only once the SMT solver proves it equal.
 class Simulation:
     def __init__(self, netlist):
         self.netlist = netlist
@@ -275,6 +277,103 @@ class Simulation:
         return result
 
 
+# Write a Liberty function in SMT-LIB, with ! above & above ^ above | as in Liberty.
+def smt_function(text, pins):
+    tokens = [token for token in TOKEN.findall(text)]
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def atom():
+        token = take()
+        if token == "(":
+            inner = either()
+            take()
+            return inner
+        if token == "!":
+            return f"(not {atom()})"
+        if token == "1":
+            return "true"
+        if token == "0":
+            return "false"
+        return pins[token]
+
+    def both():
+        terms = [atom()]
+        while peek() in ("&", "*"):
+            take()
+            terms.append(atom())
+        return terms[0] if len(terms) == 1 else f"(and {' '.join(terms)})"
+
+    def differ():
+        terms = [both()]
+        while peek() == "^":
+            take()
+            terms.append(both())
+        return terms[0] if len(terms) == 1 else f"(xor {' '.join(terms)})"
+
+    def either():
+        terms = [differ()]
+        while peek() in ("|", "+"):
+            take()
+            terms.append(differ())
+        return terms[0] if len(terms) == 1 else f"(or {' '.join(terms)})"
+
+    return either()
+
+
+# Prove two nets equal, one of each netlist, over the same register, macro and port values, with the SMT solver.
+class Prover:
+    def __init__(self, released, patched, timeout):
+        self.netlists = {"r": released, "p": patched}
+        self.timeout = timeout
+        self.calls = 0
+
+    def cone(self, tag, net, lines, names, sources):
+        key = (tag, net)
+        if key in names:
+            return names[key]
+        netlist = self.netlists[tag]
+        source = netlist.source(net)
+        if source is not None:
+            if source[0] == "port" and source[1] in HELD_LOW:
+                names[key] = "false"
+                return "false"
+            name = sources.setdefault(repr(source), f"s{len(sources)}")
+            names[key] = name
+            return name
+        cell_name, pin = netlist.driver[net]
+        cell = netlist.cells[cell_name]
+        view = netlist.view(cell_name)
+        inputs = {p: self.cone(tag, n, lines, names, sources) for p, n in cell["pins"].items() if p in view["inputs"]}
+        name = f"{tag}{len(names)}"
+        lines.append(f"(define-fun {name} () Bool {smt_function(view['texts'][pin], inputs)})")
+        names[key] = name
+        return name
+
+    def equal(self, released_net, patched_net):
+        lines, names, sources = [], {}, {}
+        left = self.cone("r", released_net, lines, names, sources)
+        right = self.cone("p", patched_net, lines, names, sources)
+        text = "".join(f"(declare-const {name} Bool)\n" for name in sources.values()) + "\n".join(lines)
+        text += f"\n(assert (distinct {left} {right}))\n(check-sat)\n"
+        self.calls += 1
+        try:
+            done = subprocess.run(["z3", "-smt2", "-in", f"-T:{self.timeout}"], input=text, capture_output=True,
+                                  text=True, timeout=self.timeout + 30)
+        except FileNotFoundError:
+            fail("the SMT solver z3 is not installed")
+        except subprocess.TimeoutExpired:
+            return False
+        return done.stdout.strip() == "unsat"
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the cells and connections that turn the released layout's "
                                                  "function into the patched synthesis's.")
@@ -284,6 +383,7 @@ def main(argv=None):
     parser.add_argument("--macro-liberty", action="append", default=[])
     parser.add_argument("--inserted-port", action="append", default=[],
                         help="an output that the layout adds or rewires, such as a scan output (* allowed)")
+    parser.add_argument("--proof-seconds", type=int, default=60, help="time for each proof of a reused net")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--out", required=True, help="the patch as Tcl data")
     parser.add_argument("--summary", required=True)
@@ -339,7 +439,9 @@ def main(argv=None):
     gates = {}
     net_names = {}
     reused = set()
+    refuted = set()
     referenced = []
+    prover = Prover(released, patched, args.proof_seconds)
 
     def reference(net):
         source = patched.source(net)
@@ -353,10 +455,12 @@ def main(argv=None):
             net_names.setdefault(net, odb_name(net))
             return f"new {{{net_names[net]}}}"
         value = patched_values.value(net)
-        if value in index:
-            reused.add(index[value][0])
-            referenced.append(("net", index[value][0]))
-            return f"net {{{odb_name(index[value][0])}}}"
+        if value in index and net not in refuted:
+            if prover.equal(index[value][0], net):
+                reused.add(index[value][0])
+                referenced.append(("net", index[value][0]))
+                return f"net {{{odb_name(index[value][0])}}}"
+            refuted.add(net)
         name, _ = patched.driver[net]
         if name not in gates:
             gates[name] = f"{args.prefix}_{re.sub(r'[^0-9A-Za-z]+', '_', name).strip('_')}"
@@ -459,7 +563,8 @@ def main(argv=None):
         out.write(f"gates added: {len(gates)}\n")
         for master, count in sorted(masters.items()):
             out.write(f"  {master} {count}\n")
-        out.write(f"released nets reused as cone inputs: {len(reused)}\n")
+        out.write(f"released nets reused as cone inputs: {len(reused)}, each proved equal by the SMT solver\n")
+        out.write(f"released nets of equal simulated values that the solver did not prove equal: {len(refuted)}\n")
         out.write(f"released cells removed: {len(removed)}\n")
         for name in sorted(removed):
             out.write(f"  {name} {released.cells[name]['master']}\n")

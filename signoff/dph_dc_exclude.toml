@@ -36,7 +36,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_15607_", "_15608_", "_15756_", "_18051_", "_18052_", "_27341_", "_27342_", "_27691_", "rebuffer11151", "rebuffer11152", "rebuffer11153", "rebuffer6355", "rebuffer6443", "remap11634", "remap11636", "remap11655", "remap11656", "remap11657", "remap11676", "remap11677", "u_regs.dc_exclude_q$_DFFE_PP0P_", "u_sequencer.dc_exclude_q$_DFFE_PP0P_"]
 reason = "the patch removes the 20 released gates and buffers that drive nothing once the peak picker's and the register file's changed inputs take their new logic, and adds the two PEAK_CONTROL registers to the presum and pclk clock trees"
 
-# The ECO's size, from the patch (81 cells, 90 moved inputs, 20 cells removed): nothing released moves or changes
+# The ECO's size, from the patch (82 cells, 90 moved inputs, 20 cells removed): nothing released moves or changes
 # size, and the added cells and rerouted nets stay within twice and five times the patch's cells.
 [[goal]]
 figure = "cells_moved"
@@ -53,8 +53,8 @@ max = 20
 
 [[goal]]
 figure = "cells_added"
-max = 162
+max = 164
 
 [[goal]]
 figure = "nets_rerouted"
-max = 405
+max = 410
