@@ -270,9 +270,9 @@ a GDS with a cell beside ``dph_top``.
        power estimate. The file header names the figures that rest on the SRAMs' typical view, which at ff and at tt
        is the ``clk_core`` least period. Those figures are estimates at tt as well.
    * - ``dph_top.v``
-     - the netlist without supplies, fill or tap cells (26,263 instances)
+     - the netlist without supplies, fill or tap cells
    * - ``dph_top.pg.v``
-     - the netlist with ``VDD`` and ``VSS`` on every cell, fill and taps included (460,391 instances)
+     - the netlist with ``VDD`` and ``VSS`` on every cell, fill and taps included (460,579 instances in run R21)
    * - ``dph_top.ss_100C_1v60.spef``, ``dph_top.tt_025C_1v80.spef``, ``dph_top.ff_n40C_1v95.spef``
      - parasitics with the kit's maximum, nominal and minimum rules, the corners of the sign-off
    * - ``func.sdc``, ``shift.sdc``
@@ -290,7 +290,7 @@ unread. The place-and-route tool reads the LEF and the three timing models as a 
 holds ``dph_top`` alone, a floorplan around it, the block placed, its pins reported and the top timed through it with
 ``func.sdc``.
 
-.. list-table:: Reads of the views, run R20
+.. list-table:: Reads of the views of release 1.1, run R21
    :header-rows: 1
 
    * - View
@@ -302,21 +302,21 @@ holds ``dph_top`` alone, a floorplan around it, the block placed, its pins repor
        the netlist's directions, 45 ``VDD`` and 46 ``VSS`` shapes on met5
    * - Liberty, ss, tt and ff
      - place-and-route tool, with the LEF
-     - the netlist's 196 port bits at every corner, and worst slack through the block of +5.016 ns setup and
-       +0.826 ns hold at ss, +6.645 ns and +0.417 ns at tt, +6.978 ns and +0.243 ns at ff
+     - the netlist's 196 port bits at every corner, and worst slack through the block of +5.007 ns setup and
+       +0.826 ns hold at ss, +6.646 ns and +0.447 ns at tt, +6.978 ns and +0.271 ns at ff
    * - netlist, SPEF and SDC
      - timer (``sta``), one session for each mode with all three corners
      - worst setup at ss +1.034 ns in func and +4.924 ns in shift, worst hold at ff +0.105 ns in func, as at
        sign-off. Every driver with a load has parasitics. The 368 drivers without them have no load.
    * - netlist with supplies
      - place-and-route tool, against the kit's LEF
-     - 460,411 instances, the 28,205 of the plain netlist and the fill and tap cells, with no supply pin open
+     - 460,579 instances, the 28,332 of the plain netlist and the fill and tap cells, with no supply pin open
    * - GDS
      - KLayout
      - ``dph_top`` the only top cell and every cell of the file below it, outline equal to the LEF's, a label for
        every port and for ``VDD`` and ``VSS``
 
-The check does not run layout rules or LVS on the GDS, which is the file that the sign-off checked in run R20.
+The check does not run layout rules or LVS on the GDS, which is the file that the sign-off checked in run R21.
 It does not check the LEF's antenna figures, and it times the models only with ideal clocks in the empty top and the
 block's own constraints. No model covers the shift mode (see Scan).
 

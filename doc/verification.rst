@@ -429,6 +429,39 @@ What was run
 fail there as in the four-state simulator. The gate-level runs and the rest of the sign-off were not run for this
 change of the bench, and the internal checks cannot run on a netlist, whose hierarchy is flattened.
 
+Release 1.1
+-----------
+
+The DC exclusion of release 1.1 is tested by the patched bench of ``eco/tb.patch``, which ``make eco-source`` applies
+to a copy of the sources under ``build/eco/source``. The patched model writes every released case file again bit for
+bit, which ``make eco-source`` checks, and writes the new cases beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it adds
+   * - ``dc_exclude``
+     - frames with a dominant zero-Doppler bin, first with ``DC_EXCLUDE`` clear (``k`` is 0 in every bin) and then
+       set (``k`` is the largest of 1 to 15, and ``P[0]`` is reported as zero where it is a neighbour of 1 or 15)
+   * - ``short_dc``, ``stall_dc``, ``drop_dc``, ``config_dc``, ``flags_dc``, ``reset_core_dc``, ``reset_fab_dc``,
+       ``reset_apb_dc``
+     - the release 1.0 run of the same name with ``DC_EXCLUDE`` drawn at random in each phase of its configuration,
+       a refused ``PEAK_CONTROL`` write while each phase runs, and the register's reset value after each reset
+
+The sign-off allows twelve runs in the design file, so ``eco/design.json`` lists the twelve runs of release 1.0 and
+``signoff/dph_dc_exclude.toml`` adds the nine new ones as an extra bench of the same top. The twelve runs of release
+1.0 keep their plusargs and case files. One check in ``config`` had to change: it wrote and read 0x030 as an empty
+address, which is now ``PEAK_CONTROL``, so it probes 0x038 instead. With that change every release 1.0 run passes on
+the patched RTL and, in the sign-off's gate-level check, on its netlists.
+
+The sign-off's function checks of the ECO configuration (``make eco-signoff-function``, also in CI) passed on the
+patched RTL with coverage of 100% of lines and 99.4% of branches and the same mutant figures as release 1.0, 27 of 30
+and 17 of 20, with the same six survivors. None of the drawn mutants lies in the changed logic, which is therefore judged
+by the new runs alone. The patched model's tests check that three faulty pickers are caught by the rule's cases (one
+that keeps ``P[0]`` in the noise sum, one that searches from 0, one that keeps ``P[0]`` as a neighbour). No mutant of
+the changed RTL was run by hand.
+
 Limits
 ------
 

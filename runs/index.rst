@@ -275,3 +275,15 @@ estimates.
      - 91.4%
      - 14.35%
      - :doc:`r20_release_run`
+   * - R21
+     - 83f0bf0
+     - release run of 1.1 from a clean checkout: functional ECO on the 1.0.1 layout, both sign-offs (PASS) and own checks on both layouts (all pass)
+     - +1.034
+     - 0
+     - +0.105
+     - 6 edges, 1 track each, over the adjusted capacity
+     - 0
+     - 363,690
+     - 91.4%
+     - 14.37%
+     - :doc:`r21_dc_exclude_eco`
