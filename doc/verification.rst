@@ -453,7 +453,10 @@ The sign-off allows twelve runs in the design file, so ``eco/design.json`` lists
 ``signoff/dph_dc_exclude.toml`` adds the nine new ones as an extra bench of the same top. The twelve runs of release
 1.0 keep their plusargs and case files. One check in ``config`` had to change: it wrote and read 0x030 as an empty
 address, which is now ``PEAK_CONTROL``, so it probes 0x038 instead. With that change every release 1.0 run passes on
-the patched RTL and, in the sign-off's gate-level check, on its netlists.
+the patched RTL and, in the sign-off's gate-level check, on its netlists (run R21). The sign-off counts the extra bench
+for coverage and mutants only, so its bench and gate-level checks do not run the nine new runs. They passed the bench
+check on the RTL in a trial that listed all 21 runs in the design file, which the sign-off then refused for its limit,
+and they were not run on the netlists.
 
 The sign-off's function checks of the ECO configuration (``make eco-signoff-function``, also in CI) passed on the
 patched RTL with coverage of 100% of lines and 99.4% of branches and the same mutant figures as release 1.0, 27 of 30
