@@ -120,13 +120,17 @@ pin-table:
 # the ECO'd one side by side, and the project's own checks on both, each to its end
 SIGNOFF_OUT ?= build/signoff/dph_top
 SIGNOFF_FLAGS ?=
+
+# A release is judged with the sign-off's release bars, under which an open item fails. SIGNOFF_BARS= leaves them out
+# for a working run.
+SIGNOFF_BARS ?= --release
 OWN_CHECKS ?= checks-test bench-probes bench-checks-test check-floorplan scan-sim xcheck clock-report idle-power views views-test
 
 signoff: gds eco-gds
 	@passed=0; failed=0; pids=""; mkdir -p build/signoff; \
 	for run in $(SIGNOFF_CONFIG):$(SIGNOFF_OUT) $(ECO_SIGNOFF_CONFIG):$(ECO_SIGNOFF_OUT); do \
-	  echo "signoff: whole run of $${run%%:*} into $${run##*:}, log $${run##*:}.log"; \
-	  signoff run $${run%%:*} -j $(THREADS) --out $${run##*:} $(SIGNOFF_FLAGS) > $${run##*:}.log 2>&1 & \
+	  echo "signoff: whole run of $${run%%:*} $(SIGNOFF_BARS) into $${run##*:}, log $${run##*:}.log"; \
+	  signoff run $${run%%:*} -j $(THREADS) --out $${run##*:} $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) > $${run##*:}.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do \
