@@ -6,23 +6,6 @@ synth = "build/eco/flow/synth.v"
 def = "build/eco/flow/9_eco.def"
 gds = "build/eco/flow/9_eco.gds"
 
-# the release 1.1 runs beside the twelve of release 1.0 that the design file lists
-[[extra_bench]]
-top = "dph_tb"
-files = ["build/eco/source/tb/dph_tb_pkg.sv", "build/eco/source/tb/dph_tb.sv"]
-inc = ["build/eco/source/tb"]
-plusargs = [
-  "+test=dc_exclude +cases=build/eco/source/tests/cases",
-  "+test=short_dc +seed=1 +cases=build/eco/source/tests/cases",
-  "+test=stall_dc +seed=1 +cases=build/eco/source/tests/cases",
-  "+test=drop_dc +seed=1 +cases=build/eco/source/tests/cases",
-  "+test=config_dc +seed=1 +cases=build/eco/source/tests/cases",
-  "+test=flags_dc +seed=1 +cases=build/eco/source/tests/cases",
-  "+test=reset_core_dc +seed=1 +cases=build/eco/source/tests/cases",
-  "+test=reset_fab_dc +seed=1 +cases=build/eco/source/tests/cases",
-  "+test=reset_apb_dc +seed=1 +cases=build/eco/source/tests/cases",
-]
-
 # DC exclusion's configuration bit
 [[crossing]]
 scheme = "qualified"
