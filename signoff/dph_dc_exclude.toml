@@ -6,6 +6,12 @@ synth = "build/eco/flow/synth.v"
 def = "build/eco/flow/9_eco.def"
 gds = "build/eco/flow/9_eco.gds"
 
+# the new runs catch a picker that keeps P[0] with DC_EXCLUDE set
+[[fault]]
+patch = "tests/cases/peak_dc_unzeroed.patch"
+build = "make eco-source"
+fails = "bench"
+
 # DC exclusion's configuration bit
 [[crossing]]
 scheme = "qualified"
