@@ -449,21 +449,44 @@ bit, which ``make eco-source`` checks, and writes the new cases beside them.
      - the release 1.0 run of the same name with ``DC_EXCLUDE`` drawn at random in each phase of its configuration,
        a refused ``PEAK_CONTROL`` write while each phase runs, and the register's reset value after each reset
 
-The sign-off allows twelve runs in the design file, so ``eco/design.json`` lists the twelve runs of release 1.0 and
-``signoff/dph_dc_exclude.toml`` adds the nine new ones as an extra bench of the same top. The twelve runs of release
-1.0 keep their plusargs and case files. One check in ``config`` had to change: it wrote and read 0x030 as an empty
-address, which is now ``PEAK_CONTROL``, so it probes 0x038 instead. With that change every release 1.0 run passes on
-the patched RTL and, in the sign-off's gate-level check, on its netlists (run R21). The sign-off counts the extra bench
-for coverage and mutants only, so its bench and gate-level checks do not run the nine new runs. They passed the bench
-check on the RTL in a trial that listed all 21 runs in the design file, which the sign-off then refused for its limit,
-and they were not run on the netlists.
+The sign-off allows twelve runs in the design file, so the new cases share runs with those of release 1.0. The patched
+bench takes a second run name in ``+then=``. Once the first part has ended, the bench returns its scoreboard, drivers
+and stream checks to the state of a fresh run and reseeds its random numbers from ``+seed``, loads the second case
+and runs it from its own power-on reset. Each part prints its own count of beats and frames. ``eco/design.json``
+lists these twelve runs:
 
-The sign-off's function checks of the ECO configuration (``make eco-signoff-function``, also in CI) passed on the
-patched RTL with coverage of 100% of lines and 99.4% of branches and the same mutant figures as release 1.0, 27 of 30
-and 17 of 20, with the same six survivors. None of the drawn mutants lies in the changed logic, which is therefore judged
-by the new runs alone. The patched model's tests check that three faulty pickers are caught by the rule's cases (one
-that keeps ``P[0]`` in the noise sum, one that searches from 0, one that keeps ``P[0]`` as a neighbour). No mutant of
-the changed RTL was run by hand.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Second part
+   * - ``workload`` and both ``reset_min`` runs
+     - none, as in release 1.0
+   * - ``short``, ``stall``, ``drop``, ``config``, ``flags``, ``reset_core``, ``reset_fab``, ``reset_apb``
+     - the ``_dc`` case of the same name
+   * - ``overrun``
+     - ``dc_exclude``
+
+The twelve runs of release 1.0 keep their case files, checks and seeds, and each second part compares exactly the
+beats of the same case run alone. One check in ``config`` had to change: it wrote and read 0x030 as an empty address,
+which is now ``PEAK_CONTROL``, so it probes 0x038 instead. The sign-off's bench and gate-level checks now run every
+case of release 1.1 on the patched RTL and on both netlists, also under its release bars, which leave out any extra
+bench. The sign-off timed the twelve runs at 23.6 s together in run R22, against its limit of 40 s.
+
+The sign-off's function checks of the ECO configuration (``make eco-signoff-function``, also in CI) pass on the
+patched RTL with coverage of 100% of lines and 99.4% of branches (352 of 354, the two register-file arms above) and
+the same mutant figures as release 1.0, 27 of 30 and 17 of 20, with the same six survivors. Without the new cases, as
+in a trial run of release 1.1 with the sign-off's release bars, which leave out an extra bench, the zeroing of
+``P[0]`` in ``rtl/dph_peak.sv`` was not reached and branch coverage fell to 99.2%. One drawn mutant lies in the
+changed ``take`` rule (``best_from_held`` stuck at 0), and it is caught. None lies in the zeroing or in the register,
+so the ECO configuration has a ``[[fault]]`` there, ``tests/cases/peak_dc_unzeroed.patch``, which takes the zeroing
+out of the RTL patch. The sign-off's fault check requires its bench check to fail on it, and in run R22 it failed in
+the ``short_dc`` part of the ``short`` run, where a beat matched no expected frame. The patched model's tests check
+that three faulty pickers are caught by the rule's cases (one that keeps ``P[0]`` in the noise sum, one that searches
+from 0, one that keeps ``P[0]`` as a neighbour).
+
+Two of the drawn cases, ``stall_dc`` and ``reset_fab_dc``, never set ``DC_EXCLUDE``. The generator draws the bit once
+for each set of coefficients and drew it clear there, so those two parts add nothing on the new logic.
 
 Limits
 ------

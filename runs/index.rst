@@ -287,3 +287,15 @@ estimates.
      - 91.4%
      - 14.37%
      - :doc:`r21_dc_exclude_eco`
+   * - R22
+     - 3669b29
+     - release run of 1.1.1 from a clean checkout with the release bars: both layouts as in R21, both sign-offs (PASS) with every release 1.1 case in the twelve runs, own checks on both layouts (all pass)
+     - +1.034
+     - 0
+     - +0.105
+     - 6 edges, 1 track each, over the adjusted capacity
+     - 0
+     - 363,690
+     - 91.4%
+     - 14.37%
+     - :doc:`r22_release_bars`

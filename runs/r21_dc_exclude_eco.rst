@@ -134,3 +134,6 @@ new runs stand in an extra bench, which the sign-off counts for coverage and mut
 ``_dc`` runs were not run on the netlists. They passed the bench check on the RTL in a trial with all 21 runs in the
 design file (26 of 26 items), which the sign-off then refused for its limit of twelve runs. The ``config`` run of
 release 1.0 probes 0x038 instead of 0x030 as an empty address, since 0x030 is now ``PEAK_CONTROL``.
+
+Release 1.1.1 closed the first point: run R22 (:doc:`r22_release_bars`) runs every case of release 1.1 inside the
+twelve runs of the design file, on the RTL and on both netlists, with the sign-off's release bars.
