@@ -12,7 +12,6 @@ MACRO_LEFS := $(foreach name,$(MACRO_NAMES),$(FLOW_DIR)/macros/$(name).lef)
 
 include tools/tools.mk
 include mk/content.mk
-include mk/eco.mk
 include mk/verify.mk
 include mk/checks.mk
 

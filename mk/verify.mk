@@ -42,7 +42,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dph_top.function
 
 # Run every step that a landing must pass, each to its end, and count them
-CI_STEPS ?= model-test signoff-function eco-model-test eco-signoff-function bench-probes bench-checks-test flow-ci equivalence
+CI_STEPS ?= model-test signoff-function bench-probes bench-checks-test flow-ci equivalence
 
 ci:
 	@passed=0; failed=0; \
@@ -58,15 +58,8 @@ $(FLOW_DIR)/3_placed.v: $(FLOW_DIR)/3_placed.def ;
 # Hand-off views: GDS, LEF, Liberty at ss, tt and ff, both netlists, SPEF at each sign-off corner, SDC of both modes
 VIEW_DIR ?= build/views
 
-# Release 1.1 takes the ECO'd layout, and VIEW_RELEASE=1.0 the released layout before the ECO.
-VIEW_RELEASE ?= 1.1
-ifeq ($(VIEW_RELEASE),1.0)
 VIEW_FLOW_DIR := $(FLOW_DIR)
 VIEW_LAYOUT := 7_eco
-else
-VIEW_FLOW_DIR := $(ECO_FLOW_DIR)
-VIEW_LAYOUT := 9_eco
-endif
 VIEW_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 VIEW_MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_CHECK_DIR = $(VIEW_DIR)/work/check
@@ -116,8 +109,7 @@ pin-table:
 	python3 scripts/pin_table.py --lef $(VIEW_DIR)/dph_top.lef --func-sdc $(VIEW_DIR)/func.sdc \
 	  --shift-sdc $(VIEW_DIR)/shift.sdc --run $(VIEW_RUN) --out doc/pins.inc
 
-# Rebuild every stage to GDS, the functional ECO included, then run the whole sign-off of the released layout and of
-# the ECO'd one side by side, and the project's own checks on both, each to its end
+# Rebuild every stage to GDS, then run the whole sign-off of the layout and the project's own checks, each to its end
 SIGNOFF_OUT ?= build/signoff/dph_top
 SIGNOFF_FLAGS ?=
 
@@ -126,25 +118,16 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_BARS ?= --release
 OWN_CHECKS ?= checks-test bench-probes bench-checks-test check-floorplan scan-sim xcheck clock-report idle-power views views-test
 
-signoff: gds eco-gds
-	@passed=0; failed=0; pids=""; mkdir -p build/signoff; \
-	for run in $(SIGNOFF_CONFIG):$(SIGNOFF_OUT) $(ECO_SIGNOFF_CONFIG):$(ECO_SIGNOFF_OUT); do \
-	  echo "signoff: whole run of $${run%%:*} $(SIGNOFF_BARS) into $${run##*:}, log $${run##*:}.log"; \
-	  signoff run $${run%%:*} -j $(THREADS) --out $${run##*:} $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) > $${run##*:}.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do \
-	  if wait $$pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
-	for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); do \
-	  cat $$run.log; \
-	  grep -q '^SIGNOFF PASS' $$run.log || echo "signoff: the sign-off command FAILED into $$run"; \
-	done; \
-	for step in $(OWN_CHECKS) $(addprefix eco:,$(ECO_OWN_CHECKS)) eco-check-floorplan; do \
-	  settings=""; target=$$step; \
-	  case $$step in eco:*) settings="$(ECO_CHECK_SETTINGS)"; target=$${step#eco:};; esac; \
+signoff: gds
+	@passed=0; failed=0; mkdir -p build/signoff; \
+	echo "signoff: whole run of $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) into $(SIGNOFF_OUT), log $(SIGNOFF_OUT).log"; \
+	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	cat $(SIGNOFF_OUT).log; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || echo "signoff: the sign-off command FAILED into $(SIGNOFF_OUT)"; \
+	for step in $(OWN_CHECKS); do \
 	  echo "signoff: make $$step"; \
-	  if $(MAKE) --no-print-directory $$target $$settings; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

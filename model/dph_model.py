@@ -24,6 +24,11 @@ PATTERN_RANDOM = 0
 PATTERN_EXTREME = 1
 PATTERN_IMPULSE = 2
 PATTERN_MINIMUM = 3
+PATTERN_ZERO_DOPPLER = 4
+
+# Slow-time tone of the zero-Doppler pattern, 256 cos and sin of 2 pi m / 16
+TONE_COS = [256, 237, 181, 98, 0, -98, -181, -237, -256, -237, -181, -98, 0, 98, 181, 237]
+TONE_SIN = [0, 98, 181, 237, 256, 237, 181, 98, 0, -98, -181, -237, -256, -237, -181, -98]
 
 
 def signed(value, bits):
@@ -47,6 +52,10 @@ def hash32(seed, index):
     return x
 
 
+def tone_index(range_bin):
+    return 1 + range_bin % 15
+
+
 def sample_value(seed, pattern, shot, range_bin, column):
     x = hash32(seed, shot * 256 + range_bin)
     if pattern == PATTERN_RANDOM:
@@ -59,6 +68,10 @@ def sample_value(seed, pattern, shot, range_bin, column):
         return signed(x, 12), signed(x >> 12, 12)
     if pattern == PATTERN_MINIMUM:
         return -2048, -2048
+    if pattern == PATTERN_ZERO_DOPPLER:
+        # A strong constant return with a weaker tone at Doppler index tone_index(range_bin) and a little noise
+        m = tone_index(range_bin) * column % 16
+        return 1024 + TONE_COS[m] + signed(x, 5), 1024 + TONE_SIN[m] + signed(x >> 5, 5)
     raise ValueError(f"unknown pattern {pattern}")
 
 
@@ -192,19 +205,24 @@ def from_float(code):
     return (code & 0xFF) << (code >> 8)
 
 
-def pick_peak(powers):
-    peak = max(range(16), key=lambda k: (powers[k], -k))
+def pick_peak(powers, dc_exclude=False):
+    # With DC_EXCLUDE set, P[0] counts as zero everywhere and the search runs over 1 to 15
+    first = 0
+    if dc_exclude:
+        powers = [0] + list(powers[1:])
+        first = 1
+    peak = max(range(first, 16), key=lambda k: (powers[k], -k))
     below = powers[(peak - 1) % 16]
     above = powers[(peak + 1) % 16]
     noise = (sum(powers) - powers[peak] - below - above) // 13
     return peak, powers[peak], below, above, noise
 
 
-def bin_beat(words, coefficients, range_bin, cmult=2):
+def bin_beat(words, coefficients, range_bin, cmult=2, dc_exclude=False):
     x = [window(words[n], coefficients[n]) for n in range(16)]
     spectrum = fft(x, cmult)
     powers = [re * re + im * im for re, im in spectrum]
-    peak, top, below, above, noise = pick_peak(powers)
+    peak, top, below, above, noise = pick_peak(powers, dc_exclude)
     return ((range_bin & 0xFF) << 56 | peak << 52 | to_float(top) << 39 | to_float(below) << 26
             | to_float(above) << 13 | to_float(noise))
 
@@ -240,6 +258,7 @@ class Phase:
     seed: int = 1
     shots: list = field(default_factory=list)
     tail: int = 64
+    dc_exclude: bool = False
 
 
 @dataclass
@@ -355,11 +374,11 @@ def run_sequencer(phase, enabled_until=None):
     return frames_words, frame_last, accepted, invalid, ignored, end
 
 
-def frame_results(words_by_column, coefficients, length, cmult):
+def frame_results(words_by_column, coefficients, length, cmult, dc_exclude=False):
     beats = []
     for b in range(length):
         words = [words_by_column[c][b] for c in range(16)]
-        beats.append(bin_beat(words, coefficients, b, cmult))
+        beats.append(bin_beat(words, coefficients, b, cmult, dc_exclude))
     return beats
 
 
@@ -399,8 +418,8 @@ def run_phase(phase, cmult_list=(2, 1), enabled_until=None):
     high = overrun_counts(accepted, frame_last, phase.presum, phase.length, DRAIN_START_MAX)
     frames = []
     for f, matrix in enumerate(words):
-        beats2 = frame_results(matrix, phase.coefficients, phase.length, 2)
-        beats1 = frame_results(matrix, phase.coefficients, phase.length, 1)
+        beats2 = frame_results(matrix, phase.coefficients, phase.length, 2, phase.dc_exclude)
+        beats1 = frame_results(matrix, phase.coefficients, phase.length, 1, phase.dc_exclude)
         frames.append(Frame(f, beats2, beats1, frame_last[f], frame_last[f] + T_COL, low[f], high[f]))
     return PhaseResult(frames, accepted, invalid, ignored, end)
 
@@ -421,6 +440,7 @@ def main(argv=None):
     beat.add_argument("--bin", type=int, default=0, help="range bin number")
     beat.add_argument("--cmult", type=int, choices=(1, 2), default=2, help="DOPPLER_CMULT")
     beat.add_argument("--coeff", help="16 hex window coefficients (default all 0xFFFF)")
+    beat.add_argument("--dc-exclude", action="store_true", help="leave Doppler index 0 out of the peak search")
 
     frame = sub_commands.add_parser("frames", help="frames of a run of back-to-back or spaced shots")
     frame.add_argument("--length", type=int, default=256, help="window length in bins")
@@ -428,8 +448,9 @@ def main(argv=None):
     frame.add_argument("--frames", type=int, default=1)
     frame.add_argument("--gap", type=int, default=0, help="idle edges between windows")
     frame.add_argument("--seed", type=int, default=1)
-    frame.add_argument("--pattern", type=int, default=0, choices=(0, 1, 2, 3))
+    frame.add_argument("--pattern", type=int, default=0, choices=(0, 1, 2, 3, 4))
     frame.add_argument("--cmult", type=int, choices=(1, 2), default=2)
+    frame.add_argument("--dc-exclude", action="store_true", help="leave Doppler index 0 out of the peak search")
 
     floating = sub_commands.add_parser("float", help="13-bit float code of a power")
     floating.add_argument("power", type=int)
@@ -440,11 +461,12 @@ def main(argv=None):
         coefficients = parse_words(args.coeff) if args.coeff else [0xFFFF] * 16
         if len(words) != 16 or len(coefficients) != 16:
             parser.error("16 words and 16 coefficients are needed")
-        value = bin_beat(words, coefficients, args.bin, args.cmult)
+        value = bin_beat(words, coefficients, args.bin, args.cmult, args.dc_exclude)
         print(f"{value:016x}", beat_fields(value))
     elif args.command == "frames":
         shots = [Shot(gap=args.gap) for _ in range(16 * args.presum * args.frames)]
-        phase = Phase(length=args.length, presum=args.presum, seed=args.seed, pattern=args.pattern, shots=shots)
+        phase = Phase(length=args.length, presum=args.presum, seed=args.seed, pattern=args.pattern, shots=shots,
+                      dc_exclude=args.dc_exclude)
         result = run_phase(phase)
         for f in result.frames:
             beats = f.beats2 if args.cmult == 2 else f.beats1

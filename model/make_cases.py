@@ -164,6 +164,40 @@ def case_reset_min(rng):
     return phases
 
 
+# Zero-Doppler exclusion, clear and set, around presetn and rst_core_n
+def case_dc_exclude(rng):
+    tone = model.PATTERN_ZERO_DOPPLER
+    return [
+        model.Phase(length=16, presum=8, seed=301, pattern=tone, shots=plain_shots(128)),
+        model.Phase(length=16, presum=8, seed=302, pattern=tone, shots=plain_shots(128), dc_exclude=True),
+        model.Phase(length=16, presum=8, seed=303, pattern=model.PATTERN_IMPULSE, shots=plain_shots(128),
+                    dc_exclude=True),
+        model.Phase(length=16, presum=8, seed=304, pattern=model.PATTERN_MINIMUM, shots=plain_shots(128),
+                    dc_exclude=True),
+        model.Phase(length=24, presum=16, coefficients=random_coefficients(rng), seed=305,
+                    shots=busy_shots(rng, 256, 24, 256, 0), dc_exclude=True),
+        model.Phase(length=32, presum=8, seed=306, pattern=tone, shots=plain_shots(128), dc_exclude=True),
+        model.Phase(length=16, presum=8, seed=307, pattern=tone, shots=plain_shots(128)),
+        model.Phase(length=16, presum=8, seed=308, pattern=tone, shots=plain_shots(128), dc_exclude=True),
+        model.Phase(length=16, presum=8, seed=309, pattern=tone, shots=plain_shots(128), dc_exclude=True),
+    ]
+
+
+# Draw DC_EXCLUDE once for each set of coefficients, since a run writes the configuration once for all the phases
+# that share them. The bit is set three times in four, because the release runs already cover it clear.
+def with_dc_exclude(case):
+    def drawn(rng):
+        phases = case(rng)
+        bits = {}
+        for phase in phases:
+            key = id(phase.coefficients)
+            if key not in bits:
+                bits[key] = rng.random() < 0.75
+            phase.dc_exclude = bits[key]
+        return phases
+    return drawn
+
+
 CASES = {
     "workload": case_workload,
     "short": case_short,
@@ -176,7 +210,12 @@ CASES = {
     "reset_fab": case_reset_fab,
     "reset_apb": case_reset_apb,
     "reset_min": case_reset_min,
+    "dc_exclude": case_dc_exclude,
 }
+
+# Runs of random configuration again, with DC_EXCLUDE drawn into the configuration
+for name in ("short", "stall", "drop", "config", "flags", "reset_core", "reset_fab", "reset_apb"):
+    CASES[f"{name}_dc"] = with_dc_exclude(CASES[name])
 
 
 # File writing
@@ -184,7 +223,7 @@ def stim_words(number, phase):
     words = [
         STIM_MARK << 48 | number << 40 | phase.length << 28 | phase.presum << 20 | phase.pattern << 16
         | len(phase.shots),
-        phase.seed << 32 | phase.tail,
+        phase.seed << 32 | int(phase.dc_exclude) << 16 | phase.tail,
     ]
     for group in range(4):
         word = 0
@@ -232,7 +271,8 @@ def generate(name, out_dir):
         beats.extend(beat_words(number, phase, result))
         print(f"{name}: phase {number} L={phase.length} N={phase.presum} shots={len(phase.shots)} "
               f"frames={len(result.frames)} edges={result.end} invalid={result.invalid_count} "
-              f"ignored={result.ignored_count} overrun={result.overrun_min}..{result.overrun_max}")
+              f"ignored={result.ignored_count} overrun={result.overrun_min}..{result.overrun_max} "
+              f"dc_exclude={int(phase.dc_exclude)}")
     write_hex(os.path.join(out_dir, f"{name}.stim.hex"), stim, f"stimulus of run {name}, {len(phases)} phases")
     write_hex(os.path.join(out_dir, f"{name}.beats.hex"), beats, f"expected beats of run {name}")
 

@@ -4,6 +4,8 @@ module dph_peak (
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic        dc_exclude,
+
   input  logic        fft_lead,
   input  logic        fft_valid,
   input  logic        power_busy,
@@ -102,8 +104,9 @@ module dph_peak (
     end
   end
 
+  // zero the excluded DC power
   always_ff @(posedge clk) begin
-    sample_power <= in_power;
+    sample_power <= (dc_exclude & in_first) ? 41'd0 : in_power;
   end
 
   // rank by power, then by the lower Doppler index
@@ -128,8 +131,9 @@ module dph_peak (
     end
   end
 
-  // take the new maximum
-  assign take = (held_index == 4'd0) | (best_from_held ? above_held : above_best);
+  // Take the new maximum. With the DC bin excluded, index 1 (k = 8) is taken whatever its power, so that the
+  // zeroed DC bin can never win a tie.
+  assign take = (held_index == 4'd0) | (dc_exclude & (held_index == 4'd1)) | (best_from_held ? above_held : above_best);
   assign held_doppler = reverse(held_index);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -18,6 +18,7 @@ module dph_regs (
   output logic         enable,
   output logic [8:0]   window_length,
   output logic         presum_16,
+  output logic         dc_exclude,
   output logic [255:0] coeff_values,
   input  logic         core_active,
   input  logic         event_request,
@@ -33,6 +34,7 @@ module dph_regs (
   logic        hit_control;
   logic        hit_window_length;
   logic        hit_presum_count;
+  logic        hit_peak_control;
   logic        hit_status;
   logic        hit_flags;
   logic        hit_irq_mask;
@@ -49,6 +51,7 @@ module dph_regs (
   logic        write_access;
   logic        write_control;
   logic        write_presum_count;
+  logic        write_peak_control;
   logic        write_flags;
   logic [5:0]  write_counter;
   logic        request_window_length;
@@ -59,6 +62,7 @@ module dph_regs (
 
   logic        enable_q;
   logic        presum_16_q;
+  logic        dc_exclude_q;
   logic [8:0]  window_length_q;
   logic [5:0]  irq_mask_q;
   logic        config_open_q;
@@ -104,6 +108,7 @@ module dph_regs (
   assign hit_control = word_index == 10'd0;
   assign hit_window_length = word_index == 10'd1;
   assign hit_presum_count = word_index == 10'd2;
+  assign hit_peak_control = word_index == 10'd12;
   assign hit_status = word_index == 10'd3;
   assign hit_flags = word_index == 10'd4;
   assign hit_irq_mask = word_index == 10'd5;
@@ -120,7 +125,7 @@ module dph_regs (
     end
   end
 
-  assign hit_config = hit_window_length | hit_presum_count | (|hit_coeff);
+  assign hit_config = hit_window_length | hit_presum_count | hit_peak_control | (|hit_coeff);
   assign hit_any = hit_control | hit_config | hit_status | hit_flags | hit_irq_mask | (|hit_counter);
 
   // Judge the access in its setup cycle
@@ -141,6 +146,7 @@ module dph_regs (
   assign write_access = access & write_allowed_q;
   assign write_control = write_access & hit_control;
   assign write_presum_count = write_access & hit_presum_count;
+  assign write_peak_control = write_access & hit_peak_control;
   assign write_flags = write_access & hit_flags;
   assign write_counter = {6{write_access}} & hit_counter;
 
@@ -181,6 +187,7 @@ module dph_regs (
       10'd9: read_next[15:0] = counter_next[3];
       10'd10: read_next[15:0] = counter_next[4];
       10'd11: read_next[15:0] = counter_next[5];
+      10'd12: read_next[0] = dc_exclude_q;
       default: read_next[15:0] = (|hit_coeff) ? coeff_values[16*word_index[3:0] +: 16] : 16'd0;
     endcase
   end
@@ -190,12 +197,16 @@ module dph_regs (
     if (!rst_n) begin
       enable_q <= 1'b0;
       presum_16_q <= 1'b1;
+      dc_exclude_q <= 1'b0;
     end else begin
       if (write_control) begin
         enable_q <= apb_pwdata[0];
       end
       if (write_presum_count) begin
         presum_16_q <= apb_pwdata[4];
+      end
+      if (write_peak_control) begin
+        dc_exclude_q <= apb_pwdata[0];
       end
     end
   end
@@ -284,6 +295,7 @@ module dph_regs (
   assign enable = enable_q;
   assign window_length = window_length_q;
   assign presum_16 = presum_16_q;
+  assign dc_exclude = dc_exclude_q;
 
   // Wait two edges after reset for the synchronisers to show their inputs
   always_ff @(posedge pclk or negedge rst_n) begin

@@ -81,6 +81,7 @@ module dph_top #(
   logic         shot_last;
   logic [3:0]   column;
   logic [8:0]   window_length_copy;
+  logic         dc_exclude_copy;
   logic         events_pending;
   logic [1:0]   invalid_count;
   logic [1:0]   ignored_count;
@@ -149,6 +150,7 @@ module dph_top #(
   logic         enable;
   logic [8:0]   window_length;
   logic         presum_16;
+  logic         dc_exclude;
   logic [255:0] coeff_values;
   logic         core_active;
   logic         event_request;
@@ -340,6 +342,7 @@ module dph_top #(
     .sequence_clear      (sequence_clear),
     .window_length_value (window_length),
     .presum_16_value     (presum_16),
+    .dc_exclude_value    (dc_exclude),
     .event_collect       (event_collect),
     .request             (sequencer_request),
     .busy                (sequencer_busy),
@@ -350,6 +353,7 @@ module dph_top #(
     .shot_last           (shot_last),
     .column              (column),
     .window_length       (window_length_copy),
+    .dc_exclude          (dc_exclude_copy),
     .events_pending      (events_pending),
     .invalid_count       (invalid_count),
     .ignored_count       (ignored_count)
@@ -595,6 +599,7 @@ module dph_top #(
   dph_peak u_peak (
     .clk          (clk_peak),
     .rst_n        (rst_core_sync_n),
+    .dc_exclude   (dc_exclude_copy),
     .fft_lead     (fft_lead),
     .fft_valid    (fft_valid),
     .power_busy   (power_busy),
@@ -648,6 +653,7 @@ module dph_top #(
     .enable              (enable),
     .window_length       (window_length),
     .presum_16           (presum_16),
+    .dc_exclude          (dc_exclude),
     .coeff_values        (coeff_values),
     .core_active         (core_active),
     .event_request       (event_request),

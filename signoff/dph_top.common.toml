@@ -69,6 +69,11 @@ reason = "the configuration is static while ENABLE is set, and the clk_core copi
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_regs.dc_exclude_q"]
+reason = "PEAK_CONTROL is configuration: static while ENABLE is set, and its clk_core copy loads only after the synchronised enable has risen"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_core_control.counts_q"]
 reason = "the event counts are static while the event request is high, and the register file takes them after its synchronised request rises"
 

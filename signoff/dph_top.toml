@@ -5,3 +5,8 @@ design = "design.json"
 synth = "build/flow/synth.v"
 def = "build/flow/7_eco.def"
 gds = "build/flow/7_eco.gds"
+
+# the runs with DC exclusion catch a picker that keeps P[0] with DC_EXCLUDE set
+[[fault]]
+patch = "tests/cases/peak_dc_unzeroed.patch"
+fails = "bench"

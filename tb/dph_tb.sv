@@ -81,6 +81,8 @@ module dph_tb;
 
   // run selection
   string test_name = "workload";
+  string then_name = "";
+  string parts [$];
   int seed = 1;
   real core_period = 13.333;
   int errors = 0;
@@ -152,6 +154,8 @@ module dph_tb;
   int ph_shots [0:63];
   int ph_frames [0:63];
   logic [31:0] ph_seed [0:63];
+  bit ph_dc [0:63];
+  string case_dir = "tests/cases";
 
   task automatic load_case(input string name);
     int stim_index;
@@ -161,9 +165,9 @@ module dph_tb;
       stim_mem[i] = '0;
       beat_mem[i] = '0;
     end
-    path = {"tests/cases/", name, ".stim.hex"};
+    path = {case_dir, "/", name, ".stim.hex"};
     $readmemh(path, stim_mem);
-    path = {"tests/cases/", name, ".beats.hex"};
+    path = {case_dir, "/", name, ".beats.hex"};
     $readmemh(path, beat_mem);
     stim_index = 0;
     beat_index = 0;
@@ -180,13 +184,14 @@ module dph_tb;
       ph_pattern[phase_count] = int'(stim_mem[stim_index][19:16]);
       ph_shots[phase_count] = int'(stim_mem[stim_index][15:0]);
       ph_seed[phase_count] = stim_mem[stim_index + 1][63:32];
+      ph_dc[phase_count] = stim_mem[stim_index + 1][16];
       ph_frames[phase_count] = int'(beat_mem[beat_index][15:0]);
       stim_index += 6 + ph_shots[phase_count];
       beat_index += 3 + ph_frames[phase_count] * (1 + 2 * ph_length[phase_count]);
       phase_count++;
     end
     if (phase_count == 0) fail($sformatf("case %s: no phase read", name));
-    note($sformatf("case %s: %0d phases", name, phase_count));
+    note($sformatf("case %s from %s: %0d phases", name, case_dir, phase_count));
   endtask
 
   function automatic logic [15:0] phase_coefficient(input int phase, input int n);
@@ -302,13 +307,16 @@ module dph_tb;
       note($sformatf("%s is %0d (%0d to %0d)", what, data, low, high));
   endtask
 
-  task automatic configure(input int phase);
+  // Leave PEAK_CONTROL unwritten with peak_control clear, to run on the value that it holds
+  task automatic configure(input int phase, input bit peak_control = 1'b1);
     write_ok(REG_WINDOW_LENGTH, ph_length[phase]);
     write_ok(REG_PRESUM_COUNT, ph_presum[phase]);
     for (int n = 0; n < 16; n++) write_ok(REG_COEFF_BASE + 12'(4 * n), {16'h0, phase_coefficient(phase, n)});
+    if (peak_control) write_ok(REG_PEAK_CONTROL, {31'h0, ph_dc[phase]});
     expect_reg(REG_WINDOW_LENGTH, ph_length[phase]);
     expect_reg(REG_PRESUM_COUNT, ph_presum[phase]);
     for (int n = 0; n < 16; n++) expect_reg(REG_COEFF_BASE + 12'(4 * n), {16'h0, phase_coefficient(phase, n)});
+    expect_reg(REG_PEAK_CONTROL, {31'h0, ph_dc[phase]});
   endtask
 
   // Waits end just after an edge, where the bench changes its inputs
@@ -515,6 +523,13 @@ module dph_tb;
   int drain_figure = -1;
   longint tlast_seen_cycle = -1;
   bit tlast_seen = 1'b0;
+
+  // counts of the parts already ended
+  int ended_beats_total = 0;
+  int ended_beats_compared = 0;
+  int ended_frames_delivered = 0;
+  int ended_frames_skipped = 0;
+  int ended_frames_cut = 0;
 
   // Damage classes: 0 intact, 1 damaged, 2 either, 3 not judged
   task automatic expect_frame(input int phase, input int frame, input bit optional = 1'b0);
@@ -922,6 +937,7 @@ module dph_tb;
     expect_reg(REG_FLAGS, 32'h0);
     expect_reg(REG_IRQ_MASK, 32'h0);
     for (int a = 0; a < 6; a++) expect_reg(REG_OVERRUN_COUNT + 12'(4 * a), 32'h0);
+    expect_reg(REG_PEAK_CONTROL, 32'h0);
     for (int n = 0; n < 16; n++) expect_reg(REG_COEFF_BASE + 12'(4 * n), 32'hFFFF);
     if (irq !== 1'b0) fail("irq high after reset");
     if (axis_tvalid !== 1'b0) fail("axis_tvalid high after reset");
@@ -937,12 +953,118 @@ module dph_tb;
   // Runs
   `include "dph_tb_runs.svh"
 
-  // Watchdog
+  // Names of the runs
+  function automatic bit known_run(input string name);
+    case (name)
+      "workload", "short", "stall", "overrun", "drop", "config", "flags", "reset_core", "reset_fab", "reset_apb",
+      "reset_min", "dc_exclude", "short_dc", "stall_dc", "drop_dc", "config_dc", "flags_dc", "reset_core_dc",
+      "reset_fab_dc", "reset_apb_dc": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic run_part(input string name);
+    case (name)
+      "workload": run_workload();
+      "short", "short_dc": run_short();
+      "stall", "stall_dc": run_stall();
+      "overrun": run_overrun();
+      "drop", "drop_dc": run_drop();
+      "config", "config_dc": run_config();
+      "flags", "flags_dc": run_flags();
+      "reset_core", "reset_core_dc": run_reset_core();
+      "reset_fab", "reset_fab_dc": run_reset_fab();
+      "reset_apb", "reset_apb_dc": run_reset_apb();
+      "reset_min": run_reset_min();
+      "dc_exclude": run_dc_exclude();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
+  // Report a part, then add its counts to those of the parts before it
+  function automatic void end_part(input string name);
+    note($sformatf("part %s: %0d beats taken, %0d compared, %0d frames delivered, %0d skipped, %0d cut", name,
+                   beats_total, beats_compared, frames_delivered, frames_skipped, frames_cut));
+    ended_beats_total += beats_total;
+    ended_beats_compared += beats_compared;
+    ended_frames_delivered += frames_delivered;
+    ended_frames_skipped += frames_skipped;
+    ended_frames_cut += frames_cut;
+    beats_total = 0;
+    beats_compared = 0;
+    frames_delivered = 0;
+    frames_skipped = 0;
+    frames_cut = 0;
+  endfunction
+
+  // Return the bench to the state of a fresh run. The error count, the held-beat checks, the APB wait states and
+  // the FFT structure that the beats follow carry on over the parts.
+  function automatic void restart_bench();
+    judging = 1'b0;
+    test_mode = 1'b0;
+    smp_i = '0;
+    smp_q = '0;
+    smp_valid = 1'b0;
+    smp_trigger = 1'b0;
+
+    // APB and sample drivers
+    apb_busy = 1'b0;
+    apb_last_error = 1'b0;
+    apb_done_time = 0;
+    apb_done_core_cycle = 0;
+    drv_phase = -1;
+    drv_shot = -1;
+    drv_bin = -1;
+    drv_busy = 1'b0;
+    last_sample_cycle.delete();
+    invalid_sample_cycle = -1;
+
+    // stream sink and scoreboard
+    ready_mode = READY_ALWAYS;
+    ready_percent = 70;
+    candidates.delete();
+    sb_next = 0;
+    sb_current = -1;
+    sb_bin = 0;
+    sb_user = 1'b0;
+    allow_skip = 1'b0;
+    allow_cut = 1'b0;
+    allow_damage = 1'b0;
+    frame_beats = 0;
+    drain_figure = -1;
+    tlast_seen_cycle = -1;
+    tlast_seen = 1'b0;
+
+    // stream checks, interrupt and quiet phase
+    held = 1'b0;
+    held_beat = '0;
+    fab_reset_since = 1'b0;
+    core_reset_active = 1'b0;
+    fab_edges_in_core_reset = 0;
+    presented = 1'b0;
+    presented_last = 1'b0;
+    irq_high_time = -1;
+    quiet = 1'b0;
+
+    // peak rule of the dc_exclude run
+    peak_phase = -1;
+    peak_beats = 0;
+    peak_zero_clear = 0;
+    peak_one_set = 0;
+    peak_fifteen_set = 0;
+
+    void'($urandom(seed));
+  endfunction
+
+  // Watchdog, with the limit given to each part
   initial begin
     real limit_ms;
+    string second;
     if (!$value$plusargs("limit_ms=%f", limit_ms)) limit_ms = 40.0;
+    if ($value$plusargs("then=%s", second)) limit_ms = 2.0 * limit_ms;
     #(limit_ms * 1.0e6);
-    fail($sformatf("watchdog: run %s still going after %0.1f ms", test_name, limit_ms));
+    fail($sformatf("watchdog: run %s%s still going after %0.1f ms", test_name,
+                   then_name == "" ? "" : {" then ", then_name}, limit_ms));
     $display("BENCH FAIL");
     $finish;
   end
@@ -951,30 +1073,35 @@ module dph_tb;
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("then=%s", then_name));
     void'($urandom(seed));
     note($sformatf("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period));
-    load_case(test_name);
-    assert_resets_from_start();
-    case (test_name)
-      "workload": run_workload();
-      "short": run_short();
-      "stall": run_stall();
-      "overrun": run_overrun();
-      "drop": run_drop();
-      "config": run_config();
-      "flags": run_flags();
-      "reset_core": run_reset_core();
-      "reset_fab": run_reset_fab();
-      "reset_apb": run_reset_apb();
-      "reset_min": run_reset_min();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    if (then_name != "" && !known_run(then_name)) begin
+      fail($sformatf("unknown run %s to follow %s", then_name, test_name));
+    end else begin
+      parts.push_back(test_name);
+      if (then_name != "") parts.push_back(then_name);
+    end
+
+    // Run each part from a fresh bench and a reset design
+    foreach (parts[p]) begin
+      if (p > 0) begin
+        restart_bench();
+        note($sformatf("run %s after %s", parts[p], parts[p - 1]));
+      end
+      load_case(parts[p]);
+      assert_resets_from_start();
+      run_part(parts[p]);
+      end_part(parts[p]);
+    end
 
     // Give a bound checker one step to report before the verdict
     closing = 1'b1;
     #1;
     note($sformatf("%0d beats taken, %0d compared, %0d frames delivered, %0d skipped, %0d cut, %0d held-beat checks",
-                   beats_total, beats_compared, frames_delivered, frames_skipped, frames_cut, stream_checks));
+                   ended_beats_total, ended_beats_compared, ended_frames_delivered, ended_frames_skipped,
+                   ended_frames_cut, stream_checks));
     note($sformatf("%0d APB wait states", apb_wait_states));
     if (match_radix2) note("results follow DOPPLER_CMULT = 2");
     if (match_radix22) note("results follow DOPPLER_CMULT = 1");

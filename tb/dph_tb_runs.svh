@@ -241,7 +241,7 @@
   // Send every register's address with one more address bit set, where that lands on no register, a read and a
   // write that the register would take. Each must be refused, read zero and leave the register as it was.
   function automatic bit is_register(input logic [11:0] address);
-    return address[1:0] == 2'b00 && (address <= REG_FRAME_COUNT
+    return address[1:0] == 2'b00 && (address <= REG_PEAK_CONTROL
                                       || (address >= REG_COEFF_BASE && address < REG_COEFF_BASE + 12'h40));
   endfunction
 
@@ -250,7 +250,7 @@
     logic [31:0] reset_value;
     logic [31:0] write_value;
     int aliases;
-    for (int a = 0; a <= int'(REG_FRAME_COUNT); a += 4) registers.push_back(12'(a));
+    for (int a = 0; a <= int'(REG_PEAK_CONTROL); a += 4) registers.push_back(12'(a));
     for (int n = 0; n < 16; n++) registers.push_back(REG_COEFF_BASE + 12'(4 * n));
     aliases = 0;
     foreach (registers[r]) begin
@@ -263,6 +263,7 @@
         REG_STATUS: begin reset_value = 32'h2; write_value = 32'h0; end
         REG_IRQ_MASK: begin reset_value = 32'h0; write_value = 32'h3F; end
         REG_FLAGS: begin reset_value = 32'h0; write_value = 32'h3F; end
+        REG_PEAK_CONTROL: begin reset_value = 32'h0; write_value = 32'h1; end
         default: begin
           reset_value = (target >= REG_COEFF_BASE) ? 32'hFFFF : 32'h0;
           write_value = (target >= REG_COEFF_BASE) ? 32'h1234 + 32'(target) : 32'h0;
@@ -294,7 +295,7 @@
     int frames;
     int invalid;
     int ignored;
-    empty_addresses = '{12'h030, 12'h034, 12'h03C, 12'h080, 12'h100, 12'hFFC};
+    empty_addresses = '{12'h038, 12'h034, 12'h03C, 12'h080, 12'h100, 12'hFFC};
     power_on_reset();
     check_reset_values();
 
@@ -332,6 +333,10 @@
     expect_reg(REG_COEFF_BASE + 12'h4, 32'h0000_1234);
     write_ok(REG_IRQ_MASK, 32'hFFFF_FFC0);
     expect_reg(REG_IRQ_MASK, 32'h0);
+    write_ok(REG_PEAK_CONTROL, 32'hFFFF_FFFE);
+    expect_reg(REG_PEAK_CONTROL, 32'h0);
+    write_ok(REG_PEAK_CONTROL, 32'hFFFF_FFFF);
+    expect_reg(REG_PEAK_CONTROL, 32'h1);
     write_ok(REG_WINDOW_LENGTH, 32'd16);
     write_ok(REG_PRESUM_COUNT, 32'd8);
     expect_reg(REG_WINDOW_LENGTH, 32'd16);
@@ -397,6 +402,7 @@
     write_refused(REG_WINDOW_LENGTH, 32'd16);
     write_ok(REG_CONTROL, 32'h1);
     write_refused(REG_COEFF_BASE, 32'h1234);
+    write_refused(REG_PEAK_CONTROL, {31'h0, !ph_dc[5]});
     wait_core(800);
     expect_phase(6);
     drive_phase(6);
@@ -407,6 +413,7 @@
     wait_config_open();
     expect_reg(REG_WINDOW_LENGTH, 32'd20);
     expect_reg(REG_COEFF_BASE, {16'h0, phase_coefficient(6, 0)});
+    expect_reg(REG_PEAK_CONTROL, {31'h0, ph_dc[6]});
   endtask
 
   // Flags, counters and the interrupt against single events
@@ -716,6 +723,7 @@
         expect_reg(REG_PRESUM_COUNT, 32'h10);
         expect_reg(REG_IRQ_MASK, 32'h0);
         expect_reg(REG_COEFF_BASE, 32'hFFFF);
+        expect_reg(REG_PEAK_CONTROL, 32'h0);
       end
     join
     wait_delivered();
@@ -953,4 +961,134 @@
     expect_reg(REG_IGNORED_COUNT, 32'h0);
     disable_run();
     wait_config_open();
+  endtask
+
+  // Judge the peak fields of every beat of the directed DC_EXCLUDE run, whether or not the scoreboard has placed it
+  int peak_phase = -1;
+  int peak_beats = 0;
+  int peak_zero_clear = 0;
+  int peak_one_set = 0;
+  int peak_fifteen_set = 0;
+
+  function automatic void check_peak_rule(input int phase, input int range_bin, input logic [63:0] data);
+    int peak;
+    peak = int'(data[55:52]);
+    peak_beats++;
+    if (!ph_dc[phase]) begin
+      if (ph_pattern[phase] == PATTERN_ZERO_DOPPLER) begin
+        if (peak != 0) fail($sformatf("phase %0d bin %0d: peak %0d with DC_EXCLUDE clear, 0 expected", phase,
+                                      range_bin, peak));
+        else peak_zero_clear++;
+      end
+      return;
+    end
+    if (peak == 0) fail($sformatf("phase %0d bin %0d: peak 0 with DC_EXCLUDE set", phase, range_bin));
+    if (ph_pattern[phase] == PATTERN_ZERO_DOPPLER && peak != tone_index(range_bin))
+      fail($sformatf("phase %0d bin %0d: peak %0d with DC_EXCLUDE set, the tone at %0d expected", phase, range_bin,
+                     peak, tone_index(range_bin)));
+    if (peak == 1) begin
+      peak_one_set++;
+      if (data[38:26] != 13'h0) fail($sformatf("phase %0d bin %0d: P[0] as the lower neighbour reads %04h, not zero",
+                                              phase, range_bin, data[38:26]));
+    end
+    if (peak == 15) begin
+      peak_fifteen_set++;
+      if (data[25:13] != 13'h0) fail($sformatf("phase %0d bin %0d: P[0] as the upper neighbour reads %04h, not zero",
+                                              phase, range_bin, data[25:13]));
+    end
+  endfunction
+
+  always @(posedge clk_fab) begin
+    if (peak_phase >= 0 && judging && rst_fab_n === 1'b1 && axis_tvalid === 1'b1 && axis_tready === 1'b1)
+      check_peak_rule(peak_phase, int'(axis_tdata[63:56]), axis_tdata);
+  end
+
+  // Run one configured phase, with a refused PEAK_CONTROL write while it runs
+  task automatic dc_phase(input int phase);
+    peak_phase = phase;
+    enable_run();
+    expect_phase(phase);
+    fork
+      drive_phase(phase);
+      begin
+        expect_running();
+        write_refused(REG_PEAK_CONTROL, {31'h0, !ph_dc[phase]});
+        expect_reg(REG_PEAK_CONTROL, {31'h0, ph_dc[phase]});
+      end
+    join
+    wait_delivered();
+  endtask
+
+  // DC_EXCLUDE clear and set against a dominant zero-Doppler bin, and around presetn and rst_core_n
+  task automatic run_dc_exclude();
+    longint release_cycle;
+    power_on_reset();
+    check_reset_values();
+
+    // read-back, with bits 31:1 ignored
+    write_ok(REG_PEAK_CONTROL, 32'h1);
+    expect_reg(REG_PEAK_CONTROL, 32'h1);
+    write_ok(REG_PEAK_CONTROL, 32'hFFFF_FFFE);
+    expect_reg(REG_PEAK_CONTROL, 32'h0);
+    write_ok(REG_PEAK_CONTROL, 32'hFFFF_FFFF);
+    expect_reg(REG_PEAK_CONTROL, 32'h1);
+    write_ok(REG_PEAK_CONTROL, 32'h0);
+    expect_reg(REG_PEAK_CONTROL, 32'h0);
+    ready_mode = READY_ALWAYS;
+
+    // zero-Doppler tone clear and set, impulse, minimum and random samples set
+    for (int p = 0; p < 5; p++) begin
+      note($sformatf("phase %0d: pattern %0d, DC_EXCLUDE %0d", p, ph_pattern[p], ph_dc[p]));
+      configure(p);
+      dc_phase(p);
+      disable_run();
+      wait_config_open();
+    end
+
+    // The stalled stream holds half of a 32-bin frame in the drain, so that its second half is computed after
+    // presetn has cleared PEAK_CONTROL. The clk_core copy keeps the bit until the next load.
+    note("refused while the core is active, then presetn with half a frame in the drain");
+    configure(5);
+    peak_phase = 5;
+    ready_mode = READY_STALL;
+    enable_run();
+    expect_frame(5, 0);
+    drive_phase(5);
+    wait_core(400);
+    disable_run();
+    wait_pclk(6);
+    expect_reg(REG_STATUS, STATUS_CORE_ACTIVE);
+    write_refused(REG_PEAK_CONTROL, 32'h0);
+    expect_reg(REG_PEAK_CONTROL, 32'h1);
+    pulse_reset(1'b0, 1'b0, 1'b1);
+    expect_reg(REG_PEAK_CONTROL, 32'h0);
+    expect_reg(REG_STATUS, STATUS_CONFIG_OPEN | STATUS_CORE_ACTIVE);
+    ready_mode = READY_ALWAYS;
+    wait_delivered();
+    wait_config_open();
+
+    note("run on the reset value of PEAK_CONTROL");
+    configure(6, 1'b0);
+    dc_phase(6);
+
+    note("rst_core_n between two frames, the bit loaded again");
+    disable_run();
+    wait_config_open();
+    configure(7);
+    dc_phase(7);
+    pulse_reset(1'b1, 1'b0, 1'b0);
+    release_cycle = core_cycle;
+    peak_phase = 8;
+    expect_phase(8);
+    wait_core_since(release_cycle, RUN_ENABLE_EDGES - 1 - FIRST_GAP);
+    drive_phase(8);
+    wait_delivered();
+    disable_run();
+    wait_config_open();
+    expect_reg(REG_PEAK_CONTROL, 32'h1);
+
+    note($sformatf("%0d beats judged on the peak rule: %0d with peak 0 clear, %0d with peak 1 and %0d with peak 15 set",
+                   peak_beats, peak_zero_clear, peak_one_set, peak_fifteen_set));
+    if (peak_zero_clear == 0 || peak_one_set == 0 || peak_fifteen_set == 0)
+      fail("the peak rule missed a case: peak 0 clear, peak 1 or peak 15 set");
   endtask

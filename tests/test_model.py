@@ -8,6 +8,7 @@ import numpy
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 import dph_model as model  # noqa: E402
+import make_cases  # noqa: E402
 
 ROUNDING_LIMIT = 6
 
@@ -191,6 +192,95 @@ def test_overrun_rules():
     words, last, accepted, _, _, _ = model.run_sequencer(slow)
     assert model.overrun_counts(accepted, last, 8, 256, model.DRAIN_START_MAX) == [0]
     print("overrun: presum 16 follows the drain, presum 8 overtakes near bin 120")
+
+
+# List the DC_EXCLUDE rules that a peak picker breaks
+def dc_exclude_faults(pick):
+    faults = []
+    powers = [10 ** 9, 40, 300, 20, 11, 9, 8, 7, 6, 5, 4, 3, 2, 1, 12, 250]
+    if pick(powers, False)[:4] != (0, 10 ** 9, 250, 40):
+        faults.append("clear: P[0] is not the peak")
+    peak, top, below, above, noise = pick(powers, True)
+    if (peak, top, below, above) != (2, 300, 40, 20):
+        faults.append(f"set: peak {peak} with {top}, {below}, {above} instead of 2 with 300, 40, 20")
+    if noise != (sum(powers[1:]) - 300 - 40 - 20) // 13:
+        faults.append(f"set: noise {noise} counts P[0]")
+    powers = [10 ** 9] + [0] * 15
+    powers[1] = 500
+    powers[2] = 70
+    if pick(powers, True)[:4] != (1, 500, 0, 70):
+        faults.append("set: P[0] is not zero as the lower neighbour of k = 1")
+    powers = [10 ** 9] + [0] * 15
+    powers[15] = 500
+    powers[14] = 70
+    if pick(powers, True)[:4] != (15, 500, 70, 0):
+        faults.append("set: P[0] is not zero as the upper neighbour of k = 15")
+    if pick([7] * 16, True) != (1, 7, 0, 7, 7):
+        faults.append("set: a flat spectrum does not give k = 1 with P[0] as zero")
+    if pick([5] + [0] * 15, True) != (1, 0, 0, 0, 0):
+        faults.append("set: P[0] alone does not give k = 1 and zero powers")
+    return faults
+
+
+def test_dc_exclude_rules():
+    faults = dc_exclude_faults(model.pick_peak)
+    assert not faults, "; ".join(faults)
+    rng = random.Random(4)
+    for _ in range(500):
+        powers = [rng.randrange(1 << 20) for _ in range(16)]
+        if rng.random() < 0.3:
+            powers[rng.randrange(16)] = powers[rng.randrange(16)]
+        assert model.pick_peak(powers, False) == model.pick_peak(powers)
+        zeroed = [0] + powers[1:]
+        peak = model.pick_peak(powers, True)[0]
+        assert peak == min(k for k in range(1, 16) if zeroed[k] == max(zeroed[1:]))
+    print("peak: DC_EXCLUDE takes P[0] as zero and searches 1 to 15, the lowest on a tie")
+
+
+def test_dc_exclude_faults_are_seen():
+    # Pickers that keep P[0] in the noise, search from 0, or keep P[0] as a neighbour must each be caught
+    def noise_with_p0(powers, dc_exclude):
+        peak, top, below, above, noise = model.pick_peak(powers, dc_exclude)
+        return peak, top, below, above, (sum(powers) - top - below - above) // 13
+
+    def search_from_zero(powers, dc_exclude):
+        return model.pick_peak([0] + list(powers[1:]) if dc_exclude else powers, False)
+
+    def neighbour_p0(powers, dc_exclude):
+        peak, top, below, above, noise = model.pick_peak(powers, dc_exclude)
+        return peak, top, powers[(peak - 1) % 16], powers[(peak + 1) % 16], noise
+
+    for picker in (noise_with_p0, search_from_zero, neighbour_p0):
+        assert dc_exclude_faults(picker), f"{picker.__name__} went unnoticed"
+    print("peak: three wrong DC_EXCLUDE pickers are caught")
+
+
+def test_zero_doppler_pattern():
+    shots = [model.Shot() for _ in range(128)]
+    for dc_exclude in (False, True):
+        phase = model.Phase(length=32, presum=8, pattern=model.PATTERN_ZERO_DOPPLER, seed=5, shots=shots,
+                            dc_exclude=dc_exclude)
+        result = model.run_phase(phase)
+        for cmult, beats in ((2, result.frames[0].beats2), (1, result.frames[0].beats1)):
+            for b, value in enumerate(beats):
+                fields = model.beat_fields(value)
+                tone = model.tone_index(b)
+                if not dc_exclude:
+                    assert fields["peak"] == 0 and fields["below"] and fields["above"], (cmult, b, fields)
+                    continue
+                assert fields["peak"] == tone, (cmult, b, fields)
+                assert (fields["below"] == 0) == (tone == 1), (cmult, b, fields)
+                assert (fields["above"] == 0) == (tone == 15), (cmult, b, fields)
+    print("beat: a dominant zero-Doppler return is the peak when clear and is left out when set")
+
+
+def test_dc_exclude_in_stimulus():
+    phase = model.Phase(length=16, presum=8, seed=7, shots=[model.Shot()])
+    clear = make_cases.stim_words(0, phase)
+    phase.dc_exclude = True
+    assert make_cases.stim_words(0, phase)[1] == clear[1] | 1 << 16
+    assert clear[1] == 7 << 32 | 64
+    print("cases: DC_EXCLUDE is bit 16 of a phase's second word, zero in release 1.0 files")
 
 
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
