@@ -102,33 +102,3 @@ define run_eco
 	  before=$$after; input=7_eco; \
 	done
 endef
-
-# Run the functional ECO in rounds on the released layout ECO_START. The first round applies the patch; each later
-# round repairs on the parasitics extracted from the round before and protects the pins that its antenna check
-# listed. The rounds end once a repairing round leaves the antenna check clean, or after FUNCTIONAL_ECO_ROUNDS.
-FUNCTIONAL_ECO_ROUNDS ?= 3
-
-define run_functional_eco
-	rm -f $(FLOW_DIR)/9_eco_antenna_* $(FLOW_DIR)/functional_eco.*.log
-	rm -rf $(FLOW_DIR)/parasitics && mkdir -p $(FLOW_DIR)/parasitics
-	@for round in $$(seq $(FUNCTIONAL_ECO_ROUNDS)); do \
-	  if [ $$round -gt 1 ]; then \
-	    for pair in slow:max fast:min; do \
-	      FLOW_DIR=$(FLOW_DIR) LAYOUT_DEF=$(FLOW_DIR)/9_eco.def RC_CORNER=$${pair##*:} SPEF=$(FLOW_DIR)/parasitics/9_eco.$${pair%%:*}.spef \
-	        openroad -threads $(THREADS) -exit -no_init scripts/extract_parasitics.tcl > $(FLOW_DIR)/parasitics/$${pair%%:*}.log 2>&1 \
-	        || { tail -20 $(FLOW_DIR)/parasitics/$${pair%%:*}.log; exit 1; }; \
-	    done; \
-	  fi; \
-	  echo "functional eco: round $$round"; \
-	  FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) STAGE_HOOKS=$(STAGE_HOOKS) ECO_START=$(ECO_START) ECO_ROUND=$$round \
-	    ECO_SPEF_DIR=$(FLOW_DIR)/parasitics ECO_VIOLATIONS=$(FLOW_DIR)/9_eco_antenna_$$((round - 1)).txt \
-	    $(PNR_TOOL) -threads $(THREADS) -exit -no_init flow/functional_eco.tcl > $(FLOW_DIR)/functional_eco.$$round.log 2>&1 \
-	    || { tail -40 $(FLOW_DIR)/functional_eco.$$round.log; exit 1; }; \
-	  if grep -E '$(UNMATCHED_CONSTRAINT)' $(FLOW_DIR)/functional_eco.$$round.log; then exit 1; fi; \
-	  grep -E '^(eco:|worst slack|tns)' $(FLOW_DIR)/functional_eco.$$round.log; \
-	  ANTENNA_DEF=$(FLOW_DIR)/9_eco.def ANTENNA_OUT=$(FLOW_DIR)/9_eco_antenna_$$round $(ANTENNA_CHECK) \
-	    > $(FLOW_DIR)/9_eco_antenna_$$round.log 2>&1 || { tail -20 $(FLOW_DIR)/9_eco_antenna_$$round.log; exit 1; }; \
-	  grep '^antenna:' $(FLOW_DIR)/9_eco_antenna_$$round.log; \
-	  if [ $$round -gt 1 ] && [ $$(wc -l < $(FLOW_DIR)/9_eco_antenna_$$round.txt) -eq 0 ]; then break; fi; \
-	done
-endef
