@@ -18,6 +18,12 @@ BANK_HEIGHT = 416.54
 EDGE_MARGIN = 10.0
 SIDE_MARGIN = 10.0
 
+# Release 2.0 keeps release 1.1.1's outline and pins, so the core is held at its rows and sites and the area only
+# reports the utilisation that they give.
+CORE_ROWS = 455
+CORE_SITES = 10740
+UTILISATION_CEILING = 0.50
+
 
 def lef_sizes(paths):
     sizes = {}
@@ -82,9 +88,19 @@ def main():
     target_rows = round(height / ROW_HEIGHT)
     candidates = [n for n in range(target_rows - 3, target_rows + 4) if align_to_gcell(core_bottom + n * ROW_HEIGHT, 0.95, 0.65)]
     rows = min(candidates, key=lambda n: abs(n - target_rows)) if candidates else target_rows
+    sites = math.ceil(core_area / (rows * ROW_HEIGHT) / SITE_WIDTH)
+    print(f"floorplan: the synthesised area asks for {rows} rows of {sites} sites; the outline keeps "
+          f"{CORE_ROWS} rows of {CORE_SITES}")
+    rows, sites = CORE_ROWS, CORE_SITES
+    if not align_to_gcell(core_bottom + rows * ROW_HEIGHT, 0.95, 0.65):
+        sys.exit("floorplan: the held rows leave the north banks off the routing grid")
     print(f"floorplan: north banks' outer edge {residue(core_bottom + rows * ROW_HEIGHT):.2f} um above a routing cell boundary")
     core_height = rows * ROW_HEIGHT
-    sites = math.ceil(core_area / core_height / SITE_WIDTH)
+    start_utilisation = (cell_area + macro_area) / (core_height * sites * SITE_WIDTH)
+    print(f"floorplan: starting utilisation {100 * start_utilisation:.1f}%")
+    if start_utilisation > UTILISATION_CEILING:
+        sys.exit(f"floorplan: the cells and macros fill {100 * start_utilisation:.1f}% of the held core, "
+                 f"over {100 * UTILISATION_CEILING:.0f}%")
     core_width = sites * SITE_WIDTH
 
     core = [round(core_left, 3), core_bottom, round(core_left + core_width, 3), round(core_bottom + core_height, 3)]
