@@ -11,7 +11,6 @@ module dph_sequencer (
   input  logic       sequence_clear,
   input  logic [8:0] window_length_value,
   input  logic       presum_16_value,
-  input  logic       dc_exclude_value,
   input  logic       event_collect,
   output logic       request,
   output logic       busy,
@@ -22,7 +21,6 @@ module dph_sequencer (
   output logic       shot_last,
   output logic [3:0] column,
   output logic [8:0] window_length,
-  output logic       dc_exclude,
   output logic       events_pending,
   output logic [1:0] invalid_count,
   output logic [1:0] ignored_count
@@ -32,7 +30,6 @@ module dph_sequencer (
   logic       start_q;
   logic [8:0] length_q;
   logic       presum_16_q;
-  logic       dc_exclude_q;
   logic [3:0] shot_q;
   logic [3:0] column_q;
   logic       bin_valid_q;
@@ -80,11 +77,9 @@ module dph_sequencer (
     if (!rst_n) begin
       length_q <= 9'd256;
       presum_16_q <= 1'b1;
-      dc_exclude_q <= 1'b0;
     end else if (config_load) begin
       length_q <= window_length_value;
       presum_16_q <= presum_16_value;
-      dc_exclude_q <= dc_exclude_value;
     end
   end
 
@@ -170,7 +165,6 @@ module dph_sequencer (
   assign shot_last = window_last_q;
   assign column = window_column_q;
   assign window_length = length_q;
-  assign dc_exclude = dc_exclude_q;
   assign events_pending = (invalid_count_q != 2'd0) | (ignored_count_q != 2'd0);
   assign invalid_count = invalid_count_q;
   assign ignored_count = ignored_count_q;

@@ -6,6 +6,8 @@ module dph_window (
 
   input  logic               coeff_load,
   input  logic [255:0]       coeff_values,
+  input  logic               dc_exclude_value,
+  output logic               dc_exclude,
 
   input  logic               in_lead,
   input  logic               in_valid,
@@ -22,6 +24,7 @@ module dph_window (
 );
 
   logic [15:0]        coefficient [16];
+  logic               dc_exclude_q;
 
   logic               sample_valid;
   logic               sample_first;
@@ -46,18 +49,23 @@ module dph_window (
   logic signed [23:0] product_i;
   logic signed [23:0] product_q;
 
-  // load the coefficient copies
+  // Load the coefficient copies and the peak picker's DC exclusion, which sits here beside its loads rather than with
+  // the sequencer's copies at the west end.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n < 16; n++) begin
         coefficient[n] <= 16'hffff;
       end
+      dc_exclude_q <= 1'b0;
     end else if (coeff_load) begin
       for (int n = 0; n < 16; n++) begin
         coefficient[n] <= coeff_values[16*n +: 16];
       end
+      dc_exclude_q <= dc_exclude_value;
     end
   end
+
+  assign dc_exclude = dc_exclude_q;
 
   // capture the end of the read chain
   always_ff @(posedge clk or negedge rst_n) begin
