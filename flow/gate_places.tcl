@@ -67,3 +67,19 @@ foreach site $gate_sites {
   place_near [$block findInst [get_full_name $enable]] [expr {$x - 12 * $site_width}] $y
   puts "gates: $name placed near [expr {$x / $dbu}] [expr {$y / $dbu}]"
 }
+
+# Hold the presum macro's read registers over its read-data pins, in the first two rows past the keep-out, so that the
+# read path keeps its full cycle for wire. Left to the placer, they sat among the adders and the path needed a chain of
+# repair buffers.
+set presum_macro [$block findInst [get_full_name [get_cells u_presum.*u_macro]]]
+set keep_out_top [expr {[[$presum_macro getBBox] yMax] + round($macro_halo * $dbu)}]
+for {set bit 0} {$bit < 32} {incr bit} {
+  set register [get_cells "u_presum.stored_q\\\[$bit\\\]*"]
+  set pin [$presum_macro findITerm "dout1\[$bit\]"]
+  if {[llength $register] != 1 || $pin eq "NULL"} { error "gates: no single read register or pin for presum bit $bit" }
+  set inst [$block findInst [get_full_name $register]]
+  set x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax] - [[$inst getMaster] getWidth]) / 2}]
+  set y [expr {$keep_out_top + ($bit % 2 + 1) * $row_height}]
+  place_near $inst $x $y
+}
+puts "gates: 32 presum read registers placed over the read-data pins"
