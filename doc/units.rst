@@ -41,11 +41,19 @@ Doppler pipeline
    * - ``coeff_load``
      - in
      - 1
-     - load the 16 coefficient copies at this edge
+     - load the 16 coefficient copies and the ``DC_EXCLUDE`` copy at this edge
    * - ``coeff_values``
      - in
      - 256
      - coefficient ``n`` in bits ``16n+15:16n``, static ``pclk`` registers
+   * - ``dc_exclude_value``
+     - in
+     - 1
+     - ``PEAK_CONTROL.DC_EXCLUDE``, static ``pclk`` register
+   * - ``dc_exclude``
+     - out
+     - 1
+     - ``clk_core`` copy of ``DC_EXCLUDE`` for the peak picker, which sits beside it in the Doppler region
    * - ``in_lead``, ``in_valid``, ``in_first``
      - in
      - 1 each
@@ -133,6 +141,10 @@ and the samples of a bin are always valid in 16 consecutive cycles.
      - in
      - 1
      - peak region clock, core reset
+   * - ``dc_exclude``
+     - in
+     - 1
+     - take ``P[0]`` as zero and search ``k`` from 1 to 15
    * - ``fft_lead``, ``fft_valid``, ``power_busy``
      - in
      - 1 each

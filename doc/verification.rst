@@ -429,31 +429,30 @@ What was run
 fail there as in the four-state simulator. The gate-level runs and the rest of the sign-off were not run for this
 change of the bench, and the internal checks cannot run on a netlist, whose hierarchy is flattened.
 
-Release 1.1
------------
+DC exclusion
+------------
 
-The DC exclusion of release 1.1 is tested by the patched bench of ``eco/tb.patch``, which ``make eco-source`` applies
-to a copy of the sources under ``build/eco/source``. The patched model writes every released case file again bit for
-bit, which ``make eco-source`` checks, and writes the new cases beside them.
+The DC exclusion of ``PEAK_CONTROL`` (release 1.1) is tested by nine more cases, which the model writes into
+``tests/cases/`` beside those of release 1.0, whose files it writes again bit for bit.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Case
      - What it adds
    * - ``dc_exclude``
      - frames with a dominant zero-Doppler bin, first with ``DC_EXCLUDE`` clear (``k`` is 0 in every bin) and then
        set (``k`` is the largest of 1 to 15, and ``P[0]`` is reported as zero where it is a neighbour of 1 or 15)
    * - ``short_dc``, ``stall_dc``, ``drop_dc``, ``config_dc``, ``flags_dc``, ``reset_core_dc``, ``reset_fab_dc``,
        ``reset_apb_dc``
-     - the release 1.0 run of the same name with ``DC_EXCLUDE`` drawn at random in each phase of its configuration,
+     - the release 1.0 case of the same name with ``DC_EXCLUDE`` drawn at random in each phase of its configuration,
        a refused ``PEAK_CONTROL`` write while each phase runs, and the register's reset value after each reset
 
-The sign-off allows twelve runs in the design file, so the new cases share runs with those of release 1.0. The patched
-bench takes a second run name in ``+then=``. Once the first part has ended, the bench returns its scoreboard, drivers
-and stream checks to the state of a fresh run and reseeds its random numbers from ``+seed``, loads the second case
-and runs it from its own power-on reset. Each part prints its own count of beats and frames. ``eco/design.json``
-lists these twelve runs:
+The sign-off allows twelve runs in the design file, so the new cases share runs with those of release 1.0. The
+testbench takes a second case in ``+then=``. Once the first part has ended, it returns its scoreboard, drivers and
+stream checks to the state of a fresh run, reseeds its random numbers from ``+seed``, loads the second case and runs
+it from its own power-on reset. Each part prints its own count of beats and frames. ``design.json`` lists these
+twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -461,32 +460,30 @@ lists these twelve runs:
    * - Run
      - Second part
    * - ``workload`` and both ``reset_min`` runs
-     - none, as in release 1.0
+     - none
    * - ``short``, ``stall``, ``drop``, ``config``, ``flags``, ``reset_core``, ``reset_fab``, ``reset_apb``
      - the ``_dc`` case of the same name
    * - ``overrun``
      - ``dc_exclude``
 
-The twelve runs of release 1.0 keep their case files, checks and seeds, and each second part compares exactly the
-beats of the same case run alone. One check in ``config`` had to change: it wrote and read 0x030 as an empty address,
-which is now ``PEAK_CONTROL``, so it probes 0x038 instead. The sign-off's bench and gate-level checks now run every
-case of release 1.1 on the patched RTL and on both netlists, also under its release bars, which leave out any extra
-bench. The sign-off timed the twelve runs at 23.6 s together in run R22, against its limit of 40 s.
+The release 1.0 cases keep their files, checks and seeds, and each second part compares exactly the beats of the same
+case run alone. One check in ``config`` writes and reads 0x038 as an empty address, since 0x030 is ``PEAK_CONTROL``.
+The sign-off timed the twelve runs at 23.6 s in run R22 (release 1.1.1), against its limit of 40 s, and
+``design.json`` states 24 s.
 
-The sign-off's function checks of the ECO configuration (``make eco-signoff-function``, also in CI) pass on the
-patched RTL with coverage of 100% of lines and 99.4% of branches (352 of 354, the two register-file arms above) and
-the same mutant figures as release 1.0, 27 of 30 and 17 of 20, with the same six survivors. Without the new cases, as
-in a trial run of release 1.1 with the sign-off's release bars, which leave out an extra bench, the zeroing of
-``P[0]`` in ``rtl/dph_peak.sv`` was not reached and branch coverage fell to 99.2%. One drawn mutant lies in the
-changed ``take`` rule (``best_from_held`` stuck at 0), and it is caught. None lies in the zeroing or in the register,
-so the ECO configuration has a ``[[fault]]`` there, ``tests/cases/peak_dc_unzeroed.patch``, which takes the zeroing
-out of the RTL patch. The sign-off's fault check requires its bench check to fail on it, and in run R22 it failed in
-the ``short_dc`` part of the ``short`` run, where a beat matched no expected frame. The patched model's tests check
-that three faulty pickers are caught by the rule's cases (one that keeps ``P[0]`` in the noise sum, one that searches
-from 0, one that keeps ``P[0]`` as a neighbour).
+Release 1.1.1 held these changes as patches on the release 1.0 sources, with a sign-off configuration of its own for
+its ECO'd layout. Its coverage was 100% of lines and 99.4% of branches (352 of 354, the two register-file arms above)
+and its mutants 27 of 30 and 17 of 20, with the same six survivors as release 1.0 (run R22). The one drawn mutant in
+the changed ``take`` rule (``best_from_held`` stuck at 0) is caught. None lies in the zeroing of ``P[0]``, so
+``signoff/dph_top.toml`` has a ``[[fault]]`` there, ``tests/cases/peak_dc_unzeroed.patch``, which takes the zeroing
+out of ``rtl/dph_peak.sv``. The sign-off's fault check requires its bench check to fail on it; in run R22 it failed in
+the ``short_dc`` part of the ``short`` run, where a beat matched no expected frame. The model's tests check that three
+faulty pickers are caught by the rule's cases (one that keeps ``P[0]`` in the noise sum, one that searches from 0, one
+that keeps ``P[0]`` as a neighbour).
 
 Two of the drawn cases, ``stall_dc`` and ``reset_fab_dc``, never set ``DC_EXCLUDE``. The generator draws the bit once
-for each set of coefficients and drew it clear there, so those two parts add nothing on the new logic.
+for each set of coefficients and drew it clear there, so those two parts add nothing on the new logic. The locked
+bench and cases of release 2.0 keep them as they are.
 
 Limits
 ------
