@@ -104,6 +104,26 @@ views-check:
 views-test:
 	python3 tests/test_views.py --views $(VIEW_DIR) --pnr "$(PNR_TOOL)" --threads $(THREADS) --out $(VIEW_DIR)/work/bad
 
+# Footprint of release 1.1.1, which every later layout must keep
+FOOTPRINT_REFERENCE := tests/cases/footprint_release_1_1_1.txt
+FOOTPRINT_SOURCE ?= release 1.1.1, commit 3669b29, run R23
+
+.PHONY: footprint-check footprint-reference footprint-test
+
+# Compare the LEF of the views with the footprint of release 1.1.1
+footprint-check:
+	python3 scripts/check_footprint.py --reference $(FOOTPRINT_REFERENCE) --lef $(VIEW_DIR)/dph_top.lef
+
+# Generate the committed footprint reference from RELEASE_LEF, the LEF of the views of release 1.1.1
+footprint-reference:
+	@test -n "$(RELEASE_LEF)" || { echo "footprint-reference: give RELEASE_LEF, the LEF of release 1.1.1's views"; exit 1; }
+	python3 scripts/check_footprint.py --write-reference $(RELEASE_LEF) --source "$(FOOTPRINT_SOURCE)" \
+	  --out $(FOOTPRINT_REFERENCE)
+
+# See the footprint check fail on a moved pin, a pin on another layer, a missing pin and a changed size
+footprint-test:
+	python3 tests/test_footprint.py --lef $(VIEW_DIR)/dph_top.lef --out build/footprint
+
 # Write the pin table of the integration notes from the LEF and the SDC of the views of run VIEW_RUN
 pin-table:
 	python3 scripts/pin_table.py --lef $(VIEW_DIR)/dph_top.lef --func-sdc $(VIEW_DIR)/func.sdc \
