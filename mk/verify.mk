@@ -136,7 +136,8 @@ SIGNOFF_FLAGS ?=
 # A release is judged with the sign-off's release bars, under which an open item fails. SIGNOFF_BARS= leaves them out
 # for a working run.
 SIGNOFF_BARS ?= --release
-OWN_CHECKS ?= checks-test bench-probes bench-checks-test check-floorplan scan-sim xcheck clock-report idle-power views views-test
+OWN_CHECKS ?= checks-test bench-probes bench-checks-test check-floorplan scan-sim xcheck clock-report idle-power views views-test \
+  footprint-check footprint-test
 
 signoff: gds
 	@passed=0; failed=0; mkdir -p build/signoff; \
