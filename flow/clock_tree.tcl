@@ -23,6 +23,7 @@ set feed_cell sky130_fd_sc_hd__clkbuf_8
 # extraction.
 set free_buffer sky130_fd_sc_hd__clkbuf_8
 set free_feed_cell sky130_fd_sc_hd__clkbuf_4
+set side_buffer sky130_fd_sc_hd__clkbuf_8
 
 # shape of the clk_core tree
 set trunk_stages 4
@@ -322,16 +323,43 @@ foreach branch $branches x $branch_xs {
   puts [format "clock: branch %d at x %.0f taps stage %d, %d leaves" $index $x $stage [llength $branch]]
 }
 
-# Drive the presum clones and the free-running feeds from the free root through a buffer and leaves of their own,
-# where their padding will go. They lie in a strip of about 500 x 120 um above the presum macro, which one buffer
-# reaches: a level of branches there drew 0.1 mW more at idle.
-set presum_leaves [cluster [pin_items [concat $presum_pins [lmap feed $free_feeds { $feed findITerm A }]]] $leaf_limit $leaf_span]
+# Drive the presum clones from the free root through a gate of their own beside it, then a buffer and leaves where
+# their padding will go, in the strip of about 500 x 120 um above the presum macro. The gate shares the clones'
+# enable and test enable, so it passes exactly their edges, and while no shot comes it stops the padding, buffer,
+# leaves and clone clock pins behind it, which toggled at every edge in release 1.1.1. Its delay comes out of the
+# padding, so the presum insertion stays where it was.
+set presum_leaves [cluster [pin_items $presum_pins] $leaf_limit $leaf_span]
 lassign [group_centre [lmap leaf $presum_leaves { concat [group_centre $leaf] 1 }]] x y
-set presum_root [new_cell $branch_buffer clock_presum_root $x $y $free_net {}]
+set presum_gate [$block findInst u_gate_presum.u_cell]
+set presum_root_gate [odb::dbInst_create $block [$presum_gate getMaster] u_gate_presum.u_cell_root]
+foreach pin {GATE SCE} { [$presum_root_gate findITerm $pin] connect [[$presum_gate findITerm $pin] getNet] }
+[$presum_root_gate findITerm CLK] connect $free_net
+set presum_gated_net [odb::dbNet_create $block u_gate_presum.gclk_root]
+$presum_gated_net setSigType CLOCK
+[$presum_root_gate findITerm GCLK] connect $presum_gated_net
+place_cell $presum_root_gate [expr {$root_x + 20}] $root_y
+lappend clock_cells $presum_root_gate
+
+# Drive the wire from the root to the strip from a buffer beside the gate, as the free root drove it before, since the
+# gate's own output estimated 0.2 ns slow on that wire against the tree stage's reading.
+set presum_feed [new_cell $free_buffer clock_presum_feed [expr {$root_x + 30}] $root_y $presum_gated_net {}]
+set presum_root [new_cell $branch_buffer clock_presum_root $x $y [output_net $presum_feed] {}]
 set index 0
 foreach leaf $presum_leaves {
   lassign [group_centre $leaf] leaf_x leaf_y
   lappend leaf_drivers [new_cell $free_feed_cell clock_presum_leaf_[incr index] $leaf_x $leaf_y [output_net $presum_root] \
+    [lmap item $leaf { lindex $item 3 }]]
+  dict set leaf_stage [lindex $leaf_drivers end] 0
+}
+
+# Drive the free-running feeds from the free root through a buffer and leaves of their own among them.
+set free_leaves [cluster [pin_items [lmap feed $free_feeds { $feed findITerm A }]] $leaf_limit $leaf_span]
+lassign [group_centre [lmap leaf $free_leaves { concat [group_centre $leaf] 1 }]] x y
+set free_branch [new_cell $free_buffer clock_free_branch $x $y $free_net {}]
+set index 0
+foreach leaf $free_leaves {
+  lassign [group_centre $leaf] leaf_x leaf_y
+  lappend leaf_drivers [new_cell $free_feed_cell clock_free_leaf_[incr index] $leaf_x $leaf_y [output_net $free_branch] \
     [lmap item $leaf { lindex $item 3 }]]
   dict set leaf_stage [lindex $leaf_drivers end] 0
 }
@@ -416,7 +444,7 @@ proc stage_target {target stage} {
 
 # Balance the branches: pad each branch driver and the presum buffer up to the latest branch driver's input.
 estimate_parasitics -placement
-set branch_pins [lmap driver [concat $branch_drivers [list $presum_root]] { $driver findITerm A }]
+set branch_pins [lmap driver [concat $branch_drivers [list $presum_root $free_branch]] { $driver findITerm A }]
 set branch_arrivals [lmap iterm $branch_pins { arrival $iterm }]
 set target [tcl::mathfunc::max {*}$branch_arrivals]
 puts [format "clock: branch inputs %.3f to %.3f ns before padding" [tcl::mathfunc::min {*}$branch_arrivals] $target]
@@ -424,8 +452,9 @@ foreach driver $branch_drivers {
   pad_pin [$driver findITerm A] [stage_target $target [dict get $branch_stage $driver]] [$driver getName]
 }
 
-# Pad the presum buffer, which stands for a branch, so that one chain of delay cells toggles on the free-running side.
+# Pad the presum buffer behind its gate and the free-running buffer, which each stand for a branch.
 pad_pin [$presum_root findITerm A] [stage_target $target 0] clock_presum_root
+pad_pin [$free_branch findITerm A] [stage_target $target 0] clock_free_branch
 estimate_parasitics -placement
 set branch_arrivals [lmap iterm $branch_pins { arrival $iterm }]
 puts [format "clock: branch inputs %.3f to %.3f ns after padding" [tcl::mathfunc::min {*}$branch_arrivals] [tcl::mathfunc::max {*}$branch_arrivals]]
@@ -509,19 +538,21 @@ foreach clock {pclk clk_fab} {
   set feed [clock_cell $feed_cell clock_${clock}_feed $x $y $direct]
   dict set other_groups $clock [concat [list [output_net $feed]] $gated]
   set pin_box [[$block findBTerm $clock] getBBox]
-  set root [clock_cell $branch_buffer clock_${clock}_root [expr {[$pin_box xMin] / $dbu - 10}] [expr {[$pin_box yMin] / $dbu}] \
+  set root [clock_cell $side_buffer clock_${clock}_root [expr {[$pin_box xMin] / $dbu - 10}] [expr {[$pin_box yMin] / $dbu}] \
     [net_loads $net]]
   dict set other_roots $clock [output_net $root]
 }
 
 # Build the pclk and clk_fab trees with the tree builder. Each net behind a gate gets a tree only if it is listed,
-# and the tree builder leaves the balance between them to the padding below.
+# and the tree builder leaves the balance between them to the padding below. Their clocks are slower and their
+# insertion limits wider than clk_core's, so the trees keep to clkbuf_4 and clkbuf_8: the clkbuf_16 leaves of release
+# 1.1.1 drew twice the internal power at each edge.
 set tree_nets {}
 foreach clock {pclk clk_fab} {
   lappend tree_nets [[dict get $other_roots $clock] getName] {*}[lmap net [dict get $other_groups $clock] { $net getName }]
 }
 clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none -max_skew 0.1 -no_tree_balance -no_timing \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 
 # Return the earliest and latest arrival at the register and macro clock pins behind a net.
 proc leaf_arrivals {net} {
@@ -569,7 +600,7 @@ proc balance_leaves {nets {short_nets {}}} {
     if {$target - $middle > 0.7 * [lindex $::delay_steps end]} {
       set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
       lassign [inst_centre [$driver getInst]] x y
-      clock_cell $::branch_buffer clock_leaf_pad[incr ::pad_count] $x $y [net_loads $net]
+      clock_cell $::side_buffer clock_leaf_pad[incr ::pad_count] $x $y [net_loads $net]
       estimate_parasitics -placement
       lassign [leaf_arrivals $net] low high
       set middle [expr {($low + $high) / 2}]

@@ -53,7 +53,7 @@ if {$round == 1} {
   set presum {}
   set trunk_fed {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_4" || ![regexp {^u_gate_(\w+)\.u_cell} [$inst getName] -> region]} continue
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_4" || ![regexp {^u_gate_(\w+)\.u_cell(_\d+)?$} [$inst getName] -> region]} continue
     if {$region eq "presum"} { lappend presum [$inst findITerm CLK] } elseif {$region ni {trunk fab}} { lappend trunk_fed [$inst findITerm CLK] }
   }
   proc middle {pins} {

@@ -182,11 +182,12 @@ line ""
 judge clk_core_insertion $core_last $core_insertion_limit
 judge clk_core_skew [expr {$core_last - $core_first}] $core_skew_limit
 
-# Arrivals at the regional gates, which the trunk gate feeds, and at the presum gate
+# Arrivals at the regional gates, which the trunk gate feeds, and at the presum gate's clones. The trunk gate and the
+# presum gate's root copy stand ahead of them at the root and count in the insertion only.
 set gate_pins {}
 foreach gate $gates {
   lassign $gate pin
-  if {[string match u_gate_trunk.* $pin]} continue
+  if {[string match u_gate_trunk.* $pin] || [string match *.u_cell_root/* $pin]} continue
   lappend gate_pins $pin
 }
 if {[llength $gate_pins] < 2} { error "clock report: [llength $gate_pins] regional gates found on clk_core" }
@@ -246,7 +247,7 @@ while {[$block findInst clock_trunk_$stage] ne "NULL"} {
   set previous $time
   incr stage
 }
-set levels {branch {^clock_(branch_\d+|presum_root)$} leaf {^clock_(leaf_\d+_\d+|presum_leaf_\d+)$}}
+set levels {branch {^clock_(branch_\d+|presum_root|free_branch)$} leaf {^clock_(leaf_\d+_\d+|presum_leaf_\d+|free_leaf_\d+)$}}
 line [format "%-30s %10s %10s %10s %10s %6s" level "in first" "in last" "out first" "out last" cells]
 foreach {level pattern} $levels {
   set inputs {}
