@@ -57,6 +57,8 @@ module dph_regs (
   logic        request_window_length;
   logic        request_irq_mask;
   logic [15:0] request_coeff;
+  logic        request_events;
+  logic        clk_events;
   logic        clk_window_length;
   logic        clk_irq_mask;
 
@@ -413,7 +415,19 @@ module dph_regs (
     end
   end
 
-  always_ff @(posedge pclk or negedge rst_n) begin
+  // Gate the flags and counters, which change only on an event's sum or a write to them. The request comes one edge
+  // ahead: the event is taken the edge before its sum is added, and a write is judged in its setup cycle.
+  assign request_events = event_take | abandon_take | (write_setup & (hit_flags | (|hit_counter)));
+
+  dph_clock_gate u_gate_events (
+    .clk       (pclk),
+    .rst_n     (rst_n),
+    .request   (request_events),
+    .test_mode (test_mode),
+    .gated_clk (clk_events)
+  );
+
+  always_ff @(posedge clk_events or negedge rst_n) begin
     if (!rst_n) begin
       flags_q <= 6'd0;
       for (int k = 0; k < 6; k++) begin
@@ -438,5 +452,8 @@ module dph_regs (
 
   assert property (@(posedge pclk) disable iff (in_reset) $past(request_window_length) |-> write_access & hit_window_length)
     else $error("WINDOW_LENGTH gate opened without its write");
+
+  assert property (@(posedge pclk) disable iff (in_reset) (event_add_q | abandon_add_q | write_flags | (|write_counter)) |-> $past(request_events))
+    else $error("flags or counters changed with their gate closed");
 
 endmodule
