@@ -23,12 +23,16 @@ set feed_cell sky130_fd_sc_hd__clkbuf_8
 # extraction.
 set free_buffer sky130_fd_sc_hd__clkbuf_8
 set free_feed_cell sky130_fd_sc_hd__clkbuf_4
-set side_buffer sky130_fd_sc_hd__clkbuf_8
 
 # shape of the clk_core tree
 set trunk_stages 4
 set clone_limit 8
 set clone_span 60.0
+
+# The free-running registers lie scattered over the west end, a third of them alone or in pairs within the clones'
+# span (20 feeds for 68 registers in release 1.1.1), and every feed toggles while idle. Their feeds gather them over
+# twice that span.
+set free_feed_span 120.0
 set leaf_limit 6
 set leaf_span 150.0
 set branch_limit 5
@@ -254,7 +258,7 @@ set free_net [output_net $free_root]
 # the clones hang behind the gates.
 set free_feeds {}
 set index 0
-foreach group [cluster [pin_items $free_pins] $clone_limit $clone_span] {
+foreach group [cluster [pin_items $free_pins] $clone_limit $free_feed_span] {
   lassign [group_centre $group] x y
   lappend free_feeds [new_cell $free_feed_cell clock_free_feed_[incr index] $x $y $free_net [lmap item $group { lindex $item 3 }]]
 }
@@ -323,27 +327,26 @@ foreach branch $branches x $branch_xs {
   puts [format "clock: branch %d at x %.0f taps stage %d, %d leaves" $index $x $stage [llength $branch]]
 }
 
-# Drive the presum clones from the free root through a gate of their own beside it, then a buffer and leaves where
-# their padding will go, in the strip of about 500 x 120 um above the presum macro. The gate shares the clones'
-# enable and test enable, so it passes exactly their edges, and while no shot comes it stops the padding, buffer,
-# leaves and clone clock pins behind it, which toggled at every edge in release 1.1.1. Its delay comes out of the
-# padding, so the presum insertion stays where it was.
+# Drive the presum clones and the free-running feeds from the free root through one buffer in the strip of about
+# 500 x 120 um above the presum macro, where their shared padding will go. Behind it, a copy of the presum gate drives
+# the presum buffer and leaves, and a free branch drives the feeds. The copy shares the clones' enable and test
+# enable, so it passes exactly their edges, and while no shot comes it stops the presum buffer, leaves and clone clock
+# pins, which toggled at every edge in release 1.1.1. Its delay comes out of the shared padding, and both sides part
+# only in the strip, so the hold window between them stays about as narrow as before.
 set presum_leaves [cluster [pin_items $presum_pins] $leaf_limit $leaf_span]
 lassign [group_centre [lmap leaf $presum_leaves { concat [group_centre $leaf] 1 }]] x y
+set free_split [new_cell $free_buffer clock_free_split $x $y $free_net {}]
+set split_net [output_net $free_split]
 set presum_gate [$block findInst u_gate_presum.u_cell]
 set presum_root_gate [odb::dbInst_create $block [$presum_gate getMaster] u_gate_presum.u_cell_root]
 foreach pin {GATE SCE} { [$presum_root_gate findITerm $pin] connect [[$presum_gate findITerm $pin] getNet] }
-[$presum_root_gate findITerm CLK] connect $free_net
+[$presum_root_gate findITerm CLK] connect $split_net
 set presum_gated_net [odb::dbNet_create $block u_gate_presum.gclk_root]
 $presum_gated_net setSigType CLOCK
 [$presum_root_gate findITerm GCLK] connect $presum_gated_net
-place_cell $presum_root_gate [expr {$root_x + 20}] $root_y
+place_cell $presum_root_gate [expr {$x + 10}] $y
 lappend clock_cells $presum_root_gate
-
-# Drive the wire from the root to the strip from a buffer beside the gate, as the free root drove it before, since the
-# gate's own output estimated 0.2 ns slow on that wire against the tree stage's reading.
-set presum_feed [new_cell $free_buffer clock_presum_feed [expr {$root_x + 30}] $root_y $presum_gated_net {}]
-set presum_root [new_cell $branch_buffer clock_presum_root $x $y [output_net $presum_feed] {}]
+set presum_root [new_cell $branch_buffer clock_presum_root [expr {$x + 20}] $y $presum_gated_net {}]
 set index 0
 foreach leaf $presum_leaves {
   lassign [group_centre $leaf] leaf_x leaf_y
@@ -352,17 +355,12 @@ foreach leaf $presum_leaves {
   dict set leaf_stage [lindex $leaf_drivers end] 0
 }
 
-# Drive the free-running feeds from the free root through a buffer and leaves of their own among them.
-set free_leaves [cluster [pin_items [lmap feed $free_feeds { $feed findITerm A }]] $leaf_limit $leaf_span]
-lassign [group_centre [lmap leaf $free_leaves { concat [group_centre $leaf] 1 }]] x y
-set free_branch [new_cell $free_buffer clock_free_branch $x $y $free_net {}]
-set index 0
-foreach leaf $free_leaves {
-  lassign [group_centre $leaf] leaf_x leaf_y
-  lappend leaf_drivers [new_cell $free_feed_cell clock_free_leaf_[incr index] $leaf_x $leaf_y [output_net $free_branch] \
-    [lmap item $leaf { lindex $item 3 }]]
-  dict set leaf_stage [lindex $leaf_drivers end] 0
-}
+# Drive the feeds straight from the free branch, which stands for a leaf driver, with no level of leaves between.
+set feed_pins [lmap feed $free_feeds { $feed findITerm A }]
+lassign [group_centre [pin_items $feed_pins]] x y
+set free_branch [new_cell $branch_buffer clock_free_branch $x $y $split_net $feed_pins]
+lappend leaf_drivers $free_branch
+dict set leaf_stage $free_branch 0
 
 # legalise the new cells
 global_connect
@@ -444,7 +442,7 @@ proc stage_target {target stage} {
 
 # Balance the branches: pad each branch driver and the presum buffer up to the latest branch driver's input.
 estimate_parasitics -placement
-set branch_pins [lmap driver [concat $branch_drivers [list $presum_root $free_branch]] { $driver findITerm A }]
+set branch_pins [lmap driver [concat $branch_drivers [list $presum_root]] { $driver findITerm A }]
 set branch_arrivals [lmap iterm $branch_pins { arrival $iterm }]
 set target [tcl::mathfunc::max {*}$branch_arrivals]
 puts [format "clock: branch inputs %.3f to %.3f ns before padding" [tcl::mathfunc::min {*}$branch_arrivals] $target]
@@ -452,9 +450,10 @@ foreach driver $branch_drivers {
   pad_pin [$driver findITerm A] [stage_target $target [dict get $branch_stage $driver]] [$driver getName]
 }
 
-# Pad the presum buffer behind its gate and the free-running buffer, which each stand for a branch.
+# Pad the shared chain ahead of the split until the presum buffer, which stands for a branch, meets the target, then
+# take up any rest behind the gate. The free branch is padded with the leaves below.
+pad_pin [$free_split findITerm A] [stage_target $target 0] clock_free_split [list arrival [$presum_root findITerm A]]
 pad_pin [$presum_root findITerm A] [stage_target $target 0] clock_presum_root
-pad_pin [$free_branch findITerm A] [stage_target $target 0] clock_free_branch
 estimate_parasitics -placement
 set branch_arrivals [lmap iterm $branch_pins { arrival $iterm }]
 puts [format "clock: branch inputs %.3f to %.3f ns after padding" [tcl::mathfunc::min {*}$branch_arrivals] [tcl::mathfunc::max {*}$branch_arrivals]]
@@ -536,23 +535,30 @@ foreach clock {pclk clk_fab} {
   }
   lassign [inst_centre [[lindex $direct 0] getInst]] x y
   set feed [clock_cell $feed_cell clock_${clock}_feed $x $y $direct]
+
+  # Hang these registers in groups behind small feeds, as clk_core's free-running registers hang, so that the tree
+  # builder reaches each group through one input rather than every register from a clkbuf_16 leaf. In release 1.1.1
+  # those leaves drew 0.11 mW at idle for clk_fab's 26 ungated registers.
+  set index 0
+  foreach group [cluster [pin_items $direct] $clone_limit $clone_span] {
+    lassign [group_centre $group] x y
+    new_cell $free_feed_cell clock_${clock}_feed_[incr index] $x $y [output_net $feed] [lmap item $group { lindex $item 3 }]
+  }
   dict set other_groups $clock [concat [list [output_net $feed]] $gated]
   set pin_box [[$block findBTerm $clock] getBBox]
-  set root [clock_cell $side_buffer clock_${clock}_root [expr {[$pin_box xMin] / $dbu - 10}] [expr {[$pin_box yMin] / $dbu}] \
+  set root [clock_cell $branch_buffer clock_${clock}_root [expr {[$pin_box xMin] / $dbu - 10}] [expr {[$pin_box yMin] / $dbu}] \
     [net_loads $net]]
   dict set other_roots $clock [output_net $root]
 }
 
 # Build the pclk and clk_fab trees with the tree builder. Each net behind a gate gets a tree only if it is listed,
-# and the tree builder leaves the balance between them to the padding below. Their clocks are slower and their
-# insertion limits wider than clk_core's, so the trees keep to clkbuf_4 and clkbuf_8: the clkbuf_16 leaves of release
-# 1.1.1 drew twice the internal power at each edge.
+# and the tree builder leaves the balance between them to the padding below.
 set tree_nets {}
 foreach clock {pclk clk_fab} {
   lappend tree_nets [[dict get $other_roots $clock] getName] {*}[lmap net [dict get $other_groups $clock] { $net getName }]
 }
 clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none -max_skew 0.1 -no_tree_balance -no_timing \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # Return the earliest and latest arrival at the register and macro clock pins behind a net.
 proc leaf_arrivals {net} {
@@ -600,7 +606,7 @@ proc balance_leaves {nets {short_nets {}}} {
     if {$target - $middle > 0.7 * [lindex $::delay_steps end]} {
       set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
       lassign [inst_centre [$driver getInst]] x y
-      clock_cell $::side_buffer clock_leaf_pad[incr ::pad_count] $x $y [net_loads $net]
+      clock_cell $::branch_buffer clock_leaf_pad[incr ::pad_count] $x $y [net_loads $net]
       estimate_parasitics -placement
       lassign [leaf_arrivals $net] low high
       set middle [expr {($low + $high) / 2}]

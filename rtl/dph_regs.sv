@@ -57,8 +57,9 @@ module dph_regs (
   logic        request_window_length;
   logic        request_irq_mask;
   logic [15:0] request_coeff;
-  logic        request_events;
-  logic        clk_events;
+  logic        request_flags;
+  logic        clk_flags;
+  logic [5:0]  request_counter;
   logic        clk_window_length;
   logic        clk_irq_mask;
 
@@ -415,27 +416,43 @@ module dph_regs (
     end
   end
 
-  // Gate the flags and counters, which change only on an event's sum or a write to them. The request comes one edge
-  // ahead: the event is taken the edge before its sum is added, and a write is judged in its setup cycle.
-  assign request_events = event_take | abandon_take | (write_setup & (hit_flags | (|hit_counter)));
+  // Gate the flags and each counter, which change only on an event's sum or a write to them. The request comes one
+  // edge ahead: the event is taken the edge before its sum is added, and a write is judged in its setup cycle.
+  assign request_flags = event_take | abandon_take | (write_setup & hit_flags);
 
-  dph_clock_gate u_gate_events (
+  dph_clock_gate u_gate_flags (
     .clk       (pclk),
     .rst_n     (rst_n),
-    .request   (request_events),
+    .request   (request_flags),
     .test_mode (test_mode),
-    .gated_clk (clk_events)
+    .gated_clk (clk_flags)
   );
 
-  always_ff @(posedge clk_events or negedge rst_n) begin
+  always_ff @(posedge clk_flags or negedge rst_n) begin
     if (!rst_n) begin
       flags_q <= 6'd0;
-      for (int k = 0; k < 6; k++) begin
-        counter_q[k] <= 16'd0;
-      end
     end else begin
       flags_q <= flags_next;
-      for (int k = 0; k < 6; k++) begin
+    end
+  end
+
+  for (genvar k = 0; k < 6; k++) begin : gen_counter
+    logic clk_counter;
+
+    assign request_counter[k] = event_take | (k == 4 ? abandon_take : 1'b0) | (write_setup & hit_counter[k]);
+
+    dph_clock_gate u_gate_counter (
+      .clk       (pclk),
+      .rst_n     (rst_n),
+      .request   (request_counter[k]),
+      .test_mode (test_mode),
+      .gated_clk (clk_counter)
+    );
+
+    always_ff @(posedge clk_counter or negedge rst_n) begin
+      if (!rst_n) begin
+        counter_q[k] <= 16'd0;
+      end else begin
         counter_q[k] <= counter_next[k];
       end
     end
@@ -453,7 +470,13 @@ module dph_regs (
   assert property (@(posedge pclk) disable iff (in_reset) $past(request_window_length) |-> write_access & hit_window_length)
     else $error("WINDOW_LENGTH gate opened without its write");
 
-  assert property (@(posedge pclk) disable iff (in_reset) (event_add_q | abandon_add_q | write_flags | (|write_counter)) |-> $past(request_events))
-    else $error("flags or counters changed with their gate closed");
+  assert property (@(posedge pclk) disable iff (in_reset) !u_gate_flags.enable_q && !test_mode |-> flags_next == flags_q)
+    else $error("FLAGS would change with its gate closed");
+
+  for (genvar k = 0; k < 6; k++) begin : gen_counter_check
+    assert property (@(posedge pclk) disable iff (in_reset)
+                     !gen_counter[k].u_gate_counter.enable_q && !test_mode |-> counter_next[k] == counter_q[k])
+      else $error("a counter would change with its gate closed");
+  end
 
 endmodule

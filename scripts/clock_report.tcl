@@ -68,7 +68,7 @@ puts "clock report: $stage"
 
 # Name the region that a clock gate instance feeds, or give the instance for a gate inside a unit.
 proc region_of_gate {name} {
-  if {![regexp {^u_gate_(\w+)\.u_cell(_\d+)?$} $name -> region]} { return [regsub {\.u_cell(_\d+)?$} $name ""] }
+  if {![regexp {^u_gate_(\w+)\.u_cell(_\d+|_root)?$} $name -> region]} { return [regsub {\.u_cell(_\d+)?$} $name ""] }
   if {$region eq "trunk"} { return "trunk-only" }
   return [string map {bank_ bank} $region]
 }
@@ -247,7 +247,7 @@ while {[$block findInst clock_trunk_$stage] ne "NULL"} {
   set previous $time
   incr stage
 }
-set levels {branch {^clock_(branch_\d+|presum_root|free_branch)$} leaf {^clock_(leaf_\d+_\d+|presum_leaf_\d+|free_leaf_\d+)$}}
+set levels {split {^clock_free_split$} branch {^clock_(branch_\d+|presum_root)$} leaf {^clock_(leaf_\d+_\d+|presum_leaf_\d+|free_branch)$}}
 line [format "%-30s %10s %10s %10s %10s %6s" level "in first" "in last" "out first" "out last" cells]
 foreach {level pattern} $levels {
   set inputs {}
@@ -260,6 +260,12 @@ foreach {level pattern} $levels {
   if {![llength $inputs]} continue
   line [format "%-30s %10.3f %10.3f %10.3f %10.3f %6d" $level [tcl::mathfunc::min {*}$inputs] [tcl::mathfunc::max {*}$inputs] \
     [tcl::mathfunc::min {*}$outputs] [tcl::mathfunc::max {*}$outputs] [llength $inputs]]
+}
+foreach inst [$block getInsts] {
+  if {![string match *.u_cell_root [$inst getName]]} continue
+  set input [arrival [$inst getName]/CLK max]
+  set output [arrival [$inst getName]/GCLK max]
+  line [format "%-30s %10.3f %10.3f %10.3f %10.3f %6d" "root gate [$inst getName]" $input $input $output $output 1]
 }
 
 # Trace the latest sink of all, and the latest behind the trunk gate.
