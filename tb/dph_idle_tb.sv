@@ -15,6 +15,10 @@ module dph_idle_tb;
   logic rst_fab_n = 1'b1;
   logic presetn = 1'b1;
 
+  logic [11:0] smp_i = '0;
+  logic [11:0] smp_q = '0;
+  logic smp_valid = 1'b0;
+
   logic [11:0] apb_paddr = '0;
   logic apb_psel = 1'b0;
   logic apb_penable = 1'b0;
@@ -36,9 +40,9 @@ module dph_idle_tb;
   dph_top dut (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
-    .smp_i         (12'h0),
-    .smp_q         (12'h0),
-    .smp_valid     (1'b0),
+    .smp_i         (smp_i),
+    .smp_q         (smp_q),
+    .smp_valid     (smp_valid),
     .smp_trigger   (1'b0),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
@@ -81,6 +85,29 @@ module dph_idle_tb;
   initial begin
     #5.3;
     forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  // Drive a random valid sample 1 ns after every clk_core edge once the resets are released, as the front end
+  // does between shots. With +idle_input=zero the sample inputs stay low.
+  initial begin
+    string input_mode;
+    if (!$value$plusargs("idle_input=%s", input_mode)) input_mode = "live";
+    if (input_mode != "live" && input_mode != "zero") begin
+      $display("IDLE FAIL unknown +idle_input=%s, not live or zero", input_mode);
+      $finish;
+    end
+    $display("idle inputs: %s", input_mode);
+    if (input_mode == "live") begin
+      wait (rst_core_n === 1'b0);
+      wait (rst_core_n === 1'b1);
+      forever begin
+        @(posedge clk_core);
+        #1.0;
+        smp_valid = 1'b1;
+        smp_i = 12'($urandom);
+        smp_q = 12'($urandom);
+      end
+    end
   end
 
   // One APB write
