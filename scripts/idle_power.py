@@ -11,9 +11,26 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from simulation import CELL_DEFINES, CELL_MODELS, finish, need_files, say, simulate  # noqa: E402
 
 IDLE_LIMIT_PCT = 15.0
+IDLE_TARGET_PCT = 13.5
+LIMIT_CORNER = "ss_100C_1v60"
 CORE_PERIOD_NS = 13.333
 IDLE_SETTLE_NS = 5000
 IDLE_END_NS = 105000
+CELL_LIBS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_fd_sc_hd/lib")
+EXTRACTION_RULES = {"ss": "max", "tt": "nom", "ff": "min"}
+ADDED_UP_PCT = 0.1
+CLASSES = [
+    ("trunk", "clk_core trunk and branches"),
+    ("gates", "clk_core trunk and regional gates"),
+    ("presum_gates", "clk_core presum gate clones"),
+    ("gated_leaves", "clk_core gated leaves"),
+    ("ungated", "clk_core ungated registers and clock"),
+    ("clk_fab", "clk_fab tree and registers"),
+    ("pclk", "pclk tree and registers"),
+    ("other", "other logic"),
+]
+SHOWN = ("power: ", "class ")
+REPEATED = ("class ", "power: clock ports ")
 
 
 def read_activity(path, scope):
@@ -54,46 +71,140 @@ def read_activity(path, scope):
     return nets, duration_ns
 
 
-def cell_power(options, activity, label):
-    """Annotate one activity on the layout and return its standard-cell power in mW."""
-    nets, duration_ns = read_activity(activity, options.scope[label])
+def activity_table(options, activity, label, scope):
+    """Write the nets of one activity file as a table for the timer and return its path."""
+    nets, duration_ns = read_activity(activity, scope)
     say(f"{label}: {len(nets)} nets over {duration_ns / 1000:.1f} us from {activity}")
     table = os.path.join(options.out, f"{label}.activity.tsv")
     with open(table, "w") as output:
         output.writelines(f"{name}\t{density:.6g}\t{duty:.4f}\n" for name, density, duty in nets)
-    report = os.path.join(options.out, f"{label}.power.rpt")
-    log = os.path.join(options.out, f"{label}.power.log")
+    return table
+
+
+def cell_power(options, table, label, corner):
+    """Annotate one activity table on the layout at one corner and return its standard-cell power and classes."""
+    stem = os.path.join(options.out, f"{label}.{corner}")
+    log = stem + ".power.log"
     environment = dict(os.environ, FLOW_DIR=options.flow_dir, POWER_DEF=options.layout, POWER_ACTIVITY=table,
-                       POWER_REPORT=report)
+                       POWER_REPORT=stem + ".power.rpt", POWER_CLASSES=stem + ".classes.tsv", POWER_CORNER=corner)
+    environment.pop("POWER_SPEF", None)
     if options.spef:
-        environment["POWER_SPEF"] = options.spef
+        environment["POWER_SPEF"] = options.spef[EXTRACTION_RULES[corner[:2]]]
     command = ["openroad", "-threads", str(options.threads), "-exit", "-no_init", "scripts/idle_power.tcl"]
-    say(f"{label}: power at the typical corner")
+    say(f"{label}: power at {corner}")
+    if os.path.exists(environment["POWER_CLASSES"]):
+        os.remove(environment["POWER_CLASSES"])
     try:
         with open(log, "w") as output:
             status = subprocess.run(command, env=environment, stdout=output, stderr=subprocess.STDOUT,
                                     timeout=options.timeout).returncode
     except subprocess.TimeoutExpired:
-        raise RuntimeError(f"{label}: power analysis ran over {options.timeout} s")
+        raise RuntimeError(f"{label} at {corner}: power analysis ran over {options.timeout} s")
     lines = open(log, errors="replace").read().splitlines()
     for line in lines:
-        if line.startswith("power: "):
-            say(f"{label}: {line[7:]}")
+        if line.startswith(SHOWN) and line not in options.shown:
+            say(f"{label} {corner}: {line[7:] if line.startswith('power: ') else line}")
+            if line.startswith(REPEATED):
+                options.shown.add(line)
     figure = [line.split()[2] for line in lines if line.startswith("figure standard_cell_mw ")]
-    if status != 0 or not figure:
+    if status != 0 or not figure or not os.path.isfile(environment["POWER_CLASSES"]):
         errors = [line for line in lines if line.startswith("Error")]
         if not errors:
             for line in lines[-8:]:
                 say("  | " + line)
-        raise RuntimeError(f"{label}: power analysis failed ({errors[0] if errors else 'no figure'}), see {log}")
-    return float(figure[0])
+        raise RuntimeError(f"{label} at {corner}: power analysis failed ({errors[0] if errors else 'no figure'}), "
+                           f"see {log}")
+    return float(figure[0]), read_classes(environment["POWER_CLASSES"])
+
+
+def read_classes(path):
+    """Return each class of a class table with its counts and its power in mW."""
+    lines = open(path).read().splitlines()
+    if not lines or lines[0].split("\t") != ["class", "cells", "registers", "internal_w", "switching_w", "leakage_w"]:
+        raise RuntimeError(f"{path} has no class header")
+    classes = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 6:
+            raise RuntimeError(f"{path}: unread line {line[:80]}")
+        name, cells, registers = fields[0], int(fields[1]), int(fields[2])
+        internal, switching, leakage = (float(value) * 1e3 for value in fields[3:])
+        classes[name] = {"cells": cells, "registers": registers, "internal": internal, "switching": switching,
+                         "dynamic": internal + switching, "leakage": leakage,
+                         "total": internal + switching + leakage}
+    missing = [name for name, _ in CLASSES if name not in classes]
+    if missing:
+        raise RuntimeError(f"{path} lacks the classes {', '.join(missing)}")
+    return classes
+
+
+def check_sum(classes, total_mw, label, corner):
+    """Return a failure unless the classes add up to the standard-cell total."""
+    added = sum(entry["total"] for entry in classes.values())
+    off_pct = 100.0 * abs(added - total_mw) / total_mw if total_mw > 0 else 100.0
+    say(f"{label} {corner}: classes add up to {added:.4f} mW against {total_mw:.4f} mW ({off_pct:.3f}% off)")
+    if off_pct > ADDED_UP_PCT:
+        return [f"{label} at {corner}: the classes add up to {added:.4f} mW, {off_pct:.2f}% off the standard-cell "
+                f"total of {total_mw:.4f} mW, more than {ADDED_UP_PCT}%"]
+    return []
+
+
+def show_classes(corner, idle_label, measured):
+    """Print dynamic power by class for idle and workload, and leakage on a line of its own."""
+    idle = measured[idle_label]
+    workload = measured["workload"]
+    say(f"standard-cell power by class at {corner}, in mW, dynamic by class and leakage apart")
+    say(f"  {'class':<38} {'cells':>6} {'registers':>9} {'idle':>9} {'workload':>9}")
+    for name, title in CLASSES:
+        say(f"  {title:<38} {idle[name]['cells']:>6} {idle[name]['registers']:>9} "
+            f"{idle[name]['dynamic']:>9.4f} {workload[name]['dynamic']:>9.4f}")
+    leakage = [sum(entry["leakage"] for entry in classes.values()) for classes in (idle, workload)]
+    cells = sum(entry["cells"] for entry in idle.values())
+    say(f"  {'leakage, every class':<38} {cells:>6} {'':>9} {leakage[0]:>9.4f} {leakage[1]:>9.4f}")
+    totals = [sum(entry["total"] for entry in classes.values()) for classes in (idle, workload)]
+    say(f"  {'standard cells':<38} {'':>6} {'':>9} {totals[0]:>9.4f} {totals[1]:>9.4f}")
+
+
+def write_classes(path, rows):
+    """Write every corner's and scenario's classes into one table."""
+    with open(path, "w") as output:
+        output.write("corner\tscenario\tclass\tcells\tregisters\tinternal_mw\tswitching_mw\tdynamic_mw\t"
+                     "leakage_mw\ttotal_mw\n")
+        for corner, label, classes in rows:
+            for name, _ in CLASSES:
+                entry = classes[name]
+                output.write(f"{corner}\t{label}\t{name}\t{entry['cells']}\t{entry['registers']}\t"
+                             f"{entry['internal']:.6f}\t{entry['switching']:.6f}\t{entry['dynamic']:.6f}\t"
+                             f"{entry['leakage']:.6f}\t{entry['total']:.6f}\n")
+    say(f"classes written to {path}")
+
+
+def check_corners(options):
+    """Refuse corners without a cell Liberty or extraction rules before anything is simulated."""
+    for corner in options.corners:
+        library = os.path.join(CELL_LIBS, f"sky130_fd_sc_hd__{corner}.lib")
+        if not os.path.isfile(library):
+            raise RuntimeError(f"corner {corner} has no cell Liberty ({library})")
+        if corner[:2] not in EXTRACTION_RULES:
+            raise RuntimeError(f"corner {corner} has no extraction rules")
+        if options.spef and EXTRACTION_RULES[corner[:2]] not in options.spef:
+            raise RuntimeError(f"corner {corner} needs parasitics extracted with the "
+                               f"{EXTRACTION_RULES[corner[:2]]} rules")
+    if LIMIT_CORNER not in options.corners:
+        raise RuntimeError(f"the limit is judged at {LIMIT_CORNER}, which is not among the corners")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Compare idle and workload standard-cell power of the layout.")
     parser.add_argument("--netlist", help="netlist of the layout, simulated for the activity")
     parser.add_argument("--layout", required=True, help="DEF of the layout")
-    parser.add_argument("--spef", help="extracted parasitics; estimated from the placement without them")
+    parser.add_argument("--corners", default=f"{LIMIT_CORNER} tt_025C_1v80",
+                        help="cell Liberty corners, separated by spaces")
+    parser.add_argument("--spef", action="append", default=[], metavar="RULES=PATH",
+                        help="parasitics extracted with the max, nom or min rules; estimated from the placement "
+                             "without any")
+    parser.add_argument("--idle-input", choices=["live", "zero"], default="live",
+                        help="random valid samples while idle, or the sample inputs held low")
     parser.add_argument("--flow-dir", default="build/flow", help="flow folder with the macro views")
     parser.add_argument("--models", nargs="*", default=[], help="macro models")
     parser.add_argument("--workload-activity", help="workload activity, in place of a simulation")
@@ -103,13 +214,25 @@ def main():
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
     parser.add_argument("--timeout", type=int, default=1800)
     options = parser.parse_args()
-    options.scope = {"workload": "dph_tb/dut", "idle": "dph_idle_tb/dut"}
+    options.corners = options.corners.split()
+    options.shown = set()
+    idle_label = "idle" if options.idle_input == "live" else "idle_zero"
     os.makedirs(options.out, exist_ok=True)
     failures = []
 
     try:
-        need_files([options.layout] + ([options.spef] if options.spef else []))
-        if not options.spef:
+        # Check the corners and inputs ahead of the simulations
+        spef = {}
+        for item in options.spef:
+            rules, _, path = item.partition("=")
+            if rules not in EXTRACTION_RULES.values() or not path:
+                raise RuntimeError(f"--spef {item} is not RULES=PATH with max, nom or min")
+            spef[rules] = path
+        options.spef = spef
+        check_corners(options)
+        need_files([options.layout] + list(spef.values()))
+        say(f"corners: {', '.join(options.corners)}; idle inputs: {options.idle_input}")
+        if not spef:
             say("parasitics: estimated from the placement, so the figures are estimates")
         workload = options.workload_activity
         idle = options.idle_activity
@@ -132,26 +255,47 @@ def main():
 
         # Simulate the idle bench: clocks running, core enabled, no trigger
         if not idle:
-            idle = os.path.join(options.out, "idle.saif")
-            log = os.path.join(options.out, "idle.log")
+            idle = os.path.join(options.out, f"{idle_label}.saif")
+            log = os.path.join(options.out, f"{idle_label}.log")
             lines = simulate(options.simulator, "dph_idle_tb", log,
-                             cells + ["tb/dph_idle_tb.sv", f"+settle_ns={IDLE_SETTLE_NS}", f"+end_ns={IDLE_END_NS}"],
+                             cells + ["tb/dph_idle_tb.sv", f"+settle_ns={IDLE_SETTLE_NS}", f"+end_ns={IDLE_END_NS}",
+                                      f"+idle_input={options.idle_input}"],
                              options.timeout, netlist=True, activity=(idle, "dph_idle_tb.dut", IDLE_SETTLE_NS))
             if not any(line.endswith("IDLE DONE") for line in lines) or any("IDLE FAIL" in line for line in lines):
                 raise RuntimeError(f"the idle run did not reach its end, see {log}")
-            say("idle: run complete")
+            say(f"{idle_label}: run complete")
 
-        # Compare the two
-        workload_mw = cell_power(options, workload, "workload")
-        idle_mw = cell_power(options, idle, "idle")
-        if workload_mw <= 0:
-            raise RuntimeError("the workload shows no standard-cell power")
-        ratio = 100.0 * idle_mw / workload_mw
-        say(f"figure workload_standard_cell_mw {workload_mw:.4f}")
-        say(f"figure idle_standard_cell_mw {idle_mw:.4f}")
-        say(f"figure idle_power_pct {ratio:.2f} (limit {IDLE_LIMIT_PCT:.0f})")
-        if ratio > IDLE_LIMIT_PCT:
-            failures.append(f"idle standard-cell power is {ratio:.1f}% of the workload's, over {IDLE_LIMIT_PCT:.0f}%")
+        # Annotate both activities at each corner and compare them
+        scenarios = [("workload", workload, "dph_tb/dut"), (idle_label, idle, "dph_idle_tb/dut")]
+        tables = {}
+        rows = []
+        ratios = {}
+        for corner in options.corners:
+            measured = {}
+            totals = {}
+            for label, activity, scope in scenarios:
+                if label not in tables:
+                    tables[label] = activity_table(options, activity, label, scope)
+                totals[label], measured[label] = cell_power(options, tables[label], label, corner)
+                failures += check_sum(measured[label], totals[label], label, corner)
+                rows.append((corner, label, measured[label]))
+            if totals["workload"] <= 0:
+                raise RuntimeError(f"the workload shows no standard-cell power at {corner}")
+            show_classes(corner, idle_label, measured)
+            ratios[corner] = (totals["workload"], totals[idle_label], 100.0 * totals[idle_label] / totals["workload"])
+        write_classes(os.path.join(options.out, f"power_classes.{options.idle_input}.tsv"), rows)
+
+        # Judge the ratio at every corner against the limit, and show the design target
+        say(f"idle inputs {options.idle_input}; macro-pin figures rest on the typical-only SRAM views (estimates)")
+        for corner, (workload_mw, idle_mw, ratio) in ratios.items():
+            target = "met" if ratio <= IDLE_TARGET_PCT else "missed"
+            say(f"figure {corner} workload_standard_cell_mw {workload_mw:.4f}")
+            say(f"figure {corner} idle_standard_cell_mw {idle_mw:.4f}")
+            say(f"figure {corner} idle_power_pct {ratio:.2f} (limit {IDLE_LIMIT_PCT:.0f}, "
+                f"design target {IDLE_TARGET_PCT} {target})")
+            if ratio > IDLE_LIMIT_PCT:
+                failures.append(f"idle standard-cell power at {corner} is {ratio:.2f}% of the workload's, over "
+                                f"{IDLE_LIMIT_PCT:.0f}%")
     except (OSError, RuntimeError) as error:
         failures.append(str(error))
     finish(failures)

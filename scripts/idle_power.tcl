@@ -1,24 +1,28 @@
-# Standard-cell power of one activity file
+# Standard-cell power of one activity file, by class
 
 set cell_root $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set macro_dir $::env(FLOW_DIR)/macros
+set corner $::env(POWER_CORNER)
+set cell_lib $cell_root/lib/sky130_fd_sc_hd__$corner.lib
 set layout_def $::env(POWER_DEF)
 set spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
 set activity $::env(POWER_ACTIVITY)
 set least_annotated_pct 90.0
 
+if {![file isfile $cell_lib]} { error "power: no Liberty for corner $corner ($cell_lib)" }
 foreach path [concat $layout_def $spef $activity] {
   if {![file isfile $path]} { error "power: missing input $path" }
 }
 if {[llength [glob -nocomplain $macro_dir/*.lib]] == 0} { error "power: no macro views in $macro_dir" }
 
-# typical corner views and the layout
+# corner views and the layout
 read_lef $cell_root/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef $cell_root/lef/sky130_fd_sc_hd.lef
 foreach lef [glob $macro_dir/*.lef] { read_lef $lef }
-read_liberty $cell_root/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+read_liberty $cell_lib
 foreach lib [glob $macro_dir/*.lib] { read_liberty $lib }
 read_def $layout_def
+puts "power: cells at $corner, SRAM views typical only, so the figures that rest on the macro pins are estimates"
 
 # functional constraints and parasitics
 read_sdc constraints/func.sdc
@@ -87,3 +91,160 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
 set cells [expr {$power(Total) - $power(Macro) - $power(Pad)}]
 puts [format "power: standard cells %.6e W, macros %.6e W, total %.6e W" $cells $power(Macro) $power(Total)]
 puts [format "figure standard_cell_mw %.4f" [expr {$cells * 1e3}]]
+
+# Tell a macro as the timer's power groups do.
+proc is_macro {inst} {
+  expr {[get_property $inst is_macro] || [get_property $inst is_memory]}
+}
+
+# Walk a clock from its port through repeaters and clock gates as the timer sees the cells, and record each clock
+# cell with its role, its nearest gate upstream and the clock cell that drives it. Repeaters are the cells that the
+# Liberty gives as buffers or inverters, delay cells among them, and a gate is a cell whose clock input clocks no
+# register of its own.
+proc walk_clock {clock} {
+  global clock_cells clock_order stray_loads
+  set pending [list [list [get_nets $clock] "" ""]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net gate driver
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      if {[dict exists $clock_cells $name]} continue
+      set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+      if {[is_macro $inst]} {
+        set role macro
+      } elseif {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
+        set role repeater
+      } elseif {[get_property $pin is_register_clock]} {
+        set role register
+      } elseif {[get_property $pin is_clock] && [llength $outputs]} {
+        set role gate
+      } else {
+        if {[llength $outputs]} { lappend stray_loads [get_full_name $pin] }
+        continue
+      }
+      dict set clock_cells $name [dict create role $role clock $clock gate $gate driver $driver]
+      lappend clock_order $name
+      if {$role ni {repeater gate}} continue
+      foreach output $outputs {
+        set output_net [get_nets -quiet -of_objects $output]
+        if {![llength $output_net]} continue
+        lappend pending [list $output_net [expr {$role eq "gate" ? $name : $gate}] $name]
+      }
+    }
+  }
+}
+
+set clock_cells {}
+set clock_order {}
+set stray_loads {}
+set block [ord::get_db_block]
+foreach clock {clk_core clk_fab pclk} {
+  set bterm [$block findBTerm $clock]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "power: no clock port $clock in the layout" }
+  walk_clock [[$bterm getNet] getName]
+}
+if {[llength $stray_loads]} {
+  puts "power: the clocks also reach [llength $stray_loads] inputs of other cells, which stay in other logic, first\
+    [lindex $stray_loads 0]"
+}
+
+# Mark each clk_core repeater that leads to a gate, and each gate that feeds other gates, from the sinks upward.
+set leads_to_gate {}
+set drives_sink {}
+foreach name [lreverse $clock_order] {
+  set cell [dict get $clock_cells $name]
+  set driver [dict get $cell driver]
+  if {$driver eq ""} continue
+  set role [dict get $cell role]
+  if {$role eq "gate" || ($role eq "repeater" && [dict exists $leads_to_gate $name])} { dict set leads_to_gate $driver 1 }
+  if {$role in {register macro}} { dict set drives_sink $driver 1 }
+}
+
+# Sort the clock cells into classes, drivers ahead of their loads. Behind the gate that feeds other gates (the trunk
+# gate), a repeater belongs to the trunk and branches while it leads to a gate or drives only repeaters. The first
+# repeater that drives registers and leads to no gate (a feed) starts the gated leaves, with all of its tree.
+set class_of {}
+foreach name $clock_order {
+  set cell [dict get $clock_cells $name]
+  dict with cell {}
+  if {$clock ne "clk_core"} {
+    dict set class_of $name $clock
+    continue
+  }
+  if {$role eq "gate"} {
+    dict set class_of $name [expr {$gate eq "" && ![dict exists $leads_to_gate $name] ? "presum_gates" : "gates"}]
+  } elseif {$gate eq ""} {
+    dict set class_of $name ungated
+  } elseif {$role eq "repeater" && [dict exists $leads_to_gate $gate] && [dict get $class_of $driver] ne "gated_leaves"
+            && ([dict exists $leads_to_gate $name] || ![dict exists $drives_sink $name])} {
+    dict set class_of $name trunk
+  } else {
+    dict set class_of $name gated_leaves
+  }
+}
+
+# Give the counts and some names of each class, so that the split can be judged.
+set classes {trunk gates presum_gates gated_leaves ungated clk_fab pclk other}
+foreach class $classes {
+  foreach role {repeater gate register macro} { set count($class,$role) 0 }
+  set examples($class) {}
+}
+dict for {name class} $class_of {
+  set role [dict get $clock_cells $name role]
+  incr count($class,$role)
+  if {[llength $examples($class)] < 3 && $role in {repeater gate}} { lappend examples($class) $name }
+}
+set gated_registers 0
+set core_registers 0
+foreach class {trunk gates presum_gates gated_leaves ungated} {
+  incr core_registers $count($class,register)
+  if {$class ne "ungated"} { incr gated_registers $count($class,register) }
+}
+foreach class [lrange $classes 0 end-1] {
+  puts [format "class %-13s %5d repeaters %4d gates %5d registers %2d macros, e.g. %s" $class $count($class,repeater) \
+    $count($class,gate) $count($class,register) $count($class,macro) [join $examples($class) ", "]]
+}
+set all_registers [llength [lmap inst [all_registers] { if {[is_macro $inst]} continue; set inst }]]
+set clocked [expr {$core_registers + $count(clk_fab,register) + $count(pclk,register)}]
+puts "power: clock ports reach $clocked of $all_registers registers and latches,\
+  $gated_registers of $core_registers clk_core registers behind a gate"
+
+# Sum the timer's power of every standard cell by class. Macros stay apart, and cells without timing views (taps
+# and fill) draw no power in the timer.
+set scene [sta::cmd_scene]
+foreach class $classes {
+  set cell_count($class) 0
+  foreach part {internal switching leakage} { set sum($class,$part) 0.0 }
+}
+set macro_count 0
+set physical_count 0
+foreach inst [get_cells *] {
+  if {[is_macro $inst]} {
+    incr macro_count
+    continue
+  }
+  if {[get_property $inst liberty_cell] in {"" NULL}} {
+    incr physical_count
+    continue
+  }
+  set name [get_full_name $inst]
+  set class [expr {[dict exists $class_of $name] ? [dict get $class_of $name] : "other"}]
+  lassign [sta::instance_power $inst $scene] internal switching leakage
+  incr cell_count($class)
+  set sum($class,internal) [expr {$sum($class,internal) + $internal}]
+  set sum($class,switching) [expr {$sum($class,switching) + $switching}]
+  set sum($class,leakage) [expr {$sum($class,leakage) + $leakage}]
+}
+
+# Write the classes for the script that compares them.
+set channel [open $::env(POWER_CLASSES) w]
+puts $channel [join {class cells registers internal_w switching_w leakage_w} "\t"]
+foreach class $classes {
+  puts $channel [join [list $class $cell_count($class) $count($class,register) $sum($class,internal) \
+    $sum($class,switching) $sum($class,leakage)] "\t"]
+}
+close $channel
+puts "power: $macro_count macros and $physical_count cells without timing views left out of the classes,\
+  which are in $::env(POWER_CLASSES)"
