@@ -66,6 +66,16 @@ def test_idle_power_refuses_foreign_activity():
                 "driven nets have activity")
 
 
+def test_idle_power_refuses_corner_without_liberty():
+    # Bad input: the corner name in tests/cases/idle_power_corners.txt, which the kit has no cell Liberty for, beside
+    # the statement of work's corner.
+    corners = open(os.path.join(ROOT, "tests", "cases", "idle_power_corners.txt")).read().split()
+    run_failing([sys.executable, "scripts/idle_power.py", "--layout", PLACED, "--corners", " ".join(corners),
+                 "--workload-activity", "tests/cases/idle_power_foreign.saif",
+                 "--idle-activity", "tests/cases/idle_power_foreign.saif", "--out", os.path.join(OUT, "power")],
+                "has no cell Liberty")
+
+
 def test_floorplan_check_sees_bad_layout():
     # Bad input: tests/cases/floorplan_bad.def, a die of the wrong shape with pins on a long edge and no chains.
     command = [sys.executable, "scripts/check_floorplan.py", "--floorplan", "tests/cases/floorplan_bad.def",
