@@ -12,7 +12,7 @@ from simulation import CELL_DEFINES, CELL_MODELS, finish, need_files, say, simul
 
 IDLE_LIMIT_PCT = 15.0
 IDLE_TARGET_PCT = 13.5
-LIMIT_CORNER = "ss_100C_1v60"
+JUDGED_CORNERS = ("ss_100C_1v60", "tt_025C_1v80")
 CORE_PERIOD_NS = 13.333
 IDLE_SETTLE_NS = 5000
 IDLE_END_NS = 105000
@@ -190,15 +190,17 @@ def check_corners(options):
         if options.spef and EXTRACTION_RULES[corner[:2]] not in options.spef:
             raise RuntimeError(f"corner {corner} needs parasitics extracted with the "
                                f"{EXTRACTION_RULES[corner[:2]]} rules")
-    if LIMIT_CORNER not in options.corners:
-        raise RuntimeError(f"the limit is judged at {LIMIT_CORNER}, which is not among the corners")
+    missing = [corner for corner in JUDGED_CORNERS if corner not in options.corners]
+    if missing:
+        raise RuntimeError(f"the limit is judged at {' and '.join(JUDGED_CORNERS)}, and {', '.join(missing)} is not "
+                           f"among the corners")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Compare idle and workload standard-cell power of the layout.")
     parser.add_argument("--netlist", help="netlist of the layout, simulated for the activity")
     parser.add_argument("--layout", required=True, help="DEF of the layout")
-    parser.add_argument("--corners", default=f"{LIMIT_CORNER} tt_025C_1v80",
+    parser.add_argument("--corners", default=" ".join(JUDGED_CORNERS),
                         help="cell Liberty corners, separated by spaces")
     parser.add_argument("--spef", action="append", default=[], metavar="RULES=PATH",
                         help="parasitics extracted with the max, nom or min rules; estimated from the placement "
