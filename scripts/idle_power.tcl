@@ -164,8 +164,11 @@ foreach name [lreverse $clock_order] {
 
 # Sort the clock cells into classes, drivers ahead of their loads. Behind the gate that feeds other gates (the trunk
 # gate), a repeater belongs to the trunk and branches while it leads to a gate or drives only repeaters. The first
-# repeater that drives registers and leads to no gate (a feed) starts the gated leaves, with all of its tree.
+# repeater that drives registers and leads to no gate (a feed) starts the gated leaves, with all of its tree. The
+# presum gate's clones, and from release 2.0 the root copy that the flow names u_cell_root with the buffers between
+# it and the clones, make the presum class.
 set class_of {}
+set root_copies {}
 foreach name $clock_order {
   set cell [dict get $clock_cells $name]
   dict with cell {}
@@ -174,9 +177,18 @@ foreach name $clock_order {
     continue
   }
   if {$role eq "gate"} {
-    dict set class_of $name [expr {$gate eq "" && ![dict exists $leads_to_gate $name] ? "presum_gates" : "gates"}]
+    if {$gate eq "" && [string match *.u_cell_root $name]} {
+      dict set root_copies $name 1
+      dict set class_of $name presum_gates
+    } elseif {($gate eq "" && ![dict exists $leads_to_gate $name]) || [dict exists $root_copies $gate]} {
+      dict set class_of $name presum_gates
+    } else {
+      dict set class_of $name gates
+    }
   } elseif {$gate eq ""} {
     dict set class_of $name ungated
+  } elseif {$role eq "repeater" && [dict exists $root_copies $gate]} {
+    dict set class_of $name presum_gates
   } elseif {$role eq "repeater" && [dict exists $leads_to_gate $gate] && [dict get $class_of $driver] ne "gated_leaves"
             && ([dict exists $leads_to_gate $name] || ![dict exists $drives_sink $name])} {
     dict set class_of $name trunk
