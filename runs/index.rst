@@ -4,9 +4,12 @@ Runs
 Each row is a run that decided something. WNS and TNS are setup at ss in the functional mode, hold is the worst hold
 slack at ff, both from the sign-off where the run was signed off and from the flow's own timing otherwise. Area is
 the standard-cell area without fill, taps or decap. The gated share is the share of ``clk_core`` registers behind a
-regional gate, and idle power the standard-cell power with no shots against the sustained workload at tt, both from
-the project's own checks. Figures that rest on the SRAMs' typical-only views (SRAM paths, macro and idle power) are
+regional gate, and idle power the standard-cell power with no shots against the sustained workload, both from the project's own
+checks: at tt with the sample inputs at zero up to R22, and from R23 at ss 1.60 V 100 C and tt with live samples. Figures that rest on the SRAMs' typical-only views (SRAM paths, macro and idle power) are
 estimates.
+
+The records of R21 and R22 name the files of release 1.1's functional ECO (``eco/``, ``mk/eco.mk``, the ECO scripts and
+``signoff/dph_dc_exclude.toml``), which release 2.0 folded into the sources and removed. They stand at commit 3669b29.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +302,15 @@ estimates.
      - 91.4%
      - 14.37%
      - :doc:`r22_release_bars`
+   * - R23
+     - 3669b29
+     - idle power of the 1.1.1 ECO'd layout at ss and tt with live samples, measured with the check of commit 8bc6c7f (18.28% at ss, over the 15% limit)
+     -
+     -
+     -
+     -
+     -
+     - 363,690
+     - 91.4%
+     - 18.28% ss, 16.04% tt (live); 16.63% ss, 14.37% tt (zero)
+     - :doc:`r23_idle_power_1_1_1`
