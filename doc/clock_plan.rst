@@ -10,9 +10,13 @@ stage is inverted) and run north or south on met4, each to at most five leaf buf
 um, an SRAM clock pin counting as three, with no driver between the clone and them, and every clone shares its
 region's enable register. A leaf buffer drives up to six clones within 150 um. The registers that only the trunk gate
 clocks hang in groups of up to eight behind ``clkbuf_8`` feeds, which the leaves drive as they drive clones. On the root
-side, one chain of delay cells and one ``clkbuf_16`` drive the leaves of the presum gate's clones and of the feeds of the
-68 free-running registers. ``pclk`` and ``clk_fab`` enter on the east edge, each with a root buffer beside its pin, and
-the tree builder makes their trees.
+side, a ``clkbuf_8`` beside the pin drives one chain of delay cells to a split buffer in the strip above the presum
+macro. Behind the split, a copy of the presum gate (``u_gate_presum.u_cell_root``) drives a ``clkbuf_16`` and the
+leaves of the presum clones, and a ``clkbuf_16`` free branch drives the ``clkbuf_4`` feeds of the 68 free-running
+registers, gathered within 120 um. The root copy shares the clones' enable and test enable, so it passes exactly their
+edges. It is a stage ahead of the clones that counts in the insertion, and the gate spread is taken over the clones.
+``pclk`` and ``clk_fab`` enter on the east edge, each with a root buffer beside its pin. Their ungated registers hang
+behind ``clkbuf_4`` feeds, and the tree builder makes their trees.
 
 The branches, and then the leaves, are padded to the latest with delay cells, less 0.02 ns for each trunk stage that
 they do not cross, since the tree stage's wire estimate reads each trunk stage that much slower than extraction. The
@@ -26,9 +30,10 @@ A region's request reaches its gate's enable register one edge before the gated 
 request comes from the sequencer's busy register, so that the presum clock passes the edge after that register rises
 and the first sample of every shot is summed. The trunk gate is on while a column write is pending, a frame is queued
 or draining, the Doppler pipeline holds a bin, the FIFO is not empty as ``clk_core`` sees it, or a configuration load,
-an event transfer or a FIFO reset is pending. With no shots, only the root side (root buffer, delay cells, presum
-leaves and the clock pins of the presum clones), the 68 free-running registers, the ``clk_fab`` synchronisers and the
-``pclk`` register file's ungated registers toggle. In ``shift`` mode ``test_mode`` opens every gate through its SCE pin.
+an event transfer or a FIFO reset is pending. With no shots, only the root side ahead of the presum gate's root copy
+(root buffer, delay cells, split buffer, the root copy's clock pin, the free branch and feeds), the 68 free-running
+registers, the ``clk_fab`` synchronisers and the ``pclk`` register file's ungated registers toggle. The ``pclk``
+flags and each counter have a gate of their own. In ``shift`` mode ``test_mode`` opens every gate through its SCE pin.
 
 Measured latency by region
 --------------------------

@@ -484,14 +484,14 @@ latencies per region.
      - ``clk_core`` root
      - everything east of the presum
    * - ``u_gate_presum``
-     - free-running branch, padded
+     - free-running branch, padded, through a root copy of the gate in the strip
      - presum, sequencer counters, presum macro
    * - ``u_gate_bank_0`` to ``u_gate_bank_7``
      - trunk
      - one bank and its macro each
    * - ``u_gate_window``
      - trunk
-     - window and coefficient copies
+     - window, coefficient copies and the ``DC_EXCLUDE`` copy
    * - ``u_gate_fft_a``, ``u_gate_fft_b``
      - trunk
      - FFT stages 1 and 2, stages 3 and 4
@@ -509,15 +509,18 @@ A region's request reaches its enable register one edge before the gated edges t
 edge after the region's last capture or write, so that valid and select registers are cleared before the gate closes.
 The trunk gate is enabled while a column write is pending or under way, a frame is queued or draining, the Doppler
 pipeline holds a bin, the result FIFO is not empty as ``clk_core`` sees it, a configuration load or an event transfer is
-pending, or a FIFO reset is being handled. With no shots, only the free-running west end, the ``clk_fab``
-synchronisers and the ``pclk`` register file's unconditional registers toggle.
+pending, or a FIFO reset is being handled. The presum gate has a root copy ahead of its clones, which shares their
+enable and stops the presum branch while no shot comes. With no shots, only the free-running west end, the
+``clk_fab`` synchronisers and the ``pclk`` register file's unconditional registers toggle.
 
 Only 68 ``clk_core`` registers run free: the input registers and one delay stage of the sample (52), the trigger
 logic and busy register, the enable registers of the trunk and presum gates, the reset synchroniser and the
 synchronisers and load sequence that must see an enable or a clear while idle.
 
 The targets for ``clk_core`` are an insertion of at most 4.0 ns to every sink, a skew of 0.7 ns and a spread of 0.25 ns
-over the arrivals at every regional gate and its clones. The tree is built from a budget per stage at ss with the 5%
+over the arrivals at the clones of every regional gate. The presum gate's root copy, like the trunk gate, stands
+ahead of them and counts in the insertion only. A new ``clk_core`` gate or stage fits only where it replaces delay of
+its own size. The tree is built from a budget per stage at ss with the 5%
 late derate, given below.
 
 Clock stage budget
@@ -543,8 +546,9 @@ A gate that drove a local tree cost 1.1 to 1.4 ns below its clock pin, and a clo
 Floorplan
 ---------
 
-The die is a 4:1 strip with its long axis east-west. Its size follows from the synthesised cell area with scan
-registers and the macro area at 45% starting utilisation. At RTL freeze the cells take 284,178 um2 (6,088 scan
+The die is a 4:1 strip with its long axis east-west. Release 2.0 keeps the core and die of release 1.1.1, whose size
+followed from the synthesised cell area with scan registers and the macro area at 45% starting utilisation. At the
+RTL freeze of release 1.0 the cells take 284,178 um2 (6,088 scan
 registers) and the nine macros 2,467,020 um2, so the core is 6,113,773 um2. At an aspect of 4:1 on whole rows and
 sites that gives a core of 4,940.4 x 1,237.6 um (455 rows of 10,740 sites) and a die of 4,960.6 x 1,248.5 um (aspect
 3.97, 6.19 mm2 against the outline goal of 6.35 mm2), with 10 um between the core and the die on every side.

@@ -41,8 +41,9 @@ if {$round == 1} {
   set before {}
   foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
   # Bring the presum clones to the middle of the trunk-fed ones. They hang from the root buffer alone, through one
-  # chain of delay cells, so the delay cell next to the presum buffer moves them all together and nothing else. A change
-  # of size keeps every net and its parasitics.
+  # chain of delay cells ahead of the split in the strip and any pad behind the presum gate's root copy, so the last
+  # delay cell on that path moves them all together, with the free-running feeds where it stands ahead of the split. A
+  # change of size keeps every net and its parasitics.
   set pad_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
     sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
@@ -62,8 +63,10 @@ if {$round == 1} {
   }
   set target [middle $trunk_fed]
   set pad NULL
-  foreach iterm [[[[$block findInst clock_presum_root] findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {_pad\d+$} [[$iterm getInst] getName]]} { set pad [$iterm getInst] }
+  foreach buffer {clock_free_split clock_presum_root} {
+    foreach iterm [[[[$block findInst $buffer] findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {_pad\d+$} [[$iterm getInst] getName]]} { set pad [$iterm getInst] }
+    }
   }
   if {$pad ne "NULL"} {
     puts [format "eco: presum clones' middle %.3f ns, trunk-fed clones' %.3f ns" [middle $presum] $target]
@@ -78,7 +81,7 @@ if {$round == 1} {
     $pad swapMaster $best
     $pad setDoNotTouch 1
     $pad setPlacementStatus PLACED
-    puts [format "eco: presum clones' middle %.3f ns with %s next to the presum buffer" [middle $presum] [$best getName]]
+    puts [format "eco: presum clones' middle %.3f ns with %s as %s" [middle $presum] [$best getName] [$pad getName]]
   }
 
   repair_design -slew_margin 10 -cap_margin 10

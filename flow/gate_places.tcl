@@ -77,6 +77,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
   set register [get_cells "u_presum.stored_q\\\[$bit\\\]*"]
   set pin [$presum_macro findITerm "dout1\[$bit\]"]
   if {[llength $register] != 1 || $pin eq "NULL"} { error "gates: no single read register or pin for presum bit $bit" }
+  if {[[$pin getBBox] yMax] != [[$presum_macro getBBox] yMax]} { error "gates: presum pin dout1\[$bit\] is not on the macro's top edge" }
   set inst [$block findInst [get_full_name $register]]
   set x [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax] - [[$inst getMaster] getWidth]) / 2}]
   set y [expr {$keep_out_top + ($bit % 2 + 1) * $row_height}]
