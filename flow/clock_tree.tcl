@@ -536,13 +536,15 @@ foreach clock {pclk clk_fab} {
   lassign [inst_centre [[lindex $direct 0] getInst]] x y
   set feed [clock_cell $feed_cell clock_${clock}_feed $x $y $direct]
 
-  # Hang these registers in groups behind small feeds, as clk_core's free-running registers hang, so that the tree
-  # builder reaches each group through one input rather than every register from a clkbuf_16 leaf. In release 1.1.1
-  # those leaves drew 0.11 mW at idle for clk_fab's 26 ungated registers.
-  set index 0
-  foreach group [cluster [pin_items $direct] $clone_limit $clone_span] {
-    lassign [group_centre $group] x y
-    new_cell $free_feed_cell clock_${clock}_feed_[incr index] $x $y [output_net $feed] [lmap item $group { lindex $item 3 }]
+  # Hang the ungated pclk registers in groups behind small feeds, as clk_core's free-running registers hang, so that
+  # the tree builder reaches each group through one input rather than every register from a clkbuf_16 leaf. clk_fab's
+  # 26 ungated registers lie too far apart for it: in a trial they took ten feeds and two leaves, and drew no less.
+  if {$clock eq "pclk"} {
+    set index 0
+    foreach group [cluster [pin_items $direct] $clone_limit $clone_span] {
+      lassign [group_centre $group] x y
+      new_cell $free_feed_cell clock_${clock}_feed_[incr index] $x $y [output_net $feed] [lmap item $group { lindex $item 3 }]
+    }
   }
   dict set other_groups $clock [concat [list [output_net $feed]] $gated]
   set pin_box [[$block findBTerm $clock] getBBox]

@@ -82,6 +82,9 @@ module dph_regs (
   logic [8:0]  increment [6];
   logic [31:0] read_next;
   logic [31:0] read_data_q;
+  logic        read_enable;
+  logic        clk_read_data;
+  logic        clk_event_counts;
   logic        pslverr_q;
   logic        ready_q;
   logic        write_allowed_q;
@@ -161,11 +164,27 @@ module dph_regs (
       ready_q <= 1'b0;
       pslverr_q <= 1'b0;
       write_allowed_q <= 1'b0;
-      read_data_q <= 32'd0;
     end else begin
       ready_q <= 1'b1;
       pslverr_q <= setup & refused;
       write_allowed_q <= write_setup;
+    end
+  end
+
+  // Clock the read data only while a transfer is selected or the data has still to return to zero
+  assign read_enable = apb_psel | (|read_data_q);
+
+  dph_clock_gate_direct u_gate_read_data (
+    .clk       (pclk),
+    .enable    (read_enable),
+    .test_mode (test_mode),
+    .gated_clk (clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data_q <= 32'd0;
+    end else begin
       read_data_q <= (setup & !apb_pwrite) ? read_next : 32'd0;
     end
   end
@@ -347,7 +366,15 @@ module dph_regs (
   // Capture the counts before adding them
   // A reset of clk_core can clear the counts while they are sampled, and a captured bit then resolves to
   // its old value or zero, so a sum can only fall short.
-  always_ff @(posedge pclk) begin
+  // Clock the counts only at a take
+  dph_clock_gate_direct u_gate_event_counts (
+    .clk       (pclk),
+    .enable    (event_take),
+    .test_mode (test_mode),
+    .gated_clk (clk_event_counts)
+  );
+
+  always_ff @(posedge clk_event_counts) begin
     if (event_take) begin
       event_counts_q <= event_counts;
     end
