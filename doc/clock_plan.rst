@@ -15,8 +15,8 @@ macro. Behind the split, a copy of the presum gate (``u_gate_presum.u_cell_root`
 leaves of the presum clones, and a ``clkbuf_16`` free branch drives the ``clkbuf_4`` feeds of the 68 free-running
 registers, gathered within 120 um. The root copy shares the clones' enable and test enable, so it passes exactly their
 edges. It is a stage ahead of the clones that counts in the insertion, and the gate spread is taken over the clones.
-``pclk`` and ``clk_fab`` enter on the east edge, each with a root buffer beside its pin. Their ungated registers hang
-behind ``clkbuf_4`` feeds, and the tree builder makes their trees.
+``pclk`` and ``clk_fab`` enter on the east edge, each with a root buffer beside its pin, and the tree builder makes
+their trees. The ungated ``pclk`` registers hang behind ``clkbuf_4`` feeds.
 
 The branches, and then the leaves, are padded to the latest with delay cells, less 0.02 ns for each trunk stage that
 they do not cross, since the tree stage's wire estimate reads each trunk stage that much slower than extraction. The
@@ -32,8 +32,9 @@ and the first sample of every shot is summed. The trunk gate is on while a colum
 or draining, the Doppler pipeline holds a bin, the FIFO is not empty as ``clk_core`` sees it, or a configuration load,
 an event transfer or a FIFO reset is pending. With no shots, only the root side ahead of the presum gate's root copy
 (root buffer, delay cells, split buffer, the root copy's clock pin, the free branch and feeds), the 68 free-running
-registers, the ``clk_fab`` synchronisers and the ``pclk`` register file's ungated registers toggle. The ``pclk``
-flags and each counter have a gate of their own. In ``shift`` mode ``test_mode`` opens every gate through its SCE pin.
+registers, the ``clk_fab`` synchronisers and the ``pclk`` register file's ungated registers toggle. In the ``pclk``
+register file the flags and each counter have a gate of their own, and the read data and the captured event counts
+are clocked only through gates whose latch takes the same cycle's enable. In ``shift`` mode ``test_mode`` opens every gate through its SCE pin.
 
 Measured latency by region
 --------------------------

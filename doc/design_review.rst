@@ -278,3 +278,56 @@ column says how the plan and the flow answered each case, and in which run.
      - Fixed. The specification's clock section gives the structure in brief and refers to the clock plan for the
        tree, its budget and the measured latencies.
      - reading of the specification against the clock plan
+
+Review of release 2.0
+---------------------
+
+Release 2.0 keeps the function, pins and outline of release 1.1.1 and re-implements the block for idle power at ss
+1.60 V 100 C. Its plan was read against the statement of work, and the power changes chosen from the breakdown of run
+R23 were reviewed before their layout by a reviewer who had no part in them, once as first written and once after the
+rework. The first rows are the plan's own points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - Folding release 1.1 removes ``signoff/dph_dc_exclude.toml``, which held the qualified crossing from
+       ``u_regs.dc_exclude_q``. Without it the crossings check fails at the first full run, which CI does not reach.
+     - serious
+     - The crossing moved into ``signoff/dph_top.common.toml``. Its reason was read again once the copy moved into
+       the window unit: it loads with the coefficient copies, after the synchronised enable has risen.
+     - sign-off crossings check in the release run
+   * - RR-2
+     - A power change could stop registers that must see an input while idle: bin 0 is the sample at the trigger's
+       own edge, and an enable or a reset release must be seen with no shot running.
+     - serious
+     - The 68 free-running registers (input registers and delay stage, trigger logic, the trunk and presum gates'
+       enable registers, reset and enable synchronisers, load sequence) keep the free-running clock. Only the presum
+       clones' branch goes behind the root copy of their own gate.
+     - clock report (68 free-running registers), every bench run on the RTL and both netlists
+   * - RR-3
+     - A new ``clk_core`` gate or stage adds its delay to the insertion: the trunk gate stage costs about 0.47 ns
+       against 0.38 ns of margin to the 4.0 ns limit, and a gate ahead of the clones also moves their spread.
+     - serious
+     - The presum gate's root copy stands after the padding that the presum branch needed anyway, which gives its
+       delay back, and it is left out of the spread and counted in the insertion.
+     - clock report on the final routed layout (insertion, spread, the root copy's own line)
+   * - RR-4
+     - Spare registers added after synthesis could stay off the scan chains, on a free-running clock, or with a
+       floating input, and the rule that every register is on a chain would fail.
+     - serious
+     - Spare registers are scan registers on their region's gated clock, with D tied, stitched into their region's
+       chain before the chains are ordered.
+     - floorplan check (spares), ``make scan-sim``
+   * - RR-5
+     - Idle power measured with the sample inputs at zero leaves out the input registers and the logic they feed,
+       which the front end drives at every cycle: 0.16 mW at tt in release 1.1.1.
+     - moderate
+     - The idle bench drives random valid samples at every ``clk_core`` cycle, and the check judges ss and tt.
+     - ``make idle-power`` (run R23 and the release run)

@@ -470,7 +470,9 @@ Clocks and gating
 
 ``clk_core`` enters on the west edge. Beside the pin the root splits into a free-running branch for the west end and
 the trunk gate ``u_gate_trunk``, which feeds the rest of the strip through a trunk of inverter stages along the centre
-line. Each gate is a ``dph_clock_gate`` with its enable register. The layout clones each regional gate among its
+line. Each regional gate is a ``dph_clock_gate`` with its enable register. In the ``pclk`` register file, the read data
+and the captured event counts are clocked through a ``dph_clock_gate_direct``, whose latch takes an enable settled
+within the same cycle. The layout clones each regional gate among its
 registers, and every clone shares the region's enable register. The clock plan gives the tree and the measured
 latencies per region.
 
@@ -505,7 +507,8 @@ latencies per region.
      - ``clk_fab``
      - FIFO read side, gated while the FIFO is empty
 
-A region's request reaches its enable register one edge before the gated edges that it needs, and every request ends one
+A region's request reaches its enable register one edge before the gated edges that it needs (a direct gate's enable
+settles in the cycle before the edge it passes), and every request ends one
 edge after the region's last capture or write, so that valid and select registers are cleared before the gate closes.
 The trunk gate is enabled while a column write is pending or under way, a frame is queued or draining, the Doppler
 pipeline holds a bin, the result FIFO is not empty as ``clk_core`` sees it, a configuration load or an event transfer is

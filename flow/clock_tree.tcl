@@ -332,7 +332,7 @@ foreach branch $branches x $branch_xs {
 # the presum buffer and leaves, and a free branch drives the feeds. The copy shares the clones' enable and test
 # enable, so it passes exactly their edges, and while no shot comes it stops the presum buffer, leaves and clone clock
 # pins, which toggled at every edge in release 1.1.1. Its delay comes out of the shared padding, and both sides part
-# only in the strip, so the hold window between them stays about as narrow as before.
+# in the strip after it, about 1.8 ns ahead of their registers at ss rather than at the root.
 set presum_leaves [cluster [pin_items $presum_pins] $leaf_limit $leaf_span]
 lassign [group_centre [lmap leaf $presum_leaves { concat [group_centre $leaf] 1 }]] x y
 set free_split [new_cell $free_buffer clock_free_split $x $y $free_net {}]

@@ -40,10 +40,10 @@ set touched {}
 if {$round == 1} {
   set before {}
   foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
-  # Bring the presum clones to the middle of the trunk-fed ones. They hang from the root buffer alone, through one
-  # chain of delay cells ahead of the split in the strip and any pad behind the presum gate's root copy, so the last
-  # delay cell on that path moves them all together, with the free-running feeds where it stands ahead of the split. A
-  # change of size keeps every net and its parasitics.
+  # Bring the presum clones to the middle of the trunk-fed ones. They hang from the root buffer alone, so a delay cell
+  # next to the presum buffer, behind the presum gate's root copy, moves them all together and nothing else. A change
+  # of size keeps every net and its parasitics. The cells ahead of the split are left alone, since they also move the
+  # free-running registers, which the port budgets hold near the mean arrival.
   set pad_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
     sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
@@ -63,10 +63,12 @@ if {$round == 1} {
   }
   set target [middle $trunk_fed]
   set pad NULL
-  foreach buffer {clock_free_split clock_presum_root} {
-    foreach iterm [[[[$block findInst $buffer] findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {_pad\d+$} [[$iterm getInst] getName]]} { set pad [$iterm getInst] }
-    }
+  foreach iterm [[[[$block findInst clock_presum_root] findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {_pad\d+$} [[$iterm getInst] getName]]} { set pad [$iterm getInst] }
+  }
+  if {$pad eq "NULL"} {
+    puts [format "eco: presum clones' middle %.3f ns, trunk-fed clones' %.3f ns, no delay cell behind the root copy to size" \
+      [middle $presum] $target]
   }
   if {$pad ne "NULL"} {
     puts [format "eco: presum clones' middle %.3f ns, trunk-fed clones' %.3f ns" [middle $presum] $target]

@@ -363,9 +363,6 @@ module dph_regs (
     end
   end
 
-  // Capture the counts before adding them
-  // A reset of clk_core can clear the counts while they are sampled, and a captured bit then resolves to
-  // its old value or zero, so a sum can only fall short.
   // Clock the counts only at a take
   dph_clock_gate_direct u_gate_event_counts (
     .clk       (pclk),
@@ -374,6 +371,10 @@ module dph_regs (
     .gated_clk (clk_event_counts)
   );
 
+  // Capture the counts before adding them
+  // A reset of clk_core can clear the counts while they are sampled, and a captured bit then resolves to
+  // its old value or zero, so a sum can only fall short. The register keeps its own enable, since test_mode
+  // opens the gate at every edge.
   always_ff @(posedge clk_event_counts) begin
     if (event_take) begin
       event_counts_q <= event_counts;
