@@ -149,6 +149,9 @@ source flow/power_grid.tcl
 # clock gates and their enable registers
 source flow/gate_places.tcl
 
+# spare gates and registers
+source flow/spare_cells.tcl
+
 # checks
 source flow/floorplan_checks.tcl
 

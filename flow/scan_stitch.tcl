@@ -28,7 +28,8 @@ proc sole_flop_reader {net} {
 }
 
 # Keep each synchroniser whole: a flop that takes a foreign clock's data or a constant leads straight to the stages that
-# follow it, so that no chain runs through or ends on a first stage.
+# follow it, so that no chain runs through or ends on a first stage. A spare register takes its D from a tie cell, so
+# it becomes an item of its own that never closes a chain either.
 set in_group {}
 set items {}
 foreach {inst clock} $flop_clock {
@@ -47,11 +48,12 @@ foreach {inst clock} $flop_clock {
   foreach member $group { dict set in_group $member 1 }
   lappend items [list $clock $group 1]
 }
-set synchronisers [llength $items]
+set spares [llength [lsearch -all -glob [lmap item $items { [lindex $item 1 0] getName }] spare_*]]
+set synchronisers [expr {[llength $items] - $spares}]
 foreach {inst clock} $flop_clock {
   if {![dict exists $in_group $inst]} { lappend items [list $clock [list $inst] 0] }
 }
-puts "scan: [dict size $flop_clock] flops, $synchronisers synchroniser groups kept whole"
+puts "scan: [dict size $flop_clock] flops, $spares of them spare, $synchronisers synchroniser groups kept whole"
 
 # Order one chain as a loop from its ports: out along the upper half of its band, back along the lower half.
 proc order_band {band eastward} {
@@ -70,6 +72,7 @@ proc stitch {name ports band eastward} {
   lassign $ports input output
   set previous [[$block findBTerm $input] getNet]
   set length 0
+  set spares 0
 
   # Move the nearest plain flop to the end if a synchroniser's first stage would close the chain.
   set ordered [order_band $band $eastward]
@@ -87,6 +90,7 @@ proc stitch {name ports band eastward} {
       if {[$q getNet] eq "NULL"} { $q connect [odb::dbNet_create $block "[$inst getName]_scan_q"] }
       set previous [$q getNet]
       incr length
+      if {[string match spare_* [$inst getName]]} { incr spares }
     }
   }
   set out_net [[$block findBTerm $output] getNet]
@@ -102,7 +106,7 @@ proc stitch {name ports band eastward} {
     foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
     odb::dbNet_destroy $tie_net
   }
-  puts "scan: chain $name from $input to $output, $length flops"
+  puts "scan: chain $name from $input to $output, $length flops, $spares spare"
 }
 
 # Place each item at its first flop.
