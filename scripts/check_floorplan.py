@@ -19,6 +19,15 @@ BANK_GAP = 60.0
 # Write ports face an outer channel of at least 45 um inside the core, wide enough for rows and diodes
 OUTER_CHANNEL = (45.0, 60.0)
 CORE_CHAINS = 4
+GATED_SHARE = 90.0
+SPARE_PREFIX = "spare_"
+TIE = "sky130_fd_sc_hd__conb_1"
+# The crossing between the Doppler region and the east end holds no registers, so its spares are gates alone.
+GATELESS_REGIONS = {"crossing"}
+REGIONAL_GATE = re.compile(r"u_gate_(?!trunk\.)\w+\.u_cell(_\d+)?$")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf_|bufbuf_|clkbuf_|clkdlybuf|dlybuf|dlygate|dlymetal)")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|bufinv|clkinvlp)_")
+FILLER = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|diode)_")
 
 failures = []
 
@@ -30,7 +39,7 @@ def check(condition, message):
 
 
 def read_lef(paths):
-    sizes, outputs = {}, defaultdict(set)
+    sizes, outputs, inputs = {}, defaultdict(set), defaultdict(set)
     for path in paths:
         for name, body in re.findall(r"^MACRO (\S+)\s*\n(.*?)^END\s+\1", open(path).read(), re.S | re.M):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
@@ -38,7 +47,9 @@ def read_lef(paths):
             for pin, pin_body in re.findall(r"PIN (\S+)\n(.*?)END \1", body, re.S):
                 if re.search(r"DIRECTION OUTPUT", pin_body):
                     outputs[name].add(pin)
-    return sizes, outputs
+                elif re.search(r"DIRECTION INPUT", pin_body) and not re.search(r"USE (POWER|GROUND)", pin_body):
+                    inputs[name].add(pin)
+    return sizes, outputs, inputs
 
 
 def read_def(path):
@@ -68,6 +79,85 @@ def read_def(path):
         name = entry.split()[0]
         nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split(" + ")[0])]
     return die, rows, components, pins, nets
+
+
+def read_regions(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.S | re.M)
+    regions = {}
+    for name, box in re.findall(r"^\s*- (\S+) (\(.*?);", section.group(1) if section else "", re.M):
+        values = [float(v) / units for v in re.findall(r"-?\d+", box)]
+        regions[name] = values[:4]
+    return regions
+
+
+class Netlist:
+    """Drivers, readers and pin nets of a DEF's nets, with the traces that the scan, gating and spare checks share."""
+
+    def __init__(self, components, nets, outputs):
+        self.components = components
+        self.nets = nets
+        self.driver_of, self.readers, self.net_of, self.port_net = {}, defaultdict(list), {}, {}
+        for net, terms in nets.items():
+            for inst, pin in terms:
+                self.net_of[(inst, pin)] = net
+                if inst == "PIN":
+                    self.port_net[pin] = net
+                elif inst in components and pin in outputs.get(components[inst][0], ()):
+                    self.driver_of[net] = (inst, pin)
+                elif inst in components:
+                    self.readers[net].append((inst, pin))
+
+    def master(self, inst):
+        return self.components[inst][0]
+
+    def clock_path(self, inst):
+        """Trace a clock pin back through buffers, inverters and gates; return the port and the drivers passed."""
+        drivers = []
+        for _ in range(200):
+            net = self.net_of.get((inst, "CLK")) or self.net_of.get((inst, "A"))
+            if net is None:
+                return None, drivers
+            if net not in self.driver_of:
+                ports = [pin for i, pin in self.nets[net] if i == "PIN"]
+                return (ports[0] if ports else None), drivers
+            inst = self.driver_of[net][0]
+            drivers.append(inst)
+        return None, drivers
+
+    def source_port(self, net):
+        """Trace a net back through buffers and inverters to the port that drives it."""
+        for _ in range(50):
+            if net is None:
+                return None
+            if net not in self.driver_of:
+                ports = [pin for i, pin in self.nets.get(net, []) if i == "PIN"]
+                return ports[0] if ports else None
+            inst = self.driver_of[net][0]
+            if not (BUFFER.match(self.master(inst)) or INVERTER.match(self.master(inst))):
+                return None
+            net = self.net_of.get((inst, "A"))
+        return None
+
+    def endpoints(self, net):
+        """Follow a net through buffers and inverters; return the pins and ports that it ends on."""
+        found, nets_left, seen = [], [net], set()
+        while nets_left:
+            net = nets_left.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            found += [("PIN", pin) for inst, pin in self.nets.get(net, []) if inst == "PIN"]
+            for inst, pin in self.readers.get(net, []):
+                master = self.master(inst)
+                if pin == "A" and BUFFER.match(master):
+                    nets_left.append(self.net_of.get((inst, "X")))
+                elif pin == "A" and INVERTER.match(master):
+                    nets_left.append(self.net_of.get((inst, "Y")))
+                else:
+                    found.append((inst, pin))
+        return found
 
 
 def core_box(rows, sizes):
@@ -153,53 +243,18 @@ def check_layers(flow_dir):
               f"{kind} routing layers {match.group(1) + '-' + match.group(2) if match else 'not set'} within met1 to met4")
 
 
-def check_scan(components, nets, outputs):
-    driver_of, readers = {}, defaultdict(list)
-    for net, terms in nets.items():
-        for inst, pin in terms:
-            if inst == "PIN" or inst not in components:
-                continue
-            if pin in outputs.get(components.get(inst, ("",))[0], ()):
-                driver_of[net] = (inst, pin)
-            else:
-                readers[net].append((inst, pin))
-    net_of = {}
-    for net, terms in nets.items():
-        for term in terms:
-            net_of[term] = net
-    port_net = {pin: net for net, terms in nets.items() for inst, pin in terms if inst == "PIN"}
-
-    # Trace a clock pin back through buffers, inverters and gates to its port.
-    def clock_port(inst):
-        for _ in range(200):
-            net = net_of.get((inst, "CLK")) or net_of.get((inst, "A"))
-            if net is None:
-                return None
-            if net not in driver_of:
-                ports = [pin for i, pin in nets[net] if i == "PIN"]
-                return ports[0] if ports else None
-            inst = driver_of[net][0]
-        return None
-
+def check_scan(netlist):
+    components = netlist.components
     flops = {name for name, value in components.items() if re.match(r"sky130_fd_sc_hd__s\w*df\w+", value[0])}
 
     # Follow a scan net through repair buffers and inverter pairs to the SCD pins that it reaches.
     def scan_loads(net):
-        found, nets_left = [], [net]
-        while nets_left:
-            for inst, pin in readers.get(nets_left.pop(), []):
-                if pin == "SCD":
-                    found.append(inst)
-                elif pin == "A" and re.match(r"sky130_fd_sc_hd__(buf_|bufbuf_|clkbuf_|clkdlybuf|dlybuf|dlygate|dlymetal)", components[inst][0]):
-                    nets_left.append(net_of.get((inst, "X")))
-                elif pin == "A" and re.match(r"sky130_fd_sc_hd__(inv|clkinv|bufinv|clkinvlp)_", components[inst][0]):
-                    nets_left.append(net_of.get((inst, "Y")))
-        return found
+        return [inst for inst, pin in netlist.endpoints(net) if pin == "SCD"]
 
     seen = set()
     lengths = {}
-    for chain_in in sorted(p for p in port_net if re.match(r"scan_\w+_in", p)):
-        net = port_net[chain_in]
+    for chain_in in sorted(p for p in netlist.port_net if re.match(r"scan_\w+_in", p)):
+        net = netlist.port_net[chain_in]
         chain = []
         while True:
             loads = scan_loads(net)
@@ -207,21 +262,162 @@ def check_scan(components, nets, outputs):
                 break
             chain.append(loads[0])
             seen.add(loads[0])
-            net = net_of.get((loads[0], "Q"))
-        clocks = {clock_port(inst) for inst in chain}
+            net = netlist.net_of.get((loads[0], "Q"))
+        clocks = {netlist.clock_path(inst)[0] for inst in chain}
+        spares = sum(1 for inst in chain if inst.startswith(SPARE_PREFIX))
         lengths[chain_in] = len(chain)
         last = chain[-1] if chain else None
-        data = net_of.get((last, "D")) if last else None
-        source = driver_of.get(data, ("", ""))[0]
+        data = netlist.net_of.get((last, "D")) if last else None
+        source = netlist.driver_of.get(data, ("", ""))[0]
         first_stage = bool(source) and (components[source][0].endswith("conb_1") or
-                                        (source in flops and clock_port(source) not in clocks))
+                                        (source in flops and netlist.clock_path(source)[0] not in clocks))
         check(len(clocks) == 1 and not first_stage,
-              f"chain {chain_in}: {len(chain)} flops on {', '.join(sorted(str(c) for c in clocks))}, ends on {last}")
+              f"chain {chain_in}: {len(chain)} flops ({spares} spare) on {', '.join(sorted(str(c) for c in clocks))}, "
+              f"ends on {last}")
     core = [n for p, n in lengths.items() if p.startswith("scan_core_in")]
     check(len(core) == CORE_CHAINS and max(core) - min(core) <= max(core) // 50 + 2,
           f"{len(core)} clk_core chains of {', '.join(map(str, core))} flops, balanced")
     check(len(lengths) == CORE_CHAINS + 2, f"{len(lengths)} chains (6 expected)")
     check(seen == flops, f"{len(seen)} of {len(flops)} scan flops on a chain")
+    return seen
+
+
+def check_gating(netlist):
+    """Share of the functional clk_core registers behind a regional gate, with the spare registers given apart."""
+    counts = {False: defaultdict(int), True: defaultdict(int)}
+    for name, (master, *_) in netlist.components.items():
+        if not re.match(r"sky130_fd_sc_hd__s\w*df\w+", master):
+            continue
+        port, drivers = netlist.clock_path(name)
+        if port != "clk_core":
+            continue
+        if any(REGIONAL_GATE.match(driver) for driver in drivers):
+            kind = "regional"
+        elif any(driver.startswith("u_gate_trunk.") for driver in drivers):
+            kind = "trunk"
+        else:
+            kind = "free"
+        counts[name.startswith(SPARE_PREFIX)][kind] += 1
+    functional, spare = counts[False], counts[True]
+    total = sum(functional.values())
+    share = 100.0 * functional["regional"] / total if total else 0.0
+    spares = sum(spare.values())
+    with_spares = 100.0 * (functional["regional"] + spare["regional"]) / (total + spares) if total else 0.0
+    print(f"check_floorplan: clk_core registers: {total} functional, free-running {functional['free']}, "
+          f"behind the trunk gate alone {functional['trunk']}; {spares} spare, {spare['regional']} of them behind a "
+          f"regional gate ({with_spares:.1f}% with the spares counted)")
+    check(total > 0 and share >= GATED_SHARE,
+          f"regional gate share {share:.1f}% of the functional clk_core registers (at least {GATED_SHARE:.0f}%)")
+    return share
+
+
+def spare_region(x, y, regions, banks):
+    """Name the floorplan region of a point. Outside the fences, the outer and centre channels count by the bank
+    beside them, the crossing lies between the Doppler region and the east end, and the pin strips count by their end."""
+    for name, (x1, y1, x2, y2) in regions.items():
+        if x1 <= x < x2 and y1 <= y < y2:
+            return name
+    if "doppler" in regions and "east_end" in regions and regions["doppler"][2] <= x < regions["east_end"][0]:
+        return "crossing"
+    if "east_end" in regions and x >= regions["east_end"][0]:
+        return "east_end"
+    if not banks or x < min(b[1] for b in banks):
+        return "west_end"
+    centre = (max(b[2] + b[4] for b in banks) + min(b[2] for b in banks)) / 2
+    side = [b for b in banks if (b[2] > centre) == (y > centre)]
+    bank, bank_x, bank_y, width, height = min(side, key=lambda b: max(b[1] - x, x - b[1] - b[3], 0))
+    outer = y > bank_y + height if bank_y > centre else y < bank_y
+    return f"bank_{bank}_write" if outer else f"bank_{bank}"
+
+
+def spare_kind(master):
+    if master == TIE:
+        return "tie"
+    if re.match(r"sky130_fd_sc_hd__s\w*df\w+", master):
+        return "register"
+    return re.sub(r"_\d+$", "", master.replace("sky130_fd_sc_hd__", ""))
+
+
+def check_spares(netlist, regions, sizes, outputs, inputs, on_chains):
+    components = netlist.components
+    spares = {name: value for name, value in components.items() if name.startswith(SPARE_PREFIX)}
+    banks = [(int(re.match(r"u_bank_(\d)\.", name).group(1)), x, y) + sizes[master]
+             for name, (master, status, x, y, orient) in components.items()
+             if re.match(r"u_bank_\d\.", name) and master in sizes and master.startswith("sky130_sram")]
+    expected = set(regions) | ({"crossing"} if {"doppler", "east_end"} <= set(regions) else set())
+    check(bool(regions), f"{len(regions)} placement regions read from the layout")
+
+    # Count the spares by region and kind, the tie cells apart.
+    table = defaultdict(lambda: defaultdict(int))
+    for name, (master, status, x, y, orient) in spares.items():
+        width, height = sizes.get(master, (0.0, 0.0))
+        table[spare_region(x + width / 2, y + height / 2, regions, banks)][spare_kind(master)] += 1
+    kinds = sorted({kind for counts in table.values() for kind in counts} - {"register", "tie"}) + ["register", "tie"]
+    print("check_floorplan: spares by region and kind")
+    print(f"  {'region':14s}" + "".join(f"{kind:>9s}" for kind in kinds) + f"{'spares':>9s}")
+    for region in sorted(set(table) | expected):
+        counts = table.get(region, {})
+        print(f"  {region:14s}" + "".join(f"{counts.get(kind, 0):9d}" for kind in kinds) +
+              f"{sum(n for kind, n in counts.items() if kind != 'tie'):9d}")
+    for region in sorted(expected):
+        counts = table.get(region, {})
+        gates = sum(n for kind, n in counts.items() if kind not in ("register", "tie"))
+        registers = counts.get("register", 0)
+        wanted = "gates" if region in GATELESS_REGIONS else "gates and registers"
+        check(gates > 0 and (registers > 0 or region in GATELESS_REGIONS),
+              f"{region}: {gates} spare gates, {registers} spare registers ({wanted} wanted)")
+    strays = sorted(set(table) - expected)
+    check(not strays, f"no spare outside the floorplan's regions{': ' + ', '.join(strays) if strays else ''}")
+
+    # Judge each spare's pins: inputs on a spare tie cell, outputs free, registers clocked, enabled and chained.
+    placed = sum(1 for master, *_ in components.values() if master in sizes and not FILLER.match(master)
+                 and not master.startswith("sky130_sram"))
+    ties = [name for name, (master, *_) in spares.items() if master == TIE]
+    registers = [name for name, (master, *_) in spares.items() if spare_kind(master) == "register"]
+    cells = len(spares) - len(ties)
+    print(f"check_floorplan: {cells} spares ({cells - len(registers)} gates, {len(registers)} registers) and "
+          f"{len(ties)} tie cells among {placed} placed cells ({100.0 * cells / max(placed, 1):.2f}%)")
+
+    def tied(inst, pin, value=None):
+        driver = netlist.driver_of.get(netlist.net_of.get((inst, pin)))
+        return bool(driver) and driver[0] in ties and (value is None or driver[1] == value)
+
+    untied, driving, unclocked, unenabled, unchained = [], [], [], [], []
+    for name, (master, *_) in sorted(spares.items()):
+        kind = spare_kind(master)
+        if kind == "tie":
+            loads = [inst for pin in ("HI", "LO") for inst, _ in netlist.readers.get(netlist.net_of.get((name, pin)), [])]
+            driving += [f"{name} ties {inst}" for inst in loads if not inst.startswith(SPARE_PREFIX)]
+        elif kind == "register":
+            if not tied(name, "D", "LO"):
+                untied.append(f"{name}/D")
+            if netlist.source_port(netlist.net_of.get((name, "SCE"))) != "scan_en":
+                unenabled.append(name)
+            port, drivers = netlist.clock_path(name)
+            if not any(REGIONAL_GATE.match(driver) for driver in drivers):
+                unclocked.append(f"{name} on {drivers[0] if drivers else port}")
+            if name not in on_chains:
+                unchained.append(name)
+            ends = netlist.endpoints(netlist.net_of.get((name, "Q")))
+            if len(ends) > 1 or any(pin != "SCD" and not (inst == "PIN" and re.match(r"scan_\w+_out", pin))
+                                    for inst, pin in ends):
+                driving.append(f"{name}/Q drives {', '.join(f'{inst}/{pin}' for inst, pin in ends)}")
+        else:
+            untied += [f"{name}/{pin}" for pin in sorted(inputs.get(master, ())) if not tied(name, pin)]
+            for pin in outputs.get(master, ()):
+                ends = netlist.endpoints(netlist.net_of.get((name, pin)))
+                if ends:
+                    driving.append(f"{name}/{pin} drives {', '.join(f'{inst}/{end}' for inst, end in ends)}")
+
+    def listed(items):
+        return f": {', '.join(items[:3])}{' and more' if len(items) > 3 else ''}" if items else ""
+
+    check(not untied, f"every spare input tied to a spare tie cell ({len(untied)} not{listed(untied)})")
+    check(not driving, f"every spare output free or on the next scan input ({len(driving)} not{listed(driving)})")
+    check(not unclocked, f"every spare register behind a regional gate ({len(unclocked)} not{listed(unclocked)})")
+    check(not unenabled, f"every spare register's SCE on scan_en ({len(unenabled)} not{listed(unenabled)})")
+    check(not unchained, f"every spare register on a scan chain ({len(unchained)} not{listed(unchained)})")
+    check(bool(spares), f"{len(spares)} cells named {SPARE_PREFIX}* found")
 
 
 def main():
@@ -233,7 +429,7 @@ def main():
     arguments = parser.parse_args()
 
     lefs = [PDK_CELLS] + [os.path.join(arguments.macros, f) for f in os.listdir(arguments.macros) if f.endswith(".lef")]
-    sizes, outputs = read_lef(lefs)
+    sizes, outputs, inputs = read_lef(lefs)
     halo = float(re.search(r"^HALO = ([\d.]+)", open(os.path.join(arguments.flow, "macros.py")).read(), re.M).group(1))
     core = check_floorplan(arguments.floorplan, sizes)
     print(f"check_floorplan: placed {arguments.placed}")
@@ -241,7 +437,10 @@ def main():
     check_macros(components, sizes, core, halo)
     check_pins(pins, die)
     check_layers(arguments.flow)
-    check_scan(components, nets, outputs)
+    netlist = Netlist(components, nets, outputs)
+    on_chains = check_scan(netlist)
+    check_gating(netlist)
+    check_spares(netlist, read_regions(arguments.placed), sizes, outputs, inputs, on_chains)
     if failures:
         sys.exit(f"check_floorplan: {len(failures)} failed")
     print("check_floorplan: all passed")

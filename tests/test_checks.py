@@ -79,6 +79,26 @@ def test_floorplan_check_sees_bad_layout():
     assert lines and lines[-1].startswith("check_floorplan:") and lines[-1].endswith("failed"), "no failure count"
 
 
+def test_floorplan_check_sees_bad_spares():
+    # Bad input: tests/cases/spares_bad.def, with no spare in the crossing or the east end, a spare nand2 input on a
+    # port, a spare inverter driving a register, and a spare register on the ungated clock, with SCE on test_mode,
+    # on no chain.
+    command = [sys.executable, "scripts/check_floorplan.py", "--floorplan", "tests/cases/spares_bad.def",
+               "--placed", "tests/cases/spares_bad.def"]
+    print("running " + " ".join(command), flush=True)
+    done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
+    lines = (done.stdout + done.stderr).splitlines()
+    for line in lines:
+        print("  | " + line)
+    assert done.returncode != 0, "the check passed on its bad input"
+    failed = [line for line in lines if line.startswith("FAIL  ")]
+    for expected in ("FAIL  crossing: 0 spare gates", "FAIL  east_end: 0 spare gates",
+                     "not: spare_west_end_1_nand2/B", "not: spare_west_end_1_inv/Y drives u_input.valid_q/D",
+                     "regional gate (1 not: spare_west_end_1_reg on clk_core", "SCE on scan_en (1 not: spare_west_end_1_reg",
+                     "on a scan chain (1 not: spare_west_end_1_reg"):
+        assert any(expected in line for line in failed), f"no failure names '{expected}'"
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 if __name__ == "__main__":
