@@ -19,6 +19,7 @@ CHAINS = [
 ]
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|probec_p)_\d+$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|bufinv|clkinv|clkinvlp)_\d+$")
+SPARE_PREFIX = "spare_"
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
 
@@ -95,8 +96,9 @@ def trace(readers, pins_of, name, start, end):
 
 
 def flow_lengths(path):
-    found = re.findall(r"chain (\S+) from \S+ to \S+, (\d+) flops", open(path).read())
-    return {name: int(count) for name, count in found}
+    """Read the stitcher's length of each chain, and its count of spare registers where the log gives one."""
+    found = re.findall(r"chain (\S+) from \S+ to \S+, (\d+) flops(?:, (\d+) spare)?", open(path).read())
+    return {name: (int(count), int(spares) if spares else None) for name, count, spares in found}
 
 
 def main():
@@ -123,13 +125,17 @@ def main():
         with open(os.path.join(options.out, "chains.txt"), "w") as report:
             for name, start, end in CHAINS:
                 order, inverted = trace(readers, pins_of, name, start, end)
-                chains[name] = (len(order), inverted)
-                say(f"chain {name}: {len(order)} flops from {start} to {end}{', inverted' if inverted else ''}")
-                report.write(f"chain {name} {len(order)} {start} {end} inverted={inverted}\n")
+                spares = sum(1 for instance in order if instance.startswith(SPARE_PREFIX))
+                chains[name] = (len(order), inverted, spares)
+                say(f"chain {name}: {len(order)} flops ({spares} spare) from {start} to {end}"
+                    f"{', inverted' if inverted else ''}")
+                report.write(f"chain {name} {len(order)} {start} {end} inverted={inverted} spare={spares}\n")
                 report.writelines(f"  {instance}\n" for instance in order)
-        on_chains = sum(length for length, _ in chains.values())
+        on_chains = sum(length for length, _, _ in chains.values())
         if on_chains != flops:
             failures.append(f"{flops - on_chains} scan flops are on no chain")
+        spare_flops = sum(1 for name, (_, pins) in pins_of.items() if "SCD" in pins and name.startswith(SPARE_PREFIX))
+        say(f"{spare_flops} spare scan flops, {sum(spares for _, _, spares in chains.values())} of them on the chains")
 
         # Compare with the stitcher's own count
         if options.flow_log:
@@ -137,13 +143,16 @@ def main():
             stitched = flow_lengths(options.flow_log)
             if not stitched:
                 raise RuntimeError(f"no chain length found in {options.flow_log}")
-            for name, (length, _) in chains.items():
-                if stitched.get(name) != length:
-                    failures.append(f"chain {name}: {length} flops traced, stitcher reported {stitched.get(name)}")
+            for name, (length, _, spares) in chains.items():
+                stitched_length, stitched_spares = stitched.get(name, (None, None))
+                if stitched_length != length:
+                    failures.append(f"chain {name}: {length} flops traced, stitcher reported {stitched_length}")
+                if stitched_spares is not None and stitched_spares != spares:
+                    failures.append(f"chain {name}: {spares} spare flops traced, stitcher reported {stitched_spares}")
 
         # Shift through every chain at once
-        plusargs = [f"+{name}={length}" for name, (length, _) in chains.items()]
-        plusargs += [f"+{name}_inverted={int(inverted)}" for name, (_, inverted) in chains.items()]
+        plusargs = [f"+{name}={length}" for name, (length, _, _) in chains.items()]
+        plusargs += [f"+{name}_inverted={int(inverted)}" for name, (_, inverted, _) in chains.items()]
         log = os.path.join(options.out, "scan_shift.log")
         lines = simulate(options.simulator, "dph_scan_tb", log,
                          CELL_DEFINES + CELL_MODELS + options.models + [options.netlist, options.bench] + plusargs,
