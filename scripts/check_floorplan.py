@@ -282,8 +282,9 @@ def check_scan(netlist):
     return seen
 
 
-def check_gating(netlist):
-    """Share of the functional clk_core registers behind a regional gate, with the spare registers given apart."""
+def gating_counts(netlist):
+    """Count the clk_core registers that run free, behind the trunk gate alone and behind a regional gate, the
+    functional and the spare registers apart."""
     counts = {False: defaultdict(int), True: defaultdict(int)}
     for name, (master, *_) in netlist.components.items():
         if not re.match(r"sky130_fd_sc_hd__s\w*df\w+", master):
@@ -298,7 +299,12 @@ def check_gating(netlist):
         else:
             kind = "free"
         counts[name.startswith(SPARE_PREFIX)][kind] += 1
-    functional, spare = counts[False], counts[True]
+    return counts[False], counts[True]
+
+
+def check_gating(netlist):
+    """Share of the functional clk_core registers behind a regional gate, with the spare registers given apart."""
+    functional, spare = gating_counts(netlist)
     total = sum(functional.values())
     share = 100.0 * functional["regional"] / total if total else 0.0
     spares = sum(spare.values())
