@@ -10,13 +10,13 @@ lassign [dict get $spare_boxes doppler] doppler_west y1 doppler_east y2
 dict set spare_boxes crossing [list $doppler_east $y1 [lindex [dict get $spare_boxes east_end] 0] $y2]
 
 # Place the clusters by region: the place as shares of the region's width and height, and the gate whose net clocks
-# the cluster's register, or none. The west end's registers sit among the presum registers, because the presum
-# clones run on the free-running side and a clone of spares alone would toggle at idle. Those of the Doppler region
-# sit with the registers of their own gate, and those of the east end with the clk_fab side of the FIFO. The
-# crossing holds no registers, so it has no gated clock and takes gates alone.
+# the cluster's register, or none. The west end's registers sit in the two densest patches of presum registers,
+# because the presum clones run on the free-running side and a clone of spares alone would toggle at idle. Those of
+# the Doppler region sit with the registers of their own gate, and those of the east end with the clk_fab side of
+# the FIFO. The crossing holds no registers, so it has no gated clock and takes gates alone.
 set spare_clusters {
   {west_end 0.30 0.42 u_gate_presum}
-  {west_end 0.75 0.50 u_gate_presum}
+  {west_end 0.88 0.42 u_gate_presum}
   {west_end 0.40 0.75 {}}
   {west_end 0.70 0.92 {}}
 }
@@ -25,7 +25,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
     lappend spare_clusters [list $region 0.25 0.5 u_gate_bank_$bank] [list $region 0.75 0.5 u_gate_bank_$bank]
   }
 }
-lappend spare_clusters {doppler 0.65 0.10 u_gate_window} {doppler 0.45 0.30 u_gate_fft_a} {doppler 0.40 0.55 u_gate_fft_b} \
+lappend spare_clusters {doppler 0.65 0.22 u_gate_window} {doppler 0.45 0.30 u_gate_fft_a} {doppler 0.40 0.55 u_gate_fft_b} \
   {doppler 0.30 0.70 u_gate_peak} {doppler 0.80 0.90 u_gate_fifo} \
   {crossing 0.50 0.20 {}} {crossing 0.50 0.50 {}} {crossing 0.50 0.80 {}} \
   {east_end 0.30 0.58 u_gate_fab} {east_end 0.60 0.72 u_gate_fab} {east_end 0.50 0.20 {}} {east_end 0.50 0.92 {}}
