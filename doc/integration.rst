@@ -320,6 +320,167 @@ The check does not run layout rules or LVS on the GDS, which is the file that th
 It does not check the LEF's antenna figures, and it times the models only with ideal clocks in the empty top and the
 block's own constraints. No model covers the shift mode (see Scan).
 
+Spare cells
+-----------
+
+From commit 31e3a8d the flow places spare gates and registers in every region of the floorplan, so that a later change
+can be made in the metal layers alone. The layout of release 1.1.1 holds none. The spares are placed at the floorplan
+and fixed there, so each stands where it was put in every later stage. They are ordinary cells of the layout and are
+counted in every cell, area and power figure.
+
+Each region holds two to five clusters spread over it. A cluster is a tie cell (``conb_1``), an ``inv_2``, a
+``nand2_2``, a ``nor2_2``, one of ``a21oi_2``, ``o21ai_2``, ``and2_2`` and ``or2_2``, one of ``mux2_2`` and ``buf_2``,
+and an ``sdfxtp_1`` where the region has a gated clock. The inputs of the ``nor2`` and ``or2`` are tied high and all
+others low, and every output is free. A spare register has D tied low, SCE on ``scan_en`` and CLK on the gated clock of
+its region, so that it stops with the region's gate, and it is stitched into the chain that passes it. The outer
+channels and the centre channel count by the bank beside them. The crossing between the Doppler region and the east
+end holds no registers and has no gated clock, so it has spare gates only.
+
+.. list-table:: Spare cells by region, ``make check-floorplan`` on the placed layout of commit 31e3a8d (``make place THREADS=4``)
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - inv
+     - nand2
+     - nor2
+     - a21oi
+     - o21ai
+     - and2
+     - or2
+     - mux2
+     - buf
+     - Registers
+     - Clock of the registers
+   * - ``west_end``
+     - 4
+     - 4
+     - 4
+     - 4
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - ``u_gate_presum``
+   * - ``bank_0`` to ``bank_7``, each
+     - 2
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+     - 2
+     - the bank's gate
+   * - ``bank_0_write`` to ``bank_7_write``, each
+     - 2
+     - 2
+     - 2
+     - 2
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - the bank's gate
+   * - ``doppler``
+     - 5
+     - 5
+     - 5
+     - 5
+     - 2
+     - 1
+     - 1
+     - 1
+     - 3
+     - 2
+     - 5
+     - one on each of ``u_gate_window``, ``u_gate_fft_a``, ``u_gate_fft_b``, ``u_gate_peak``, ``u_gate_fifo``
+   * - ``crossing``
+     - 3
+     - 3
+     - 3
+     - 3
+     - 0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 0
+     - none
+   * - ``east_end``
+     - 4
+     - 4
+     - 4
+     - 4
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - ``u_gate_fab``
+   * - all
+     - 48
+     - 48
+     - 48
+     - 48
+     - 12
+     - 12
+     - 12
+     - 12
+     - 24
+     - 24
+     - 41
+     -
+
+The 281 spares (240 gates and 41 registers) are 1.1% of the 25,301 cells of that placement and 1.0% of the 27,734
+after its tree stage (``make cts THREADS=4``), and the 48 tie cells add 0.2%. The share of ``clk_core`` registers
+behind a regional gate counts the functional registers only: 91.4% of 5,491 in that run, as in the same flow without
+spares. The 39 spare ``clk_core`` registers are all behind a regional gate. The chains of that run, with the spares
+stitched in, are these:
+
+.. list-table:: Scan chains with spares, commit 31e3a8d
+   :header-rows: 1
+
+   * - Chain
+     - Length (registers)
+     - Spare registers
+   * - core 0 to 3
+     - 1,383, 1,382, 1,383, 1,382
+     - 9, 10, 10, 10
+   * - pclk
+     - 495
+     - 0
+   * - fab
+     - 106
+     - 2
+
+A spare is named ``spare_<region>_<n>_<kind>``, where ``n`` numbers the clusters of its region, for example
+``spare_bank_3_2_nand2`` or ``spare_doppler_4_reg``. The cluster's tie cell ``spare_<region>_<n>_tie`` drives the nets
+``spare_<region>_<n>_low`` and ``spare_<region>_<n>_high``. To use spares in a metal-only change:
+
+#. Take the spares of the cluster nearest the change. ``make check-floorplan`` lists them by region, and the DEF gives
+   their places.
+#. Cut each input that you use from its tie net and connect it to its new net. Inputs that you do not use stay tied.
+#. Connect the output of a spare gate to its loads. A spare register's Q already drives the next scan input of its
+   chain: keep that connection, so that the chain stays whole, and add the new loads.
+#. Cut a spare register's D from the low net for its new data. Its CLK stays on the region's gated clock (a clone of
+   the region's gate after the tree stage), so the register runs only while that gate is open. Moving CLK to another
+   net changes the balance of the clock tree, so time the changed layout again.
+#. Rename each spare that you use, dropping ``spare_``. The floorplan check fails on a spare whose input is not tied or
+   whose output drives a functional load, so it then judges only the spares that are left.
+
 Releases and changes
 --------------------
 
