@@ -12,7 +12,7 @@ LAYOUT_IS_ROUTED = $(filter $(ROUTED_DEF),$(LAYOUT_DEF))
 CHECKS_NETLIST = $(CHECKS_DIR)/netlist/$(basename $(notdir $(LAYOUT_DEF))).v
 CHECKS_MODELS = $(MODEL_DIR)/sram_models.v
 
-.PHONY: scan-sim xcheck clock-report clock-report-tree clock-tables idle-power checks-test bench-probes bench-checks-test
+.PHONY: scan-sim xcheck clock-report clock-report-tree clock-tables idle-power read-path checks-test bench-probes bench-checks-test
 
 # Take the flow's outputs as they stand. No check names them as prerequisites, so that make never reruns a flow
 # stage for a check. A netlist or SPEF is written again when its layout is newer.
@@ -79,6 +79,12 @@ idle-power: $(CHECKS_MODELS)
 	  --corners "$(POWER_CORNERS)" --idle-input $(IDLE_INPUT) \
 	  $(if $(LAYOUT_IS_ROUTED),$(foreach rules,$(power_rules),--spef $(rules)=$(CHECKS_DIR)/parasitics/$(ROUTED_NAME).$(rules).spef)) \
 	  --flow-dir $(FLOW_DIR) --models $(CHECKS_MODELS) --simulator $(SIMULATOR_HOOK) --out $(CHECKS_DIR)/power
+
+# Report the worst path into the presum macro's read registers, its cells and routed wire, on extracted parasitics
+read-path:
+	$(call routed_parasitics,max)
+	python3 scripts/read_path.py --layout $(ROUTED_DEF) --spef $(CHECKS_DIR)/parasitics/$(ROUTED_NAME).max.spef \
+	  --flow-dir $(FLOW_DIR) --out $(CHECKS_DIR)/read_path
 
 # See each check fail on its bad input
 checks-test: $(CHECKS_MODELS)
