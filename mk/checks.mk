@@ -106,3 +106,9 @@ bench-checks-test: $(CHECKS_MODELS)
 CLOCK_RUN ?= $(error name the run with CLOCK_RUN=)
 clock-tables:
 	python3 scripts/clock_tables.py --report $(CHECKS_DIR)/clock/routed.txt --run $(CLOCK_RUN)
+
+# Compare the pclk register file with its ungated reference at every edge, and see it fail on each bad input
+.PHONY: regs-test
+
+regs-test:
+	THREADS=$(THREADS) CHECKS_DIR=$(CHECKS_DIR) SIMULATOR_HOOK=$(SIMULATOR_HOOK) python3 tests/test_regs_gates.py

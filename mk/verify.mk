@@ -42,7 +42,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dph_top.function
 
 # Run every step that a landing must pass, each to its end, and count them
-CI_STEPS ?= model-test signoff-function bench-probes bench-checks-test flow-ci equivalence
+CI_STEPS ?= model-test signoff-function bench-probes bench-checks-test flow-ci equivalence regs-test
 
 ci:
 	@passed=0; failed=0; \
