@@ -495,7 +495,9 @@ module dph_regs (
   assert property (@(posedge pclk) disable iff (in_reset) access |-> $past(setup))
     else $error("APB access without a setup cycle");
 
-  assert property (@(posedge pclk) disable iff (in_reset) $past(request_window_length) |-> write_access & hit_window_length)
+  // A request made while presetn is low reaches no enable register, so it is left out.
+  assert property (@(posedge pclk) disable iff (in_reset)
+                   $past(request_window_length) && !$past(in_reset) |-> write_access & hit_window_length)
     else $error("WINDOW_LENGTH gate opened without its write");
 
   assert property (@(posedge pclk) disable iff (in_reset) !u_gate_flags.enable_q && !test_mode |-> flags_next == flags_q)
