@@ -137,7 +137,7 @@ SIGNOFF_FLAGS ?=
 # for a working run.
 SIGNOFF_BARS ?= --release
 OWN_CHECKS ?= checks-test bench-probes bench-checks-test check-floorplan scan-sim xcheck clock-report idle-power views views-test \
-  footprint-check footprint-test
+  footprint-check footprint-test regs-test
 
 signoff: gds
 	@passed=0; failed=0; mkdir -p build/signoff; \
