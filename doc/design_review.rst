@@ -331,3 +331,94 @@ rework. The first rows are the plan's own points.
      - moderate
      - The idle bench drives random valid samples at every ``clk_core`` cycle, and the check judges ss and tt.
      - ``make idle-power`` (run R23 and the release run)
+   * - PR-1
+     - Presum gate's root copy: does it pass exactly the clones' edges? Both latches take the same enable register's
+       output in their low phase, which the register's launch (about 3.4 ns at ss) reaches while both are closed.
+     - none
+     - No fault found. Reset clears both latches only while transparent, so no glitch, and ``test_mode`` opens both.
+     - gate-level runs of every bench run, ``make scan-sim``, sign-off gating checks
+   * - PR-2
+     - The saving first claimed for the root copy (0.38 mW at tt) was gross: the presum leaves also drove the
+       free-running feeds, which the change rebuilt on a branch and leaves of their own.
+     - moderate
+     - The free feeds hang straight from a ``clkbuf_16`` free branch with no leaf level, and the net saving is measured.
+     - ``make idle-power`` by class, runs R25 and R26
+   * - PR-3
+     - With the split at the root, the free-running and presum sides shared only the root buffer, which widened the hold
+       window between them at ff, where the sample paths into the presum would take hold cells that toggle at idle.
+     - moderate
+     - The split moved into the strip after the shared padding. Each side keeps about 1.8 ns of its own at ss (0.8 ns
+       in release 1.1.1), hold is met, and no hold cell sits on the sample paths (SR2-9).
+     - sign-off hold at ff in both modes
+   * - PR-4 to PR-6
+     - The free branch was a ``clkbuf_8``, the clock report filed the root copy under an odd region and showed no line
+       for it, the power classes counted it with the trunk, and the clock plan and specification described the old
+       root side.
+     - minor
+     - ``clkbuf_16`` free branch, the root copy filed under presum and given its own line in the clock report and the
+       power classes, documents corrected.
+     - clock report and ``make idle-power`` on the final layout
+   * - PR-8
+     - Trees of ``clkbuf_4`` and ``clkbuf_8`` for ``pclk`` and ``clk_fab`` repeat run R14, which saved nothing and
+       added 0.37 ns of ``pclk`` insertion.
+     - moderate
+     - Dropped. The tree builder keeps ``clkbuf_16``; the ungated ``pclk`` registers hang behind ``clkbuf_4`` feeds.
+       ``clk_fab``'s 26 ungated registers stay on the tree's leaves, since feeds there took ten cells and drew no less.
+     - clock report and ``make idle-power`` on the final layout
+   * - PR-9, PR-10
+     - ``pclk`` flags and counters gate: every case of change was worked and covered, but the first assertion only
+       restated the request.
+     - minor
+     - The assertions state the property: no change of the flags or a counter while its gate is closed.
+     - RTL assertions in every bench run, ``make regs-test``
+   * - PR-11
+     - One gate over 102 registers adds a tree level, and no bench run writes FLAGS or a counter across a presetn
+       release.
+     - minor
+     - The flags and each counter have their own gate. The locked bench cannot take the reset case, so
+       ``make regs-test`` drives it against a reference model; its own analysis shows such a write cannot expose a
+       fault there, since the registers are zero and no event can arrive first.
+     - ``make regs-test``
+   * - PR-12, PR-13
+     - ``DC_EXCLUDE`` copy in the window unit and the presum read registers over the macro's read pins.
+     - minor
+     - No fault found. The floorplan stage fails if a read pin leaves the macro's top edge, and the specification says
+       that the core of release 1.1.1 is kept.
+     - sign-off bench and crossings checks, ``make read-path``
+   * - PR-14
+     - The reviewed changes alone projected about 14.2 to 14.6% at ss, which misses 13.5%.
+     - moderate
+     - The second round gated the ``pclk`` read data and event counts as well (SR2 rows).
+     - ``make idle-power`` at ss and tt
+   * - SR2-1
+     - The direct gate's source was missing from ``design.json``, so the sign-off's mutants could not read the RTL.
+     - serious
+     - Added.
+     - sign-off function checks
+   * - SR2-2, SR2-3, SR2-6
+     - Direct gates on the ``pclk`` read data (enable ``apb_psel | (|read_data_q)``) and event counts (enable
+       ``event_take``): function against the old registers in every APB and handshake case, the latch's setup and
+       hold against the APB budgets, glitches, test mode, equivalence.
+     - none
+     - No fault found.
+     - ``make regs-test``, sign-off slack at ss and ff, equivalence
+   * - SR2-4
+     - The read-data gate is the first gate fed straight from an input port, and its clock pin is about 1.4 ns ahead
+       of the mean ``pclk`` arrival against which the port budgets are set.
+     - moderate
+     - Checked with the sign-off's timing and clock checks on the routed trials, which passed.
+     - sign-off slack and clocks checks
+   * - SR2-5
+     - No bench run drops PSEL after a read's setup or holds PSEL without PENABLE, so a read-data enable without its
+       data term would pass the sign-off's bench.
+     - minor
+     - ``make regs-test`` drives both and fails on that enable, on a flags request without its write term and on a
+       counter request without the take.
+     - ``make regs-test``
+   * - SR2-7 to SR2-16
+     - The event-counts tree could lengthen ``pclk`` insertion, documents lagged, the ECO's presum centring could move
+       the free-running registers, and the read-pin guard had never been seen to fail.
+     - minor
+     - ``pclk`` insertion is read on the final layout; the ECO sizes only a delay cell behind the root copy; documents
+       corrected. The read-pin guard is a flow stop, listed in the verification plan as not tried on a bad input.
+     - clock report on the final layout
