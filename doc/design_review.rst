@@ -420,5 +420,6 @@ rework. The first rows are the plan's own points.
        the free-running registers, and the read-pin guard had never been seen to fail.
      - minor
      - ``pclk`` insertion is read on the final layout; the ECO sizes only a delay cell behind the root copy; documents
-       corrected. The read-pin guard is a flow stop, listed in the verification plan as not tried on a bad input.
+       corrected. The read-pin guard stopped the floorplan stage in a trial with the presum macro mirrored (``MX``):
+       ``gates: presum pin dout1[0] is not on the macro's top edge``.
      - clock report on the final layout
