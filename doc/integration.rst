@@ -323,7 +323,7 @@ block's own constraints. No model covers the shift mode (see Scan).
 Spare cells
 -----------
 
-From commit 31e3a8d the flow places spare gates and registers in every region of the floorplan, so that a later change
+From release 2.0 the flow places spare gates and registers in every region of the floorplan, so that a later change
 can be made in the metal layers alone. The layout of release 1.1.1 holds none. The spares are placed at the floorplan
 and fixed there, so each stands where it was put in every later stage. They are ordinary cells of the layout and are
 counted in every cell, area and power figure.
@@ -484,14 +484,14 @@ A spare is named ``spare_<region>_<n>_<kind>``, where ``n`` numbers the clusters
 Releases and changes
 --------------------
 
-Release 1.1 adds ``PEAK_CONTROL`` and DC exclusion in the peak search (see :doc:`interface`). It was made as a
-functional ECO on the routed layout of release 1.0.1, so the ports, pins, pin order, outline and the place of every
-released cell are unchanged, and the LEF and the pin table hold for both releases. ``make views`` builds the views of
-release 1.1 from the ECO'd layout, and ``make views VIEW_RELEASE=1.0`` those of release 1.0.1 from the layout before
-the ECO.
+Release 2.0 is a new layout of the function of release 1.1.1, with the same pins, layers and positions and the same
+outline, which ``make footprint-check`` holds against a reference written from the LEF of release 1.1.1. It was
+re-implemented for idle power at ss 1.60 V 100 C and carries spare cells for metal-only changes. The views are built by
+``make views`` from its layout.
 
-The released layout holds no spare cells. A later change therefore cannot be made in the metal layers alone: like
-release 1.1, it needs new cells placed and the base layers of the block's GDS changed.
+Release 1.1 added ``PEAK_CONTROL`` and DC exclusion in the peak search (see :doc:`interface`) as a functional ECO on the
+routed layout of release 1.0.1. Release 2.0 holds it in the sources. Release 1.1.1 is rebuilt by ``make signoff`` at
+commit 3669b29.
 
 Firmware
 --------
