@@ -314,3 +314,27 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      - 91.4%
      - 18.28% ss, 16.04% tt (live); 16.63% ss, 14.37% tt (zero)
      - :doc:`r23_idle_power_1_1_1`
+   * - R24
+     - f3234d6
+     - release 2.0 trials: held core, DC_EXCLUDE copy in the window unit, presum read registers over the pins, presum root gate at the root (routed)
+     - +0.76
+     - 0
+     - +0.10
+     -
+     -
+     -
+     - 91.4%
+     - 13.57% ss, 11.22% tt (estimate at global route)
+     - :doc:`r24_power_trials`
+   * - R25
+     - 45a5715
+     - reviewed power changes, then direct pclk gates, then spare cells (three routed trials, sign-off timing group)
+     - +0.89
+     - 0
+     - +0.10
+     -
+     -
+     -
+     - 91.4%
+     - 12.70% ss, 10.24% tt
+     - :doc:`r25_reviewed_power`
