@@ -68,8 +68,10 @@ def trunk_table(text):
         fields = line.split()
         if fields[0] == "level":
             continue
-        if fields[0] in ("branch", "leaf") and len(fields) == 6:
+        if fields[0] in ("split", "branch", "leaf") and len(fields) == 6:
             levels[fields[0]] = [float(value) for value in fields[1:5]]
+        elif fields[:2] == ["root", "gate"] and len(fields) == 8:
+            levels[fields[2]] = [float(value) for value in fields[3:7]]
         elif len(fields) in (2, 3):
             inputs[fields[0]] = float(fields[1])
         else:
