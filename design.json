@@ -4,6 +4,7 @@
     "rtl/dph_bank.sv",
     "rtl/dph_clock_gate.sv",
     "rtl/dph_clock_gate_direct.sv",
+    "rtl/dph_clock_gate_rooted.sv",
     "rtl/dph_core_control.sv",
     "rtl/dph_drain.sv",
     "rtl/dph_fft.sv",

@@ -233,25 +233,23 @@ foreach name [concat $regional_gates u_gate_presum] {
 set root_net [$block findNet clk_core]
 set trunk_gate [$block findInst u_gate_trunk.u_cell]
 set trunk_net [[$trunk_gate findITerm GCLK] getNet]
-set presum_clones [dict get $clones u_gate_presum]
+set presum_root_gate [$block findInst u_gate_presum.u_cell_root]
+if {$presum_root_gate eq "NULL"} { error "clock: the presum gate has no root stage u_gate_presum.u_cell_root" }
+set presum_gated_net [[$presum_root_gate findITerm GCLK] getNet]
 set free_pins {}
-set presum_pins {}
+set presum_pins [net_loads $presum_gated_net]
+set free_pins {}
 foreach iterm [net_loads $root_net] {
   set inst [$iterm getInst]
-  if {$inst eq $trunk_gate} continue
-  if {$inst in $presum_clones} { lappend presum_pins $iterm } else { lappend free_pins $iterm }
-}
-set gate_pins {}
-set trunk_only_pins {}
-foreach iterm [net_loads $trunk_net] {
-  if {[[[$iterm getInst] getMaster] getName] eq $gate_master} { lappend gate_pins $iterm } else { lappend trunk_only_pins $iterm }
+  if {$inst ne $trunk_gate && $inst ne $presum_root_gate} { lappend free_pins $iterm }
 }
 puts "clock: [llength $free_pins] free-running sinks, [llength $presum_pins] presum clones,\
   [llength $gate_pins] regional gate clones, [llength $trunk_only_pins] trunk-only sinks"
 
 # Split the root beside the pin: the trunk gate stays on the port's net, the rest goes behind one root buffer.
 lassign [inst_centre $trunk_gate] root_x root_y
-set free_root [new_cell $free_buffer clock_free_root [expr {$root_x + 10}] $root_y $root_net [concat $free_pins $presum_pins]]
+set free_root [new_cell $free_buffer clock_free_root [expr {$root_x + 10}] $root_y $root_net \
+  [concat $free_pins [list [$presum_root_gate findITerm CLK]]]]
 set free_net [output_net $free_root]
 
 # Hang the free-running registers and those behind the trunk gate alone in groups behind feeds of their own, as
@@ -328,22 +326,16 @@ foreach branch $branches x $branch_xs {
 }
 
 # Drive the presum clones and the free-running feeds from the free root through one buffer in the strip of about
-# 500 x 120 um above the presum macro, where their shared padding will go. Behind it, a copy of the presum gate drives
-# the presum buffer and leaves, and a free branch drives the feeds. The copy shares the clones' enable and test
-# enable, so it passes exactly their edges, and while no shot comes it stops the presum buffer, leaves and clone clock
+# 500 x 120 um above the presum macro, where their shared padding will go. Behind it, the presum gate's root stage
+# drives the presum buffer and leaves, and a free branch drives the feeds. The root stage shares the clones' enable and
+# test enable, so it passes exactly their edges, and while no shot comes it stops the presum buffer, leaves and clone clock
 # pins, which toggled at every edge in release 1.1.1. Its delay comes out of the shared padding, and both sides part
 # in the strip after it, about 1.8 ns ahead of their registers at ss rather than at the root.
 set presum_leaves [cluster [pin_items $presum_pins] $leaf_limit $leaf_span]
 lassign [group_centre [lmap leaf $presum_leaves { concat [group_centre $leaf] 1 }]] x y
-set free_split [new_cell $free_buffer clock_free_split $x $y $free_net {}]
+set free_split [new_cell $free_buffer clock_free_split $x $y $free_net [list [$presum_root_gate findITerm CLK]]]
 set split_net [output_net $free_split]
-set presum_gate [$block findInst u_gate_presum.u_cell]
-set presum_root_gate [odb::dbInst_create $block [$presum_gate getMaster] u_gate_presum.u_cell_root]
-foreach pin {GATE SCE} { [$presum_root_gate findITerm $pin] connect [[$presum_gate findITerm $pin] getNet] }
-[$presum_root_gate findITerm CLK] connect $split_net
-set presum_gated_net [odb::dbNet_create $block u_gate_presum.gclk_root]
-$presum_gated_net setSigType CLOCK
-[$presum_root_gate findITerm GCLK] connect $presum_gated_net
+$presum_root_gate setPlacementStatus PLACED
 place_cell $presum_root_gate [expr {$x + 10}] $y
 lappend clock_cells $presum_root_gate
 set presum_root [new_cell $branch_buffer clock_presum_root [expr {$x + 20}] $y $presum_gated_net {}]

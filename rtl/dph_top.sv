@@ -195,7 +195,7 @@ module dph_top #(
     .gated_clk (clk_trunk)
   );
 
-  dph_clock_gate u_gate_presum (
+  dph_clock_gate_rooted u_gate_presum (
     .clk       (clk_core),
     .rst_n     (rst_core_sync_n),
     .request   (sequencer_request | control_presum_request),
