@@ -13,7 +13,7 @@ clocks hang in groups of up to eight behind ``clkbuf_8`` feeds, which the leaves
 side, a ``clkbuf_8`` beside the pin drives one chain of delay cells to a split buffer in the strip above the presum
 macro. Behind the split, a copy of the presum gate (``u_gate_presum.u_cell_root``) drives a ``clkbuf_16`` and the
 leaves of the presum clones, and a ``clkbuf_16`` free branch drives the ``clkbuf_4`` feeds of the 68 free-running
-registers, gathered within 120 um. The root copy shares the clones' enable and test enable, so it passes exactly their
+registers, gathered within 120 um. The root stage shares the clones' enable and test enable, so it passes exactly their
 edges. It is a stage ahead of the clones that counts in the insertion, and the gate spread is taken over the clones.
 ``pclk`` and ``clk_fab`` enter on the east edge, each with a root buffer beside its pin, and the tree builder makes
 their trees. The ungated ``pclk`` registers hang behind ``clkbuf_4`` feeds.
@@ -30,8 +30,8 @@ A region's request reaches its gate's enable register one edge before the gated 
 request comes from the sequencer's busy register, so that the presum clock passes the edge after that register rises
 and the first sample of every shot is summed. The trunk gate is on while a column write is pending, a frame is queued
 or draining, the Doppler pipeline holds a bin, the FIFO is not empty as ``clk_core`` sees it, or a configuration load,
-an event transfer or a FIFO reset is pending. With no shots, only the root side ahead of the presum gate's root copy
-(root buffer, delay cells, split buffer, the root copy's clock pin, the free branch and feeds), the 68 free-running
+an event transfer or a FIFO reset is pending. With no shots, only the root side ahead of the presum gate's root stage
+(root buffer, delay cells, split buffer, the root stage's clock pin, the free branch and feeds), the 68 free-running
 registers, the ``clk_fab`` synchronisers and the ``pclk`` register file's ungated registers toggle. In the ``pclk``
 register file the flags and each counter have a gate of their own, and the read data and the captured event counts
 are clocked only through gates whose latch takes the same cycle's enable. In ``shift`` mode ``test_mode`` opens every gate through its SCE pin.

@@ -486,7 +486,7 @@ latencies per region.
      - ``clk_core`` root
      - everything east of the presum
    * - ``u_gate_presum``
-     - free-running branch, padded, through a root copy of the gate in the strip
+     - free-running branch, padded, through the gate's root stage in the strip
      - presum, sequencer counters, presum macro
    * - ``u_gate_bank_0`` to ``u_gate_bank_7``
      - trunk
@@ -512,7 +512,7 @@ settles in the cycle before the edge it passes), and every request ends one
 edge after the region's last capture or write, so that valid and select registers are cleared before the gate closes.
 The trunk gate is enabled while a column write is pending or under way, a frame is queued or draining, the Doppler
 pipeline holds a bin, the result FIFO is not empty as ``clk_core`` sees it, a configuration load or an event transfer is
-pending, or a FIFO reset is being handled. The presum gate has a root copy ahead of its clones, which shares their
+pending, or a FIFO reset is being handled. The presum gate has a root stage (``dph_clock_gate_rooted``) ahead of its clones, which shares their
 enable and stops the presum branch while no shot comes. With no shots, only the free-running west end, the
 ``clk_fab`` synchronisers and the ``pclk`` register file's unconditional registers toggle.
 
@@ -521,7 +521,7 @@ logic and busy register, the enable registers of the trunk and presum gates, the
 synchronisers and load sequence that must see an enable or a clear while idle.
 
 The targets for ``clk_core`` are an insertion of at most 4.0 ns to every sink, a skew of 0.7 ns and a spread of 0.25 ns
-over the arrivals at the clones of every regional gate. The presum gate's root copy, like the trunk gate, stands
+over the arrivals at the clones of every regional gate. The presum gate's root stage, like the trunk gate, stands
 ahead of them and counts in the insertion only. A new ``clk_core`` gate or stage fits only where it replaces delay of
 its own size. The tree is built from a budget per stage at ss with the 5%
 late derate, given below.

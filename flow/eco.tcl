@@ -41,7 +41,7 @@ if {$round == 1} {
   set before {}
   foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
   # Bring the presum clones to the middle of the trunk-fed ones. They hang from the root buffer alone, so a delay cell
-  # next to the presum buffer, behind the presum gate's root copy, moves them all together and nothing else. A change
+  # next to the presum buffer, behind the presum gate's root stage, moves them all together and nothing else. A change
   # of size keeps every net and its parasitics. The cells ahead of the split are left alone, since they also move the
   # free-running registers, which the port budgets hold near the mean arrival.
   set pad_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
@@ -67,7 +67,7 @@ if {$round == 1} {
     if {[$iterm isOutputSignal] && [regexp {_pad\d+$} [[$iterm getInst] getName]]} { set pad [$iterm getInst] }
   }
   if {$pad eq "NULL"} {
-    puts [format "eco: presum clones' middle %.3f ns, trunk-fed clones' %.3f ns, no delay cell behind the root copy to size" \
+    puts [format "eco: presum clones' middle %.3f ns, trunk-fed clones' %.3f ns, no delay cell behind the root stage to size" \
       [middle $presum] $target]
   }
   if {$pad ne "NULL"} {

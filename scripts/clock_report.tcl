@@ -183,7 +183,7 @@ judge clk_core_insertion $core_last $core_insertion_limit
 judge clk_core_skew [expr {$core_last - $core_first}] $core_skew_limit
 
 # Arrivals at the regional gates, which the trunk gate feeds, and at the presum gate's clones. The trunk gate and the
-# presum gate's root copy stand ahead of them at the root and count in the insertion only.
+# presum gate's root stage stand ahead of them at the root and count in the insertion only.
 set gate_pins {}
 foreach gate $gates {
   lassign $gate pin

@@ -22,7 +22,7 @@ ADDED_UP_PCT = 0.1
 CLASSES = [
     ("trunk", "clk_core trunk and branches"),
     ("gates", "clk_core trunk and regional gates"),
-    ("presum_gates", "clk_core presum gate, root copy and clones"),
+    ("presum_gates", "clk_core presum gate, root stage and clones"),
     ("gated_leaves", "clk_core gated leaves"),
     ("ungated", "clk_core ungated registers and clock"),
     ("clk_fab", "clk_fab tree and registers"),

@@ -165,7 +165,7 @@ foreach name [lreverse $clock_order] {
 # Sort the clock cells into classes, drivers ahead of their loads. Behind the gate that feeds other gates (the trunk
 # gate), a repeater belongs to the trunk and branches while it leads to a gate or drives only repeaters. The first
 # repeater that drives registers and leads to no gate (a feed) starts the gated leaves, with all of its tree. The
-# presum gate's clones, and from release 2.0 the root copy that the flow names u_cell_root with the buffers between
+# presum gate's clones, and from release 2.0 its root stage u_cell_root with the buffers between
 # it and the clones, make the presum class.
 set class_of {}
 set root_copies {}
