@@ -485,6 +485,30 @@ Two of the drawn cases, ``stall_dc`` and ``reset_fab_dc``, never set ``DC_EXCLUD
 for each set of coefficients and drew it clear there, so those two parts add nothing on the new logic. The locked
 bench and cases of release 2.0 keep them as they are.
 
+Release 2.0
+-----------
+
+Release 2.0 changes no function, so the locked bench, its cases and its expected beats are those of release 1.1.1.
+Its RTL changes are clock gates. The ``pclk`` flags and each counter sit behind a ``dph_clock_gate``, and the read
+data and the captured event counts behind a ``dph_clock_gate_direct``, whose latch takes an enable settled within the
+same cycle. The presum gate has a root stage (``dph_clock_gate_rooted``), and the ``DC_EXCLUDE`` copy sits in the
+window unit. RTL assertions state that the flags and no counter change while their gate is closed.
+
+The locked bench never drops ``PSEL`` after a read's setup cycle, never holds ``PSEL`` without ``PENABLE``, and
+writes no FLAGS or counter in a transfer that starts while ``presetn`` is low, so a fault in those enables could pass
+it. ``make regs-test`` (in CI) runs ``tb/dph_regs_gates_tb.sv``, a bench of the register file alone, which compares
+every port and the flags and counters at each ``pclk`` edge with a reference model of the register file as it was
+before the gates, under random traffic, aborted reads, held setups, resets in mid-transfer, events in the cycle of a
+clear, and saturation. It passes on the RTL in about a second and fails on three bad inputs in ``tests/cases``: a
+read-data enable without its term for data still to clear, a flags request without its write term and a counter
+request without the event take. A FLAGS or counter write that starts in reset cannot expose a fault, since both are
+zero then and no event can be added before the write completes. While writing it, the bench found that the RTL
+assertion on the ``WINDOW_LENGTH`` gate fired on a legal write that starts in reset. The assertion now leaves out a
+request made in reset, which reaches no enable register.
+
+The floorplan stage stops if a read-data pin of the presum macro is not on the macro's top edge, so that its read
+registers are never placed far from their pins. It was seen to stop on a floorplan with the macro mirrored.
+
 Limits
 ------
 
