@@ -236,12 +236,16 @@ set trunk_net [[$trunk_gate findITerm GCLK] getNet]
 set presum_root_gate [$block findInst u_gate_presum.u_cell_root]
 if {$presum_root_gate eq "NULL"} { error "clock: the presum gate has no root stage u_gate_presum.u_cell_root" }
 set presum_gated_net [[$presum_root_gate findITerm GCLK] getNet]
-set free_pins {}
 set presum_pins [net_loads $presum_gated_net]
 set free_pins {}
 foreach iterm [net_loads $root_net] {
   set inst [$iterm getInst]
   if {$inst ne $trunk_gate && $inst ne $presum_root_gate} { lappend free_pins $iterm }
+}
+set gate_pins {}
+set trunk_only_pins {}
+foreach iterm [net_loads $trunk_net] {
+  if {[[[$iterm getInst] getMaster] getName] eq $gate_master} { lappend gate_pins $iterm } else { lappend trunk_only_pins $iterm }
 }
 puts "clock: [llength $free_pins] free-running sinks, [llength $presum_pins] presum clones,\
   [llength $gate_pins] regional gate clones, [llength $trunk_only_pins] trunk-only sinks"
