@@ -446,9 +446,13 @@ foreach driver $branch_drivers {
   pad_pin [$driver findITerm A] [stage_target $target [dict get $branch_stage $driver]] [$driver getName]
 }
 
-# Pad the shared chain ahead of the split until the presum buffer, which stands for a branch, meets the target, then
-# take up any rest behind the gate. The free branch is padded with the leaves below.
-pad_pin [$free_split findITerm A] [stage_target $target 0] clock_free_split [list arrival [$presum_root findITerm A]]
+# Pad the shared chain ahead of the split until the presum buffer, which stands for a branch, comes presum_gate_pad
+# short of the target, then pad the rest behind the root stage. That last delay cell moves the presum clones alone, and
+# the ECO sizes it to centre them once the layout is extracted: with none there, a routed trial left the presum clones
+# 0.1 ns late and the gate spread at 0.251 ns.
+set presum_gate_pad 0.3
+pad_pin [$free_split findITerm A] [expr {[stage_target $target 0] - $presum_gate_pad}] clock_free_split \
+  [list arrival [$presum_root findITerm A]]
 pad_pin [$presum_root findITerm A] [stage_target $target 0] clock_presum_root
 estimate_parasitics -placement
 set branch_arrivals [lmap iterm $branch_pins { arrival $iterm }]
