@@ -25,7 +25,7 @@ def main():
     passed = 0
     failed = 0
     for plusargs in design["bench"]["plusargs"]:
-        name = plusargs.replace("+", "").replace(" ", ",")
+        name = plusargs.replace("+", "").replace(" ", ",").replace("/", "_")
         words = plusargs.split() + [f"+period_ns={period}"]
         log = out / f"{name}.log"
 

@@ -190,6 +190,7 @@
     check_reset(moment, "u_window.coefficient[13]", dph_tb.dut.u_window.coefficient[13] === 16'hffff);
     check_reset(moment, "u_window.coefficient[14]", dph_tb.dut.u_window.coefficient[14] === 16'hffff);
     check_reset(moment, "u_window.coefficient[15]", dph_tb.dut.u_window.coefficient[15] === 16'hffff);
+    check_reset(moment, "u_window.dc_exclude_q", dph_tb.dut.u_window.dc_exclude_q === 1'h0);
     check_reset(moment, "u_window.out_first", dph_tb.dut.u_window.out_first === 1'h0);
     check_reset(moment, "u_window.out_valid", dph_tb.dut.u_window.out_valid === 1'h0);
     check_reset(moment, "u_window.part_first", dph_tb.dut.u_window.part_first === 1'h0);
@@ -248,6 +249,7 @@
     check_reset(moment, "u_regs.counter_q[3]", dph_tb.dut.u_regs.counter_q[3] === 16'h0);
     check_reset(moment, "u_regs.counter_q[4]", dph_tb.dut.u_regs.counter_q[4] === 16'h0);
     check_reset(moment, "u_regs.counter_q[5]", dph_tb.dut.u_regs.counter_q[5] === 16'h0);
+    check_reset(moment, "u_regs.dc_exclude_q", dph_tb.dut.u_regs.dc_exclude_q === 1'h0);
     check_reset(moment, "u_regs.enable_q", dph_tb.dut.u_regs.enable_q === 1'h0);
     check_reset(moment, "u_regs.event_acknowledge_q", dph_tb.dut.u_regs.event_acknowledge_q === 1'h0);
     check_reset(moment, "u_regs.event_add_q", dph_tb.dut.u_regs.event_add_q === 1'h0);
@@ -301,12 +303,25 @@
     check_reset(moment, "u_regs.gen_coeff[15].coeff_q", dph_tb.dut.u_regs.gen_coeff[15].coeff_q === 16'hffff);
     check_reset(moment, "u_regs.gen_coeff[15].u_gate_coeff.enable_q",
                         dph_tb.dut.u_regs.gen_coeff[15].u_gate_coeff.enable_q === 1'h0);
+    check_reset(moment, "u_regs.gen_counter[0].u_gate_counter.enable_q",
+                        dph_tb.dut.u_regs.gen_counter[0].u_gate_counter.enable_q === 1'h0);
+    check_reset(moment, "u_regs.gen_counter[1].u_gate_counter.enable_q",
+                        dph_tb.dut.u_regs.gen_counter[1].u_gate_counter.enable_q === 1'h0);
+    check_reset(moment, "u_regs.gen_counter[2].u_gate_counter.enable_q",
+                        dph_tb.dut.u_regs.gen_counter[2].u_gate_counter.enable_q === 1'h0);
+    check_reset(moment, "u_regs.gen_counter[3].u_gate_counter.enable_q",
+                        dph_tb.dut.u_regs.gen_counter[3].u_gate_counter.enable_q === 1'h0);
+    check_reset(moment, "u_regs.gen_counter[4].u_gate_counter.enable_q",
+                        dph_tb.dut.u_regs.gen_counter[4].u_gate_counter.enable_q === 1'h0);
+    check_reset(moment, "u_regs.gen_counter[5].u_gate_counter.enable_q",
+                        dph_tb.dut.u_regs.gen_counter[5].u_gate_counter.enable_q === 1'h0);
     check_reset(moment, "u_regs.irq_mask_q", dph_tb.dut.u_regs.irq_mask_q === 6'h0);
     check_reset(moment, "u_regs.presum_16_q", dph_tb.dut.u_regs.presum_16_q === 1'h1);
     check_reset(moment, "u_regs.pslverr_q", dph_tb.dut.u_regs.pslverr_q === 1'h0);
     check_reset(moment, "u_regs.read_data_q", dph_tb.dut.u_regs.read_data_q === 32'h0);
     check_reset(moment, "u_regs.ready_q", dph_tb.dut.u_regs.ready_q === 1'h0);
     check_reset(moment, "u_regs.settle_q", dph_tb.dut.u_regs.settle_q === 2'h0);
+    check_reset(moment, "u_regs.u_gate_flags.enable_q", dph_tb.dut.u_regs.u_gate_flags.enable_q === 1'h0);
     check_reset(moment, "u_regs.u_gate_irq_mask.enable_q", dph_tb.dut.u_regs.u_gate_irq_mask.enable_q === 1'h0);
     check_reset(moment, "u_regs.u_gate_window_length.enable_q",
                         dph_tb.dut.u_regs.u_gate_window_length.enable_q === 1'h0);
@@ -326,4 +341,4 @@
     check_reset(moment, "u_regs.write_allowed_q", dph_tb.dut.u_regs.write_allowed_q === 1'h0);
   endfunction
 
-  localparam string RESET_LIST = "262 registers: 176 on the core side, 20 on the fab side, 66 on the apb side";
+  localparam string RESET_LIST = "271 registers: 177 on the core side, 20 on the fab side, 74 on the apb side";
