@@ -36,7 +36,7 @@ $(FLOW_DIR)/synth.v: $(call content,$(FLOW_STAMP)-synth,$(RTL_FILES) constraints
 	mkdir -p $(FLOW_DIR)
 	$(run_synthesis)
 
-$(FLOW_DIR)/1_floorplan.def: $(call content,$(FLOW_STAMP)-floorplan,$(FLOW_DIR)/synth.v flow/floorplan.py flow/macros.py flow/pins.py flow/floorplan.tcl flow/settings.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/gate_places.tcl flow/spare_cells.tcl flow/floorplan_checks.tcl)
+$(FLOW_DIR)/1_floorplan.def: $(call content,$(FLOW_STAMP)-floorplan,$(FLOW_DIR)/synth.v flow/floorplan.py flow/macros.py flow/pins.py flow/footprint_release_1_1_1.txt flow/floorplan.tcl flow/settings.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/gate_places.tcl flow/spare_cells.tcl flow/floorplan_checks.tcl)
 	python3 flow/floorplan.py $(FLOW_DIR)
 	python3 flow/macros.py $(FLOW_DIR)
 	python3 flow/pins.py $(FLOW_DIR)

@@ -136,9 +136,12 @@ foreach inst [$block getInsts] {
 }
 dict for {name count} $kept { puts "floorplan: $count logic cells kept with $name" }
 
-# pins
+# Place the pins where release 1.1.1 has them.
 source $flow_dir/pin_places.tcl
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+foreach pin $held_pins {
+  lassign $pin name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
+}
 
 # Cut the rows under each macro's keep-out, then tap the rows that remain.
 tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo

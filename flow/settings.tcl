@@ -31,8 +31,6 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set signal_layers met1-met4
 set clock_layers met1-met4
-set pin_layer_horizontal met3
-set pin_layer_vertical met2
 set place_density 0.55
 set flow_max_fanout 24
 

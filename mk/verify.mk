@@ -105,7 +105,7 @@ views-test:
 	python3 tests/test_views.py --views $(VIEW_DIR) --pnr "$(PNR_TOOL)" --threads $(THREADS) --out $(VIEW_DIR)/work/bad
 
 # Footprint of release 1.1.1, which every later layout must keep
-FOOTPRINT_REFERENCE := tests/cases/footprint_release_1_1_1.txt
+FOOTPRINT_REFERENCE := flow/footprint_release_1_1_1.txt
 FOOTPRINT_SOURCE ?= release 1.1.1, commit 3669b29, run R23
 
 .PHONY: footprint-check footprint-reference footprint-test

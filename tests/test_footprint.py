@@ -10,7 +10,7 @@ from decimal import Decimal
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 SMALL_LEF = os.path.join("tests", "cases", "footprint_small.lef")
-RELEASE_REFERENCE = os.path.join("tests", "cases", "footprint_release_1_1_1.txt")
+RELEASE_REFERENCE = os.path.join("flow", "footprint_release_1_1_1.txt")
 RECT = re.compile(r"^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$", re.M)
 
 
