@@ -34,7 +34,8 @@ Pins
 ----
 
 Every signal pin is a met3 rectangle of 0.8 x 0.3 um at the edge of the outline. The y position is measured from the
-south edge. A budget is the latest arrival of an input after its clock edge, or the time that an output needs outside
+south edge. From release 2.0 the flow holds every pin at the position that it had in release 1.1.1
+(``flow/footprint_release_1_1_1.txt``), and ``make footprint-check`` compares the LEF with it. A budget is the latest arrival of an input after its clock edge, or the time that an output needs outside
 the block before the next edge, and counts from the mean clock arrival at the block's registers. A reset's budget is
 the bound on its path inside the block. A pin tied to a value is held there by case analysis in that mode. The table
 is generated from the LEF and the SDC of the views by ``make pin-table``.
