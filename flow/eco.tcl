@@ -86,6 +86,39 @@ if {$round == 1} {
     puts [format "eco: presum clones' middle %.3f ns with %s as %s" [middle $presum] [$best getName] [$pad getName]]
   }
 
+  # Trim the spread over the clones' clock pins on the extracted layout. While the latest clone lies more than
+  # spread_aim after the earliest, give the leaf driver of the latest the next larger size where that narrows the
+  # spread. The tree stage balances on estimates, and routed trials put the spread from 0.18 to 0.26 ns with one or
+  # two leaves at its late end.
+  set spread_aim 0.235
+  set clone_pins [concat $presum $trunk_fed]
+  set larger {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  proc clone_spread {pins} {
+    set times [lmap iterm $pins { clock_arrival $iterm }]
+    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [lindex $pins [lsearch -real -exact $times [tcl::mathfunc::max {*}$times]]]
+  }
+  set tried {}
+  for {set step 0} {$step < 12} {incr step} {
+    lassign [clone_spread $clone_pins] first last latest
+    if {$last - $first <= $spread_aim} break
+    set leaf ""
+    foreach iterm [[$latest getNet] getITerms] { if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] } }
+    if {$leaf eq "" || [dict exists $tried $leaf] || ![dict exists $larger [[$leaf getMaster] getName]]} break
+    dict set tried $leaf 1
+    set master [$leaf getMaster]
+    $leaf setDoNotTouch 0
+    $leaf swapMaster [[ord::get_db] findMaster [dict get $larger [$master getName]]]
+    lassign [clone_spread $clone_pins] new_first new_last
+    if {$new_last - $new_first >= $last - $first} {
+      $leaf swapMaster $master
+    } else {
+      $leaf setPlacementStatus PLACED
+    }
+    $leaf setDoNotTouch 1
+    puts [format "eco: clone spread %.3f ns, %s %s, then %.3f ns" [expr {$last - $first}] [$leaf getName] \
+      [[$leaf getMaster] getName] [expr {[lindex [clone_spread $clone_pins] 1] - [lindex [clone_spread $clone_pins] 0]}]]
+  }
+
   repair_design -slew_margin 10 -cap_margin 10
   buffer_sram_outputs 100.0 eco_sram_output
   claim_region_cells
