@@ -20,8 +20,9 @@ their trees. The ungated ``pclk`` registers hang behind ``clkbuf_4`` feeds.
 
 The branches, and then the leaves, are padded to the latest with delay cells, less 0.02 ns for each trunk stage that
 they do not cross, since the tree stage's wire estimate reads each trunk stage that much slower than extraction. The
-stage budget behind these choices is in the specification's Clocks and gating section. The ECO stage repairs the
-routed layout on its extracted parasitics and leaves the clock cells as they are.
+stage budget behind these choices is in the specification's Clocks and gating section. On the extracted layout, the ECO
+stage sizes the delay cell behind the presum gate's root stage to centre the presum clones, and gives the leaf driver
+of the latest clone a larger size while that narrows the spread over the clones.
 
 Gating
 ------
