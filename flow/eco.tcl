@@ -87,36 +87,52 @@ if {$round == 1} {
   }
 
   # Trim the spread over the clones' clock pins on the extracted layout. While the latest clone lies more than
-  # spread_aim after the earliest, give the leaf driver of the latest the next larger size where that narrows the
-  # spread. The tree stage balances on estimates, and routed trials put the spread from 0.18 to 0.26 ns with one or
-  # two leaves at its late end.
-  set spread_aim 0.235
+  # spread_aim after the earliest, give the leaf driver of the latest the next larger size, or that of the earliest the
+  # next smaller one, where that narrows the spread. The tree stage balances on estimates, and routed trials put the spread from 0.18 to 0.26 ns with one or
+  # two leaves at its late end. The aim sits 0.06 ns under the limit, since the clock report read a routed trial's
+  # spread at 0.262 ns where this stage's timer read 0.223 ns.
+  set spread_aim 0.19
   set clone_pins [concat $presum $trunk_fed]
   set larger {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  set smaller {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
   proc clone_spread {pins} {
     set times [lmap iterm $pins { clock_arrival $iterm }]
-    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [lindex $pins [lsearch -real -exact $times [tcl::mathfunc::max {*}$times]]]
+    set first [tcl::mathfunc::min {*}$times]
+    set last [tcl::mathfunc::max {*}$times]
+    list $first $last [lindex $pins [lsearch -real -exact $times $first]] [lindex $pins [lsearch -real -exact $times $last]]
   }
-  set tried {}
-  for {set step 0} {$step < 12} {incr step} {
-    lassign [clone_spread $clone_pins] first last latest
-    if {$last - $first <= $spread_aim} break
+
+  # Try one leaf driver at the next size in the given table, keep it where the spread narrows, and return whether it
+  # did.
+  proc try_leaf {pin sizes} {
+    upvar clone_pins clone_pins tried tried
     set leaf ""
-    foreach iterm [[$latest getNet] getITerms] { if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] } }
-    if {$leaf eq "" || [dict exists $tried $leaf] || ![dict exists $larger [[$leaf getMaster] getName]]} break
-    dict set tried $leaf 1
+    foreach iterm [[$pin getNet] getITerms] { if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] } }
+    if {$leaf eq "" || ![dict exists $sizes [[$leaf getMaster] getName]]} { return 0 }
+    set key [$leaf getName],[[$leaf getMaster] getName],$sizes
+    if {[dict exists $tried $key]} { return 0 }
+    dict set tried $key 1
+    lassign [clone_spread $clone_pins] first last
     set master [$leaf getMaster]
     $leaf setDoNotTouch 0
-    $leaf swapMaster [[ord::get_db] findMaster [dict get $larger [$master getName]]]
+    $leaf swapMaster [[ord::get_db] findMaster [dict get $sizes [$master getName]]]
     lassign [clone_spread $clone_pins] new_first new_last
-    if {$new_last - $new_first >= $last - $first} {
-      $leaf swapMaster $master
-    } else {
-      $leaf setPlacementStatus PLACED
-    }
+    set kept [expr {$new_last - $new_first < $last - $first}]
+    if {$kept} { $leaf setPlacementStatus PLACED } else { $leaf swapMaster $master }
     $leaf setDoNotTouch 1
-    puts [format "eco: clone spread %.3f ns, %s %s, then %.3f ns" [expr {$last - $first}] [$leaf getName] \
-      [[$leaf getMaster] getName] [expr {[lindex [clone_spread $clone_pins] 1] - [lindex [clone_spread $clone_pins] 0]}]]
+    if {$kept} {
+      puts [format "eco: clone spread %.3f ns, %s to %s, then %.3f ns" [expr {$last - $first}] [$leaf getName] \
+        [[$leaf getMaster] getName] [expr {$new_last - $new_first}]]
+    }
+    return $kept
+  }
+  set tried {}
+  lassign [clone_spread $clone_pins] first last
+  puts [format "eco: clone spread %.3f ns, aim %.3f ns" [expr {$last - $first}] $spread_aim]
+  for {set step 0} {$step < 16} {incr step} {
+    lassign [clone_spread $clone_pins] first last earliest latest
+    if {$last - $first <= $spread_aim} break
+    if {![try_leaf $latest $larger] && ![try_leaf $earliest $smaller]} break
   }
 
   repair_design -slew_margin 10 -cap_margin 10
