@@ -338,3 +338,15 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      - 91.4%
      - 12.70% ss, 10.24% tt
      - :doc:`r25_reviewed_power`
+   * - R26
+     - 52701ef
+     - first release attempt of 2.0: no figures recorded in a release run; sign-off equivalence failed on the flow-made presum root stage, own checks found moved pins, a stale reset list and a runner fault
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 91.4%
+     -
+     - :doc:`r26_first_release_attempt`
