@@ -337,7 +337,7 @@ its region, so that it stops with the region's gate, and it is stitched into the
 channels and the centre channel count by the bank beside them. The crossing between the Doppler region and the east
 end holds no registers and has no gated clock, so it has spare gates only.
 
-.. list-table:: Spare cells by region, ``make check-floorplan`` on the placed layout of commit 31e3a8d (``make place THREADS=4``)
+.. list-table:: Spare cells by region, ``make check-floorplan`` on the placed layout of run R27
    :header-rows: 1
 
    * - Region
@@ -445,13 +445,12 @@ end holds no registers and has no gated clock, so it has spare gates only.
      - 41
      -
 
-The 281 spares (240 gates and 41 registers) are 1.1% of the 25,301 cells of that placement and 1.0% of the 27,734
-after its tree stage (``make cts THREADS=4``), and the 48 tie cells add 0.2%. The share of ``clk_core`` registers
-behind a regional gate counts the functional registers only: 91.4% of 5,491 in that run, as in the same flow without
-spares. The 39 spare ``clk_core`` registers are all behind a regional gate. The chains of that run, with the spares
-stitched in, are these:
+The 281 spares (240 gates and 41 registers) and their 48 tie cells are 1.1% of the 24,739 cells of that placement.
+The share of ``clk_core`` registers behind a regional gate counts the functional registers only: 91.4% of 5,491 in
+that run, as without spares. The 39 spare ``clk_core`` registers are all behind a regional gate. The chains of that
+run, with the spares stitched in, are these:
 
-.. list-table:: Scan chains with spares, commit 31e3a8d
+.. list-table:: Scan chains with spares, run R27
    :header-rows: 1
 
    * - Chain
@@ -459,9 +458,9 @@ stitched in, are these:
      - Spare registers
    * - core 0 to 3
      - 1,383, 1,382, 1,383, 1,382
-     - 9, 10, 10, 10
+     - 10, 9, 10, 10
    * - pclk
-     - 495
+     - 502
      - 0
    * - fab
      - 106
