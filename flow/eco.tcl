@@ -135,7 +135,9 @@ if {$round == 1} {
     if {![try_leaf $latest $larger] && ![try_leaf $earliest $smaller]} break
   }
 
-  repair_design -slew_margin 10 -cap_margin 10
+  # Repair slews to 15% under their limits, since the diodes placed below load some nets again: in run R27 a bank's
+  # address pin came out at 1.003 ns against 1.0 ns after its diodes.
+  repair_design -slew_margin 15 -cap_margin 10
   buffer_sram_outputs 100.0 eco_sram_output
   claim_region_cells
   repair_timing -setup -setup_margin 0.02
