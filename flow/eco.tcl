@@ -37,6 +37,41 @@ global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 set touched {}
+# Put the diodes that the antenna check of the routed layout asks for on each pin it lists, at the pin. The list
+# comes from OpenROAD's check, since the router's own check reads long met4 nets at about a quarter of their
+# side-area ratio and passes them.
+proc place_diodes {} {
+  global block round touched diodes new
+  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diodes {}
+  set list [open $::env(ECO_VIOLATIONS)]
+  while {[gets $list line] >= 0} {
+    lassign [split $line \t] net_name inst_name pin_name count
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "eco: no pin $inst_name/$pin_name, net $net_name left as it is"
+      continue
+    }
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    for {set i 0} {$i < $count} {incr i} {
+      set diode [odb::dbInst_create $block $diode_master antenna_diode_${round}_[llength $diodes]]
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      lappend diodes $diode
+      set new($diode) 1
+    }
+    if {[lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+  close $list
+}
+
 if {$round == 1} {
   set before {}
   foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
@@ -135,9 +170,10 @@ if {$round == 1} {
     if {![try_leaf $latest $larger] && ![try_leaf $earliest $smaller]} break
   }
 
-  # Repair slews to 15% under their limits, since the diodes placed below load some nets again: in run R27 a bank's
-  # address pin came out at 1.003 ns against 1.0 ns after its diodes.
-  repair_design -slew_margin 15 -cap_margin 10
+  # Place the diodes ahead of repair, so that it sees their load: placed after it, the diodes on a bank's address
+  # pin took it to 1.003 ns against 1.0 ns in run R27.
+  place_diodes
+  repair_design -slew_margin 10 -cap_margin 10
   buffer_sram_outputs 100.0 eco_sram_output
   claim_region_cells
   repair_timing -setup -setup_margin 0.02
@@ -155,37 +191,7 @@ if {$round == 1} {
   puts "eco: round $round, repair touched [llength $touched] nets"
 }
 
-# Put the diodes that the antenna check of the routed layout asks for on each pin it lists, at the pin. The list
-# comes from OpenROAD's check, since the router's own check reads long met4 nets at about a quarter of their
-# side-area ratio and passes them.
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set diodes {}
-set list [open $::env(ECO_VIOLATIONS)]
-while {[gets $list line] >= 0} {
-  lassign [split $line \t] net_name inst_name pin_name count
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-  }
-  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
-    puts "eco: no pin $inst_name/$pin_name, net $net_name left as it is"
-    continue
-  }
-  set net [$iterm getNet]
-  set box [$iterm getBBox]
-  for {set i 0} {$i < $count} {incr i} {
-    set diode [odb::dbInst_create $block $diode_master antenna_diode_${round}_[llength $diodes]]
-    $diode setLocation [$box xMin] [$box yMin]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm DIODE] connect $net
-    lappend diodes $diode
-    set new($diode) 1
-  }
-  if {[lsearch -exact $touched $net] < 0} {
-    lappend touched $net
-  }
-}
-close $list
+if {$round != 1} { place_diodes }
 puts "eco: round $round, [llength $diodes] diodes on [llength $touched] nets"
 
 # Legalise the diodes alone: lock every other placed cell around the legalisation and free it again after.
