@@ -350,3 +350,15 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      - 91.4%
      -
      - :doc:`r26_first_release_attempt`
+   * - R27
+     - a2d50d4
+     - release 2.0 layout: whole sign-off (all but one item pass: one SRAM address pin at 1.003 ns against 1.0 ns) and own checks (pass)
+     - +0.48
+     - 0
+     - +0.10
+     -
+     - 0
+     -
+     - 91.4%
+     - 13.01% ss, 10.54% tt
+     - :doc:`r27_record_run`
