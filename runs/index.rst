@@ -362,3 +362,15 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      - 91.4%
      - 13.01% ss, 10.54% tt
      - :doc:`r27_record_run`
+   * - R28
+     - 1775943
+     - release 2.0 layout with the diodes placed ahead of the ECO's repair: every sign-off check that ended passed, figures not yet recorded
+     - +0.695
+     - 0
+     - +0.101
+     -
+     - 0
+     -
+     - 91.4%
+     - 13.01% ss, 10.54% tt
+     - :doc:`r28_record_run`

@@ -14,7 +14,7 @@ The sign-off passed every check but one. ``equiv`` and ``rtl`` now pair every re
 
 The pin's net carries the antenna diodes that the ECO places after its repair, and their load took the slew 3 ps over
 the limit. A 15% slew margin in the repair did not move it, since the diodes come after. The ECO now places the first
-round's diodes ahead of its repair (commit after a2d50d4); that is to be shown on the next layout. Because the run
+round's diodes ahead of its repair (commit 1775943), and run R28 shows the pin passing. Because the run
 failed, no figures were recorded.
 
 Own checks
