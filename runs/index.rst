@@ -374,3 +374,27 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      - 91.4%
      - 13.01% ss, 10.54% tt
      - :doc:`r28_record_run`
+   * - R29
+     - 8784cc1
+     - release 2.0 layout rebuilt from an empty flow folder, whole sign-off with ``--record``: SIGNOFF PASS, figures recorded
+     - +0.695
+     - 0
+     - +0.101
+     -
+     - 0
+     - 361,609
+     - 91.4%
+     - 13.01% ss, 10.54% tt
+     - :doc:`r29_record_run`
+   * - R30
+     - 5ac33a3
+     - release run of release 2.0 from a clean checkout, with the release bars: SIGNOFF PASS and every own check passing
+     - +0.695
+     - 0
+     - +0.101
+     -
+     - 0
+     - 361,609
+     - 91.4%
+     - 13.01% ss, 10.54% tt
+     - :doc:`r30_release_run`

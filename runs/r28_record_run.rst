@@ -9,7 +9,8 @@ read setup +0.695 ns at ss and hold +0.101 ns at ff.
 A whole sign-off with ``--record`` and without the release bars (``signoff run signoff/dph_top.toml -j 8 --record``)
 then ran on this layout: every check that had ended at the stop passed (lock, design, size, structure, placement, crossings, antenna,
 electrical, slack, routing, equiv, constrained, clocks, SDC, exceptions, coverage, macros, power, LVS, IR drop,
-gate-level runs, mutants, DRC), and the fault and record checks were still running, so no figures were recorded yet.
+gate-level runs, mutants, DRC), and the RTL-to-netlist proof (``rtl``), the fault and the record checks were still
+running, so no figures were recorded yet. Run R29 made the whole run on the same layout.
 
 The project's own checks that ran on it passed:
 
