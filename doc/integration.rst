@@ -5,7 +5,7 @@ Integration notes
 and clocks are routed on met1 to met4, and its power grid ends in supply straps on met5. The nine SRAM macros sit
 inside the outline. Every signal pin is on met3 on one of the two short edges, so you can abut other blocks along the
 long edges. The ports, registers and their behaviour are specified in :doc:`interface`, and the figures below come
-from the views of the ECO'd routed layout of run R19, the release run.
+from the views of the ECO'd routed layout of run R30, the release run of release 2.0.
 
 The block in the chip
 ---------------------
@@ -50,7 +50,7 @@ synchroniser. In scan shift the chip drives the 25 MHz scan clock onto all three
 the block's delay from the clock pin to its registers' clock pins as the timing models give it without derates, over
 the range of input transitions and loads that their tables cover.
 
-.. list-table:: Clocks, run R19
+.. list-table:: Clocks, run R30
    :header-rows: 1
 
    * - Clock
@@ -61,18 +61,18 @@ the range of input transitions and loads that their tables cover.
    * - ``clk_core``
      - the front end's sample clock from the chip clock generator
      - 13.333
-     - 3.14 to 3.65
-     - 1.23 to 1.55
+     - 2.92 to 3.65
+     - 1.06 to 1.29
    * - ``clk_fab``
      - the stream fabric clock
      - 20.0
-     - 1.48 to 2.01
-     - 0.57 to 0.90
+     - 1.56 to 2.06
+     - 0.56 to 0.71
    * - ``pclk``
      - the APB clock
      - 40.0
-     - 2.07 to 2.51
-     - 0.77 to 1.08
+     - 2.16 to 2.88
+     - 0.80 to 1.02
    * - scan clock
      - the chip's test access, on all three ports
      - 40.0
@@ -121,7 +121,7 @@ Scan
 Every register except the SRAM contents is on one of six chains, and each chain holds registers of one clock only,
 so no lockup latch is needed. The chains were stitched by location after the first global placement.
 
-.. list-table:: Scan chains, run R19
+.. list-table:: Scan chains, run R30, spare registers included (see Spare cells)
    :header-rows: 1
 
    * - Chain
@@ -133,17 +133,17 @@ so no lockup latch is needed. The chains were stitched by location after the fir
      - ``clk_core``
      - ``scan_core_in[3:0]``
      - ``scan_core_out[3:0]``
-     - 1,373, 1,372, 1,373, 1,372
+     - 1,383, 1,382, 1,383, 1,382
    * - pclk
      - ``pclk``
      - ``scan_pclk_in``
      - ``scan_pclk_out``
-     - 494
+     - 502
    * - fab
      - ``clk_fab``
      - ``scan_fab_in``
      - ``scan_fab_out``
-     - 104
+     - 106
 
 .. list-table:: Scan settings
    :header-rows: 1
@@ -210,29 +210,31 @@ met4 over the whole outline.
      - 27.2
      - ``VSS`` centred at y = 19.04 um and ``VDD`` at y = 32.64 um, then every 27.2 um, the pins
 
-The SRAMs' own met4 supply pins are joined to the met5 straps that pass over them. The figures below are at tt with
-the sustained workload (presum 16, 256 bins and back-to-back triggers) and with no shots. The SRAMs have a typical
-view only, so every figure that rests on them is an estimate.
+The SRAMs' own met4 supply pins are joined to the met5 straps that pass over them. The figures below are for the
+sustained workload (presum 16, 256 bins and back-to-back triggers) and for idle: all three clocks running, ``ENABLE``
+set, no trigger, and random samples with ``smp_valid`` set every cycle. The statement of work judges idle power at ss
+1.60 V 100 C, and tt is given beside it. The SRAMs have a typical view only, so every figure that rests on them is an
+estimate.
 
-.. list-table:: Power, run R19
+.. list-table:: Power, run R30
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
-   * - whole block, workload, with 8 mW for each of the nine SRAMs
-     - 86.1 mW (about 48 mA), estimate
+   * - whole block at tt, workload, with 8 mW for each of the nine SRAMs
+     - 85.4 mW (about 47 mA), estimate
      - sign-off
-   * - standard cells, workload
-     - 9.74 mW
+   * - standard cells, workload, at ss and at tt
+     - 7.85 mW and 9.51 mW
      - ``make idle-power``
-   * - standard cells, idle
-     - 1.40 mW (14.35% of the workload)
+   * - standard cells, idle, at ss and at tt
+     - 1.02 mW (13.01% of the workload) and 1.00 mW (10.54%)
      - ``make idle-power``
    * - SRAMs, idle (leakage of their typical view)
      - 0.15 mW, estimate
      - ``make idle-power``
-   * - static IR drop on ``VDD``, every strap fed, 8 mW for each active SRAM
+   * - static IR drop, worst of ``VDD`` (0.72 mV) and ``VSS``, every strap fed, 8 mW for each active SRAM
      - 0.054% (0.97 mV), estimate, against a limit of 3%
      - sign-off
 
@@ -273,7 +275,7 @@ a GDS with a cell beside ``dph_top``.
    * - ``dph_top.v``
      - the netlist without supplies, fill or tap cells
    * - ``dph_top.pg.v``
-     - the netlist with ``VDD`` and ``VSS`` on every cell, fill and taps included (460,579 instances in run R21)
+     - the netlist with ``VDD`` and ``VSS`` on every cell, fill and taps included (460,119 instances in run R30)
    * - ``dph_top.ss_100C_1v60.spef``, ``dph_top.tt_025C_1v80.spef``, ``dph_top.ff_n40C_1v95.spef``
      - parasitics with the kit's maximum, nominal and minimum rules, the corners of the sign-off
    * - ``func.sdc``, ``shift.sdc``
@@ -291,7 +293,7 @@ unread. The place-and-route tool reads the LEF and the three timing models as a 
 holds ``dph_top`` alone, a floorplan around it, the block placed, its pins reported and the top timed through it with
 ``func.sdc``.
 
-.. list-table:: Reads of the views of release 1.1, run R21
+.. list-table:: Reads of the views of release 2.0, run R30
    :header-rows: 1
 
    * - View
@@ -303,21 +305,22 @@ holds ``dph_top`` alone, a floorplan around it, the block placed, its pins repor
        the netlist's directions, 45 ``VDD`` and 46 ``VSS`` shapes on met5
    * - Liberty, ss, tt and ff
      - place-and-route tool, with the LEF
-     - the netlist's 196 port bits at every corner, and worst slack through the block of +5.007 ns setup and
-       +0.826 ns hold at ss, +6.646 ns and +0.447 ns at tt, +6.978 ns and +0.271 ns at ff
+     - the netlist's 196 port bits at every corner, and worst slack through the block of +5.150 ns setup and
+       +0.754 ns hold at ss, +6.706 ns and +0.412 ns at tt, +7.042 ns and +0.262 ns at ff
    * - netlist, SPEF and SDC
      - timer (``sta``), one session for each mode with all three corners
-     - worst setup at ss +1.034 ns in func and +4.924 ns in shift, worst hold at ff +0.105 ns in func, as at
-       sign-off. Every driver with a load has parasitics. The 368 drivers without them have no load.
+     - worst setup at ss +0.695 ns in func and +4.209 ns in shift, worst hold at ff +0.101 ns in both, as at
+       sign-off. Every driver with a load has parasitics. The 610 drivers without them have no load, among them the
+       spare cells' outputs.
    * - netlist with supplies
      - place-and-route tool, against the kit's LEF
-     - 460,579 instances, the 28,332 of the plain netlist and the fill and tap cells, with no supply pin open
+     - 460,119 instances, the 28,026 of the plain netlist and the fill and tap cells, with no supply pin open
    * - GDS
      - KLayout
      - ``dph_top`` the only top cell and every cell of the file below it, outline equal to the LEF's, a label for
        every port and for ``VDD`` and ``VSS``
 
-The check does not run layout rules or LVS on the GDS, which is the file that the sign-off checked in run R21.
+The check does not run layout rules or LVS on the GDS, which is the file that the sign-off checked in run R30.
 It does not check the LEF's antenna figures, and it times the models only with ideal clocks in the empty top and the
 block's own constraints. No model covers the shift mode (see Scan).
 
@@ -337,7 +340,7 @@ its region, so that it stops with the region's gate, and it is stitched into the
 channels and the centre channel count by the bank beside them. The crossing between the Doppler region and the east
 end holds no registers and has no gated clock, so it has spare gates only.
 
-.. list-table:: Spare cells by region, ``make check-floorplan`` on the placed layout of run R27
+.. list-table:: Spare cells by region, ``make check-floorplan`` on the placed layout of run R30
    :header-rows: 1
 
    * - Region
@@ -450,7 +453,7 @@ The share of ``clk_core`` registers behind a regional gate counts the functional
 that run, as without spares. The 39 spare ``clk_core`` registers are all behind a regional gate. The chains of that
 run, with the spares stitched in, are these:
 
-.. list-table:: Scan chains with spares, run R27
+.. list-table:: Scan chains with spares, run R30
    :header-rows: 1
 
    * - Chain
