@@ -14,6 +14,7 @@ include tools/tools.mk
 include mk/content.mk
 include mk/verify.mk
 include mk/checks.mk
+include mk/eco.mk
 
 .PHONY: synth floorplan place flow-ci check-floorplan picture cts global-route route gds eco final-picture
 
