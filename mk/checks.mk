@@ -13,6 +13,7 @@ CHECKS_NETLIST = $(CHECKS_DIR)/netlist/$(basename $(notdir $(LAYOUT_DEF))).v
 CHECKS_MODELS = $(MODEL_DIR)/sram_models.v
 
 .PHONY: scan-sim xcheck clock-report clock-report-tree clock-tables idle-power read-path checks-test bench-probes bench-checks-test
+.PHONY: irq-check irq-check-test check-floorplan-layout
 
 # Take the flow's outputs as they stand. No check names them as prerequisites, so that make never reruns a flow
 # stage for a check. A netlist or SPEF is written again when its layout is newer.
@@ -37,13 +38,32 @@ define routed_parasitics
 	  rm -f $(CHECKS_DIR)/parasitics/$(ROUTED_NAME).$(1).spef; echo FAIL; exit 1))
 endef
 
+# Spare cells that an ECO used, one "instance<TAB>role" a line, which the spare checks then judge as functional cells
+USED_SPARES ?=
+USED_SPARES_OPTION = $(if $(USED_SPARES),--used-spares $(USED_SPARES))
+
 # Shift a pattern through every scan chain of the stitched netlist
 SCAN_FLOW_LOG ?= $(FLOW_DIR)/global_place.log
 
 scan-sim: $(CHECKS_MODELS)
 	$(layout_netlist)
 	THREADS=$(THREADS) python3 scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --models $(CHECKS_MODELS) \
-	  --flow-log $(SCAN_FLOW_LOG) --simulator $(SIMULATOR_HOOK) --out $(CHECKS_DIR)/scan
+	  --flow-log $(SCAN_FLOW_LOG) --simulator $(SIMULATOR_HOOK) --out $(CHECKS_DIR)/scan $(USED_SPARES_OPTION)
+
+# Check the floorplan, scan and spare rules on the layout as it stands. An ECO's folder holds no floorplan of its own,
+# so give it the release's with FLOORPLAN_DEF.
+FLOORPLAN_DEF ?= $(FLOW_DIR)/1_floorplan.def
+
+check-floorplan-layout:
+	@test -f $(LAYOUT_DEF) || (echo "missing layout $(LAYOUT_DEF)"; echo FAIL; exit 1)
+	@test -f $(FLOORPLAN_DEF) || (echo "missing floorplan $(FLOORPLAN_DEF)"; echo FAIL; exit 1)
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(LAYOUT_DEF) --macros $(FLOW_DIR)/macros \
+	  $(USED_SPARES_OPTION)
+
+# Trace irq back to its register, the register's clock and the reset AND in the routed netlist
+irq-check:
+	$(layout_netlist)
+	python3 scripts/check_irq.py --netlist $(CHECKS_NETLIST)
 
 # Show that no control output is unknown after the minimum resets, in the RTL and the synthesized netlist
 XCHECK_DESIGN ?= design.json
@@ -89,6 +109,13 @@ read-path:
 # See each check fail on its bad input
 checks-test: $(CHECKS_MODELS)
 	THREADS=$(THREADS) python3 tests/test_checks.py
+
+# See the interrupt check fail on release 2.0 and on its bad netlists, and the used-spares options on theirs
+IRQ_RELEASE_DEF ?= build/flow/7_eco.def
+
+irq-check-test:
+	THREADS=$(THREADS) CHECKS_DIR=$(CHECKS_DIR) SIMULATOR_HOOK=$(SIMULATOR_HOOK) IRQ_RELEASE_DEF=$(IRQ_RELEASE_DEF) \
+	  python3 tests/test_irq_check.py
 
 # Build the testbench with its internal checks bound in, as the sign-off builds the bench, and run every run
 PROBE_DIR ?= $(CHECKS_DIR)/bench_probes

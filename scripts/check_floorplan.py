@@ -151,6 +151,9 @@ class Netlist:
             found += [("PIN", pin) for inst, pin in self.nets.get(net, []) if inst == "PIN"]
             for inst, pin in self.readers.get(net, []):
                 master = self.master(inst)
+                # Skip the router's antenna diodes, which load a net but drive no logic.
+                if FILLER.match(master):
+                    continue
                 if pin == "A" and BUFFER.match(master):
                     nets_left.append(self.net_of.get((inst, "X")))
                 elif pin == "A" and INVERTER.match(master):
@@ -243,7 +246,7 @@ def check_layers(flow_dir):
               f"{kind} routing layers {match.group(1) + '-' + match.group(2) if match else 'not set'} within met1 to met4")
 
 
-def check_scan(netlist):
+def check_scan(netlist, used=()):
     components = netlist.components
     flops = {name for name, value in components.items() if re.match(r"sky130_fd_sc_hd__s\w*df\w+", value[0])}
 
@@ -264,7 +267,8 @@ def check_scan(netlist):
             seen.add(loads[0])
             net = netlist.net_of.get((loads[0], "Q"))
         clocks = {netlist.clock_path(inst)[0] for inst in chain}
-        spares = sum(1 for inst in chain if inst.startswith(SPARE_PREFIX))
+        spares = sum(1 for inst in chain if inst.startswith(SPARE_PREFIX) and inst not in used)
+        taken = sum(1 for inst in chain if inst in used)
         lengths[chain_in] = len(chain)
         last = chain[-1] if chain else None
         data = netlist.net_of.get((last, "D")) if last else None
@@ -272,7 +276,8 @@ def check_scan(netlist):
         first_stage = bool(source) and (components[source][0].endswith("conb_1") or
                                         (source in flops and netlist.clock_path(source)[0] not in clocks))
         check(len(clocks) == 1 and not first_stage,
-              f"chain {chain_in}: {len(chain)} flops ({spares} spare) on {', '.join(sorted(str(c) for c in clocks))}, "
+              f"chain {chain_in}: {len(chain)} flops ({spares} spare{f', {taken} used spare' if taken else ''}) on "
+              f"{', '.join(sorted(str(c) for c in clocks))}, "
               f"ends on {last}")
     core = [n for p, n in lengths.items() if p.startswith("scan_core_in")]
     check(len(core) == CORE_CHAINS and max(core) - min(core) <= max(core) // 50 + 2,
@@ -282,9 +287,9 @@ def check_scan(netlist):
     return seen
 
 
-def gating_counts(netlist):
+def gating_counts(netlist, used=()):
     """Count the clk_core registers that run free, behind the trunk gate alone and behind a regional gate, the
-    functional and the spare registers apart."""
+    functional and the spare registers apart. Used spares count as functional."""
     counts = {False: defaultdict(int), True: defaultdict(int)}
     for name, (master, *_) in netlist.components.items():
         if not re.match(r"sky130_fd_sc_hd__s\w*df\w+", master):
@@ -298,13 +303,13 @@ def gating_counts(netlist):
             kind = "trunk"
         else:
             kind = "free"
-        counts[name.startswith(SPARE_PREFIX)][kind] += 1
+        counts[name.startswith(SPARE_PREFIX) and name not in used][kind] += 1
     return counts[False], counts[True]
 
 
-def check_gating(netlist):
+def check_gating(netlist, used=()):
     """Share of the functional clk_core registers behind a regional gate, with the spare registers given apart."""
-    functional, spare = gating_counts(netlist)
+    functional, spare = gating_counts(netlist, used)
     total = sum(functional.values())
     share = 100.0 * functional["regional"] / total if total else 0.0
     spares = sum(spare.values())
@@ -344,9 +349,11 @@ def spare_kind(master):
     return re.sub(r"_\d+$", "", master.replace("sky130_fd_sc_hd__", ""))
 
 
-def check_spares(netlist, regions, sizes, outputs, inputs, on_chains):
+def check_spares(netlist, regions, sizes, outputs, inputs, on_chains, used=None):
     components = netlist.components
-    spares = {name: value for name, value in components.items() if name.startswith(SPARE_PREFIX)}
+    every = {name: value for name, value in components.items() if name.startswith(SPARE_PREFIX)}
+    taken = set(used or ()) & set(every)
+    spares = {name: value for name, value in every.items() if name not in taken}
     banks = [(int(re.match(r"u_bank_(\d)\.", name).group(1)), x, y) + sizes[master]
              for name, (master, status, x, y, orient) in components.items()
              if re.match(r"u_bank_\d\.", name) and master in sizes and master.startswith("sky130_sram")]
@@ -379,6 +386,7 @@ def check_spares(netlist, regions, sizes, outputs, inputs, on_chains):
     placed = sum(1 for master, *_ in components.values() if master in sizes and not FILLER.match(master)
                  and not master.startswith("sky130_sram"))
     ties = [name for name, (master, *_) in spares.items() if master == TIE]
+    all_ties = [name for name, (master, *_) in every.items() if master == TIE]
     registers = [name for name, (master, *_) in spares.items() if spare_kind(master) == "register"]
     cells = len(spares) - len(ties)
     print(f"check_floorplan: {cells} spares ({cells - len(registers)} gates, {len(registers)} registers) and "
@@ -386,7 +394,7 @@ def check_spares(netlist, regions, sizes, outputs, inputs, on_chains):
 
     def tied(inst, pin, value=None):
         driver = netlist.driver_of.get(netlist.net_of.get((inst, pin)))
-        return bool(driver) and driver[0] in ties and (value is None or driver[1] == value)
+        return bool(driver) and driver[0] in all_ties and (value is None or driver[1] == value)
 
     untied, driving, unclocked, unenabled, unchained = [], [], [], [], []
     for name, (master, *_) in sorted(spares.items()):
@@ -423,7 +431,59 @@ def check_spares(netlist, regions, sizes, outputs, inputs, on_chains):
     check(not unclocked, f"every spare register behind a regional gate ({len(unclocked)} not{listed(unclocked)})")
     check(not unenabled, f"every spare register's SCE on scan_en ({len(unenabled)} not{listed(unenabled)})")
     check(not unchained, f"every spare register on a scan chain ({len(unchained)} not{listed(unchained)})")
-    check(bool(spares), f"{len(spares)} cells named {SPARE_PREFIX}* found")
+    besides = f" besides {len(taken)} used" if taken else ""
+    check(bool(spares), f"{len(spares)} cells named {SPARE_PREFIX}* found{besides}")
+    if used is not None:
+        check_used_spares(netlist, every, used, outputs)
+
+
+def check_used_spares(netlist, every, used, outputs):
+    """List the spares that an ECO used apart and see that each is a spare cell that now drives logic."""
+    strangers = [f"{name} is {'no spare cell' if name in netlist.components else 'not in the layout'}"
+                 for name in sorted(used) if name not in every]
+    check(bool(used) and not strangers, f"{len(used)} used spares named, each a spare cell of the layout"
+          f"{f' ({len(strangers)} not: ' + ', '.join(strangers[:3]) + ')' if strangers else ''}")
+    kinds = defaultdict(int)
+    for name in used:
+        if name in every:
+            kind = spare_kind(every[name][0])
+            kinds[kind if kind in ("register", "tie") else "gate"] += 1
+    counts = [f"{kinds[kind]} used spare {label}{'s' if kinds[kind] > 1 else ''}"
+              for kind, label in (("register", "register"), ("gate", "gate"), ("tie", "tie cell")) if kinds[kind]]
+    print(f"check_floorplan: {', '.join(counts) or 'no used spare'}, judged as functional cells")
+    for name in sorted(used):
+        master = every[name][0].replace("sky130_fd_sc_hd__", "") if name in every else "-"
+        print(f"  {name:32s} {master:14s} {used[name]}")
+
+    # A used spare must drive a functional pin or port, else the list and the layout disagree.
+    idle = []
+    for name in sorted(set(used) & set(every)):
+        ends = [end for pin in outputs.get(every[name][0], ())
+                for end in netlist.endpoints(netlist.net_of.get((name, pin)))]
+        if not any((inst == "PIN" and not re.match(r"scan_\w+_out", pin)) or
+                   (inst != "PIN" and pin != "SCD" and (inst not in every or inst in used)) for inst, pin in ends):
+            idle.append(name)
+    check(not idle, f"every used spare drives a functional pin ({len(idle)} not"
+          f"{': ' + ', '.join(idle[:3]) if idle else ''})")
+
+
+def read_used_spares(path):
+    """Read the spare cells that an ECO used, one "instance<TAB>role" a line."""
+    if not os.path.isfile(path):
+        check(False, f"used spares read from {path} (missing)")
+        return {}
+    used, unread = {}, []
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        if not line.strip():
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != 2 or not all(fields):
+            unread.append(str(number))
+            continue
+        used[fields[0]] = fields[1]
+    check(bool(used) and not unread,
+          f"{len(used)} used spares read from {path}{' (lines not read: ' + ', '.join(unread) + ')' if unread else ''}")
+    return used
 
 
 def main():
@@ -432,6 +492,7 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--macros", default="build/flow/macros")
+    parser.add_argument("--used-spares", help="spare cells that an ECO used, judged as functional cells")
     arguments = parser.parse_args()
 
     lefs = [PDK_CELLS] + [os.path.join(arguments.macros, f) for f in os.listdir(arguments.macros) if f.endswith(".lef")]
@@ -444,9 +505,11 @@ def main():
     check_pins(pins, die)
     check_layers(arguments.flow)
     netlist = Netlist(components, nets, outputs)
-    on_chains = check_scan(netlist)
-    check_gating(netlist)
-    check_spares(netlist, read_regions(arguments.placed), sizes, outputs, inputs, on_chains)
+    used = read_used_spares(arguments.used_spares) if arguments.used_spares else None
+    taken = {name for name in used or () if name.startswith(SPARE_PREFIX)}
+    on_chains = check_scan(netlist, taken)
+    check_gating(netlist, taken)
+    check_spares(netlist, read_regions(arguments.placed), sizes, outputs, inputs, on_chains, used)
     if failures:
         sys.exit(f"check_floorplan: {len(failures)} failed")
     print("check_floorplan: all passed")

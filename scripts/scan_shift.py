@@ -101,12 +101,34 @@ def flow_lengths(path):
     return {name: (int(count), int(spares) if spares else None) for name, count, spares in found}
 
 
+def read_used_spares(path, pins_of):
+    """Read the spare cells that an ECO used, one "instance<TAB>role" a line."""
+    need_files([path])
+    used = {}
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 2 or not fields[0].strip() or not fields[1].strip():
+            raise RuntimeError(f"{path}:{number}: not an instance and a role apart by a tab: {line!r}")
+        name = fields[0].strip()
+        if name not in pins_of:
+            raise RuntimeError(f"{path}:{number}: {name} is not in the netlist")
+        if not name.startswith(SPARE_PREFIX):
+            raise RuntimeError(f"{path}:{number}: {name} is not a spare cell")
+        used[name] = fields[1].strip()
+    if not used:
+        raise RuntimeError(f"no used spare read from {path}")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of the stitched netlist.")
     parser.add_argument("--netlist", required=True, help="stitched netlist of dph_top")
     parser.add_argument("--bench", default="tb/dph_scan_tb.sv")
     parser.add_argument("--models", nargs="*", default=[], help="macro models")
     parser.add_argument("--flow-log", help="stage log with the stitcher's chain lengths, compared when given")
+    parser.add_argument("--used-spares", help="spare cells that an ECO used, counted as functional cells")
     parser.add_argument("--simulator", default="tools/simulate.sh", help="simulator hook")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=900)
@@ -121,20 +143,27 @@ def main():
         readers, pins_of = read_netlist(options.netlist)
         flops = sum(1 for _, pins in pins_of.values() if "SCD" in pins)
         say(f"{len(pins_of)} instances, {flops} scan flops")
+        used = {}
+        if options.used_spares:
+            used = read_used_spares(options.used_spares, pins_of)
+            say("used spares, counted as functional cells: "
+                + ", ".join(f"{name} ({role})" for name, role in sorted(used.items())))
         chains = {}
         with open(os.path.join(options.out, "chains.txt"), "w") as report:
             for name, start, end in CHAINS:
                 order, inverted = trace(readers, pins_of, name, start, end)
-                spares = sum(1 for instance in order if instance.startswith(SPARE_PREFIX))
+                spares = sum(1 for instance in order if instance.startswith(SPARE_PREFIX) and instance not in used)
+                taken = sum(1 for instance in order if instance in used)
                 chains[name] = (len(order), inverted, spares)
-                say(f"chain {name}: {len(order)} flops ({spares} spare) from {start} to {end}"
-                    f"{', inverted' if inverted else ''}")
+                say(f"chain {name}: {len(order)} flops ({spares} spare{f', {taken} used spare' if taken else ''}) "
+                    f"from {start} to {end}{', inverted' if inverted else ''}")
                 report.write(f"chain {name} {len(order)} {start} {end} inverted={inverted} spare={spares}\n")
                 report.writelines(f"  {instance}\n" for instance in order)
         on_chains = sum(length for length, _, _ in chains.values())
         if on_chains != flops:
             failures.append(f"{flops - on_chains} scan flops are on no chain")
-        spare_flops = sum(1 for name, (_, pins) in pins_of.items() if "SCD" in pins and name.startswith(SPARE_PREFIX))
+        spare_flops = sum(1 for name, (_, pins) in pins_of.items()
+                          if "SCD" in pins and name.startswith(SPARE_PREFIX) and name not in used)
         say(f"{spare_flops} spare scan flops, {sum(spares for _, _, spares in chains.values())} of them on the chains")
 
         # Compare with the stitcher's own count
