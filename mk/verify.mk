@@ -58,8 +58,10 @@ $(FLOW_DIR)/3_placed.v: $(FLOW_DIR)/3_placed.def ;
 # Hand-off views: GDS, LEF, Liberty at ss, tt and ff, both netlists, SPEF at each sign-off corner, SDC of both modes
 VIEW_DIR ?= build/views
 
-VIEW_FLOW_DIR := $(FLOW_DIR)
-VIEW_LAYOUT := 7_eco
+# The views of release 2.1 come from the ECO'd layout; VIEW_RELEASE=2.0 writes them from release 2.0's.
+VIEW_RELEASE ?= 2.1
+VIEW_FLOW_DIR = $(if $(filter 2.0,$(VIEW_RELEASE)),$(FLOW_DIR),$(ECO_FLOW_DIR))
+VIEW_LAYOUT = $(if $(filter 2.0,$(VIEW_RELEASE)),7_eco,$(notdir $(ECO_LAYOUT)))
 VIEW_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 VIEW_MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_CHECK_DIR = $(VIEW_DIR)/work/check
@@ -70,7 +72,7 @@ VIEW_RUN ?= R07
 # The views take the layout as it stands, so that asking for them never reruns a flow stage. Old views are removed
 # first, so that a view that fails to be written is never checked in its place. The parasitics come from the routed
 # DEF, extracted as the sign-off extracts them, and the timing models are timed with them.
-views: private FLOW_DIR := $(VIEW_FLOW_DIR)
+views: private FLOW_DIR = $(VIEW_FLOW_DIR)
 views: flow/views.tcl scripts/extract_parasitics.tcl constraints/func.sdc constraints/shift.sdc
 	for kind in odb def gds; do \
 	  test -f $(VIEW_FLOW_DIR)/$(VIEW_LAYOUT).$$kind || { echo "views: missing $(VIEW_FLOW_DIR)/$(VIEW_LAYOUT).$$kind"; exit 1; }; \
@@ -129,26 +131,36 @@ pin-table:
 	python3 scripts/pin_table.py --lef $(VIEW_DIR)/dph_top.lef --func-sdc $(VIEW_DIR)/func.sdc \
 	  --shift-sdc $(VIEW_DIR)/shift.sdc --run $(VIEW_RUN) --out doc/pins.inc
 
-# Rebuild every stage to GDS, then run the whole sign-off of the layout and the project's own checks, each to its end
+# Rebuild every stage to GDS, the metal-only ECO included, then run the whole sign-off of release 2.0's layout and of
+# the ECO'd one side by side, and the project's own checks on both, each to its end
 SIGNOFF_OUT ?= build/signoff/dph_top
 SIGNOFF_FLAGS ?=
 
 # A release is judged with the sign-off's release bars, under which an open item fails. SIGNOFF_BARS= leaves them out
 # for a working run.
 SIGNOFF_BARS ?= --release
-OWN_CHECKS ?= checks-test bench-probes bench-checks-test check-floorplan scan-sim xcheck clock-report idle-power views views-test \
-  footprint-check footprint-test regs-test
+OWN_CHECKS ?= checks-test bench-probes bench-checks-test check-floorplan scan-sim xcheck clock-report idle-power regs-test \
+  irq-check-test views views-test footprint-check footprint-test
 
-signoff: gds
-	@passed=0; failed=0; mkdir -p build/signoff; \
-	echo "signoff: whole run of $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) into $(SIGNOFF_OUT), log $(SIGNOFF_OUT).log"; \
-	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
-	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	cat $(SIGNOFF_OUT).log; \
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || echo "signoff: the sign-off command FAILED into $(SIGNOFF_OUT)"; \
-	for step in $(OWN_CHECKS); do \
+signoff: gds eco-gds
+	@passed=0; failed=0; pids=""; mkdir -p build/signoff; \
+	for run in $(SIGNOFF_CONFIG):$(SIGNOFF_OUT) $(ECO_SIGNOFF_CONFIG):$(ECO_SIGNOFF_OUT); do \
+	  echo "signoff: whole run of $${run%%:*} $(SIGNOFF_BARS) into $${run##*:}, log $${run##*:}.log"; \
+	  signoff run $${run%%:*} -j $(THREADS) --out $${run##*:} $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) > $${run##*:}.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do \
+	  if wait $$pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); do \
+	  cat $$run.log; \
+	  grep -q '^SIGNOFF PASS' $$run.log || echo "signoff: the sign-off command FAILED into $$run"; \
+	done; \
+	for step in $(OWN_CHECKS) $(addprefix eco:,$(ECO_OWN_CHECKS)); do \
+	  settings=""; target=$$step; \
+	  case $$step in eco:*) settings="$(ECO_CHECK_SETTINGS)"; target=$${step#eco:};; esac; \
 	  echo "signoff: make $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  if $(MAKE) --no-print-directory $$target $$settings; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -156,6 +168,6 @@ signoff: gds
 
 # Draw the small picture of the routed layout that the README shows
 readme-picture:
-	test -f $(FLOW_DIR)/7_eco.def
-	FLOW_DIR=$(FLOW_DIR) PICTURE_STAGE=7_eco PICTURE_RESOLUTION=5.0 PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
-	  openroad -threads $(THREADS) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1
+	test -f $(ECO_LAYOUT).def
+	FLOW_DIR=$(ECO_FLOW_DIR) PICTURE_STAGE=$(notdir $(ECO_LAYOUT)) PICTURE_RESOLUTION=5.0 PICTURE_FILE=doc/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init flow/picture.tcl > $(ECO_FLOW_DIR)/readme_picture.log 2>&1

@@ -318,6 +318,22 @@ foreach clock {pclk clk_fab} {
   line [format "%s: %d sinks, %d of them behind a gate" $clock [llength $pins] $gated]
   judge ${clock}_insertion $last $side_insertion_limit
   judge ${clock}_skew [expr {$last - $first}] $side_skew_limit
+
+  # Trace the earliest and the latest sink of the clock, stage by stage.
+  set ranked [lsort -real -index 1 [lmap pin $pins { list $pin [arrival $pin max] }]]
+  foreach {label pin} [list earliest [lindex $ranked 0 0] latest [lindex $ranked end 0]] {
+    line "$clock stages to the $label sink, $pin"
+    line [format "  %-34s %-20s %9s %9s %9s" cell master "in ns" "out ns" "stage ns"]
+    set previous 0.0
+    foreach stage [trace_back $pin] {
+      lassign $stage name master input time
+      line [format "  %-34s %-20s %9.3f %9.3f %9.3f" $name [string map {sky130_fd_sc_hd__ ""} $master] $input $time \
+        [expr {$time - $previous}]]
+      set previous $time
+    }
+    set time [arrival $pin max]
+    line [format "  %-34s %-20s %9.3f %9s %9.3f" sink [lindex [split $pin /] end] $time "" [expr {$time - $previous}]]
+  }
 }
 
 # verdict
