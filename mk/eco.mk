@@ -116,3 +116,35 @@ eco-bench-probes: $(ECO_PROBE_DIR)/obj/Vdph_tb
 eco-regs-test: eco-source
 	THREADS=$(THREADS) CHECKS_DIR=$(abspath $(ECO_CHECKS_DIR)) SIMULATOR_HOOK=$(abspath $(SIMULATOR_HOOK)) \
 	  python3 $(ECO_SOURCE)/tests/test_regs_gates.py
+
+# Draw the cells and wires that the ECO changed on the east end of the die.
+ECO_MAP ?= $(ECO_FLOW_DIR)/8_irq_eco_map.png
+CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+
+.PHONY: eco-map
+
+eco-map:
+	python3 scripts/eco_map.py --def $(ECO_LAYOUT).def --log $(ECO_FLOW_DIR)/irq_eco.log \
+	  --used-spares $(ECO_FLOW_DIR)/used_spares.txt $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) --out $(ECO_MAP)
+
+# Report the worst setup paths at ss and hold paths at ff through the used spares, in both modes, on extracted
+# parasitics.
+ECO_PATHS_DIR ?= $(ECO_CHECKS_DIR)/paths
+
+.PHONY: eco-paths
+
+eco-paths:
+	mkdir -p $(ECO_PATHS_DIR)
+	for pair in ss_100C_1v60:max ff_n40C_1v95:min; do \
+	  corner=$${pair%%:*}; rc=$${pair##*:}; \
+	  FLOW_DIR=$(ECO_FLOW_DIR) LAYOUT_DEF=$(ECO_LAYOUT).def RC_CORNER=$$rc SPEF=$(ECO_PATHS_DIR)/8_irq_eco.$$rc.spef \
+	    openroad -threads $(THREADS) -exit -no_init scripts/extract_parasitics.tcl > $(ECO_PATHS_DIR)/spef.$$rc.log 2>&1 \
+	    || { tail -20 $(ECO_PATHS_DIR)/spef.$$rc.log; exit 1; }; \
+	  for mode in func shift; do \
+	    FLOW_DIR=$(ECO_FLOW_DIR) LAYOUT_DEF=$(ECO_LAYOUT).def SPEF=$(ECO_PATHS_DIR)/8_irq_eco.$$rc.spef PATH_CORNER=$$corner \
+	      PATH_SDC=constraints/$$mode.sdc USED_SPARES=$(ECO_FLOW_DIR)/used_spares.txt \
+	      openroad -threads $(THREADS) -exit -no_init scripts/irq_paths.tcl > $(ECO_PATHS_DIR)/$$corner.$$mode.txt 2>&1 \
+	      || { tail -20 $(ECO_PATHS_DIR)/$$corner.$$mode.txt; exit 1; }; \
+	    grep -E '^eco paths:|slack' $(ECO_PATHS_DIR)/$$corner.$$mode.txt; \
+	  done; \
+	done
