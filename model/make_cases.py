@@ -184,7 +184,8 @@ def case_dc_exclude(rng):
 
 
 # Draw DC_EXCLUDE once for each set of coefficients, since a run writes the configuration once for all the phases
-# that share them. The bit is set three times in four, because the release runs already cover it clear.
+# that share them. The bit is set three times in four, because the release runs already cover it clear. A run with
+# one set of coefficients always sets it, since a clear draw would only repeat the run without DC exclusion.
 def with_dc_exclude(case):
     def drawn(rng):
         phases = case(rng)
@@ -193,7 +194,10 @@ def with_dc_exclude(case):
             key = id(phase.coefficients)
             if key not in bits:
                 bits[key] = rng.random() < 0.75
-            phase.dc_exclude = bits[key]
+        if len(bits) == 1:
+            bits = dict.fromkeys(bits, True)
+        for phase in phases:
+            phase.dc_exclude = bits[id(phase.coefficients)]
         return phases
     return drawn
 
