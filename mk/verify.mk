@@ -42,7 +42,8 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dph_top.function
 
 # Run every step that a landing must pass, each to its end, and count them
-CI_STEPS ?= model-test signoff-function bench-probes bench-checks-test flow-ci equivalence regs-test
+CI_STEPS ?= model-test signoff-function bench-probes bench-checks-test flow-ci equivalence regs-test eco-model-test \
+  eco-signoff-function eco-regs-test
 
 ci:
 	@passed=0; failed=0; \
@@ -132,7 +133,8 @@ pin-table:
 	  --shift-sdc $(VIEW_DIR)/shift.sdc --run $(VIEW_RUN) --out doc/pins.inc
 
 # Rebuild every stage to GDS, the metal-only ECO included, then run the whole sign-off of release 2.0's layout and of
-# the ECO'd one side by side, and the project's own checks on both, each to its end
+# the ECO'd one side by side, and the project's own checks on both, each to its end. The own checks of the two layouts
+# run side by side too, each list in order, since each writes its own folder.
 SIGNOFF_OUT ?= build/signoff/dph_top
 SIGNOFF_FLAGS ?=
 
@@ -156,13 +158,26 @@ signoff: gds eco-gds
 	  cat $$run.log; \
 	  grep -q '^SIGNOFF PASS' $$run.log || echo "signoff: the sign-off command FAILED into $$run"; \
 	done; \
-	for step in $(OWN_CHECKS) $(addprefix eco:,$(ECO_OWN_CHECKS)); do \
-	  settings=""; target=$$step; \
-	  case $$step in eco:*) settings="$(ECO_CHECK_SETTINGS)"; target=$${step#eco:};; esac; \
-	  echo "signoff: make $$step"; \
-	  if $(MAKE) --no-print-directory $$target $$settings; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
-	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	$(MAKE) --no-print-directory $(CHECKS_MODELS); \
+	for side in base eco; do \
+	  ( steps="$(OWN_CHECKS)"; settings=""; \
+	    if [ $$side = eco ]; then steps="$(ECO_OWN_CHECKS)"; settings="$(ECO_CHECK_SETTINGS)"; fi; \
+	    for step in $$steps; do \
+	      echo "signoff: make $$side:$$step"; \
+	      if $(MAKE) --no-print-directory $$step $$settings; then echo "signoff: $$side:$$step passed"; \
+	      else echo "signoff: $$side:$$step FAILED"; fi; \
+	    done ) > build/signoff/own_checks.$$side.log 2>&1 & \
 	done; \
+	wait; \
+	for side in base eco; do \
+	  cat build/signoff/own_checks.$$side.log; \
+	  passed=$$((passed + $$(grep -c '^signoff: .* passed$$' build/signoff/own_checks.$$side.log))); \
+	  failed=$$((failed + $$(grep -c '^signoff: .* FAILED$$' build/signoff/own_checks.$$side.log))); \
+	done; \
+	expected=$$((2 + $(words $(OWN_CHECKS)) + $(words $(ECO_OWN_CHECKS)))); \
+	if [ $$((passed + failed)) -ne $$expected ]; then \
+	  echo "signoff: $$((expected - passed - failed)) steps gave no verdict"; failed=$$((expected - passed)); \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
