@@ -67,9 +67,10 @@ irq-check:
 
 # Show that no control output is unknown after the minimum resets, in the RTL and the synthesized netlist
 XCHECK_DESIGN ?= design.json
+XCHECK_BENCH ?= tb/dph_xcheck_tb.sv
 
 xcheck: $(CHECKS_MODELS)
-	THREADS=$(THREADS) python3 scripts/xcheck.py --design $(XCHECK_DESIGN) --netlist $(FLOW_DIR)/synth.v \
+	THREADS=$(THREADS) python3 scripts/xcheck.py --design $(XCHECK_DESIGN) --bench $(XCHECK_BENCH) --netlist $(FLOW_DIR)/synth.v \
 	  --models $(CHECKS_MODELS) --simulator $(SIMULATOR_HOOK) --out $(CHECKS_DIR)/xcheck
 
 # Report the clock trees of the routed layout with extracted parasitics

@@ -74,7 +74,8 @@ ECO_CHECKS_DIR ?= build/checks_eco
 ECO_OWN_CHECKS ?= eco-bench-probes eco-regs-test eco-model-test xcheck scan-sim check-floorplan-layout clock-report idle-power irq-check
 ECO_CHECK_SETTINGS = FLOW_DIR=$(ECO_FLOW_DIR) ROUTED_DEF=$(ECO_LAYOUT).def CHECKS_DIR=$(ECO_CHECKS_DIR) \
   SCAN_FLOW_LOG=$(ECO_FLOW_DIR)/irq_eco.log USED_SPARES=$(ECO_FLOW_DIR)/used_spares.txt \
-  FLOORPLAN_DEF=$(RELEASE_FLOW_DIR)/1_floorplan.def XCHECK_DESIGN=eco/design.json
+  FLOORPLAN_DEF=$(RELEASE_FLOW_DIR)/1_floorplan.def XCHECK_DESIGN=eco/design.json \
+  XCHECK_BENCH=$(ECO_SOURCE)/tb/dph_xcheck_tb.sv
 
 .PHONY: eco-checks eco-signoff-function eco-model-test eco-bench-probes eco-regs-test
 

@@ -12,6 +12,12 @@ patch = "tests/cases/peak_dc_unzeroed.patch"
 build = "make eco-source"
 fails = "bench"
 
+# the bench's interrupt checks catch irq formed without its register
+[[fault]]
+patch = "tests/cases/irq_unregistered.patch"
+build = "make eco-source"
+fails = "bench"
+
 # Release 2.0's routed layout as the start: a metal-only change, which rewires spare cells and adds, removes, moves
 # and resizes none
 [frozen]
