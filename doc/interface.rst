@@ -84,7 +84,7 @@ Ports
      - out
      - 1
      - ``pclk``
-     - level interrupt, ``FLAGS & IRQ_MASK`` not zero
+     - level interrupt, ``FLAGS & IRQ_MASK`` not zero, one cycle late from release 2.1 (see Interrupt)
    * - ``clk_fab``
      - in
      - 1
@@ -265,6 +265,26 @@ seen low since the last write of ``CONTROL`` that set or cleared ``ENABLE``. It 
 next configuration load, as ``WINDOW_LENGTH`` and ``PRESUM_COUNT`` do. In release 1.0 the address 0x030 holds no
 register, so an access to it is refused.
 
+Interrupt
+---------
+
+``irq`` is high while any bit of ``FLAGS`` is set together with its enable in ``IRQ_MASK``. From release 2.1 it is
+driven by a register on ``pclk``, so it follows ``FLAGS & IRQ_MASK`` one ``pclk`` cycle (40 ns) later. It rises at the
+``pclk`` edge after the one at which a flag and its enable are both set, and it falls at the edge after the one that
+ends the write clearing the last such flag or its enable. It changes only at rising edges of ``pclk`` and when
+``presetn`` is asserted, so it does not glitch when a write and an event meet (see Where requests meet). Release 2.0,
+whose ``FLAGS`` and ``IRQ_MASK`` change under different clock gates, formed ``irq`` from them without a register, so
+``irq`` changed just after the edge that changed them and could dip or pulse for a moment in those cases.
+
+Because ``irq`` falls one cycle after the clearing write has ended, an interrupt routine on a level-sensitive
+controller that returns within that cycle is entered again with nothing to serve. To avoid this, the routine must read
+any register of the block after its last clearing write and before it returns. An APB read takes two ``pclk`` cycles,
+so it ends after ``irq`` has fallen.
+
+``irq`` is low while ``presetn`` is asserted, from the assertion on and without waiting for a ``pclk`` edge. It stays
+low in the first cycle after the domain leaves reset and until a flag and its enable are set again, since ``FLAGS``
+and ``IRQ_MASK`` reset to zero.
+
 Where requests meet
 -------------------
 
@@ -275,6 +295,10 @@ Where requests meet
      - Outcome
    * - An event arrives in the ``pclk`` cycle in which a write clears its flag
      - The flag is set at the end of that cycle. The event wins.
+   * - A write clears one enabled flag in the ``pclk`` cycle in which another enabled flag's event arrives
+     - ``irq`` stays high. From release 2.1 it does not dip.
+   * - An ``IRQ_MASK`` write clears the enable of a clear flag in the ``pclk`` cycle in which that flag's event arrives
+     - The flag is set, and ``irq`` stays low. From release 2.1 it does not pulse.
    * - Events arrive in the ``pclk`` cycle in which a write clears their counter
      - The counter ends the cycle holding the count of those events.
    * - ``CONTROL`` sets ``ENABLE`` while the core is still active after a disable
@@ -296,6 +320,8 @@ Where requests meet
    * - ``rst_fab_n`` while a frame is being delivered
      - The rest of that frame is discarded and one abandoned frame is counted. The next beat is bin 0 of the next
        queued frame.
+   * - ``presetn`` while ``irq`` is high
+     - ``irq`` falls at once, without a ``pclk`` edge, and stays low after the release (see Interrupt).
    * - ``presetn`` while a window is open
      - ``ENABLE`` clears. The window finishes, the partial group and frame are discarded, complete frames are delivered.
    * - An access in the first cycle after a reset pin rises

@@ -324,6 +324,10 @@ Latencies
      - at most 4,200
      - write of bin ``L - 1`` of column 15
      - write of the frame's last result into the result FIFO, with ``axis_tready`` high
+   * - ``irq``
+     - 1 ``pclk`` edge (from release 2.1)
+     - ``pclk`` edge that changes ``flags_q & irq_mask_q``
+     - the same change at ``irq``
 
 The frame drain time ``T_DRAIN`` is at most 4,200 cycles for 256 bins. It is the 4,096 reads plus the pipeline. The
 budget and the RTL compare as follows, in cycles (the RTL's figures for ``DOPPLER_CMULT = 2``):
@@ -412,6 +416,23 @@ so it is acknowledged and not recorded. Its events are lost with the counters th
    * - frame done
      - each frame whose last result entered the result FIFO
 
+Interrupt
+---------
+
+``dph_regs`` forms the interrupt from the sticky flags ``flags_q`` (``FLAGS``) and the enables ``irq_mask_q``
+(``IRQ_MASK``). From release 2.1 a register ``irq_q`` on the free-running ``pclk`` takes ``|(flags_q & irq_mask_q)``
+at every edge, and ``irq`` is ``irq_q`` ANDed with the domain's synchronised reset. ``irq`` therefore rises and falls
+one ``pclk`` cycle after its condition (see Latencies), and it is low while ``presetn`` is asserted. ``irq_q`` has
+no reset of its own. It takes zeros at every edge during reset, because the flags and the mask are cleared, so
+``irq`` is also low in the first cycle after the release.
+
+The flags and the mask sit behind different clock gates (see Clocks and gating). Release 2.0 drove ``irq`` from them
+without a register, so ``irq`` could dip when a ``FLAGS`` write cleared one flag at the edge at which another was set,
+or pulse when an ``IRQ_MASK`` write cleared an enable at the edge at which its flag was set. Release 2.1 adds the
+register by a change of metal alone on the routed layout of release 2.0, from spare cells. A register fed from the
+next state of the flags and the mask would have kept the old timing, but those registers are gated, and it would need
+about a dozen multiplexers that the spare cells do not hold.
+
 Resets
 ------
 
@@ -435,7 +456,7 @@ synchroniser in its own domain. In ``shift`` mode ``test_mode`` bypasses the syn
    * - ``presetn``
      - 160 ns
      - Returns every register to its reset value, which clears ``ENABLE`` and so disables the core as above. The
-       ``clk_core`` copies keep their values until the next load.
+       ``clk_core`` copies keep their values until the next load. ``irq`` is held low from the assertion on.
 
 The minimum lengths cover at least three cycles of the slowest clock that must see each reset, plus one cycle of
 margin, and the internal handshakes below. The three resets may overlap in any way.

@@ -481,9 +481,11 @@ the ``short_dc`` part of the ``short`` run, where a beat matched no expected fra
 faulty pickers are caught by the rule's cases (one that keeps ``P[0]`` in the noise sum, one that searches from 0, one
 that keeps ``P[0]`` as a neighbour).
 
-Two of the drawn cases, ``stall_dc`` and ``reset_fab_dc``, never set ``DC_EXCLUDE``. The generator draws the bit once
-for each set of coefficients and drew it clear there, so those two parts add nothing on the new logic. The locked
-bench and cases of release 2.0 keep them as they are.
+The generator draws the bit once for each set of coefficients. Up to release 2.0 it drew the bit clear for
+``stall_dc`` and ``reset_fab_dc``, whose phases share one set, so those two parts added nothing on the new logic.
+From release 2.1 a case with one set of coefficients always sets the bit, since a clear draw would only repeat the
+release 1.0 case. Both cases now set ``DC_EXCLUDE``, their stimulus and expected beats are written again by the model,
+and every other case file comes out unchanged.
 
 Release 2.0
 -----------
@@ -508,6 +510,90 @@ request made in reset, which reaches no enable register.
 
 The floorplan stage stops if a read-data pin of the presum macro is not on the macro's top edge, so that its read
 registers are never placed far from their pins. It was seen to stop on a floorplan with the macro mirrored.
+
+Release 2.1
+-----------
+
+Release 2.1 changes only ``irq``, which follows ``FLAGS & IRQ_MASK`` one ``pclk`` cycle late (see :doc:`interface`,
+Interrupt). Apart from the case generator's rule above, the sources of release 2.0 stay as they are. The changes of
+the RTL, the model and the testbench are patches in ``eco/``, which ``make eco-source`` applies in name order to a
+copy of the sources under ``build/eco/source``. The build then writes the cases with the patched model and stops if any released case file
+differs. ``eco/design.json`` lists the same twelve runs on the patched files, and ``signoff/dph_irq_eco.toml`` signs
+off the ECO'd layout with them.
+
+The patched model holds a register-level model of the interrupt: ``FLAGS`` set by events and cleared by W1C writes,
+``IRQ_MASK`` writes, and ``irq`` as a register that takes ``|(FLAGS & IRQ_MASK)`` at each ``pclk`` edge, ANDed with
+the synchronised reset. It writes the expected level of ``irq`` at each checked edge into the case ``irq_timing`` in
+``tests/cases``, and the patched bench checks ``irq`` against it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected ``irq``
+   * - An enabled flag is set
+     - high exactly one ``pclk`` edge later (the release 2.0 bench accepted one or two)
+   * - The cycle after the W1C write that clears the last enabled flag
+     - still high
+   * - A register read started after that write, at its end
+     - low
+   * - A W1C write clears one enabled flag at the edge at which another enabled flag's event arrives
+     - high throughout, with no dip
+   * - An ``IRQ_MASK`` write clears an enable at the edge at which its flag's event arrives
+     - low throughout, with no pulse
+   * - ``presetn`` asserted, and the first cycle after the release
+     - low
+
+The register file's own bench, ``tb/dph_regs_gates_tb.sv``, registers ``irq`` in its ungated reference in the same
+way, so that ``make regs-test`` compares the patched register file edge by edge. The patched probes check at every
+``pclk`` edge that ``irq`` is the last edge's ``FLAGS & IRQ_MASK`` ANDed with the synchronised reset, and the patched
+unknown-output bench that ``irq`` is low while ``presetn`` is asserted.
+
+The ECO's sign-off configuration plants ``tests/cases/irq_unregistered.patch``, which edits the ECO's RTL patch so
+that ``irq`` is formed without its register, as in release 2.0. The bench must fail on it. Run against release
+2.0's RTL, the patched bench fails in the ``flags`` run on the cases ``mask_rise``, ``clear_with_event`` and
+``clear_read_back``.
+
+``make irq-check`` (``scripts/check_irq.py``) checks the structure on the routed netlist. From the ``irq`` port it
+follows buffers and inverter pairs back to the reset AND, in its ``and2`` form, its ``mux2`` form with A0 on a tie
+cell's low output, or a ``nand2`` followed by an inverter. One input of the AND must come from a register whose clock
+reaches ``pclk`` through buffers and inverter pairs with no clock gate, and whose D cone reaches every flag and mask
+register and nothing else. The other input must be the synchronised ``pclk`` reset, the output of the second stage of
+``u_reset_sync_pclk`` or of the cell that selects it or ``presetn`` under ``test_mode``. The check prints each cell
+that it traced. ``make irq-check-test`` (``tests/test_irq_check.py``) sees it pass a small netlist of the ECO and fail
+on release 2.0's routed netlist, whose ``irq`` is the OR of the flags and mask through buffers, and on small netlists
+with the register behind a clock gate, the AND on ``presetn``, no AND, and the AND fed from the OR instead of the
+register. The same test runs ``scan_shift.py`` and ``check_floorplan.py`` with ``--used-spares`` on a small ECO'd
+layout. Both pass with the right list and fail on a list that names a functional cell, one that leaves out a wired
+spare and one that is malformed, and the floorplan check also fails on a list that names a spare still tied.
+
+``make eco-checks`` runs the project's own checks on the patched sources and the ECO'd layout, each to its end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it runs
+   * - ``eco-bench-probes``
+     - the patched bench with its internal checks bound in, the twelve runs of ``eco/design.json`` in Verilator
+   * - ``eco-regs-test``
+     - the patched register-file bench against its reference, and its bad inputs
+   * - ``eco-model-test``
+     - the patched model's tests, the interrupt model included
+   * - ``xcheck``
+     - no unknown control output after the minimum resets, on the patched RTL and its synthesized netlist
+   * - ``scan-sim``
+     - a pattern shifted through every chain of the ECO'd netlist, against the chains that the ECO writes in the
+       stitcher's form and its list of used spares
+   * - ``check-floorplan-layout``
+     - the floorplan, scan and spare rules on the ECO'd layout against the release 2.0 floorplan, with the used
+       spares judged as functional cells
+   * - ``clock-report``
+     - the clock trees of the ECO'd layout with extracted parasitics
+   * - ``idle-power``
+     - idle against workload power of the ECO'd layout at ss and tt
+   * - ``irq-check``
+     - the structure of ``irq`` on the ECO'd routed netlist
 
 Limits
 ------
