@@ -74,15 +74,15 @@
     "seconds": 24,
     "plusargs": [
       "+test=workload",
-      "+test=short +seed=1 +then=short_dc +cases=tests/cases",
-      "+test=stall +seed=1 +then=stall_dc +cases=tests/cases",
-      "+test=overrun +seed=1 +then=dc_exclude +cases=tests/cases",
-      "+test=drop +seed=1 +then=drop_dc +cases=tests/cases",
-      "+test=config +seed=1 +then=config_dc +cases=tests/cases",
-      "+test=flags +seed=1 +then=flags_dc +cases=tests/cases",
-      "+test=reset_core +seed=1 +then=reset_core_dc +cases=tests/cases",
-      "+test=reset_fab +seed=1 +then=reset_fab_dc +cases=tests/cases",
-      "+test=reset_apb +seed=1 +then=reset_apb_dc +cases=tests/cases",
+      "+test=short +seed=1 +then=short_dc +cases=build/eco/source/tests/cases",
+      "+test=stall +seed=1 +then=stall_dc +cases=build/eco/source/tests/cases",
+      "+test=overrun +seed=1 +then=dc_exclude +cases=build/eco/source/tests/cases",
+      "+test=drop +seed=1 +then=drop_dc +cases=build/eco/source/tests/cases",
+      "+test=config +seed=1 +then=config_dc +cases=build/eco/source/tests/cases",
+      "+test=flags +seed=1 +then=flags_dc +cases=build/eco/source/tests/cases",
+      "+test=reset_core +seed=1 +then=reset_core_dc +cases=build/eco/source/tests/cases",
+      "+test=reset_fab +seed=1 +then=reset_fab_dc +cases=build/eco/source/tests/cases",
+      "+test=reset_apb +seed=1 +then=reset_apb_dc +cases=build/eco/source/tests/cases",
       "+test=reset_min +seed=1 +verilator+rand+reset+1",
       "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
     ]
