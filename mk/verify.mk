@@ -134,7 +134,8 @@ pin-table:
 
 # Rebuild every stage to GDS, the metal-only ECO included, then run the whole sign-off of release 2.0's layout and of
 # the ECO'd one side by side, and the project's own checks on both, each to its end. The own checks of the two layouts
-# run side by side too, each list in order, since each writes its own folder.
+# run side by side too, each list in order, since each writes its own folder. They start once both sign-offs have
+# timed their bench runs, so that they do not load the timed runs.
 SIGNOFF_OUT ?= build/signoff/dph_top
 SIGNOFF_FLAGS ?=
 
@@ -151,14 +152,13 @@ signoff: gds eco-gds
 	  signoff run $${run%%:*} -j $(THREADS) --out $${run##*:} $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) > $${run##*:}.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
-	for pid in $$pids; do \
-	  if wait $$pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	until grep -qE '^[A-Z/]+ +bench ' $(SIGNOFF_OUT).log && grep -qE '^[A-Z/]+ +bench ' $(ECO_SIGNOFF_OUT).log; do \
+	  running=0; for pid in $$pids; do kill -0 $$pid 2>/dev/null && running=1; done; \
+	  [ $$running -eq 1 ] || break; sleep 30; \
 	done; \
-	for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); do \
-	  cat $$run.log; \
-	  grep -q '^SIGNOFF PASS' $$run.log || echo "signoff: the sign-off command FAILED into $$run"; \
-	done; \
+	echo "signoff: both sign-offs have timed their bench runs, the own checks start"; \
 	$(MAKE) --no-print-directory $(CHECKS_MODELS); \
+	checkers=""; \
 	for side in base eco; do \
 	  ( steps="$(OWN_CHECKS)"; settings=""; \
 	    if [ $$side = eco ]; then steps="$(ECO_OWN_CHECKS)"; settings="$(ECO_CHECK_SETTINGS)"; fi; \
@@ -167,8 +167,16 @@ signoff: gds eco-gds
 	      if $(MAKE) --no-print-directory $$step $$settings; then echo "signoff: $$side:$$step passed"; \
 	      else echo "signoff: $$side:$$step FAILED"; fi; \
 	    done ) > build/signoff/own_checks.$$side.log 2>&1 & \
+	  checkers="$$checkers $$!"; \
 	done; \
-	wait; \
+	for pid in $$pids; do \
+	  if wait $$pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	for pid in $$checkers; do wait $$pid; done; \
+	for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); do \
+	  cat $$run.log; \
+	  grep -q '^SIGNOFF PASS' $$run.log || echo "signoff: the sign-off command FAILED into $$run"; \
+	done; \
 	for side in base eco; do \
 	  cat build/signoff/own_checks.$$side.log; \
 	  passed=$$((passed + $$(grep -c '^signoff: .* passed$$' build/signoff/own_checks.$$side.log))); \
