@@ -481,8 +481,23 @@ A spare is named ``spare_<region>_<n>_<kind>``, where ``n`` numbers the clusters
 #. Cut a spare register's D from the low net for its new data. Its CLK stays on the region's gated clock (a clone of
    the region's gate after the tree stage), so the register runs only while that gate is open. Moving CLK to another
    net changes the balance of the clock tree, so time the changed layout again.
-#. Rename each spare that you use, dropping ``spare_``. The floorplan check fails on a spare whose input is not tied or
-   whose output drives a functional load, so it then judges only the spares that are left.
+#. Keep each used spare's name, and list it with its new role in the change's list of used spares (one
+   ``instance<TAB>role`` a line, as ``build/eco/flow/used_spares.txt``). Give the list to ``make scan-sim`` and
+   ``make check-floorplan-layout`` with ``USED_SPARES=``, so that a used spare is judged as a functional cell and the
+   free spares as spares. The sign-off's frozen check counts a renamed cell as one cell removed
+   and one added (run R31), which a metal-only change must not show.
+
+Release 2.1 used two spares of cluster ``spare_east_end_1`` for the registered ``irq``: its ``sdfxtp_1`` as the
+register, clocked from the ``clkbuf_4`` feed ``clock_pclk_feed_12`` of the free-running ``pclk`` registers and moved
+from the ``clk_fab`` chain to the ``pclk`` chain, and its ``mux2_2`` as the AND with the ``pclk`` domain's reset. The
+floorplan check on the ECO'd layout finds 279 free spares (239 gates and 40 registers) and 48 tie cells. By region they
+are as in the table above, except that the east end keeps 19 gates and one register (``spare_east_end_2_reg``).
+
+Release 2.0 places no spare register on ``pclk``, although the register file is where software-visible changes
+land, so the ECO borrowed a ``clk_fab`` spare and moved its clock. The east end's other spare register is still on the
+``u_gate_fab`` clone, and the banks, the Doppler region and the west end hold their spare registers on ``clk_core``
+gates. A further change to the register file needs a spare register that is moved to a ``pclk`` feed in the same
+way. The next base-layer release should place ``pclk`` spare registers among the register file.
 
 Releases and changes
 --------------------

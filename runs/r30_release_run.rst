@@ -219,6 +219,80 @@ notes take its figures: the timing models' clock latencies, the reads of each vi
 picture of the README is drawn from this layout by ``make readme-picture``. Made in the release build, the pin table, the clock tables and the
 picture are equal byte for byte to those first made from R29's build, and so are the ss and ff timing models.
 
+Worst paths
+-----------
+
+``python3 scripts/path_excerpts.py --signoff build/signoff/dph_top`` reads the sign-off's own timing reports of this
+run and gives the five worst setup paths at ss in ``func``, the three worst hold paths at ff in each mode, and the
+largest stage delays of each (added after the release, from the run's reports)::
+
+    setup at ss_100C_1v60 in func, the 5 worst of build/signoff/dph_top/timing/func/ss_100C_1v60/setup.rpt
+      slack +0.695 ns  clk_core  u_fft.g_radix2.u_rotate1.out_re[0]$_DFF_P_ -> u_fft.g_radix2.u_stage2.delay_re[0][18]$_DFF_P_  (26 stages, 11.687 ns)
+          launch clock 3.499 ns, arrival 15.185 ns, required 15.880 ns
+           0.987 ns  _24841_/COUT (fa_1)
+           0.932 ns  _24839_/COUT (fa_1)
+           0.921 ns  _24837_/COUT (fa_1)
+      slack +0.748 ns  clk_core  u_window.sample_column[0]$_DFFE_PP0P_ -> u_window.q_high[13]$_DFF_P_  (29 stages, 11.659 ns)
+          launch clock 3.379 ns, arrival 15.037 ns, required 15.785 ns
+           0.988 ns  _25406_/COUT (fa_1)
+           0.931 ns  _25442_/COUT (fa_1)
+           0.912 ns  _25407_/COUT (fa_1)
+      slack +0.813 ns  clk_core  u_fft.g_radix2.u_stage3.out_valid$_DFF_PP0_ -> u_fft.g_radix2.u_stage4.out_re[19]$_DFF_P_  (26 stages, 11.484 ns)
+          launch clock 3.511 ns, arrival 14.995 ns, required 15.807 ns
+           1.032 ns  u_fft.g_radix2.u_stage3.out_valid$_DFF_PP0_/Q (sdfrtp_2)
+           1.025 ns  _20043_/SUM (fa_2)
+           0.930 ns  _20032_/COUT (fa_1)
+      slack +0.816 ns  clk_core  u_window.sample_column[0]$_DFFE_PP0P_ -> u_window.q_high[22]$_DFF_P_  (31 stages, 11.632 ns)
+          launch clock 3.379 ns, arrival 15.011 ns, required 15.826 ns
+           0.988 ns  _25406_/COUT (fa_1)
+           0.931 ns  _25442_/COUT (fa_1)
+           0.912 ns  _25407_/COUT (fa_1)
+      slack +0.846 ns  clk_core  u_peak.total[0]$_DFFE_PP_ -> u_peak.rest[43]$_DFFE_PP_  (33 stages, 10.966 ns)
+          launch clock 3.486 ns, arrival 14.452 ns, required 15.298 ns
+           0.981 ns  u_peak.total[0]$_DFFE_PP_/Q (sedfxtp_1)
+           0.823 ns  _18278_/COUT (fa_2)
+           0.770 ns  _18057_/COUT (fa_2)
+    hold at ff_n40C_1v95 in func, the 3 worst of build/signoff/dph_top/timing/func/ff_n40C_1v95/hold.rpt
+      slack +0.101 ns  clk_core  u_fft.u_stage1.delay_re[0][12]$_DFF_P_ -> u_fft.u_stage1.delay_re[1][12]$_DFF_P_  (3 stages, 0.199 ns)
+          launch clock 1.178 ns, arrival 1.377 ns, required 1.275 ns
+           0.198 ns  u_fft.u_stage1.delay_re[0][12]$_DFF_P_/Q (sdfxtp_1)
+           0.001 ns  u_fft.u_stage1.delay_re[0][12]$_DFF_P_/CLK (sdfxtp_1)
+           0.000 ns  u_fft.u_stage1.delay_re[1][12]$_DFF_P_/D (sdfxtp_1)
+      slack +0.102 ns  clk_core  u_fft.g_radix2.u_stage2.delay_re[1][15]$_DFF_P_ -> u_fft.g_radix2.u_stage2.delay_re[2][15]$_DFF_P_  (3 stages, 0.191 ns)
+          launch clock 1.176 ns, arrival 1.367 ns, required 1.265 ns
+           0.190 ns  u_fft.g_radix2.u_stage2.delay_re[1][15]$_DFF_P_/Q (sdfxtp_1)
+           0.000 ns  u_fft.g_radix2.u_stage2.delay_re[1][15]$_DFF_P_/CLK (sdfxtp_1)
+           0.000 ns  u_fft.g_radix2.u_stage2.delay_re[2][15]$_DFF_P_/D (sdfxtp_1)
+      slack +0.105 ns  clk_core  u_fft.g_radix2.u_stage2.delay_im[0][4]$_DFF_P_ -> u_fft.g_radix2.u_stage2.delay_im[1][4]$_DFF_P_  (3 stages, 0.202 ns)
+          launch clock 1.178 ns, arrival 1.380 ns, required 1.275 ns
+           0.202 ns  u_fft.g_radix2.u_stage2.delay_im[0][4]$_DFF_P_/Q (sdfxtp_1)
+           0.000 ns  u_fft.g_radix2.u_stage2.delay_im[0][4]$_DFF_P_/CLK (sdfxtp_1)
+           0.000 ns  u_fft.g_radix2.u_stage2.delay_im[1][4]$_DFF_P_/D (sdfxtp_1)
+    hold at ff_n40C_1v95 in shift, the 3 worst of build/signoff/dph_top/timing/shift/ff_n40C_1v95/hold.rpt
+      slack +0.101 ns  clk_core  u_fft.u_stage1.delay_re[0][12]$_DFF_P_ -> u_fft.u_stage1.delay_re[1][12]$_DFF_P_  (3 stages, 0.199 ns)
+          launch clock 1.178 ns, arrival 1.377 ns, required 1.275 ns
+           0.198 ns  u_fft.u_stage1.delay_re[0][12]$_DFF_P_/Q (sdfxtp_1)
+           0.001 ns  u_fft.u_stage1.delay_re[0][12]$_DFF_P_/CLK (sdfxtp_1)
+           0.000 ns  u_fft.u_stage1.delay_re[1][12]$_DFF_P_/D (sdfxtp_1)
+      slack +0.102 ns  clk_core  u_fft.g_radix2.u_stage2.delay_re[1][15]$_DFF_P_ -> u_fft.g_radix2.u_stage2.delay_re[2][15]$_DFF_P_  (3 stages, 0.191 ns)
+          launch clock 1.176 ns, arrival 1.367 ns, required 1.265 ns
+           0.190 ns  u_fft.g_radix2.u_stage2.delay_re[1][15]$_DFF_P_/Q (sdfxtp_1)
+           0.000 ns  u_fft.g_radix2.u_stage2.delay_re[1][15]$_DFF_P_/CLK (sdfxtp_1)
+           0.000 ns  u_fft.g_radix2.u_stage2.delay_re[2][15]$_DFF_P_/D (sdfxtp_1)
+      slack +0.105 ns  clk_core  u_fft.g_radix2.u_stage2.delay_im[0][4]$_DFF_P_ -> u_fft.g_radix2.u_stage2.delay_im[1][4]$_DFF_P_  (3 stages, 0.202 ns)
+          launch clock 1.178 ns, arrival 1.380 ns, required 1.275 ns
+           0.202 ns  u_fft.g_radix2.u_stage2.delay_im[0][4]$_DFF_P_/Q (sdfxtp_1)
+           0.000 ns  u_fft.g_radix2.u_stage2.delay_im[0][4]$_DFF_P_/CLK (sdfxtp_1)
+           0.000 ns  u_fft.g_radix2.u_stage2.delay_im[1][4]$_DFF_P_/D (sdfxtp_1)
+
+Every setup path among the five is a carry chain of ``fa_1`` and ``fa_2`` cells in the FFT's rotators and stages, the
+window's multiplier or the peak picker's arithmetic, at about 11.0 to 11.7 ns of logic within the 13.333 ns period.
+The next step on them would be a faster adder for these widths in synthesis (a carry-lookahead or a prefix form for
+the rotator's products), or a retimed rotator stage. The worst hold paths, in both modes, are the FFT's first-stage
+delay lines, where one register's Q feeds the next register's D through no logic (0.10 ns of slack with a
+0.05 ns uncertainty); repair adds delay only where hold fails, so it left them. Release 2.1's record
+gives the same excerpts for its layout.
+
 Open
 ----
 
