@@ -398,3 +398,39 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      - 91.4%
      - 13.01% ss, 10.54% tt
      - :doc:`r30_release_run`
+   * - R31
+     - df5b7a6
+     - release 2.1 ECO stage on release 2.0's routed layout, frozen-check trials: a renamed spare counts as added and removed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r31_irq_eco_trials`
+   * - R32
+     - df5b7a6
+     - release 2.1 ECO'd layout, 21 layout and netlist sign-off checks: all passed, 0 cells added, removed, moved or resized
+     - +0.695
+     - 0
+     - +0.101
+     -
+     - 0
+     - 361,609
+     - 91.4%
+     -
+     - :doc:`r32_irq_eco_layout`
+   * - R33
+     - d1772b6
+     - record runs: release 2.0 layout whole sign-off with ``--record`` (SIGNOFF PASS); ECO'd layout's figure checks with ``--record`` after a case-path fault
+     - +0.695
+     - 0
+     - +0.101
+     -
+     -
+     - 361,609
+     -
+     -
+     - :doc:`r33_record_run`
