@@ -5,7 +5,10 @@ Integration notes
 and clocks are routed on met1 to met4, and its power grid ends in supply straps on met5. The nine SRAM macros sit
 inside the outline. Every signal pin is on met3 on one of the two short edges, so you can abut other blocks along the
 long edges. The ports, registers and their behaviour are specified in :doc:`interface`, and the figures below come
-from the views of the ECO'd routed layout of run R30, the release run of release 2.0.
+from the views of release 2.1's layout, release 2.0's routed layout with the metal-only ECO of the registered
+``irq``. The views were written and read back in run R34, the release run of release 2.1. Tables that name run R30
+give release 2.0's figures, which were not derived again for release 2.1: its change adds one ``pclk`` sink inside the
+existing arrival band (insertion 2.755 against 2.754 ns, skew 0.366 ns in both) and no cell.
 
 The block in the chip
 ---------------------
@@ -121,7 +124,7 @@ Scan
 Every register except the SRAM contents is on one of six chains, and each chain holds registers of one clock only,
 so no lockup latch is needed. The chains were stitched by location after the first global placement.
 
-.. list-table:: Scan chains, run R30, spare registers included (see Spare cells)
+.. list-table:: Scan chains, run R34, spare registers included (see Spare cells)
    :header-rows: 1
 
    * - Chain
@@ -138,12 +141,12 @@ so no lockup latch is needed. The chains were stitched by location after the fir
      - ``pclk``
      - ``scan_pclk_in``
      - ``scan_pclk_out``
-     - 502
+     - 503 (502 in release 2.0)
    * - fab
      - ``clk_fab``
      - ``scan_fab_in``
      - ``scan_fab_out``
-     - 106
+     - 105 (106 in release 2.0)
 
 .. list-table:: Scan settings
    :header-rows: 1
@@ -469,6 +472,10 @@ run, with the spares stitched in, are these:
      - 106
      - 2
 
+Release 2.1's ECO moved ``spare_east_end_1_reg`` from the ``fab`` chain to the ``pclk`` chain as the ``irq``
+register, so there the ``pclk`` chain holds 503 registers, none of them a free spare, and the ``fab`` chain 105 with one
+free spare (run R34, ``make scan-sim`` on the ECO'd layout).
+
 A spare is named ``spare_<region>_<n>_<kind>``, where ``n`` numbers the clusters of its region, for example
 ``spare_bank_3_2_nand2`` or ``spare_doppler_4_reg``. The cluster's tie cell ``spare_<region>_<n>_tie`` drives the nets
 ``spare_<region>_<n>_low`` and ``spare_<region>_<n>_high``. To use spares in a metal-only change:
@@ -501,6 +508,12 @@ way. The next base-layer release should place ``pclk`` spare registers among the
 
 Releases and changes
 --------------------
+
+Release 2.1 registers ``irq`` (see :doc:`interface`, Interrupt) as a metal-only change of release 2.0's routed
+layout: the die, cells, places, pins and supply layer are release 2.0's, and only wires and vias on met1 to met4
+differ. ``irq`` now follows ``FLAGS & IRQ_MASK`` one ``pclk`` cycle late, so your interrupt routine must read a
+register of the block back before it returns. The views are built by ``make views`` from the ECO'd layout, and
+``make views VIEW_RELEASE=2.0`` builds release 2.0's.
 
 Release 2.0 is a new layout of the function of release 1.1.1, with the same pins, layers and positions and the same
 outline, which ``make footprint-check`` holds against a reference written from the LEF of release 1.1.1. It was

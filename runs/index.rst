@@ -434,3 +434,15 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      -
      -
      - :doc:`r33_record_run`
+   * - R34
+     - d1772b6
+     - release run of release 2.1 from a clean checkout, with the release bars: SIGNOFF PASS for both configurations and every own check on both layouts, 0 cells changed
+     - +0.695
+     - 0
+     - +0.101
+     -
+     - 0
+     - 361,609
+     - 91.4%
+     - 13.02% ss, 10.56% tt
+     - :doc:`r34_release_run`
