@@ -324,7 +324,7 @@
  
 --- a/tb/dph_tb_runs.svh
 +++ b/tb/dph_tb_runs.svh
-@@ -416,13 +416,71 @@
+@@ -416,17 +416,79 @@
      expect_reg(REG_PEAK_CONTROL, {31'h0, ph_dc[6]});
    endtask
  
@@ -397,7 +397,15 @@
      power_on_reset();
      configure(0);
      write_ok(REG_IRQ_MASK, 32'hFFFF_FFFF);
-@@ -453,16 +511,13 @@
+     expect_reg(REG_IRQ_MASK, 32'h3F);
++
++    // every enable set and no flag: irq must stay low, whichever enable bit it is
++    expect_reg(REG_FLAGS, 32'h0);
++    if (irq !== 1'b0) fail("irq high with every IRQ_MASK bit set and no flag");
+     write_ok(REG_IRQ_MASK, 32'h0);
+     ready_mode = READY_ALWAYS;
+ 
+@@ -453,16 +515,13 @@
          flag_trial = (s % 2) == 0;
          while (drv_shot < s) @(posedge clk_core);
          if (s == 0) begin
@@ -419,7 +427,7 @@
            continue;
          end
          if ((s % 8) == 7) begin
-@@ -505,6 +560,7 @@
+@@ -505,6 +564,7 @@
            expect_reg(REG_INVALID_COUNT, (flag_time < clear_time - 1.0) ? 32'h0 : 32'h1);
          end
        end
@@ -427,7 +435,7 @@
      join
      wait_delivered();
      disable_run();
-@@ -572,6 +628,10 @@
+@@ -572,6 +632,10 @@
      expect_reg(REG_INVALID_COUNT, 32'h0);
      disable_run();
      wait_config_open();
