@@ -544,6 +544,12 @@ the synchronised reset. It writes the expected level of ``irq`` at each checked 
    * - ``presetn`` asserted, and the first cycle after the release
      - low
 
+The ``flags`` run also writes every ``IRQ_MASK`` bit with no flag set, reads ``FLAGS`` back as 0 and requires ``irq``
+low. Without that check one drawn mutant survived in the ECO's configuration, ``u_regs.flags_q[3]`` stuck at 1 in
+the ``irq`` term (run R34); with it the configuration catches 27 of 30 drawn mutants and 18 of 20 in control logic,
+and that mutant fails the ``flags`` run with ``irq high with every IRQ_MASK bit set and no flag`` (run R35). The check
+sets every enable at once, so it does not isolate one bit's term from the others.
+
 The register file's own bench, ``tb/dph_regs_gates_tb.sv``, registers ``irq`` in its ungated reference in the same
 way, so that ``make regs-test`` compares the patched register file edge by edge. The patched probes check at every
 ``pclk`` edge that ``irq`` is the last edge's ``FLAGS & IRQ_MASK`` ANDed with the synchronised reset, and the patched
