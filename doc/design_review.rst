@@ -447,22 +447,22 @@ cases found in its review.
      - serious
      - The AND is made in the register's own cluster from its ``mux2_2``, with A0 on the cluster's low tie, A1 on the
        register's Q and S on the synchronised reset. The ``nand2_2`` and ``inv_2`` form is accepted too.
-     - sign-off slew and capacitance checks on the ECO'd layout, ``make irq-check`` (both passed in run R34)
+     - sign-off slew and capacitance checks on the ECO'd layout, ``make irq-check`` (both passed in runs R34 and R36)
    * - RR-10
      - The ``irq`` port is driven by a buffer that the flow inserted, behind a chain of buffers and an inverter pair
        from the OR, so the AND cannot sit at the port, and a check that looks for it there fails.
      - moderate
      - The port buffer stays in its place, and the AND drives the chain in front of it. The structural check passes
        through buffers and inverter pairs.
-     - ``make irq-check`` on release 2.1 (passes) and 2.0 (fails, ``make irq-check-test``), sign-off port checks, run
-       R34
+     - ``make irq-check`` on release 2.1 (passes) and 2.0 (fails, ``make irq-check-test``), sign-off port checks, runs
+       R34 and R36
    * - RR-11
      - The own checks read the chains and placement of release 2.0. The scan-shift simulation would count the used
        register as a free spare of the ``clk_fab`` chain, and the floorplan check would fail it on the spare rules.
      - moderate
      - The ECO writes its chains in the stitcher's form and a list of the spares that it used, which ``make
        scan-sim`` and the floorplan check read (``--used-spares``) to judge a used spare as a functional cell.
-     - ``make scan-sim`` and the floorplan check on the ECO'd layout, run R34
+     - ``make scan-sim`` and the floorplan check on the ECO'd layout, runs R34 and R36
    * - RR-12
      - ``irq`` falls one ``pclk`` cycle after the write that clears its last flag, where release 2.0 let it fall
        within the access. An interrupt routine on a level-sensitive controller that returns within that cycle is
@@ -471,4 +471,4 @@ cases found in its review.
      - The interface states the fall time and asks the routine to read a register back before it returns. A
        register fed from the next state of the flags and the mask would keep the old timing, but those registers are
        gated, and it needs about a dozen multiplexers that the spare cells do not hold.
-     - bench checks of ``irq`` in the cycle after a clearing write and after a read-back, run R34
+     - bench checks of ``irq`` in the cycle after a clearing write and after a read-back, runs R34 and R36

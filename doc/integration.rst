@@ -6,9 +6,9 @@ and clocks are routed on met1 to met4, and its power grid ends in supply straps 
 inside the outline. Every signal pin is on met3 on one of the two short edges, so you can abut other blocks along the
 long edges. The ports, registers and their behaviour are specified in :doc:`interface`, and the figures below come
 from the views of release 2.1's layout, release 2.0's routed layout with the metal-only ECO of the registered
-``irq``. The views were written and read back in run R34, the release run of release 2.1. Tables that name run R30
-give release 2.0's figures, which were not derived again for release 2.1: its change adds one ``pclk`` sink inside the
-existing arrival band (insertion 2.755 against 2.754 ns, skew 0.366 ns in both) and no cell.
+``irq``. The views were written and read back in run R36, the release run of release 2.1 (commit f6a8dfa). Tables
+that name run R30 give release 2.0's figures, which were not derived again for release 2.1: its change adds one
+``pclk`` sink inside the existing arrival band (insertion 2.755 against 2.754 ns, skew 0.366 ns in both) and no cell.
 
 The block in the chip
 ---------------------
@@ -124,7 +124,7 @@ Scan
 Every register except the SRAM contents is on one of six chains, and each chain holds registers of one clock only,
 so no lockup latch is needed. The chains were stitched by location after the first global placement.
 
-.. list-table:: Scan chains, run R34, spare registers included (see Spare cells)
+.. list-table:: Scan chains, run R36, spare registers included (see Spare cells)
    :header-rows: 1
 
    * - Chain
@@ -474,7 +474,7 @@ run, with the spares stitched in, are these:
 
 Release 2.1's ECO moved ``spare_east_end_1_reg`` from the ``fab`` chain to the ``pclk`` chain as the ``irq``
 register, so there the ``pclk`` chain holds 503 registers, none of them a free spare, and the ``fab`` chain 105 with one
-free spare (run R34, ``make scan-sim`` on the ECO'd layout).
+free spare (run R36, ``make scan-sim`` on the ECO'd layout).
 
 A spare is named ``spare_<region>_<n>_<kind>``, where ``n`` numbers the clusters of its region, for example
 ``spare_bank_3_2_nand2`` or ``spare_doppler_4_reg``. The cluster's tie cell ``spare_<region>_<n>_tie`` drives the nets

@@ -446,3 +446,27 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      - 91.4%
      - 13.02% ss, 10.56% tt
      - :doc:`r34_release_run`
+   * - R35
+     - f6a8dfa
+     - ECO configuration's bench and mutants after the ``IRQ_MASK`` check: 17 of 17 runs, 27 of 30 and 18 of 20 mutants caught, ``flags_q[3]`` stuck at 1 caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r35_irq_mask_check`
+   * - R36
+     - f6a8dfa
+     - release run of release 2.1 from a clean checkout, with the release bars: SIGNOFF PASS for both configurations and every own check on both layouts, 0 cells changed, mutants at release 2.0's
+     - +0.695
+     - 0
+     - +0.101
+     -
+     - 0
+     - 361,609
+     - 91.4%
+     - 13.02% ss, 10.56% tt
+     - :doc:`r36_release_run`

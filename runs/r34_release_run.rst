@@ -217,7 +217,8 @@ Open
 ----
 
 * The ECO's drawn mutants: 26 of 30 caught against release 2.0's 27, above the sign-off's 26 but below the aim of
-  matching release 2.0. The survivor and the missing bench check are named above.
+  matching release 2.0. The survivor and the missing bench check are named above. The check was added in commit
+  f6a8dfa and catches it (run R35); R36 is the release run of that commit.
 * The AND drives the repair chain in front of the ``irq`` port buffer rather than the port buffer's input, so that
   no cell of that chain is left without a load (run R31). The port keeps its buffer and place.
 * The bench cannot raise a flag at a chosen ``pclk`` edge; it finds the event's edge from ``irq`` in the shot before

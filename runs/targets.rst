@@ -1,4 +1,4 @@
-.. list-table:: Targets, release run R34 (figures resting on the SRAMs' typical-only views are estimates)
+.. list-table:: Targets, release run R36 (figures resting on the SRAMs' typical-only views are estimates)
    :header-rows: 1
 
    * - Target
@@ -114,7 +114,7 @@
    * - mutants, coverage
      - 85% and 70% caught, 90% of lines and branches
      - 27 of 30 and 18 of 20 caught; 100% of lines, 99.4% of branches
-     - 26 of 30 (one below release 2.0) and 18 of 20 caught; 100% and 99.4%
+     - 27 of 30 and 18 of 20 caught, the same five survivors as release 2.0; 100% and 99.4%
      - sign-off
    * - spare cells
      - about 1% of the placed cells, in every region
