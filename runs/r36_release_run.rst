@@ -105,6 +105,15 @@ R34, which ran beside other work; the sign-off's limit is 40 s.
 VIEW_RUN=R36``) and the clock plan's tables (``make clock-tables CLOCK_RUN=R36 CHECKS_DIR=build/checks_eco``) were
 written again from this run and differ from R34's in their run names only.
 
+CI
+--
+
+``.ci/run`` of commit f6a8dfa in a clean checkout with an empty ``HOME``, after the release run, passed every step in
+31 minutes::
+
+    ci: model-test passed ... ci: eco-regs-test passed
+    10 passed, 0 failed
+
 Worst paths
 -----------
 
@@ -139,7 +148,8 @@ Open
   ``design.json``'s 24 s in this run but not in R34, under load.
 * The sign-off's ``rtl`` check passed with the note that it is not a full proof: 436 of 18,988 compare points of
   ``dph_top`` (437 of 18,991 of the ECO's) rest on 20,000 random cycles, the first named being the FFT rotator's
-  ``u_fft.g_radix2.u_rotate1.im_cosine_high`` bits. The project's own ``make equivalence`` (in CI) is the proof of the
-  placed netlist against the RTL.
+  ``u_fft.g_radix2.u_rotate1.im_cosine_high`` bits. The project's own ``make equivalence`` (in CI) proves release
+  2.0's placed netlist equal to its RTL with a checked certificate (``EQUIVALENT`` in the CI run below); the ECO'd
+  netlist has the sign-off's ``equiv`` check alone.
 * The ECO's figures in ``runs/signoff.csv`` come from a run of the figure-giving checks (R33), not a whole run; this
   run's record check passed 17 of 17 items against them in both configurations.
