@@ -4,7 +4,7 @@ FLOW_DIR ?= build/flow
 THREADS ?= 8
 DOPPLER_CMULT ?= 2
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-SIGNOFF_CONFIG ?= signoff/dph_top.toml
+SIGNOFF_CONFIG ?= signoff/dph_top_100.toml
 
 MACRO_NAMES := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 MACRO_LIBS := $(foreach name,$(MACRO_NAMES),$(FLOW_DIR)/macros/$(name).lib)
@@ -14,7 +14,6 @@ include tools/tools.mk
 include mk/content.mk
 include mk/verify.mk
 include mk/checks.mk
-include mk/eco.mk
 
 .PHONY: synth floorplan place flow-ci check-floorplan picture cts global-route route gds eco final-picture
 

@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 13.333,
-      "target_ns": 13.333
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "clk_fab",

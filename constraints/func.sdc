@@ -1,12 +1,12 @@
-# Functional mode constraints
+# Functional mode constraints of the 100 MHz speed grade (release 3.0)
 
 source /opt/signoff/sdc.tcl
 
 # clocks
-create_clock -name clk_core -period 13.333 [get_ports clk_core]
+create_clock -name clk_core -period 10.0 [get_ports clk_core]
 create_clock -name clk_fab -period 20.0 [get_ports clk_fab]
 create_clock -name pclk -period 40.0 [get_ports pclk]
-set_clock_uncertainty -setup 0.4 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.3 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.6 [get_clocks clk_fab]
 set_clock_uncertainty -setup 1.2 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -74,27 +74,27 @@ set_input_delay {*}$core_edge 0.0 [get_ports rst_core_n]
 set_input_delay {*}$fab_edge 0.0 [get_ports rst_fab_n]
 set_input_delay {*}$apb_edge 0.0 [get_ports presetn]
 set reset_inputs [get_ports {rst_core_n rst_fab_n presetn}]
-set_max_delay -ignore_clock_latency 13.0 -from $reset_inputs
+set_max_delay -ignore_clock_latency 9.5 -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Bound the result FIFO's crossings below the clk_core period, so that a Gray pointer changes by one bit at each
 # synchroniser and every word is stable before its pointer is seen. Hold has no meaning between unrelated clocks.
-set_max_delay -ignore_clock_latency 13.0 -from [get_clocks clk_core] -to [get_clocks clk_fab]
-set_max_delay -ignore_clock_latency 13.0 -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 
 # Bound the enable, the configuration load and the event handshake in the same way. The configuration is static
 # while it is loaded, the event counts are static while their request is high, and each request, acknowledge and
 # flag passes a synchroniser.
-set_max_delay -ignore_clock_latency 13.0 -from [get_clocks pclk] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 13.0 -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
 # Bound the abandoned-frame handshake between the stream and the register file, whose request and acknowledge each
 # pass a synchroniser.
-set_max_delay -ignore_clock_latency 13.0 -from [get_clocks clk_fab] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 13.0 -from [get_clocks pclk] -to [get_clocks clk_fab]
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_fab] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks pclk] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_fab]

@@ -60,15 +60,15 @@ set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
 # Bound the functional crossings, which still reach the flops' data pins, as in the functional mode. Each chain holds
 # flops of one clock only, so no shift path crosses between the three.
-set_max_delay -ignore_clock_latency 13.0 -from [get_clocks clk_core] -to [get_clocks clk_fab]
-set_max_delay -ignore_clock_latency 13.0 -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 13.0 -from [get_clocks pclk] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 13.0 -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 13.0 -from [get_clocks clk_fab] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 13.0 -from [get_clocks pclk] -to [get_clocks clk_fab]
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks clk_fab] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 9.5 -from [get_clocks pclk] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_fab]

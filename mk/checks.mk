@@ -111,12 +111,9 @@ read-path:
 checks-test: $(CHECKS_MODELS)
 	THREADS=$(THREADS) python3 tests/test_checks.py
 
-# See the interrupt check fail on release 2.0 and on its bad netlists, and the used-spares options on theirs
-IRQ_RELEASE_DEF ?= build/flow/7_eco.def
-
+# See the interrupt check fail on its bad netlists, and the used-spares options on theirs
 irq-check-test:
-	THREADS=$(THREADS) CHECKS_DIR=$(CHECKS_DIR) SIMULATOR_HOOK=$(SIMULATOR_HOOK) IRQ_RELEASE_DEF=$(IRQ_RELEASE_DEF) \
-	  python3 tests/test_irq_check.py
+	THREADS=$(THREADS) CHECKS_DIR=$(CHECKS_DIR) SIMULATOR_HOOK=$(SIMULATOR_HOOK) python3 tests/test_irq_check.py
 
 # Build the testbench with its internal checks bound in, as the sign-off builds the bench, and run every run
 PROBE_DIR ?= $(CHECKS_DIR)/bench_probes

@@ -6,7 +6,7 @@ SRAM_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 BENCH_FILES := tb/dph_tb_pkg.sv tb/dph_tb.sv
 CELL_MODELS := tb/cells/sky130_fd_sc_hd__sdlclkp_4.sv
 
-.PHONY: model-test bench bench-build equivalence signoff-function ci views signoff readme-picture
+.PHONY: model-test bench bench-75 bench-build equivalence signoff-function ci views signoff readme-picture
 
 # Quiet run-time copies of the SRAM models, which print every access as shipped
 $(MODEL_DIR)/sram_models.v: $(call content,sram-models,$(wildcard $(SRAM_MODEL_DIR)/sky130_sram_*_1rw1r_32x*_8.v))
@@ -39,11 +39,17 @@ equivalence: $(FLOW_DIR)/3_placed.v
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dph_top.function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dph_top_100.function
+
+# Run the sign-off's twelve bench runs at the 75 MHz grade's clk_core period, which the 100 MHz grade replaces
+SLOW_GRADE_PERIOD_NS := 13.333
+
+bench-75: $(BENCH_DIR)/obj/Vdph_tb
+	python3 scripts/run_bench.py --design design.json --program $< --out $(BENCH_DIR)/period_$(SLOW_GRADE_PERIOD_NS) \
+	  --period-ns $(SLOW_GRADE_PERIOD_NS)
 
 # Run every step that a landing must pass, each to its end, and count them
-CI_STEPS ?= model-test signoff-function bench-probes bench-checks-test flow-ci equivalence regs-test eco-model-test \
-  eco-signoff-function eco-regs-test
+CI_STEPS ?= model-test signoff-function bench-75 bench-probes bench-checks-test flow-ci equivalence regs-test
 
 ci:
 	@passed=0; failed=0; \
@@ -59,10 +65,9 @@ $(FLOW_DIR)/3_placed.v: $(FLOW_DIR)/3_placed.def ;
 # Hand-off views: GDS, LEF, Liberty at ss, tt and ff, both netlists, SPEF at each sign-off corner, SDC of both modes
 VIEW_DIR ?= build/views
 
-# The views of release 2.1 come from the ECO'd layout; VIEW_RELEASE=2.0 writes them from release 2.0's.
-VIEW_RELEASE ?= 2.1
-VIEW_FLOW_DIR = $(if $(filter 2.0,$(VIEW_RELEASE)),$(FLOW_DIR),$(ECO_FLOW_DIR))
-VIEW_LAYOUT = $(if $(filter 2.0,$(VIEW_RELEASE)),7_eco,$(notdir $(ECO_LAYOUT)))
+# The views come from the repaired routed layout.
+VIEW_FLOW_DIR = $(FLOW_DIR)
+VIEW_LAYOUT = 7_eco
 VIEW_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 VIEW_MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_CHECK_DIR = $(VIEW_DIR)/work/check
@@ -132,57 +137,37 @@ pin-table:
 	python3 scripts/pin_table.py --lef $(VIEW_DIR)/dph_top.lef --func-sdc $(VIEW_DIR)/func.sdc \
 	  --shift-sdc $(VIEW_DIR)/shift.sdc --run $(VIEW_RUN) --out doc/pins.inc
 
-# Rebuild every stage to GDS, the metal-only ECO included, then run the whole sign-off of release 2.0's layout and of
-# the ECO'd one side by side, and the project's own checks on both, each to its end. The own checks of the two layouts
-# run side by side too, each list in order, since each writes its own folder. They start once both sign-offs have
-# timed their bench runs, so that they do not load the timed runs.
-SIGNOFF_OUT ?= build/signoff/dph_top
+# Rebuild every stage to GDS, then run the whole sign-off of the layout and the project's own checks, each to its end.
+# The own checks start once the sign-off has timed its bench runs, so that they do not load the timed runs.
+SIGNOFF_OUT ?= build/signoff/dph_top_100
 SIGNOFF_FLAGS ?=
 
 # A release is judged with the sign-off's release bars, under which an open item fails. SIGNOFF_BARS= leaves them out
 # for a working run.
 SIGNOFF_BARS ?= --release
 OWN_CHECKS ?= checks-test bench-probes bench-checks-test check-floorplan scan-sim xcheck clock-report idle-power regs-test \
-  irq-check-test views views-test footprint-check footprint-test
+  irq-check irq-check-test views views-test footprint-check footprint-test
 
-signoff: gds eco-gds
-	@passed=0; failed=0; pids=""; mkdir -p build/signoff; \
-	for run in $(SIGNOFF_CONFIG):$(SIGNOFF_OUT) $(ECO_SIGNOFF_CONFIG):$(ECO_SIGNOFF_OUT); do \
-	  echo "signoff: whole run of $${run%%:*} $(SIGNOFF_BARS) into $${run##*:}, log $${run##*:}.log"; \
-	  signoff run $${run%%:*} -j $(THREADS) --out $${run##*:} $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) > $${run##*:}.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
-	until grep -qE '^[A-Z/]+ +bench ' $(SIGNOFF_OUT).log && grep -qE '^[A-Z/]+ +bench ' $(ECO_SIGNOFF_OUT).log; do \
-	  running=0; for pid in $$pids; do kill -0 $$pid 2>/dev/null && running=1; done; \
-	  [ $$running -eq 1 ] || break; sleep 30; \
-	done; \
-	echo "signoff: both sign-offs have timed their bench runs, the own checks start"; \
+signoff: gds
+	@passed=0; failed=0; mkdir -p build/signoff; \
+	echo "signoff: whole run of $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) into $(SIGNOFF_OUT), log $(SIGNOFF_OUT).log"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 & \
+	pid=$$!; \
+	until grep -qE '^[A-Z/]+ +bench ' $(SIGNOFF_OUT).log; do kill -0 $$pid 2>/dev/null || break; sleep 30; done; \
+	echo "signoff: the sign-off has timed its bench runs, the own checks start"; \
 	$(MAKE) --no-print-directory $(CHECKS_MODELS); \
-	checkers=""; \
-	for side in base eco; do \
-	  ( steps="$(OWN_CHECKS)"; settings=""; \
-	    if [ $$side = eco ]; then steps="$(ECO_OWN_CHECKS)"; settings="$(ECO_CHECK_SETTINGS)"; fi; \
-	    for step in $$steps; do \
-	      echo "signoff: make $$side:$$step"; \
-	      if $(MAKE) --no-print-directory $$step $$settings; then echo "signoff: $$side:$$step passed"; \
-	      else echo "signoff: $$side:$$step FAILED"; fi; \
-	    done ) > build/signoff/own_checks.$$side.log 2>&1 & \
-	  checkers="$$checkers $$!"; \
-	done; \
-	for pid in $$pids; do \
-	  if wait $$pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
-	for pid in $$checkers; do wait $$pid; done; \
-	for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); do \
-	  cat $$run.log; \
-	  grep -q '^SIGNOFF PASS' $$run.log || echo "signoff: the sign-off command FAILED into $$run"; \
-	done; \
-	for side in base eco; do \
-	  cat build/signoff/own_checks.$$side.log; \
-	  passed=$$((passed + $$(grep -c '^signoff: .* passed$$' build/signoff/own_checks.$$side.log))); \
-	  failed=$$((failed + $$(grep -c '^signoff: .* FAILED$$' build/signoff/own_checks.$$side.log))); \
-	done; \
-	expected=$$((2 + $(words $(OWN_CHECKS)) + $(words $(ECO_OWN_CHECKS)))); \
+	( for step in $(OWN_CHECKS); do \
+	    echo "signoff: make $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
+	    else echo "signoff: $$step FAILED"; fi; \
+	  done ) > build/signoff/own_checks.log 2>&1; \
+	if wait $$pid; then passed=1; else failed=1; fi; \
+	cat $(SIGNOFF_OUT).log; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || echo "signoff: the sign-off command FAILED into $(SIGNOFF_OUT)"; \
+	cat build/signoff/own_checks.log; \
+	passed=$$((passed + $$(grep -c '^signoff: .* passed$$' build/signoff/own_checks.log))); \
+	failed=$$((failed + $$(grep -c '^signoff: .* FAILED$$' build/signoff/own_checks.log))); \
+	expected=$$((1 + $(words $(OWN_CHECKS)))); \
 	if [ $$((passed + failed)) -ne $$expected ]; then \
 	  echo "signoff: $$((expected - passed - failed)) steps gave no verdict"; failed=$$((expected - passed)); \
 	fi; \
@@ -191,6 +176,6 @@ signoff: gds eco-gds
 
 # Draw the small picture of the routed layout that the README shows
 readme-picture:
-	test -f $(ECO_LAYOUT).def
-	FLOW_DIR=$(ECO_FLOW_DIR) PICTURE_STAGE=$(notdir $(ECO_LAYOUT)) PICTURE_RESOLUTION=5.0 PICTURE_FILE=doc/layout.png \
-	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init flow/picture.tcl > $(ECO_FLOW_DIR)/readme_picture.log 2>&1
+	test -f $(FLOW_DIR)/7_eco.def
+	FLOW_DIR=$(FLOW_DIR) PICTURE_STAGE=7_eco PICTURE_RESOLUTION=5.0 PICTURE_FILE=doc/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1

@@ -424,6 +424,73 @@ def run_phase(phase, cmult_list=(2, 1), enabled_until=None):
     return PhaseResult(frames, accepted, invalid, ignored, end)
 
 
+# Interrupt
+FLAG_OVERRUN = 0x01
+FLAG_INVALID = 0x02
+FLAG_IGNORED = 0x04
+FLAG_DROPPED = 0x08
+FLAG_ABANDONED = 0x10
+FLAG_DONE = 0x20
+FLAG_BITS = 0x3F
+
+
+@dataclass
+class PclkCycle:
+    """The register file's inputs in the pclk cycle that ends at one edge."""
+    events: int = 0
+    clear: int = 0
+    mask: int = None
+    presetn: bool = True
+
+
+class Interrupt:
+    """FLAGS, IRQ_MASK and irq at the level of their registers, one step per pclk edge."""
+
+    def __init__(self, flags=0, mask=0):
+        self.flags = flags & FLAG_BITS
+        self.mask = mask & FLAG_BITS
+        self.irq_q = int(bool(self.flags & self.mask))
+        self.release_first = 1
+        self.release_second = 1
+
+    @property
+    def rst_n(self):
+        return self.release_second
+
+    @property
+    def irq(self):
+        return self.irq_q & self.rst_n
+
+    # presetn clears the flags, the mask and the synchroniser without waiting for an edge
+    def assert_reset(self):
+        self.flags = 0
+        self.mask = 0
+        self.release_first = 0
+        self.release_second = 0
+
+    def edge(self, cycle):
+        if not cycle.presetn:
+            self.assert_reset()
+
+        # irq_q has no reset and takes the term at every edge
+        irq_q = int(bool(self.flags & self.mask))
+
+        # An event wins over the clear of its own flag
+        flags = self.flags
+        mask = self.mask
+        if self.rst_n:
+            flags = (flags & ~cycle.clear | cycle.events) & FLAG_BITS
+            if cycle.mask is not None:
+                mask = cycle.mask & FLAG_BITS
+
+        if cycle.presetn:
+            self.release_first, self.release_second = 1, self.release_first
+        self.flags = flags
+        self.mask = mask
+        self.irq_q = irq_q
+        return self.irq
+
+
 # Command line
 def parse_words(text):
     return [int(word, 16) for word in text.replace(",", " ").split()]

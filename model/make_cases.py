@@ -5,6 +5,7 @@ import argparse
 import os
 import random
 import sys
+from dataclasses import dataclass, replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import dph_model as model  # noqa: E402
@@ -12,6 +13,8 @@ import dph_model as model  # noqa: E402
 COMMAND = "python3 model/make_cases.py"
 STIM_MARK = 0x5354
 BEAT_MARK = 0x4254
+IRQ_MARK = 0x4951
+IRQ_NAME = "irq_timing"
 
 
 def random_coefficients(rng):
@@ -222,6 +225,75 @@ for name in ("short", "stall", "drop", "config", "flags", "reset_core", "reset_f
     CASES[f"{name}_dc"] = with_dc_exclude(CASES[name])
 
 
+# Interrupt timing cases. Each is a window of pclk edges around its edge 0, the edge that ends the case's write or
+# at which its event reaches FLAGS, and gives the levels of irq that the bench expects after every edge.
+@dataclass
+class IrqCase:
+    name: str
+    flags: int
+    mask: int
+    cycles: dict
+    first: int = -2
+    last: int = 4
+    reads: tuple = ()
+    reset: tuple = ()
+
+
+INVALID = model.FLAG_INVALID
+IGNORED = model.FLAG_IGNORED
+DONE = model.FLAG_DONE
+
+# The clear with an event writes INVALID as well. An event wins only at the edge of the write itself, so the flag
+# read after the case shows that the event came no earlier than the write.
+IRQ_CASES = [
+    IrqCase("mask_rise", INVALID, 0, {0: model.PclkCycle(mask=INVALID)}),
+    IrqCase("event_ignored_held", IGNORED, INVALID, {0: model.PclkCycle(events=INVALID)}),
+    IrqCase("clear_with_event", IGNORED, INVALID | IGNORED,
+            {0: model.PclkCycle(events=INVALID, clear=INVALID | IGNORED)}),
+    IrqCase("event", 0, INVALID, {0: model.PclkCycle(events=INVALID)}),
+    IrqCase("mask_with_event", 0, INVALID, {0: model.PclkCycle(events=INVALID, mask=0)}),
+    IrqCase("clear_read_back", INVALID, INVALID, {0: model.PclkCycle(clear=INVALID)}, reads=(3,)),
+    IrqCase("reset", INVALID | DONE, INVALID | DONE, {}, last=7, reset=(0, 1, 2, 3)),
+]
+
+
+def irq_words(number, case, interrupt=model.Interrupt):
+    edges = list(range(case.first, case.last + 1))
+    state = interrupt(case.flags, case.mask)
+    words = []
+    for offset in edges:
+        cycle = replace(case.cycles.get(offset, model.PclkCycle()), presetn=offset not in case.reset)
+        word = (offset & 0xFF) << 56 | cycle.events << 48 | int(cycle.presetn) << 24
+
+        # presetn falls in the cycle before the first edge that it holds
+        if offset in case.reset and offset - 1 not in case.reset:
+            state.assert_reset()
+            word |= 1 << 17 | state.irq << 16
+        word |= state.edge(cycle)
+        if cycle.clear:
+            word |= 1 << 47 | cycle.clear << 40
+        if cycle.mask is not None:
+            word |= 1 << 39 | cycle.mask << 32
+        if offset in case.reads:
+            word |= 1 << 31
+        words.append(word)
+    header = [IRQ_MARK << 48 | number << 40 | len(edges) << 32,
+              case.flags << 56 | case.mask << 48 | state.flags << 40 | state.mask << 32]
+    return header + words
+
+
+def generate_irq(out_dir):
+    words = []
+    for number, case in enumerate(IRQ_CASES):
+        case_words = irq_words(number, case)
+        levels = "".join(str(word & 1) for word in case_words[2:])
+        print(f"{IRQ_NAME}: case {number} {case.name} edges {case.first}..{case.last} irq {levels} "
+              f"flags {case_words[1] >> 40 & 0x3F:02x} mask {case_words[1] >> 32 & 0x3F:02x} after")
+        words.extend(case_words)
+    names = ", ".join(f"{number} {case.name}" for number, case in enumerate(IRQ_CASES))
+    write_hex(os.path.join(out_dir, f"{IRQ_NAME}.hex"), words, f"expected irq of the interrupt timing cases: {names}")
+
+
 # File writing
 def stim_words(number, phase):
     words = [
@@ -285,11 +357,14 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench's stimulus and expected beats.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
                                                       "cases"))
-    parser.add_argument("names", nargs="*", help=f"runs to write (default all: {' '.join(CASES)})")
+    parser.add_argument("names", nargs="*", help=f"runs to write (default all: {' '.join(CASES)} {IRQ_NAME})")
     args = parser.parse_args(argv)
     os.makedirs(args.out, exist_ok=True)
-    for name in args.names or CASES:
-        generate(name, args.out)
+    for name in args.names or [*CASES, IRQ_NAME]:
+        if name == IRQ_NAME:
+            generate_irq(args.out)
+        else:
+            generate(name, args.out)
     return 0
 
 

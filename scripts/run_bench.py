@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Run every testbench run listed in design.json and count the results."""
+"""Run every testbench run listed in design.json and count the results.
+
+Each run gets +period_ns of the first clock, as the sign-off adds it, or of --period-ns, which runs the same list at
+another clk_core period, such as the 75 MHz grade's 13.333 ns.
+"""
 
 import argparse
 import json
@@ -15,10 +19,12 @@ def main():
     parser.add_argument("--program", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=float, default=120.0)
+    parser.add_argument("--period-ns", type=float, help="clk_core period of every run, instead of design.json's")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
-    period = design["clocks"][0]["period_ns"]
+    period = args.period_ns if args.period_ns is not None else design["clocks"][0]["period_ns"]
+    print(f"bench: every run at a clk_core period of {period} ns", flush=True)
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 

@@ -78,6 +78,7 @@ module dph_regs_reference (
   logic        abandon_armed_q;
   logic        abandon_acknowledge_q;
   logic        abandon_add_q;
+  logic        irq_q;
 
   function automatic logic [15:0] saturated_sum(input logic [15:0] base, input logic [8:0] added);
     logic [16:0] sum;
@@ -247,10 +248,15 @@ module dph_regs_reference (
     end
   end
 
+  // Register the interrupt on the free-running clock, held low by the reset
+  always_ff @(posedge pclk) begin
+    irq_q <= |(flags_q & irq_mask_q);
+  end
+
   assign apb_prdata = read_data_q;
   assign apb_pready = ready_q;
   assign apb_pslverr = pslverr_q;
-  assign irq = |(flags_q & irq_mask_q);
+  assign irq = irq_q & rst_n;
   assign enable = enable_q;
   assign window_length = window_length_q;
   assign presum_16 = presum_16_q;
@@ -475,8 +481,15 @@ module dph_regs_gates_tb;
   int abandon_takes = 0;
   int saturations = 0;
   int test_mode_edges = 0;
+  int irq_changes = 0;
+  int irq_resets = 0;
+  logic irq_before = 1'b0;
+
+  always @(negedge presetn) if (irq_before === 1'b1) irq_resets++;
 
   always @(negedge pclk) begin
+    if (expected_irq !== irq_before && rst_n === 1'b1) irq_changes++;
+    irq_before = expected_irq;
     if (reference.write_flags && (reference.flags_set & apb_pwdata[5:0]) != 6'd0) begin
       flag_clears_with_event++;
     end
@@ -886,6 +899,8 @@ module dph_regs_gates_tb;
     report("ABANDONED_COUNT writes in an abandon cycle", abandoned_writes_with_event, missing);
     report("all counters saturated", saturations, missing);
     report("edges in test mode", test_mode_edges, missing);
+    report("irq changes out of reset", irq_changes, missing);
+    report("presetn with irq high", irq_resets, missing);
     if (missing != 0) $display("REGS FAIL %0d cases not reached", missing);
     else $display("REGS PASS");
     $finish;

@@ -335,6 +335,14 @@ module dph_tb;
     #1;
   endtask
 
+  // Wait until just after pclk edge number edge_number, as pclk_cycle counts them
+  task automatic wait_pclk_edge(input longint edge_number);
+    while (pclk_cycle < edge_number) begin
+      @(posedge pclk);
+      #1;
+    end
+  endtask
+
   // Wait until a number of clk_core edges have passed since a count of core_cycle
   task automatic wait_core_since(input longint start, input int cycles);
     #0;
@@ -833,6 +841,201 @@ module dph_tb;
     if (irq === 1'b1 && irq_high_time < 0) irq_high_time = $realtime;
     if (judging && presetn === 1'b1 && $isunknown(irq)) fail("irq unknown");
   end
+
+  // Keep irq after each of the last pclk edges, taken mid-cycle
+  localparam int IRQ_HISTORY = 64;
+  logic irq_after [IRQ_HISTORY];
+  longint irq_after_edge [IRQ_HISTORY];
+
+  always @(negedge pclk) begin
+    irq_after[int'(pclk_cycle % IRQ_HISTORY)] = irq;
+    irq_after_edge[int'(pclk_cycle % IRQ_HISTORY)] = pclk_cycle;
+  end
+
+  // irq is low from the moment presetn falls until the pclk domain has left reset. In test mode the gated
+  // registers load bus values, so only the assertion is judged there.
+  always @(negedge presetn) begin
+    #0.001;
+    if (judging && irq !== 1'b0) fail($sformatf("irq is %b just after presetn fell", irq));
+  end
+
+  always @(negedge pclk) begin
+    if (judging && apb_reset_seen && (presetn !== 1'b1 || (!test_mode && pclk_edges_out_of_reset < PREADY_EDGES))
+        && irq !== 1'b0)
+      fail($sformatf("irq is %b %0d pclk edges after presetn, low expected", irq, pclk_edges_out_of_reset));
+  end
+
+  // Interrupt timing cases of the model. Each is a window of pclk edges around its edge 0, with one word for each
+  // edge after a header of two words.
+  localparam int IRQ_MASK_RISE = 0;
+  localparam int IRQ_EVENT_IGNORED_HELD = 1;
+  localparam int IRQ_CLEAR_WITH_EVENT = 2;
+  localparam int IRQ_EVENT = 3;
+  localparam int IRQ_MASK_WITH_EVENT = 4;
+  localparam int IRQ_CLEAR_READ_BACK = 5;
+  localparam int IRQ_RESET = 6;
+  localparam int IRQ_CASES = 7;
+  localparam int IRQ_WORDS = 256;
+  localparam int IRQ_FIND_LIMIT = 40;
+
+  logic [63:0] irq_mem [0:IRQ_WORDS - 1];
+  int irq_case_at [IRQ_CASES];
+
+  task automatic load_irq_cases();
+    string path;
+    int index;
+    int count;
+    for (int i = 0; i < IRQ_WORDS; i++) irq_mem[i] = '0;
+    path = {case_dir, "/irq_timing.hex"};
+    $readmemh(path, irq_mem);
+    index = 0;
+    count = 0;
+    while (count < IRQ_CASES && index < IRQ_WORDS && irq_mem[index][63:48] == IRQ_MARK) begin
+      if (int'(irq_mem[index][47:40]) != count) break;
+      irq_case_at[count] = index;
+      index += 2 + int'(irq_mem[index][39:32]);
+      count++;
+    end
+    if (count < IRQ_CASES) fail($sformatf("%s: %0d of %0d interrupt cases read", path, count, IRQ_CASES));
+    else note($sformatf("interrupt cases from %s: %0d", path, count));
+  endtask
+
+  function automatic string irq_case_name(input int number);
+    case (number)
+      IRQ_MASK_RISE: return "mask_rise";
+      IRQ_EVENT_IGNORED_HELD: return "event_ignored_held";
+      IRQ_CLEAR_WITH_EVENT: return "clear_with_event";
+      IRQ_EVENT: return "event";
+      IRQ_MASK_WITH_EVENT: return "mask_with_event";
+      IRQ_CLEAR_READ_BACK: return "clear_read_back";
+      default: return "reset";
+    endcase
+  endfunction
+
+  function automatic int irq_edges(input int number);
+    return int'(irq_mem[irq_case_at[number]][39:32]);
+  endfunction
+
+  // Edge word: [63:56] offset from edge 0, [53:48] events, [47] FLAGS write ends here with [45:40], [39] IRQ_MASK
+  // write ends here with [37:32], [31] FLAGS read ends here, [24] presetn, [17] presetn falls before this edge with
+  // irq [16] just after, [0] irq after the edge
+  function automatic logic [63:0] irq_edge(input int number, input int index);
+    return irq_mem[irq_case_at[number] + 2 + index];
+  endfunction
+
+  function automatic longint irq_offset(input logic [63:0] word);
+    return longint'($signed(word[63:56]));
+  endfunction
+
+  // Edges from edge 0 to the first at which the model's irq is high
+  function automatic int irq_rise(input int number);
+    for (int i = 0; i < irq_edges(number); i++)
+      if (irq_offset(irq_edge(number, i)) >= 0 && irq_edge(number, i)[0]) return int'(irq_offset(irq_edge(number, i)));
+    return -1;
+  endfunction
+
+  // Set FLAGS and IRQ_MASK as the case starts from. A flag that the case needs set must have been set by an event.
+  task automatic irq_prepare(input int number);
+    logic [63:0] header;
+    header = irq_mem[irq_case_at[number] + 1];
+    write_ok(REG_FLAGS, {26'h0, ~header[61:56]});
+    write_ok(REG_IRQ_MASK, {26'h0, header[53:48]});
+    expect_reg(REG_FLAGS, {26'h0, header[61:56]});
+    expect_reg(REG_IRQ_MASK, {26'h0, header[53:48]});
+  endtask
+
+  // Compare irq after every edge of the case with edge 0 at pclk edge zero, then FLAGS and IRQ_MASK after it
+  task automatic irq_compare(input int number, input longint zero);
+    logic [63:0] word;
+    logic [63:0] header;
+    longint at;
+    int slot;
+    int mismatches;
+    wait_pclk_edge(zero + irq_offset(irq_edge(number, irq_edges(number) - 1)));
+    @(negedge pclk);
+    #1;
+    mismatches = 0;
+    for (int i = 0; i < irq_edges(number); i++) begin
+      word = irq_edge(number, i);
+      at = zero + irq_offset(word);
+      slot = int'(at % IRQ_HISTORY);
+      if (irq_after_edge[slot] != at) begin
+        fail($sformatf("interrupt case %s: edge %0d has left the history", irq_case_name(number), irq_offset(word)));
+        mismatches++;
+      end else if (irq_after[slot] !== word[0]) begin
+        fail($sformatf("interrupt case %s: irq is %b after edge %0d, the model has %b", irq_case_name(number),
+                       irq_after[slot], irq_offset(word), word[0]));
+        mismatches++;
+      end
+    end
+    header = irq_mem[irq_case_at[number] + 1];
+    expect_reg(REG_FLAGS, {26'h0, header[45:40]});
+    expect_reg(REG_IRQ_MASK, {26'h0, header[37:32]});
+    if (mismatches == 0)
+      note($sformatf("interrupt case %s: irq follows the model over %0d pclk edges around edge %0d",
+                     irq_case_name(number), irq_edges(number), zero));
+  endtask
+
+  // Run a case with edge 0 at pclk edge zero. Each access ends at its edge. presetn falls and rises 30 ns after the
+  // edges around the ones that it holds, once irq has been taken mid-cycle.
+  task automatic irq_run(input int number, input longint zero);
+    logic [63:0] word;
+    logic [31:0] data;
+    longint at;
+    for (int i = 0; i < irq_edges(number); i++) begin
+      word = irq_edge(number, i);
+      at = zero + irq_offset(word);
+      if (word[47] || word[39] || word[31]) begin
+        if (pclk_cycle > at - 3) begin
+          fail($sformatf("interrupt case %s: the access of edge %0d was due to start at edge %0d, now %0d",
+                         irq_case_name(number), irq_offset(word), at - 3, pclk_cycle));
+          continue;
+        end
+        wait_pclk_edge(at - 3);
+        if (word[47]) write_ok(REG_FLAGS, {26'h0, word[45:40]});
+        else if (word[39]) write_ok(REG_IRQ_MASK, {26'h0, word[37:32]});
+        else read_reg(REG_FLAGS, data);
+        if (pclk_cycle != at)
+          fail($sformatf("interrupt case %s: the access of edge %0d ended at edge %0d", irq_case_name(number),
+                         irq_offset(word), pclk_cycle - zero));
+      end
+      if (word[17]) begin
+        wait_pclk_edge(at - 1);
+        #29;
+        presetn = 1'b0;
+        #1;
+        if (irq !== word[16])
+          fail($sformatf("interrupt case %s: irq is %b just after presetn fell, the model has %b",
+                         irq_case_name(number), irq, word[16]));
+      end
+      if (!word[24] && i + 1 < irq_edges(number) && irq_edge(number, i + 1)[24]) begin
+        wait_pclk_edge(at);
+        #29;
+        presetn = 1'b1;
+      end
+    end
+    irq_compare(number, zero);
+  endtask
+
+  // Run a case whose event cannot be placed: edge 0 is where irq shows the event, found from the edge reference on.
+  // Give the edge 0 found, or -1.
+  task automatic irq_find(input int number, input longint reference, output longint zero);
+    zero = -1;
+    wait_pclk_edge(reference);
+    for (int i = 0; i < IRQ_FIND_LIMIT; i++) begin
+      @(negedge pclk);
+      if (irq === 1'b1) begin
+        zero = pclk_cycle - irq_rise(number);
+        break;
+      end
+    end
+    if (zero < 0) begin
+      fail($sformatf("interrupt case %s: irq did not rise within %0d pclk edges of edge %0d", irq_case_name(number),
+                     IRQ_FIND_LIMIT, reference));
+      return;
+    end
+    irq_compare(number, zero);
+  endtask
 
   // Hold the inputs with no trigger once every frame has left. The first QUIET_SETTLE cycles let the last event
   // reach pclk and the FIFO's read pointer cross back, and no beat may come in the quiet phase after them.

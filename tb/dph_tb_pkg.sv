@@ -40,6 +40,7 @@ package dph_tb_pkg;
   // case file markers
   localparam logic [15:0] STIM_MARK = 16'h5354;
   localparam logic [15:0] BEAT_MARK = 16'h4254;
+  localparam logic [15:0] IRQ_MARK = 16'h4951;
 
   // stimulus hash, the same as the reference model's
   function automatic logic [31:0] hash32(input logic [31:0] seed, input logic [31:0] index);

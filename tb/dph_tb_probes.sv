@@ -323,6 +323,31 @@ module dph_tb_probes;
     end
   end
 
+  // Hold irq one pclk edge behind FLAGS & IRQ_MASK, and low while the pclk domain is in reset. Mid-cycle the
+  // term holds what the next edge registers, and a reset that falls before that edge also holds irq low after it.
+  bit irq_term = 1'b0;
+  int irq_checks = 0;
+  int irq_highs = 0;
+
+  always @(negedge dph_tb.pclk) begin
+    bit expected;
+    if (dph_tb.judging) begin
+      expected = irq_term && dph_tb.dut.presetn_sync_n === 1'b1;
+      irq_checks++;
+      if (expected) irq_highs++;
+      if (dph_tb.irq !== expected)
+        miss("irq", $sformatf("irq is %b at %0t, one pclk edge after FLAGS & IRQ_MASK was %b", dph_tb.irq, $realtime,
+                              irq_term));
+    end
+    irq_term = |(dph_tb.dut.u_regs.flags_q & dph_tb.dut.u_regs.irq_mask_q);
+  end
+
+  always @(negedge dph_tb.dut.presetn_sync_n) begin
+    #0.001;
+    if (dph_tb.judging && dph_tb.irq !== 1'b0)
+      miss("irq", $sformatf("irq is %b just after presetn fell at %0t", dph_tb.irq, $realtime));
+  end
+
   // Report the counts before the verdict
   always @(posedge dph_tb.closing) begin
     string counts;
@@ -336,6 +361,8 @@ module dph_tb_probes;
     dph_tb.note({"gate: cycles with work,", counts});
     dph_tb.note($sformatf("idle: %0d quiet phases, reset: %0d register values checked (%s)", quiet_phases,
                           reset_checks, RESET_LIST));
+    dph_tb.note($sformatf("irq: %0d pclk edges checked, %0d of them high", irq_checks, irq_highs));
+    if (irq_checks == 0) dph_tb.fail("irq: no pclk edge was checked");
     foreach (misses[key]) dph_tb.note($sformatf("%s: %0d misses", key, misses[key]));
   end
 

@@ -416,17 +416,79 @@
     expect_reg(REG_PEAK_CONTROL, {31'h0, ph_dc[6]});
   endtask
 
+  // Place a write on the pclk edge at which a shot's invalid sample reaches FLAGS. That edge is found from irq in
+  // the shots before and after the trial. The shots keep their phase to pclk within 0.1 ns from one to the next, so
+  // the trial is on the edge when the two agree.
+  localparam int IRQ_FIRST_SHOT = 121;
+  localparam int EVENT_SETTLE = 10;
+
+  // Prepare a case in the gap before shot s, once the event of the shot before has arrived, and give the pclk edge
+  // at which shot s reaches bin 6
+  task automatic irq_shot(input int s, input int number, output longint reference);
+    while (drv_shot < s) @(posedge clk_core);
+    wait_pclk(EVENT_SETTLE);
+    irq_prepare(number);
+    while (drv_shot == s && drv_bin < 6) @(posedge clk_core);
+    if (drv_shot != s) fail($sformatf("interrupt case %s was not ready before shot %0d", irq_case_name(number), s));
+    reference = pclk_cycle;
+  endtask
+
+  function automatic void irq_placed(input int s, input int earlier, input int later);
+    if (earlier != later)
+      fail($sformatf("the event came %0d pclk edges after bin 6 in the shot before shot %0d and %0d in the shot after",
+                     earlier, s, later));
+    else
+      note($sformatf("shot %0d: write placed on the edge of the event, %0d pclk edges after bin 6", s, earlier));
+  endfunction
+
+  task automatic irq_event_trials();
+    longint reference;
+    longint zero;
+    int earlier;
+    int later;
+
+    // IGNORED is still set from shot 119
+    irq_shot(IRQ_FIRST_SHOT, IRQ_EVENT_IGNORED_HELD, reference);
+    irq_find(IRQ_EVENT_IGNORED_HELD, reference, zero);
+    earlier = int'(zero - reference);
+
+    irq_shot(IRQ_FIRST_SHOT + 1, IRQ_CLEAR_WITH_EVENT, reference);
+    irq_run(IRQ_CLEAR_WITH_EVENT, reference + earlier);
+
+    irq_shot(IRQ_FIRST_SHOT + 2, IRQ_EVENT, reference);
+    irq_find(IRQ_EVENT, reference, zero);
+    later = int'(zero - reference);
+    irq_placed(IRQ_FIRST_SHOT + 1, earlier, later);
+
+    irq_shot(IRQ_FIRST_SHOT + 3, IRQ_MASK_WITH_EVENT, reference);
+    irq_run(IRQ_MASK_WITH_EVENT, reference + later);
+    earlier = later;
+
+    irq_shot(IRQ_FIRST_SHOT + 4, IRQ_EVENT, reference);
+    irq_find(IRQ_EVENT, reference, zero);
+    later = int'(zero - reference);
+    irq_placed(IRQ_FIRST_SHOT + 3, earlier, later);
+
+    // Clear the last event's flag and read back, as an interrupt routine does before it returns
+    irq_prepare(IRQ_CLEAR_READ_BACK);
+    irq_run(IRQ_CLEAR_READ_BACK, pclk_cycle + 3);
+  endtask
+
   // Flags, counters and the interrupt against single events
   task automatic run_flags();
     logic [31:0] value;
     logic [31:0] before_invalid;
     logic [31:0] before_ignored;
-    realtime mask_time;
     int irq_delay;
+    load_irq_cases();
     power_on_reset();
     configure(0);
     write_ok(REG_IRQ_MASK, 32'hFFFF_FFFF);
     expect_reg(REG_IRQ_MASK, 32'h3F);
+
+    // every enable set and no flag: irq must stay low, whichever enable bit it is
+    expect_reg(REG_FLAGS, 32'h0);
+    if (irq !== 1'b0) fail("irq high with every IRQ_MASK bit set and no flag");
     write_ok(REG_IRQ_MASK, 32'h0);
     ready_mode = READY_ALWAYS;
 
@@ -453,16 +515,13 @@
         flag_trial = (s % 2) == 0;
         while (drv_shot < s) @(posedge clk_core);
         if (s == 0) begin
-          // measure the edges from a flag to irq, to place each event exactly
+          // Take the edges from a flag to irq from the model, to find each event's edge, and check them
           while (drv_shot == 0) @(posedge clk_core);
           wait_pclk(30);
-          irq_high_time = -1;
-          write_ok(REG_IRQ_MASK, FLAG_INVALID);
-          mask_time = apb_done_time;
-          wait_pclk(4);
-          irq_delay = $rtoi((irq_high_time - mask_time) / 40.0 + 0.5) - 1;
-          note($sformatf("irq follows FLAGS after %0d pclk edges", irq_delay + 1));
-          if (irq_high_time < 0 || irq_delay < 0 || irq_delay > 1) fail("irq does not follow FLAGS & IRQ_MASK");
+          irq_prepare(IRQ_MASK_RISE);
+          irq_run(IRQ_MASK_RISE, pclk_cycle + 3);
+          irq_delay = irq_rise(IRQ_MASK_RISE);
+          note($sformatf("irq follows FLAGS after %0d pclk edges", irq_delay));
           continue;
         end
         if ((s % 8) == 7) begin
@@ -505,6 +564,7 @@
           expect_reg(REG_INVALID_COUNT, (flag_time < clear_time - 1.0) ? 32'h0 : 32'h1);
         end
       end
+      irq_event_trials();
     join
     wait_delivered();
     disable_run();
@@ -572,6 +632,10 @@
     expect_reg(REG_INVALID_COUNT, 32'h0);
     disable_run();
     wait_config_open();
+
+    note("presetn with irq high");
+    irq_prepare(IRQ_RESET);
+    irq_run(IRQ_RESET, pclk_cycle + 2);
   endtask
 
   // One reset at every FIFO fill level with the stream stalled, then once in mid-traffic

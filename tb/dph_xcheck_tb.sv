@@ -135,6 +135,22 @@ module dph_xcheck_tb;
     end
   end
 
+  // irq comes from a register with no reset, so it is also sampled while presetn is asserted, from the assertion on
+  int irq_reset_samples = 0;
+  int irq_reset_not_low = 0;
+
+  task automatic sample_irq_in_reset();
+    irq_reset_samples++;
+    if (irq !== 1'b0) irq_reset_not_low++;
+  endtask
+
+  always @(negedge presetn) begin
+    #0.1;
+    sample_irq_in_reset();
+  end
+
+  always @(negedge pclk) if (presetn === 1'b0) sample_irq_in_reset();
+
   // One APB access, waiting for ready
   task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data);
     @(posedge pclk);
@@ -192,6 +208,12 @@ module dph_xcheck_tb;
       end else begin
         $display("output %s: pass, known in %0d samples", names[index], samples[index]);
       end
+    end
+    if (irq_reset_samples == 0 || irq_reset_not_low != 0) begin
+      failures++;
+      $display("irq in reset: FAIL, %0d of %0d samples not low", irq_reset_not_low, irq_reset_samples);
+    end else begin
+      $display("irq in reset: pass, low in %0d samples", irq_reset_samples);
     end
     if (read_samples == 0) begin
       failures++;

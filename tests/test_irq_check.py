@@ -7,7 +7,6 @@ import sys
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 CHECKS_DIR = os.environ.get("CHECKS_DIR", os.path.join("build", "checks"))
 OUT = os.path.join(CHECKS_DIR, "irq_bad")
-RELEASE_DEF = os.environ.get("IRQ_RELEASE_DEF", os.path.join("build", "flow", "7_eco.def"))
 SIMULATOR = os.environ.get("SIMULATOR_HOOK", "tools/simulate.sh")
 CASES = os.path.join("tests", "cases")
 GOOD_NETLIST = os.path.join(CASES, "irq_eco.v")
@@ -55,26 +54,6 @@ def scan_shift(used_spares, name):
             "--out", os.path.join(OUT, name)]
 
 
-def release_netlist():
-    """Write release 2.0's routed netlist again when its layout is newer."""
-    netlist = os.path.join(OUT, "release.v")
-    layout, path = os.path.join(ROOT, RELEASE_DEF), os.path.join(ROOT, netlist)
-    assert os.path.isfile(layout), f"no release layout {RELEASE_DEF}"
-    if os.path.isfile(path) and os.path.getmtime(path) > os.path.getmtime(layout):
-        return netlist
-    os.makedirs(os.path.dirname(path), exist_ok=True)
-    print(f"writing {netlist}", flush=True)
-    environment = dict(os.environ, FLOW_DIR=os.path.dirname(RELEASE_DEF), LAYOUT_DEF=RELEASE_DEF, NETLIST=netlist)
-    done = subprocess.run(["openroad", "-threads", os.environ.get("THREADS", "4"), "-exit", "-no_init",
-                           "scripts/write_netlist.tcl"], cwd=ROOT, env=environment, capture_output=True, text=True,
-                          timeout=1200)
-    if done.returncode != 0 or not os.path.isfile(path):
-        for line in (done.stdout + done.stderr).splitlines()[-20:]:
-            print("  | " + line)
-        raise AssertionError(f"the netlist of {RELEASE_DEF} was not written")
-    return netlist
-
-
 def malformed_spares():
     # Bad input: a used-spares line with a space where the tab belongs, written into the output folder.
     os.makedirs(os.path.join(ROOT, OUT), exist_ok=True)
@@ -86,11 +65,6 @@ def malformed_spares():
 def test_irq_check_passes_registered_irq():
     # Good input: tests/cases/irq_eco.v, the spare register on a pclk feed and the spare mux2 as the reset AND.
     run_passing(check_irq(GOOD_NETLIST), "irq: spare_east_end_1_reg on the free-running pclk clock")
-
-
-def test_irq_check_sees_release_2_0():
-    # Bad input: release 2.0's routed netlist, whose irq is the flags and mask OR through buffers.
-    run_failing(check_irq(release_netlist()), "nand3")
 
 
 def test_irq_check_sees_gated_clock():

@@ -283,6 +283,68 @@ def test_dc_exclude_in_stimulus():
     print("cases: DC_EXCLUDE is bit 16 of a phase's second word, zero in release 1.0 files")
 
 
+# Interrupt levels of each timing case, irq just after presetn falls, and FLAGS after the case
+IRQ_EXPECTED = {
+    "mask_rise": ("0001111", [], 0x02),
+    "event_ignored_held": ("0001111", [], 0x06),
+    "clear_with_event": ("1111111", [], 0x02),
+    "event": ("0001111", [], 0x02),
+    "mask_with_event": ("0000000", [], 0x02),
+    "clear_read_back": ("1110000", [], 0x00),
+    "reset": ("1100000000", [0], 0x00),
+}
+
+
+def irq_faults(interrupt):
+    faults = []
+    if [case.name for case in make_cases.IRQ_CASES] != list(IRQ_EXPECTED):
+        faults.append("the interrupt cases are not the expected ones")
+    for number, case in enumerate(make_cases.IRQ_CASES):
+        words = make_cases.irq_words(number, case, interrupt)
+        levels = "".join(str(word & 1) for word in words[2:])
+        at_fall = [word >> 16 & 1 for word in words[2:] if word >> 17 & 1]
+        flags = words[1] >> 40 & model.FLAG_BITS
+        expected = IRQ_EXPECTED.get(case.name)
+        if (levels, at_fall, flags) != expected:
+            faults.append(f"{case.name}: irq {levels} at presetn {at_fall} flags {flags:02x}, expected {expected}")
+    return faults
+
+
+def test_irq_cases():
+    faults = irq_faults(model.Interrupt)
+    assert not faults, "; ".join(faults)
+    print("interrupt: irq one pclk edge late, no dip or pulse where a write meets an event, low from presetn")
+
+
+def test_irq_faults_are_seen():
+    # Release 2.0, a register fed from the next flags, no AND with the reset and a clear that beats the event must
+    # each be caught
+    class Combinational(model.Interrupt):
+        @property
+        def irq(self):
+            return int(bool(self.flags & self.mask))
+
+    class NextFlags(model.Interrupt):
+        def edge(self, cycle):
+            term = (self.flags & ~cycle.clear | cycle.events) & self.mask
+            super().edge(cycle)
+            self.irq_q = int(bool(term))
+            return self.irq
+
+    class Unqualified(model.Interrupt):
+        @property
+        def irq(self):
+            return self.irq_q
+
+    class ClearWins(model.Interrupt):
+        def edge(self, cycle):
+            return super().edge(model.PclkCycle(cycle.events & ~cycle.clear, cycle.clear, cycle.mask, cycle.presetn))
+
+    for interrupt in (Combinational, NextFlags, Unqualified, ClearWins):
+        assert irq_faults(interrupt), f"{interrupt.__name__} went unnoticed"
+    print("interrupt: four wrong interrupt models are caught")
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 if __name__ == "__main__":

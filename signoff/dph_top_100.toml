@@ -1,4 +1,4 @@
-include = ["signoff/dph_top.limits.toml", "signoff/dph_top.common.toml"]
+include = ["signoff/dph_top_100.limits.toml", "signoff/dph_top.common.toml"]
 design = "design.json"
 
 [files]
@@ -9,4 +9,9 @@ gds = "build/flow/7_eco.gds"
 # the runs with DC exclusion catch a picker that keeps P[0] with DC_EXCLUDE set
 [[fault]]
 patch = "tests/cases/peak_dc_unzeroed.patch"
+fails = "bench"
+
+# the bench's interrupt checks catch irq formed without its register
+[[fault]]
+patch = "tests/cases/irq_unregistered.patch"
 fails = "bench"

@@ -1,111 +1,0 @@
-{
-  "top": "dph_top",
-  "files": [
-    "build/eco/source/rtl/dph_bank.sv",
-    "build/eco/source/rtl/dph_clock_gate.sv",
-    "build/eco/source/rtl/dph_clock_gate_direct.sv",
-    "build/eco/source/rtl/dph_clock_gate_rooted.sv",
-    "build/eco/source/rtl/dph_core_control.sv",
-    "build/eco/source/rtl/dph_drain.sv",
-    "build/eco/source/rtl/dph_fft.sv",
-    "build/eco/source/rtl/dph_fft_butterfly.sv",
-    "build/eco/source/rtl/dph_fft_multiplier.sv",
-    "build/eco/source/rtl/dph_input.sv",
-    "build/eco/source/rtl/dph_peak.sv",
-    "build/eco/source/rtl/dph_power.sv",
-    "build/eco/source/rtl/dph_presum.sv",
-    "build/eco/source/rtl/dph_regs.sv",
-    "build/eco/source/rtl/dph_reset_sync.sv",
-    "build/eco/source/rtl/dph_result_fifo.sv",
-    "build/eco/source/rtl/dph_sequencer.sv",
-    "build/eco/source/rtl/dph_sram_256x32.sv",
-    "build/eco/source/rtl/dph_sram_512x32.sv",
-    "build/eco/source/rtl/dph_sync_bit.sv",
-    "build/eco/source/rtl/dph_top.sv",
-    "build/eco/source/rtl/dph_window.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 13.333,
-      "target_ns": 13.333
-    },
-    {
-      "port": "clk_fab",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    },
-    {
-      "port": "pclk",
-      "period_ns": 40.0,
-      "target_ns": 40.0
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_fab_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "dph_tb",
-    "files": [
-      "build/eco/source/tb/dph_tb_pkg.sv",
-      "build/eco/source/tb/dph_tb.sv"
-    ],
-    "inc": [
-      "build/eco/source/tb"
-    ],
-    "data": [
-      "build/eco/source/tests/cases"
-    ],
-    "seconds": 24,
-    "plusargs": [
-      "+test=workload",
-      "+test=short +seed=1 +then=short_dc +cases=build/eco/source/tests/cases",
-      "+test=stall +seed=1 +then=stall_dc +cases=build/eco/source/tests/cases",
-      "+test=overrun +seed=1 +then=dc_exclude +cases=build/eco/source/tests/cases",
-      "+test=drop +seed=1 +then=drop_dc +cases=build/eco/source/tests/cases",
-      "+test=config +seed=1 +then=config_dc +cases=build/eco/source/tests/cases",
-      "+test=flags +seed=1 +then=flags_dc +cases=build/eco/source/tests/cases",
-      "+test=reset_core +seed=1 +then=reset_core_dc +cases=build/eco/source/tests/cases",
-      "+test=reset_fab +seed=1 +then=reset_fab_dc +cases=build/eco/source/tests/cases",
-      "+test=reset_apb +seed=1 +then=reset_apb_dc +cases=build/eco/source/tests/cases",
-      "+test=reset_min +seed=1 +verilator+rand+reset+1",
-      "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/source/model/dph_model.py",
-  "macros": [
-    "sky130_sram_1kbyte_1rw1r_32x256_8",
-    "sky130_sram_2kbyte_1rw1r_32x512_8"
-  ],
-  "platform": "sky130hd",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_frame_drain_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
