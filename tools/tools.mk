@@ -102,12 +102,3 @@ define run_eco
 	  before=$$after; input=7_eco; \
 	done
 endef
-
-# Apply the metal-only ECO of the registered interrupt to the released routed database ECO_START
-define run_irq_eco
-	FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) STAGE_HOOKS=$(STAGE_HOOKS) ECO_START=$(ECO_START) \
-	  $(PNR_TOOL) -threads $(THREADS) -exit -no_init flow/irq_eco.tcl > $(FLOW_DIR)/irq_eco.log 2>&1 \
-	  || (tail -40 $(FLOW_DIR)/irq_eco.log; exit 1)
-	! grep -E '$(UNMATCHED_CONSTRAINT)' $(FLOW_DIR)/irq_eco.log
-	@grep -E '^(eco:|scan:|worst slack|tns)' $(FLOW_DIR)/irq_eco.log
-endef
