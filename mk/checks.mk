@@ -143,3 +143,35 @@ clock-tables:
 
 regs-test:
 	THREADS=$(THREADS) CHECKS_DIR=$(CHECKS_DIR) SIMULATOR_HOOK=$(SIMULATOR_HOOK) python3 tests/test_regs_gates.py
+
+# List every setup path end below STUDY_SLACK at ss on a routed layout, by unit, endpoint group and loop, timed with
+# the current constraints. STUDY_FLOW_DIR and STUDY_DEF name another layout, such as an earlier release's database.
+STUDY_FLOW_DIR ?= $(FLOW_DIR)
+STUDY_DEF ?= $(STUDY_FLOW_DIR)/7_eco.def
+STUDY_SLACK ?= 0.6
+STUDY_DIR ?= $(CHECKS_DIR)/timing_study
+STUDY_TITLE ?= timing study of $(STUDY_DEF) with constraints/func.sdc
+
+.PHONY: timing-study timing-study-test
+
+timing-study:
+	@test -f $(STUDY_DEF) || (echo "missing layout $(STUDY_DEF)"; exit 1)
+	mkdir -p $(STUDY_DIR)
+	FLOW_DIR=$(STUDY_FLOW_DIR) LAYOUT_DEF=$(STUDY_DEF) RC_CORNER=max SPEF=$(STUDY_DIR)/layout.max.spef \
+	  openroad -threads $(THREADS) -exit -no_init scripts/extract_parasitics.tcl > $(STUDY_DIR)/spef.log 2>&1 \
+	  || (tail -20 $(STUDY_DIR)/spef.log; exit 1)
+	FLOW_DIR=$(STUDY_FLOW_DIR) LAYOUT_DEF=$(STUDY_DEF) NETLIST=$(STUDY_DIR)/layout.v \
+	  openroad -threads $(THREADS) -exit -no_init scripts/write_netlist.tcl > $(STUDY_DIR)/netlist.log 2>&1 \
+	  || (tail -20 $(STUDY_DIR)/netlist.log; exit 1)
+	FLOW_DIR=$(STUDY_FLOW_DIR) LAYOUT_DEF=$(STUDY_DEF) SPEF=$(STUDY_DIR)/layout.max.spef STUDY_SDC=constraints/func.sdc \
+	  STUDY_SLACK=$(STUDY_SLACK) STUDY_OUT=$(STUDY_DIR)/paths.tsv \
+	  openroad -threads $(THREADS) -exit -no_init scripts/timing_study.tcl > $(STUDY_DIR)/timing.log 2>&1 \
+	  || (tail -20 $(STUDY_DIR)/timing.log; exit 1)
+	grep -E '^(wns|tns)' $(STUDY_DIR)/timing.log
+	python3 scripts/timing_study.py --paths $(STUDY_DIR)/paths.tsv --netlist $(STUDY_DIR)/layout.v \
+	  --out $(STUDY_DIR)/study --title "$(STUDY_TITLE)"
+	cat $(STUDY_DIR)/study.summary.txt
+
+# See the study's sorting find a loop, a path into a loop and a feed-forward path, and stop on an unread line
+timing-study-test:
+	python3 tests/test_timing_study.py --out $(CHECKS_DIR)/timing_study_test
