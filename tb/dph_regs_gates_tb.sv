@@ -513,17 +513,23 @@ module dph_regs_gates_tb;
   int event_rate = 0;
   int active_rate = 0;
   bit event_flood = 1'b0;
+  int flag_alone = -1;
 
   always @(posedge clk_core) begin
     for (int k = 0; k < 6; k++) begin
       if (event_flood) begin
         core_added[k] = 8'hFF;
+      end else if (flag_alone >= 0) begin
+        core_added[k] = 8'(k == flag_alone);
       end else if (draw(core_random, 1000) < event_rate) begin
         core_added[k] = 8'(1 + draw(core_random, 3));
       end else begin
         core_added[k] = 8'd0;
       end
     end
+
+    // Count for a lone flag in one cycle only
+    flag_alone = -1;
     core_start = !event_request && !core_acknowledge_sync[1];
     core_start = core_start && (core_count[0] | core_count[1] | core_count[2] | core_count[3] | core_count[4]
                                 | core_count[5]) != 8'd0;
@@ -656,6 +662,35 @@ module dph_regs_gates_tb;
         $display("REGS FAIL no %s taken within %0d cycles", abandon ? "abandoned frame" : "event", TAKE_WAIT_LIMIT);
         $finish;
       end
+    end
+  endtask
+
+  // Fail the run at once on a wrong irq, before the comparison with the reference
+  task automatic expect_irq(input logic value, input logic [5:0] mask, input string when);
+    if (irq !== value) begin
+      $display("%t: IRQ_MASK check: irq is %b %s with IRQ_MASK %02h and FLAGS %02h, expected %b", $realtime, irq, when,
+               mask, dut.flags_q, value);
+      $display("REGS FAIL IRQ_MASK check at %0t", $realtime);
+      $finish;
+    end
+  endtask
+
+  // Set one flag by an event that counts for it alone, checking irq at each edge until a few edges after the flag
+  task automatic raise_flag(input int index, input logic [5:0] mask, input logic until_set, input logic once_set);
+    int waited = 0;
+    flag_alone = index;
+    do begin
+      step();
+      waited++;
+      if (waited > TAKE_WAIT_LIMIT) begin
+        $display("REGS FAIL flag %0d not set within %0d cycles", index, TAKE_WAIT_LIMIT);
+        $finish;
+      end
+      expect_irq(until_set, mask, $sformatf("until flag %0d is set and at its edge", index));
+    end while (!dut.flags_q[index]);
+    repeat (3) begin
+      step();
+      expect_irq(once_set, mask, $sformatf("after flag %0d is set", index));
     end
   endtask
 
@@ -868,6 +903,41 @@ module dph_regs_gates_tb;
     for (int k = 0; k < 6; k++) write(COUNTER + 12'(4 * k), 32'h0);
     write(FLAGS, 32'h3F);
     read_all();
+
+    // Isolate each IRQ_MASK bit, setting the flags one at a time
+    $display("%t: IRQ_MASK bits", $realtime);
+    event_rate = 0;
+    abandon_rate = 0;
+
+    // Let the events in flight finish, then clear their flags
+    step(100);
+    write(FLAGS, 32'h3F);
+
+    for (int k = 0; k < 6; k++) begin
+      logic [5:0] mask;
+
+      // Enable flag k alone and set it after all the others
+      mask = 6'(1 << k);
+      write(IRQ_MASK, 32'(mask));
+      for (int other = 0; other < 6; other++) begin
+        if (other != k) raise_flag(other, mask, 1'b0, 1'b0);
+      end
+      raise_flag(k, mask, 1'b0, 1'b1);
+      write(FLAGS, 32'h3F);
+      expect_irq(1'b1, mask, "at the edge that ends the clearing write");
+      step();
+      expect_irq(1'b0, mask, "one edge after the clearing write");
+
+      // Enable every flag but k, and set k before one that is enabled
+      mask = ~mask;
+      write(IRQ_MASK, 32'(mask));
+      raise_flag(k, mask, 1'b0, 1'b0);
+      raise_flag((k + 1) % 6, mask, 1'b0, 1'b1);
+      write(FLAGS, 32'h3F);
+      step();
+      expect_irq(1'b0, mask, "one edge after the clearing write");
+      $display("%t: IRQ_MASK bit %0d isolated", $realtime, k);
+    end
 
     // Random traffic with resets and core activity
     $display("%t: random traffic", $realtime);

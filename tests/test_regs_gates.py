@@ -75,6 +75,15 @@ def fails_on(patch, signals):
         f"no mismatch in {' or '.join(signals)}"
 
 
+def fails_in_mask_check(patch):
+    lines, _ = run_bench(patch, sources(patch, patch))
+    for line in [line for line in lines if "mismatch" in line or "IRQ_MASK check" in line][:4]:
+        print("  | " + line)
+    assert any(line.endswith("ns: IRQ_MASK bits") for line in lines), "the run did not reach the IRQ_MASK check"
+    assert not any("mismatch" in line for line in lines), "the comparison failed before the IRQ_MASK check"
+    assert any(line.startswith("REGS FAIL IRQ_MASK check ") for line in lines), "the IRQ_MASK check did not fail"
+
+
 def test_read_enable_without_data_term_fails():
     # Bad input: tests/cases/regs_read_enable_select_only.patch, the read data clocked only while PSEL is high, so a
     # read left after its setup cycle keeps its data on PRDATA
@@ -93,8 +102,32 @@ def test_counter_request_without_take_fails():
                                               "ABANDONED_COUNT", "FRAME_COUNT"])
 
 
+def test_irq_without_register_fails():
+    # Bad input: tests/cases/regs_irq_unregistered.patch, irq formed from FLAGS and IRQ_MASK without its register, so
+    # it rises at the edge that sets a flag
+    fails_on("regs_irq_unregistered", ["irq"])
+
+
+def test_irq_register_on_flags_gate_fails():
+    # Bad input: tests/cases/regs_irq_flags_clock.patch, the irq register clocked by the FLAGS gate, so it takes the
+    # flags of the edge before and misses IRQ_MASK writes
+    fails_on("regs_irq_flags_clock", ["irq"])
+
+
+def test_irq_on_any_mask_bit_fails():
+    # Bad input: tests/cases/regs_irq_mask_any.patch, irq raised by any flag while any IRQ_MASK bit is set. The
+    # phases run with a full mask pass it, and the IRQ_MASK check must fail first.
+    fails_in_mask_check("regs_irq_mask_any")
+
+
+def test_irq_mask_bits_swapped_fails():
+    # Bad input: tests/cases/regs_irq_mask_swapped.patch, IRQ_MASK bits 2 and 3 swapped in the irq term
+    fails_in_mask_check("regs_irq_mask_swapped")
+
+
 TESTS = [test_clean_sources_pass, test_read_enable_without_data_term_fails, test_flags_request_without_write_fails,
-         test_counter_request_without_take_fails]
+         test_counter_request_without_take_fails, test_irq_without_register_fails,
+         test_irq_register_on_flags_gate_fails, test_irq_on_any_mask_bit_fails, test_irq_mask_bits_swapped_fails]
 
 if __name__ == "__main__":
     os.makedirs(OUT, exist_ok=True)
