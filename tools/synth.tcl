@@ -38,6 +38,7 @@ report_cell_usage > $out/synth_cells.rpt
 write_cell_counts -netlist $out/synth.v -top dph_top -macro_lib [join $option(-macro_libs)] $out/synth_counts.txt
 report_wns > $out/synth_timing.rpt
 report_tns >> $out/synth_timing.rpt
+report_estimate -path_count 4 > $out/synth_estimate.txt
 
 # reference for the equivalence check
 write_reference $out/reference.v
