@@ -343,7 +343,16 @@ its region, so that it stops with the region's gate, and it is stitched into the
 channels and the centre channel count by the bank beside them. The crossing between the Doppler region and the east
 end holds no registers and has no gated clock, so it has spare gates only.
 
-.. list-table:: Spare cells by region, ``make check-floorplan`` on the placed layout of run R30
+From release 3.0 the east end also holds six clusters among the register file (``u_regs``), whose registers are on
+``pclk`` and join the ``pclk`` chain. Four are on the free-running ``pclk`` that clocks ``u_regs.irq_q`` and the reset
+synchroniser ``u_reset_sync_pclk``. A free-running spare register draws clock power at idle, so these four sit in
+patches of free-running registers, where the ``pclk`` tree runs in any case: the synchronisers, ``irq_q``, the control
+registers and the reset synchroniser. The other two are behind ``u_regs.u_gate_irq_mask`` and ``u_regs.u_gate_flags``,
+beside the registers of those gates. The floorplan check requires at least four spare registers on the free-running
+``pclk`` and at least two behind the register file's gates, each within 50 um of a ``u_regs`` register on the same
+clock.
+
+.. list-table:: Spare cells by region in release 3.0
    :header-rows: 1
 
    * - Region
@@ -437,24 +446,40 @@ end holds no registers and has no gated clock, so it has spare gates only.
      - 2
      - 2
      - ``u_gate_fab``
+   * - ``east_end``, register file (``spare_regs_1`` to ``spare_regs_6``)
+     - 6
+     - 6
+     - 6
+     - 6
+     - 2
+     - 2
+     - 1
+     - 1
+     - 3
+     - 3
+     - 6
+     - four on the free-running ``pclk``, one each on ``u_regs.u_gate_irq_mask`` and ``u_regs.u_gate_flags``
    * - all
-     - 48
-     - 48
-     - 48
-     - 48
-     - 12
-     - 12
-     - 12
-     - 12
-     - 24
-     - 24
-     - 41
+     - 54
+     - 54
+     - 54
+     - 54
+     - 14
+     - 14
+     - 13
+     - 13
+     - 27
+     - 27
+     - 47
      -
 
-The 281 spares (240 gates and 41 registers) and their 48 tie cells are 1.1% of the 24,739 cells of that placement.
-The share of ``clk_core`` registers behind a regional gate counts the functional registers only: 91.4% of 5,491 in
-that run, as without spares. The 39 spare ``clk_core`` registers are all behind a regional gate. The chains of that
-run, with the spares stitched in, are these:
+``make check-floorplan`` counts the register file's clusters with the east end, and lists their registers apart with
+the clock of each. Release 2.0, without the register file's clusters, had 281 spares (240 gates and 41 registers) and
+48 tie cells, 1.1% of the 24,739 cells of its placement in run R30. Release 3.0 has 317 spares (270 gates and 47
+registers) and 54 tie cells, and its ``pclk`` chain is six registers longer. The share of ``clk_core`` registers
+behind a regional gate counts the functional registers only: 91.4% of 5,491 in run R30, as without spares. The 39
+spare ``clk_core`` registers are all behind a regional gate. The chains of that run, with the spares stitched in, are
+these:
 
 .. list-table:: Scan chains with spares, run R30
    :header-rows: 1
@@ -477,17 +502,21 @@ register, so there the ``pclk`` chain holds 503 registers, none of them a free s
 free spare (run R36, ``make scan-sim`` on the ECO'd layout).
 
 A spare is named ``spare_<region>_<n>_<kind>``, where ``n`` numbers the clusters of its region, for example
-``spare_bank_3_2_nand2`` or ``spare_doppler_4_reg``. The cluster's tie cell ``spare_<region>_<n>_tie`` drives the nets
-``spare_<region>_<n>_low`` and ``spare_<region>_<n>_high``. To use spares in a metal-only change:
+``spare_bank_3_2_nand2`` or ``spare_doppler_4_reg``. The register file's clusters take ``regs`` as their region, so
+that their ``pclk`` registers (``spare_regs_1_reg`` to ``spare_regs_6_reg``) are told apart from the east end's
+``clk_fab`` ones. The cluster's tie cell ``spare_<region>_<n>_tie`` drives the nets ``spare_<region>_<n>_low`` and
+``spare_<region>_<n>_high``. To use spares in a metal-only change:
 
 #. Take the spares of the cluster nearest the change. ``make check-floorplan`` lists them by region, and the DEF gives
    their places.
 #. Cut each input that you use from its tie net and connect it to its new net. Inputs that you do not use stay tied.
 #. Connect the output of a spare gate to its loads. A spare register's Q already drives the next scan input of its
    chain: keep that connection, so that the chain stays whole, and add the new loads.
-#. Cut a spare register's D from the low net for its new data. Its CLK stays on the region's gated clock (a clone of
-   the region's gate after the tree stage), so the register runs only while that gate is open. Moving CLK to another
-   net changes the balance of the clock tree, so time the changed layout again.
+#. Cut a spare register's D from the low net for its new data. Its CLK stays on the clock that the floorplan gave it
+   (after the tree stage, a clone of the region's gate or a buffer of the ``pclk`` tree), so a gated spare runs only
+   while its gate is open. For a change to the register file, take a ``spare_regs`` register on the clock of the
+   registers that you change. Moving CLK to another net changes the balance of the clock tree, so time the changed
+   layout again.
 #. Keep each used spare's name, and list it with its new role in the change's list of used spares (one
    ``instance<TAB>role`` a line, as ``build/eco/flow/used_spares.txt``). Give the list to ``make scan-sim`` and
    ``make check-floorplan-layout`` with ``USED_SPARES=``, so that a used spare is judged as a functional cell and the
@@ -498,13 +527,12 @@ Release 2.1 used two spares of cluster ``spare_east_end_1`` for the registered `
 register, clocked from the ``clkbuf_4`` feed ``clock_pclk_feed_12`` of the free-running ``pclk`` registers and moved
 from the ``clk_fab`` chain to the ``pclk`` chain, and its ``mux2_2`` as the AND with the ``pclk`` domain's reset. The
 floorplan check on the ECO'd layout finds 279 free spares (239 gates and 40 registers) and 48 tie cells. By region they
-are as in the table above, except that the east end keeps 19 gates and one register (``spare_east_end_2_reg``).
+are as in the table above without the register file's row, except that the east end keeps 19 gates and one register
+(``spare_east_end_2_reg``).
 
-Release 2.0 places no spare register on ``pclk``, although the register file is where software-visible changes
-land, so the ECO borrowed a ``clk_fab`` spare and moved its clock. The east end's other spare register is still on the
-``u_gate_fab`` clone, and the banks, the Doppler region and the west end hold their spare registers on ``clk_core``
-gates. A further change to the register file needs a spare register that is moved to a ``pclk`` feed in the same
-way. The next base-layer release should place ``pclk`` spare registers among the register file.
+Release 2.0 placed no spare register on ``pclk``, although the register file is where software-visible changes
+land, so the ECO borrowed a ``clk_fab`` spare and moved its clock. Release 3.0 places the register file's six
+``pclk`` spare registers for such changes, so that a spare's clock need not be moved.
 
 Releases and changes
 --------------------

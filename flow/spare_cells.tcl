@@ -9,11 +9,16 @@ foreach unit_region $unit_regions {
 lassign [dict get $spare_boxes doppler] doppler_west y1 doppler_east y2
 dict set spare_boxes crossing [list $doppler_east $y1 [lindex [dict get $spare_boxes east_end] 0] $y2]
 
+# The register file's clusters lie in the east end but are named spare_regs_<n>, so that their pclk registers are
+# told apart from the east end's clk_fab ones.
+dict set spare_boxes regs [dict get $spare_boxes east_end]
+
 # Place the clusters by region: the place as shares of the region's width and height, and the gate whose net clocks
-# the cluster's register, or none. The west end's registers sit in the two densest patches of presum registers,
-# because the presum clones run on the free-running side and a clone of spares alone would toggle at idle. Those of
-# the Doppler region sit with the registers of their own gate, and those of the east end with the clk_fab side of
-# the FIFO. The crossing holds no registers, so it has no gated clock and takes gates alone.
+# the cluster's register, clock:NAME for a free-running clock net, or none. The west end's registers sit in the two
+# densest patches of presum registers, because the presum clones run on the free-running side and a clone of spares
+# alone would toggle at idle. Those of the Doppler region sit with the registers of their own gate, and those of the
+# east end with the clk_fab side of the FIFO. The crossing holds no registers, so it has no gated clock and takes
+# gates alone.
 set spare_clusters {
   {west_end 0.30 0.42 u_gate_presum}
   {west_end 0.88 0.42 u_gate_presum}
@@ -29,6 +34,12 @@ lappend spare_clusters {doppler 0.65 0.22 u_gate_window} {doppler 0.45 0.30 u_ga
   {doppler 0.30 0.70 u_gate_peak} {doppler 0.80 0.90 u_gate_fifo} \
   {crossing 0.50 0.20 {}} {crossing 0.50 0.50 {}} {crossing 0.50 0.80 {}} \
   {east_end 0.30 0.58 u_gate_fab} {east_end 0.60 0.72 u_gate_fab} {east_end 0.50 0.20 {}} {east_end 0.50 0.92 {}}
+
+# Put four register file clusters on the free-running pclk, in the patches of its synchronisers, of irq_q, of the
+# control registers and of the reset synchroniser, where the pclk tree runs anyway. Put two more behind the
+# u_gate_irq_mask and u_gate_flags gates, beside the registers that those gates clock.
+lappend spare_clusters {regs 0.20 0.37 clock:pclk} {regs 0.27 0.53 clock:pclk} {regs 0.37 0.61 clock:pclk} \
+  {regs 0.90 0.50 clock:pclk} {regs 0.18 0.42 u_regs.u_gate_irq_mask} {regs 0.26 0.45 u_regs.u_gate_flags}
 
 # cluster contents
 set db [ord::get_db]
@@ -73,7 +84,7 @@ set spare_registers 0
 set cluster_index 0
 set region_clusters {}
 foreach cluster $spare_clusters {
-  lassign $cluster region share_x share_y gate
+  lassign $cluster region share_x share_y clock
   lassign [dict get $spare_boxes $region] x1 y1 x2 y2
   set x [expr {round(($x1 + $share_x * ($x2 - $x1)) * $dbu)}]
   set y [expr {round(($y1 + $share_y * ($y2 - $y1)) * $dbu)}]
@@ -101,13 +112,19 @@ foreach cluster $spare_clusters {
     incr spare_count
   }
 
-  # Clock the register from its region's gate, with D low and SCE on scan_en; the stitch gives it SCD.
-  if {$gate ne ""} {
-    set gate_inst [$block findInst $gate.u_cell]
-    if {$gate_inst eq "NULL"} { error "spares: no clock gate $gate for $prefix" }
+  # Clock the register from its gate or clock net, with D low and SCE on scan_en; the stitch gives it SCD.
+  if {$clock ne ""} {
+    if {[regexp {^clock:(.+)$} $clock -> clock_name]} {
+      set clock_net [$block findNet $clock_name]
+      if {$clock_net eq "NULL"} { error "spares: no clock net $clock_name for $prefix" }
+    } else {
+      set gate_inst [$block findInst $clock.u_cell]
+      if {$gate_inst eq "NULL"} { error "spares: no clock gate $clock for $prefix" }
+      set clock_net [[$gate_inst findITerm GCLK] getNet]
+    }
     set register [odb::dbInst_create $block [$db findMaster $spare_register] ${prefix}_reg]
     place_near $register $x $y
-    [$register findITerm CLK] connect [[$gate_inst findITerm GCLK] getNet]
+    [$register findITerm CLK] connect $clock_net
     [$register findITerm D] connect $low
     [$register findITerm SCE] connect $scan_enable
     incr spare_count

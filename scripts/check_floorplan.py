@@ -2,6 +2,7 @@
 # Floorplan and scan check
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -25,6 +26,14 @@ TIE = "sky130_fd_sc_hd__conb_1"
 # The crossing between the Doppler region and the east end holds no registers, so its spares are gates alone.
 GATELESS_REGIONS = {"crossing"}
 REGIONAL_GATE = re.compile(r"u_gate_(?!trunk\.)\w+\.u_cell(_\d+)?$")
+# The register file's clusters carry pclk registers, some on the free-running pclk and some behind its own gates.
+REGISTER_FILE_SPARE = "spare_regs_"
+REGISTER_FILE_GATE = re.compile(r"(u_regs\.[\w\[\].]*u_gate_\w+\.u_cell)(_\d+)?$")
+CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp_")
+PCLK_FREE_SPARES = 4
+PCLK_GATED_SPARES = 2
+# A spare register further than this from the register file's registers on its clock needs long D and Q wires.
+PCLK_SPARE_REACH = 50.0
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf_|bufbuf_|clkbuf_|clkdlybuf|dlybuf|dlygate|dlymetal)")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|bufinv|clkinvlp)_")
 FILLER = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|diode)_")
@@ -396,7 +405,7 @@ def check_spares(netlist, regions, sizes, outputs, inputs, on_chains, used=None)
         driver = netlist.driver_of.get(netlist.net_of.get((inst, pin)))
         return bool(driver) and driver[0] in all_ties and (value is None or driver[1] == value)
 
-    untied, driving, unclocked, unenabled, unchained = [], [], [], [], []
+    untied, driving, unclocked, unenabled, unchained, register_file = [], [], [], [], [], []
     for name, (master, *_) in sorted(spares.items()):
         kind = spare_kind(master)
         if kind == "tie":
@@ -408,7 +417,9 @@ def check_spares(netlist, regions, sizes, outputs, inputs, on_chains, used=None)
             if netlist.source_port(netlist.net_of.get((name, "SCE"))) != "scan_en":
                 unenabled.append(name)
             port, drivers = netlist.clock_path(name)
-            if not any(REGIONAL_GATE.match(driver) for driver in drivers):
+            if name.startswith(REGISTER_FILE_SPARE):
+                register_file.append(name)
+            elif not any(REGIONAL_GATE.match(driver) for driver in drivers):
                 unclocked.append(f"{name} on {drivers[0] if drivers else port}")
             if name not in on_chains:
                 unchained.append(name)
@@ -429,12 +440,67 @@ def check_spares(netlist, regions, sizes, outputs, inputs, on_chains, used=None)
     check(not untied, f"every spare input tied to a spare tie cell ({len(untied)} not{listed(untied)})")
     check(not driving, f"every spare output free or on the next scan input ({len(driving)} not{listed(driving)})")
     check(not unclocked, f"every spare register behind a regional gate ({len(unclocked)} not{listed(unclocked)})")
+    check_pclk_spares(netlist, sizes, register_file, set(spares), listed)
     check(not unenabled, f"every spare register's SCE on scan_en ({len(unenabled)} not{listed(unenabled)})")
     check(not unchained, f"every spare register on a scan chain ({len(unchained)} not{listed(unchained)})")
     besides = f" besides {len(taken)} used" if taken else ""
     check(bool(spares), f"{len(spares)} cells named {SPARE_PREFIX}* found{besides}")
     if used is not None:
         check_used_spares(netlist, every, used, outputs)
+
+
+def pclk_source(netlist, inst):
+    """Name the pclk clock of a register: "pclk" when free-running, else the clock gate that it is behind, clones
+    taken as their gate. Return None for another clock or a gate outside the register file."""
+    port, drivers = netlist.clock_path(inst)
+    gates = [driver for driver in drivers if CLOCK_GATE.match(netlist.master(driver))]
+    if port != "pclk":
+        return None
+    if not gates:
+        return "pclk"
+    match = REGISTER_FILE_GATE.match(gates[0])
+    return match.group(1) if match and len(gates) == 1 else None
+
+
+def check_pclk_spares(netlist, sizes, register_file, spares, listed):
+    """See that the register file's spare registers are on pclk, free-running or gated, and near a register of
+    u_regs on the same clock, and count them."""
+    def centre(inst):
+        master, _, x, y, _ = netlist.components[inst]
+        width, height = sizes.get(master, (0.0, 0.0))
+        return x + width / 2, y + height / 2
+
+    neighbours = defaultdict(list)
+    for name, (master, *_) in netlist.components.items():
+        if name.startswith("u_regs.") and name not in spares and re.match(r"sky130_fd_sc_hd__s?df\w+", master):
+            source = pclk_source(netlist, name)
+            if source:
+                neighbours[source].append((centre(name), name))
+
+    off_pclk, free, gated = [], 0, 0
+    print("check_floorplan: register file spare registers")
+    for name in sorted(register_file):
+        source = pclk_source(netlist, name)
+        if source is None:
+            port, drivers = netlist.clock_path(name)
+            off_pclk.append(f"{name} on {drivers[0] if drivers else port}")
+            print(f"  {name:24s} {'on ' + (drivers[0] if drivers else str(port)):40s} not pclk")
+            continue
+        x, y = centre(name)
+        distance, nearest = min(((math.hypot(x - nx, y - ny), other) for (nx, ny), other in neighbours[source]),
+                                default=(math.inf, "no register"))
+        print(f"  {name:24s} {source:40s} {distance:7.1f} um from {nearest}")
+        if distance <= PCLK_SPARE_REACH:
+            if source == "pclk":
+                free += 1
+            else:
+                gated += 1
+    check(not off_pclk, f"every register file spare register on pclk, free-running or behind a u_regs gate "
+          f"({len(off_pclk)} not{listed(off_pclk)})")
+    check(free >= PCLK_FREE_SPARES, f"{free} spare registers on the free-running pclk within {PCLK_SPARE_REACH:.0f} um "
+          f"of a u_regs register on it (at least {PCLK_FREE_SPARES})")
+    check(gated >= PCLK_GATED_SPARES, f"{gated} spare registers on gated pclk clocks within {PCLK_SPARE_REACH:.0f} um "
+          f"of a u_regs register behind the same gate (at least {PCLK_GATED_SPARES})")
 
 
 def check_used_spares(netlist, every, used, outputs):

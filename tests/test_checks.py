@@ -109,6 +109,26 @@ def test_floorplan_check_sees_bad_spares():
         assert any(expected in line for line in failed), f"no failure names '{expected}'"
 
 
+def test_floorplan_check_sees_bad_pclk_spares():
+    # Bad input: tests/cases/spares_pclk_bad.def, whose register file clusters put three spare registers on the
+    # free-running pclk, one of them 500 um from the register file, one behind u_regs.u_gate_flags and one on the
+    # clk_fab gate.
+    command = [sys.executable, "scripts/check_floorplan.py", "--floorplan", "tests/cases/spares_pclk_bad.def",
+               "--placed", "tests/cases/spares_pclk_bad.def"]
+    print("running " + " ".join(command), flush=True)
+    done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
+    lines = (done.stdout + done.stderr).splitlines()
+    for line in lines:
+        print("  | " + line)
+    assert done.returncode != 0, "the check passed on its bad input"
+    failed = [line for line in lines if line.startswith("FAIL  ")]
+    for expected in ("FAIL  every register file spare register on pclk, free-running or behind a u_regs gate "
+                     "(1 not: spare_regs_4_reg on u_gate_fab.u_cell)",
+                     "FAIL  2 spare registers on the free-running pclk within 50 um",
+                     "FAIL  1 spare registers on gated pclk clocks within 50 um"):
+        assert any(line.startswith(expected) for line in failed), f"no failure names '{expected}'"
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 if __name__ == "__main__":
