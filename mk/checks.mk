@@ -85,8 +85,11 @@ clock-report-tree:
 	THREADS=$(THREADS) python3 scripts/clock_report.py --layout $(FLOW_DIR)/4_cts.def --flow-dir $(FLOW_DIR) \
 	  --out $(CHECKS_DIR)/clock
 
-# Compare idle and workload standard-cell power of the layout at each corner, with the extraction rules that go with it
-# (ss max, tt nom, ff min), from one simulation of each scenario. IDLE_INPUT=zero holds the sample inputs low while idle.
+# Compare idle and workload standard-cell power of the layout at each clk_core period and corner, with the extraction
+# rules that go with the corner (ss max, tt nom, ff min), from one simulation of each scenario at each period. Both
+# speed grades are judged, because idle power scales less with clk_core than the workload does and so the slower
+# grade has the higher ratio. IDLE_INPUT=zero holds the sample inputs low while idle.
+IDLE_PERIODS ?= 10.0 13.333
 POWER_CORNERS ?= ss_100C_1v60 tt_025C_1v80
 IDLE_INPUT ?= live
 power_rules = $(sort $(foreach corner,$(POWER_CORNERS),$(if $(filter ss_%,$(corner)),max,$(if $(filter ff_%,$(corner)),min,nom))))
@@ -97,7 +100,7 @@ idle-power: $(CHECKS_MODELS)
 	$(if $(LAYOUT_IS_ROUTED),$(if $(filter nom,$(power_rules)),$(call routed_parasitics,nom)))
 	$(if $(LAYOUT_IS_ROUTED),$(if $(filter min,$(power_rules)),$(call routed_parasitics,min)))
 	THREADS=$(THREADS) python3 scripts/idle_power.py --netlist $(CHECKS_NETLIST) --layout $(LAYOUT_DEF) \
-	  --corners "$(POWER_CORNERS)" --idle-input $(IDLE_INPUT) \
+	  --periods "$(IDLE_PERIODS)" --corners "$(POWER_CORNERS)" --idle-input $(IDLE_INPUT) \
 	  $(if $(LAYOUT_IS_ROUTED),$(foreach rules,$(power_rules),--spef $(rules)=$(CHECKS_DIR)/parasitics/$(ROUTED_NAME).$(rules).spef)) \
 	  --flow-dir $(FLOW_DIR) --models $(CHECKS_MODELS) --simulator $(SIMULATOR_HOOK) --out $(CHECKS_DIR)/power
 

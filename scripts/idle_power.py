@@ -13,7 +13,7 @@ from simulation import CELL_DEFINES, CELL_MODELS, finish, need_files, say, simul
 IDLE_LIMIT_PCT = 15.0
 IDLE_TARGET_PCT = 13.5
 JUDGED_CORNERS = ("ss_100C_1v60", "tt_025C_1v80")
-CORE_PERIOD_NS = 13.333
+JUDGED_PERIODS_NS = (10.0, 13.333)
 IDLE_SETTLE_NS = 5000
 IDLE_END_NS = 105000
 CELL_LIBS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_fd_sc_hd/lib")
@@ -71,22 +71,29 @@ def read_activity(path, scope):
     return nets, duration_ns
 
 
-def activity_table(options, activity, label, scope):
+def period_name(period):
+    return f"{period:.3f} ns"
+
+
+def activity_table(folder, activity, label, period, scope):
     """Write the nets of one activity file as a table for the timer and return its path."""
     nets, duration_ns = read_activity(activity, scope)
-    say(f"{label}: {len(nets)} nets over {duration_ns / 1000:.1f} us from {activity}")
-    table = os.path.join(options.out, f"{label}.activity.tsv")
+    say(f"{label} {period_name(period)}: {len(nets)} nets over {duration_ns / 1000:.1f} us from {activity}")
+    table = os.path.join(folder, f"{label}.activity.tsv")
     with open(table, "w") as output:
         output.writelines(f"{name}\t{density:.6g}\t{duty:.4f}\n" for name, density, duty in nets)
     return table
 
 
-def cell_power(options, table, label, corner):
-    """Annotate one activity table on the layout at one corner and return its standard-cell power and classes."""
-    stem = os.path.join(options.out, f"{label}.{corner}")
+def cell_power(options, folder, table, label, period, corner):
+    """Annotate one activity table on the layout at one period and corner and return its standard-cell power and
+    classes."""
+    stem = os.path.join(folder, f"{label}.{corner}")
     log = stem + ".power.log"
+    label = f"{label} {period_name(period)}"
     environment = dict(os.environ, FLOW_DIR=options.flow_dir, POWER_DEF=options.layout, POWER_ACTIVITY=table,
-                       POWER_REPORT=stem + ".power.rpt", POWER_CLASSES=stem + ".classes.tsv", POWER_CORNER=corner)
+                       POWER_REPORT=stem + ".power.rpt", POWER_CLASSES=stem + ".classes.tsv", POWER_CORNER=corner,
+                       POWER_PERIOD=f"{period:.3f}")
     environment.pop("POWER_SPEF", None)
     if options.spef:
         environment["POWER_SPEF"] = options.spef[EXTRACTION_RULES[corner[:2]]]
@@ -149,11 +156,12 @@ def check_sum(classes, total_mw, label, corner):
     return []
 
 
-def show_classes(corner, idle_label, measured):
+def show_classes(period, corner, idle_label, measured):
     """Print dynamic power by class for idle and workload, and leakage on a line of its own."""
     idle = measured[idle_label]
     workload = measured["workload"]
-    say(f"standard-cell power by class at {corner}, in mW, dynamic by class and leakage apart")
+    say(f"standard-cell power by class at {period_name(period)} and {corner}, in mW, dynamic by class and leakage "
+        f"apart")
     say(f"  {'class':<38} {'cells':>6} {'registers':>9} {'idle':>9} {'workload':>9}")
     for name, title in CLASSES:
         say(f"  {title:<38} {idle[name]['cells']:>6} {idle[name]['registers']:>9} "
@@ -166,14 +174,14 @@ def show_classes(corner, idle_label, measured):
 
 
 def write_classes(path, rows):
-    """Write every corner's and scenario's classes into one table."""
+    """Write every period's, corner's and scenario's classes into one table."""
     with open(path, "w") as output:
-        output.write("corner\tscenario\tclass\tcells\tregisters\tinternal_mw\tswitching_mw\tdynamic_mw\t"
-                     "leakage_mw\ttotal_mw\n")
-        for corner, label, classes in rows:
+        output.write("period_ns\tcorner\tscenario\tclass\tcells\tregisters\tinternal_mw\tswitching_mw\t"
+                     "dynamic_mw\tleakage_mw\ttotal_mw\n")
+        for period, corner, label, classes in rows:
             for name, _ in CLASSES:
                 entry = classes[name]
-                output.write(f"{corner}\t{label}\t{name}\t{entry['cells']}\t{entry['registers']}\t"
+                output.write(f"{period:.3f}\t{corner}\t{label}\t{name}\t{entry['cells']}\t{entry['registers']}\t"
                              f"{entry['internal']:.6f}\t{entry['switching']:.6f}\t{entry['dynamic']:.6f}\t"
                              f"{entry['leakage']:.6f}\t{entry['total']:.6f}\n")
     say(f"classes written to {path}")
@@ -196,10 +204,188 @@ def check_corners(options):
                            f"among the corners")
 
 
+def check_periods(options):
+    """Refuse a period list that is unreadable, repeats a period or leaves out one that the limit is judged at."""
+    try:
+        periods = [float(item) for item in options.periods.split()]
+    except ValueError:
+        raise RuntimeError(f"--periods '{options.periods}' is not a list of clk_core periods in ns")
+    names = [period_name(period) for period in periods]
+    if any(period <= 0 for period in periods) or len(set(names)) != len(names):
+        raise RuntimeError(f"--periods '{options.periods}' has a period that is not positive or appears twice")
+    missing = [period for period in JUDGED_PERIODS_NS if period_name(period) not in names]
+    if missing:
+        raise RuntimeError(f"the limit is judged at {' and '.join(map(period_name, JUDGED_PERIODS_NS))}, and "
+                           f"{', '.join(map(period_name, missing))} is not among the periods")
+    return periods
+
+
+def given_activity(items, periods, option):
+    """Return the activity file given for each period, a bare path standing for every period."""
+    given = {}
+    for item in items:
+        period, _, path = item.rpartition("=")
+        if not period:
+            given.update((name, path) for name in map(period_name, periods))
+            continue
+        try:
+            name = period_name(float(period))
+        except ValueError:
+            raise RuntimeError(f"{option} {item} is not [PERIOD=]PATH")
+        if name not in map(period_name, periods):
+            raise RuntimeError(f"{option} {item} names a period that is not among the periods")
+        given[name] = path
+    return given
+
+
+def simulate_workload(options, cells, folder, period):
+    """Run the bench's workload run on the netlist at one period and return its activity file."""
+    activity = os.path.join(folder, "workload.saif")
+    log = os.path.join(folder, "workload.log")
+    lines = simulate(options.simulator, "dph_tb", log,
+                     cells + ["+incdir+tb", "tb/dph_tb_pkg.sv", "tb/dph_tb.sv", "+test=workload",
+                              f"+period_ns={period:.3f}"],
+                     options.timeout, netlist=True, activity=(activity, "dph_tb.dut", 0), zero_start=True)
+    ended = [line for line in lines if line.strip() and not re.match(r"\S+: warning: ", line)]
+    if not ended or ended[-1].strip() != "BENCH PASS" or any("BENCH FAIL" in line for line in lines):
+        raise RuntimeError(f"the workload run at {period_name(period)} did not pass on the netlist, see {log}")
+    say(f"workload {period_name(period)}: BENCH PASS on the netlist")
+    return activity
+
+
+def simulate_idle(options, cells, folder, period, idle_label):
+    """Run the idle bench on the netlist at one period, clocks running, core enabled and no trigger."""
+    activity = os.path.join(folder, f"{idle_label}.saif")
+    log = os.path.join(folder, f"{idle_label}.log")
+    lines = simulate(options.simulator, "dph_idle_tb", log,
+                     cells + ["tb/dph_idle_tb.sv", f"+period_ns={period:.3f}", f"+settle_ns={IDLE_SETTLE_NS}",
+                              f"+end_ns={IDLE_END_NS}", f"+idle_input={options.idle_input}"],
+                     options.timeout, netlist=True, activity=(activity, "dph_idle_tb.dut", IDLE_SETTLE_NS))
+    if not any(line.endswith("IDLE DONE") for line in lines) or any("IDLE FAIL" in line for line in lines):
+        raise RuntimeError(f"the idle run at {period_name(period)} did not reach its end, see {log}")
+    say(f"{idle_label} {period_name(period)}: run complete")
+    return activity
+
+
+def write_figures(path, figures):
+    """Write idle and workload standard-cell power of every period and corner."""
+    with open(path, "w") as output:
+        output.write("period_ns\tcorner\tidle_mw\tworkload_mw\n")
+        for (period, corner), (idle_mw, workload_mw) in figures.items():
+            output.write(f"{period:.3f}\t{corner}\t{idle_mw:.6f}\t{workload_mw:.6f}\n")
+    say(f"figures written to {path}")
+
+
+def judge(path, periods, corners):
+    """Judge the ratio at every period and corner of a figures table against the limit, one line a pair, and return
+    the failures."""
+    lines = open(path).read().splitlines()
+    if not lines or lines[0].split("\t") != ["period_ns", "corner", "idle_mw", "workload_mw"]:
+        return [f"{path} has no figures header"]
+    failures = []
+    figures = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        try:
+            key = (period_name(float(fields[0])), fields[1])
+            idle_mw, workload_mw = float(fields[2]), float(fields[3])
+        except (IndexError, ValueError):
+            failures.append(f"{path}: unread line {line[:80]}")
+            continue
+        if len(fields) != 4:
+            failures.append(f"{path}: unread line {line[:80]}")
+            continue
+        if key in figures:
+            failures.append(f"{path}: {' '.join(key)} appears twice")
+            continue
+        figures[key] = (idle_mw, workload_mw)
+
+    for period in periods:
+        for corner in corners:
+            pair = f"{period_name(period)} {corner}"
+            if (period_name(period), corner) not in figures:
+                say(f"{pair}: no figures")
+                failures.append(f"no figures for {pair} in {path}")
+                continue
+            idle_mw, workload_mw = figures[(period_name(period), corner)]
+            if workload_mw <= 0:
+                say(f"{pair}: idle {idle_mw:.4f} mW, workload {workload_mw:.4f} mW, no ratio")
+                failures.append(f"{pair}: the workload shows no standard-cell power")
+                continue
+            ratio = 100.0 * idle_mw / workload_mw
+            passed = ratio <= IDLE_LIMIT_PCT
+            target = "met" if ratio <= IDLE_TARGET_PCT else "missed"
+            say(f"{pair}: idle {idle_mw:.4f} mW, workload {workload_mw:.4f} mW, ratio {ratio:.2f}%, "
+                f"limit {IDLE_LIMIT_PCT:.0f}% (target {IDLE_TARGET_PCT}% {target}): {'pass' if passed else 'over'}")
+            if not passed:
+                failures.append(f"idle standard-cell power at {pair} is {ratio:.2f}% of the workload's, over "
+                                f"{IDLE_LIMIT_PCT:.0f}%")
+    unasked = sorted(set(figures) - {(period_name(period), corner) for period in periods for corner in corners})
+    if unasked:
+        say(f"not judged, outside the periods and corners asked for: {', '.join(' '.join(key) for key in unasked)}")
+    return failures
+
+
+def measure(options, periods, idle_label):
+    """Simulate and time both scenarios at every period and corner, and return the figures table and the failures."""
+    failures = []
+    spef = {}
+    for item in options.spef:
+        rules, _, path = item.partition("=")
+        if rules not in EXTRACTION_RULES.values() or not path:
+            raise RuntimeError(f"--spef {item} is not RULES=PATH with max, nom or min")
+        spef[rules] = path
+    options.spef = spef
+    check_corners(options)
+    if not options.layout:
+        raise RuntimeError("--layout is needed to measure power")
+    need_files([options.layout] + list(spef.values()))
+    if not spef:
+        say("parasitics: estimated from the placement, so the figures are estimates")
+    workloads = given_activity(options.workload_activity, periods, "--workload-activity")
+    idles = given_activity(options.idle_activity, periods, "--idle-activity")
+    if len(workloads) < len(periods) or len(idles) < len(periods):
+        need_files([options.netlist] + options.models)
+        cells = CELL_DEFINES + CELL_MODELS + options.models + [options.netlist]
+
+    figures = {}
+    rows = []
+    for period in periods:
+        folder = os.path.join(options.out, period_name(period).replace(" ", ""))
+        os.makedirs(folder, exist_ok=True)
+
+        # Simulate the workload run and the idle bench on the netlist at this period
+        workload = workloads.get(period_name(period)) or simulate_workload(options, cells, folder, period)
+        idle = idles.get(period_name(period)) or simulate_idle(options, cells, folder, period, idle_label)
+
+        # Annotate both activities at each corner and compare them
+        scenarios = [("workload", workload, "dph_tb/dut"), (idle_label, idle, "dph_idle_tb/dut")]
+        tables = {}
+        for corner in options.corners:
+            measured = {}
+            totals = {}
+            for label, activity, scope in scenarios:
+                if label not in tables:
+                    tables[label] = activity_table(folder, activity, label, period, scope)
+                totals[label], measured[label] = cell_power(options, folder, tables[label], label, period, corner)
+                failures += check_sum(measured[label], totals[label], f"{label} {period_name(period)}", corner)
+                rows.append((period, corner, label, measured[label]))
+            show_classes(period, corner, idle_label, measured)
+            figures[(period, corner)] = (totals[idle_label], totals["workload"])
+
+    write_classes(os.path.join(options.out, f"power_classes.{options.idle_input}.tsv"), rows)
+    table = os.path.join(options.out, f"idle_power.{options.idle_input}.tsv")
+    write_figures(table, figures)
+    say(f"idle inputs {options.idle_input}; macro-pin figures rest on the typical-only SRAM views (estimates)")
+    return table, failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare idle and workload standard-cell power of the layout.")
     parser.add_argument("--netlist", help="netlist of the layout, simulated for the activity")
-    parser.add_argument("--layout", required=True, help="DEF of the layout")
+    parser.add_argument("--layout", help="DEF of the layout")
+    parser.add_argument("--periods", default=" ".join(f"{period}" for period in JUDGED_PERIODS_NS),
+                        help="clk_core periods in ns, separated by spaces; each is simulated and timed at its own")
     parser.add_argument("--corners", default=" ".join(JUDGED_CORNERS),
                         help="cell Liberty corners, separated by spaces")
     parser.add_argument("--spef", action="append", default=[], metavar="RULES=PATH",
@@ -209,8 +395,12 @@ def main():
                         help="random valid samples while idle, or the sample inputs held low")
     parser.add_argument("--flow-dir", default="build/flow", help="flow folder with the macro views")
     parser.add_argument("--models", nargs="*", default=[], help="macro models")
-    parser.add_argument("--workload-activity", help="workload activity, in place of a simulation")
-    parser.add_argument("--idle-activity", help="idle activity, in place of a simulation")
+    parser.add_argument("--workload-activity", action="append", default=[], metavar="[PERIOD=]PATH",
+                        help="workload activity at one period, or at every period without one, in place of a "
+                             "simulation")
+    parser.add_argument("--idle-activity", action="append", default=[], metavar="[PERIOD=]PATH",
+                        help="idle activity at one period, or at every period without one, in place of a simulation")
+    parser.add_argument("--figures", help="figures table of an earlier run to judge, in place of measuring")
     parser.add_argument("--simulator", default="tools/simulate.sh", help="simulator hook")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
@@ -223,81 +413,20 @@ def main():
     failures = []
 
     try:
-        # Check the corners and inputs ahead of the simulations
-        spef = {}
-        for item in options.spef:
-            rules, _, path = item.partition("=")
-            if rules not in EXTRACTION_RULES.values() or not path:
-                raise RuntimeError(f"--spef {item} is not RULES=PATH with max, nom or min")
-            spef[rules] = path
-        options.spef = spef
-        check_corners(options)
-        need_files([options.layout] + list(spef.values()))
-        say(f"corners: {', '.join(options.corners)}; idle inputs: {options.idle_input}")
-        if not spef:
-            say("parasitics: estimated from the placement, so the figures are estimates")
-        workload = options.workload_activity
-        idle = options.idle_activity
-        if not (workload and idle):
-            need_files([options.netlist] + options.models)
-            cells = CELL_DEFINES + CELL_MODELS + options.models + [options.netlist]
+        # Check the periods and corners ahead of the simulations
+        periods = check_periods(options)
+        say(f"periods: {', '.join(map(period_name, periods))}; corners: {', '.join(options.corners)}; "
+            f"idle inputs: {options.idle_input}")
+        if options.figures:
+            check_corners(options)
+            need_files([options.figures])
+            say(f"judging the figures in {options.figures}")
+            table = options.figures
+        else:
+            table, failures = measure(options, periods, idle_label)
 
-        # Simulate the workload run of the bench on the netlist
-        if not workload:
-            workload = os.path.join(options.out, "workload.saif")
-            log = os.path.join(options.out, "workload.log")
-            lines = simulate(options.simulator, "dph_tb", log,
-                             cells + ["+incdir+tb", "tb/dph_tb_pkg.sv", "tb/dph_tb.sv", "+test=workload",
-                                      f"+period_ns={CORE_PERIOD_NS}"],
-                             options.timeout, netlist=True, activity=(workload, "dph_tb.dut", 0), zero_start=True)
-            ended = [line for line in lines if line.strip() and not re.match(r"\S+: warning: ", line)]
-            if not ended or ended[-1].strip() != "BENCH PASS" or any("BENCH FAIL" in line for line in lines):
-                raise RuntimeError(f"the workload run did not pass on the netlist, see {log}")
-            say("workload: BENCH PASS on the netlist")
-
-        # Simulate the idle bench: clocks running, core enabled, no trigger
-        if not idle:
-            idle = os.path.join(options.out, f"{idle_label}.saif")
-            log = os.path.join(options.out, f"{idle_label}.log")
-            lines = simulate(options.simulator, "dph_idle_tb", log,
-                             cells + ["tb/dph_idle_tb.sv", f"+settle_ns={IDLE_SETTLE_NS}", f"+end_ns={IDLE_END_NS}",
-                                      f"+idle_input={options.idle_input}"],
-                             options.timeout, netlist=True, activity=(idle, "dph_idle_tb.dut", IDLE_SETTLE_NS))
-            if not any(line.endswith("IDLE DONE") for line in lines) or any("IDLE FAIL" in line for line in lines):
-                raise RuntimeError(f"the idle run did not reach its end, see {log}")
-            say(f"{idle_label}: run complete")
-
-        # Annotate both activities at each corner and compare them
-        scenarios = [("workload", workload, "dph_tb/dut"), (idle_label, idle, "dph_idle_tb/dut")]
-        tables = {}
-        rows = []
-        ratios = {}
-        for corner in options.corners:
-            measured = {}
-            totals = {}
-            for label, activity, scope in scenarios:
-                if label not in tables:
-                    tables[label] = activity_table(options, activity, label, scope)
-                totals[label], measured[label] = cell_power(options, tables[label], label, corner)
-                failures += check_sum(measured[label], totals[label], label, corner)
-                rows.append((corner, label, measured[label]))
-            if totals["workload"] <= 0:
-                raise RuntimeError(f"the workload shows no standard-cell power at {corner}")
-            show_classes(corner, idle_label, measured)
-            ratios[corner] = (totals["workload"], totals[idle_label], 100.0 * totals[idle_label] / totals["workload"])
-        write_classes(os.path.join(options.out, f"power_classes.{options.idle_input}.tsv"), rows)
-
-        # Judge the ratio at every corner against the limit, and show the design target
-        say(f"idle inputs {options.idle_input}; macro-pin figures rest on the typical-only SRAM views (estimates)")
-        for corner, (workload_mw, idle_mw, ratio) in ratios.items():
-            target = "met" if ratio <= IDLE_TARGET_PCT else "missed"
-            say(f"figure {corner} workload_standard_cell_mw {workload_mw:.4f}")
-            say(f"figure {corner} idle_standard_cell_mw {idle_mw:.4f}")
-            say(f"figure {corner} idle_power_pct {ratio:.2f} (limit {IDLE_LIMIT_PCT:.0f}, "
-                f"design target {IDLE_TARGET_PCT} {target})")
-            if ratio > IDLE_LIMIT_PCT:
-                failures.append(f"idle standard-cell power at {corner} is {ratio:.2f}% of the workload's, over "
-                                f"{IDLE_LIMIT_PCT:.0f}%")
+        # Judge the ratio at every period and corner against the limit, and show the design target
+        failures += judge(table, periods, options.corners)
     except (OSError, RuntimeError) as error:
         failures.append(str(error))
     finish(failures)

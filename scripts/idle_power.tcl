@@ -7,6 +7,7 @@ set cell_lib $cell_root/lib/sky130_fd_sc_hd__$corner.lib
 set layout_def $::env(POWER_DEF)
 set spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
 set activity $::env(POWER_ACTIVITY)
+set core_period $::env(POWER_PERIOD)
 set least_annotated_pct 90.0
 
 if {![file isfile $cell_lib]} { error "power: no Liberty for corner $corner ($cell_lib)" }
@@ -24,8 +25,26 @@ foreach lib [glob $macro_dir/*.lib] { read_liberty $lib }
 read_def $layout_def
 puts "power: cells at $corner, SRAM views typical only, so the figures that rest on the macro pins are estimates"
 
-# functional constraints and parasitics
-read_sdc constraints/func.sdc
+# Read the functional constraints with clk_core at the simulated period, from a copy beside the report.
+set channel [open constraints/func.sdc]
+set constraints [read $channel]
+close $channel
+set pattern {(create_clock -name clk_core -period )\S+}
+if {[regsub -all -line $pattern $constraints "\\1$core_period" constraints] != 1} {
+  error "power: constraints/func.sdc does not define clk_core once with create_clock -period"
+}
+set power_sdc [file rootname $::env(POWER_REPORT)].sdc
+set channel [open $power_sdc w]
+puts -nonewline $channel $constraints
+close $channel
+read_sdc $power_sdc
+set sdc_period [get_property [get_clocks clk_core] period]
+if {abs($sdc_period - $core_period) > 0.0005} {
+  error "power: clk_core has a period of $sdc_period ns in $power_sdc, not $core_period ns"
+}
+puts "power: clk_core at $core_period ns"
+
+# parasitics
 set_propagated_clock [all_clocks]
 if {$spef ne ""} {
   read_spef $spef
@@ -49,6 +68,7 @@ while {[gets $channel entry] >= 0} {
     incr unmatched
     continue
   }
+  if {$name eq "clk_core"} { set core_density $density }
   if {$name in $inputs} {
     set_power_activity -input_ports [get_ports $name] -density $density -duty $duty
   } else {
@@ -76,6 +96,15 @@ puts [format "power: %d of %d driven nets annotated (%.1f%%), %d simulated nets 
 if {$annotated_pct < $least_annotated_pct} {
   error "power: only [format %.1f $annotated_pct]% of the driven nets have activity from $activity"
 }
+
+# Stop when the simulation ran clk_core at another period than the one timed here.
+if {![info exists core_density]} { error "power: no clk_core activity in $activity" }
+set simulated_period [expr {$core_density > 0 ? 2.0 / $core_density : 0.0}]
+if {abs($simulated_period - $core_period) > 0.01 * $core_period} {
+  error [format "power: clk_core toggles with a period of %.3f ns in %s, not %s ns" $simulated_period $activity \
+    $core_period]
+}
+puts [format "power: clk_core simulated at %.3f ns" $simulated_period]
 
 # Report the power groups and take the standard cells as the total less macros and pads.
 report_power -digits 5 > $::env(POWER_REPORT)

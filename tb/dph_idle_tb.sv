@@ -4,7 +4,7 @@
 
 module dph_idle_tb;
 
-  localparam real CORE_PERIOD = 13.333;
+  real core_period;
   localparam real FAB_PERIOD = 20.0;
   localparam real PCLK_PERIOD = 40.0;
 
@@ -72,9 +72,15 @@ module dph_idle_tb;
     .scan_fab_out  (scan_fab_out)
   );
 
+  // Take the clk_core period from +period_ns. It has no default, to avoid running at the wrong grade unnoticed.
   initial begin
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $display("IDLE FAIL no clk_core period, give +period_ns");
+      $finish;
+    end
+    $display("clk_core period %0.3f ns", core_period);
     #1.7;
-    forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
   initial begin

@@ -58,21 +58,62 @@ def test_clock_report_sees_falling_edge_sink():
                 "falling edge")
 
 
+POWER_OUT = os.path.join(os.environ.get("CHECKS_DIR", os.path.join("build", "checks")), "bad", "power")
+POWER_FLOW = os.environ.get("FLOW_DIR", os.path.join("build", "flow"))
+POWER_LAYOUT = os.path.join(POWER_FLOW, "3_placed.def")
+POWER_HEADER = "period_ns\tcorner\tidle_mw\tworkload_mw\n"
+
+
+def write_power_figures(name, rows):
+    """Write a figures table of the idle-power check into its output folder and return its path."""
+    os.makedirs(os.path.join(ROOT, POWER_OUT), exist_ok=True)
+    path = os.path.join(POWER_OUT, name)
+    with open(os.path.join(ROOT, path), "w") as output:
+        output.write(POWER_HEADER + "".join("\t".join(row) + "\n" for row in rows))
+    return path
+
+
 def test_idle_power_refuses_foreign_activity():
     # Bad input: tests/cases/idle_power_foreign.saif, activity of another design that names none of the layout's nets.
-    run_failing([sys.executable, "scripts/idle_power.py", "--layout", PLACED,
+    run_failing([sys.executable, "scripts/idle_power.py", "--layout", POWER_LAYOUT, "--flow-dir", POWER_FLOW,
                  "--workload-activity", "tests/cases/idle_power_foreign.saif",
-                 "--idle-activity", "tests/cases/idle_power_foreign.saif", "--out", os.path.join(OUT, "power")],
+                 "--idle-activity", "tests/cases/idle_power_foreign.saif", "--out", POWER_OUT],
                 "driven nets have activity")
+
+
+def test_idle_power_refuses_missing_period():
+    # Bad input: a period list with the 100 MHz grade alone, which leaves out the 75 MHz grade's 13.333 ns.
+    run_failing([sys.executable, "scripts/idle_power.py", "--periods", "10.0", "--out", POWER_OUT],
+                "13.333 ns is not among the periods")
+
+
+def test_idle_power_sees_period_missing_from_figures():
+    # Bad input: a figures table, written into the output folder, that holds both corners at 10.0 ns and nothing at
+    # 13.333 ns.
+    figures = write_power_figures("figures_one_period.tsv", [("10.000", "ss_100C_1v60", "0.8000", "6.0000"),
+                                                             ("10.000", "tt_025C_1v80", "0.9800", "7.4000")])
+    run_failing([sys.executable, "scripts/idle_power.py", "--figures", figures, "--out", POWER_OUT],
+                "no figures for 13.333 ns ss_100C_1v60")
+
+
+def test_idle_power_sees_slower_grade_over_limit():
+    # Bad input: a figures table, written into the output folder, with every pair under the limit at 10.0 ns and ss at
+    # 13.333 ns at 16.5%.
+    figures = write_power_figures("figures_slow_over.tsv", [("10.000", "ss_100C_1v60", "0.8000", "6.0000"),
+                                                            ("10.000", "tt_025C_1v80", "0.9800", "7.4000"),
+                                                            ("13.333", "ss_100C_1v60", "0.7425", "4.5000"),
+                                                            ("13.333", "tt_025C_1v80", "0.8000", "5.6000")])
+    run_failing([sys.executable, "scripts/idle_power.py", "--figures", figures, "--out", POWER_OUT],
+                "at 13.333 ns ss_100C_1v60 is 16.50% of the workload's, over 15%")
 
 
 def test_idle_power_refuses_corner_without_liberty():
     # Bad input: the corner name in tests/cases/idle_power_corners.txt, which the kit has no cell Liberty for, beside
     # the statement of work's corner.
     corners = open(os.path.join(ROOT, "tests", "cases", "idle_power_corners.txt")).read().split()
-    run_failing([sys.executable, "scripts/idle_power.py", "--layout", PLACED, "--corners", " ".join(corners),
+    run_failing([sys.executable, "scripts/idle_power.py", "--layout", POWER_LAYOUT, "--corners", " ".join(corners),
                  "--workload-activity", "tests/cases/idle_power_foreign.saif",
-                 "--idle-activity", "tests/cases/idle_power_foreign.saif", "--out", os.path.join(OUT, "power")],
+                 "--idle-activity", "tests/cases/idle_power_foreign.saif", "--out", POWER_OUT],
                 "has no cell Liberty")
 
 
