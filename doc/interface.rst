@@ -19,7 +19,7 @@ Ports
      - in
      - 1
      -
-     - sample clock, 75 MHz
+     - sample clock, 100 MHz (or 75 MHz)
    * - ``rst_core_n``
      - in
      - 1

@@ -4,8 +4,9 @@ Wimborne-DPH specification
 Wimborne-DPH is the Doppler back end of a one-channel pulsed coherent wind lidar. It takes one complex sample per
 ``clk_core`` cycle, sums each range bin over 8 or 16 shots, collects 16 such sums per bin as slow-time columns of a
 corner-turn matrix, and for every range bin sends one 64-bit AXI4-Stream beat with the Doppler peak, the powers beside
-it and a noise floor. You configure it over APB. The block is one flat level, ``dph_top``, on sky130hd at 75 MHz with
-nine SRAM macros, laid out as a 4:1 strip with the data flowing from west to east.
+it and a noise floor. You configure it over APB. The block is one flat level, ``dph_top``, on sky130hd at 100 MHz with
+nine SRAM macros, laid out as a 4:1 strip with the data flowing from west to east. Release 3.0 is the 100 MHz speed
+grade and also replaces release 2.1 in 75 MHz systems, so every target holds at both clocks.
 
 The ports, the registers and everything that you can observe at them are specified in :doc:`interface`. This document
 gives the function, the arithmetic, the internal organisation, the clocking, the resets and the floorplan. A
@@ -21,7 +22,7 @@ Clocks and modes
      - Period
      - Use
    * - ``clk_core``
-     - 13.333 ns (75 MHz)
+     - 10.0 ns (100 MHz), or 13.333 ns (75 MHz)
      - samples, presum, corner turn, Doppler pipeline, write side of the result FIFO
    * - ``pclk``
      - 40 ns (25 MHz)
@@ -30,7 +31,8 @@ Clocks and modes
      - 20 ns (50 MHz)
      - read side of the result FIFO and the stream output
 
-The three clocks are asynchronous to each other. The block has two modes. In ``func`` every clock runs at its own
+The function is defined in ``clk_core`` cycles, and every latency below holds at either ``clk_core`` period. The
+three clocks are asynchronous to each other. The block has two modes. In ``func`` every clock runs at its own
 period with ``test_mode`` and ``scan_en`` low. In ``shift`` every clock runs at 40 ns, ``test_mode`` and ``scan_en`` are
 high, every clock gate is open and the reset synchronisers are bypassed.
 
@@ -363,7 +365,10 @@ budget and the RTL compare as follows, in cycles (the RTL's figures for ``DOPPLE
      - 62
      - 56
 
-The testbench measures 4,155 cycles at the ports for 256 bins, which includes the FIFO crossing and so bounds
+Release 3.0 keeps these figures at 10.0 ns: synthesis builds the sums and products of each step for the shorter
+clock, and no register is added. At most 16 cycles may be added to the drain path in a later change, and the drain's
+count of bins in flight must then cover them (see :doc:`design_review`, RR-17). The testbench measures 4,155 cycles at
+the ports for 256 bins at 13.333 ns and 4,158 at 10.0 ns (run R38), which includes the FIFO crossing and so bounds
 ``T_DRAIN`` from above.
 
 Enable and disable

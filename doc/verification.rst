@@ -34,8 +34,11 @@ included) and the overrun rule, and it feeds one deliberately corrupted input th
 Testbench
 ---------
 
-``clk_core`` runs at the period given by ``+period_ns`` (13.333 ns), ``clk_fab`` at 20 ns and ``pclk`` at 40 ns,
-at unrelated phases. The bench changes its inputs 1 ns after the edge of their clock.
+``clk_core`` runs at the period given by ``+period_ns``, ``clk_fab`` at 20 ns and ``pclk`` at 40 ns, at unrelated
+phases. The bench changes its inputs 1 ns after the edge of their clock. The bench and its case files are release
+2.1's, unchanged. The sign-off of the 100 MHz grade (``signoff/dph_top_100.toml``) runs them at 10.0 ns, and that of
+the 75 MHz grade (``signoff/dph_top.toml``, on the same RTL and layout) at 13.333 ns. See Clock ratios for the three
+runs that cannot pass at 10.0 ns.
 
 Every run starts the same way. The three resets are asserted at 0.5 ns, before the first clock edge, released after
 160 ns for two edges of their own clock, and asserted again. Verilator starts from zeros, from all ones
@@ -79,6 +82,50 @@ than the FIFO. After ``rst_core_n`` alone, the ``clk_fab`` side counts one when 
 ``axis_tlast`` low or the FIFO held beats. The FIFO is not visible at the ports, so the bench requires exactly one more
 when a beat of an unfinished frame reached the output before ``rst_core_n`` was released, and zero or one more
 otherwise. After all three resets together the count must read zero.
+
+Clock ratios
+------------
+
+The case files count in ``clk_core`` edges, and the design behaves the same in ``clk_core`` cycles at either
+period. The bench times its APB accesses in ``pclk`` cycles and nanoseconds and its stream stalls in ``clk_fab``
+cycles, so the 100 MHz grade moves every event of the core by a quarter against them. Nine of the twelve runs pass at
+every period from 8.0 to 13.333 ns. Three fail at 10.0 ns on release 2.1's RTL as well, for reasons of the bench's own
+schedule (run R38, with the failing period of each found by a sweep of ``+period_ns``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 15 15
+
+   * - Run
+     - Cause at 10.0 ns
+     - Last pass
+     - First fail
+   * - ``stall``
+     - The bench stalls the stream for 5,000 ``clk_fab`` cycles (100 us) once beat 20 of frame 0 arrives. The next
+       frame's column 0 comes 9,449 ``clk_core`` cycles after frame 0 completes, inside that stall at 10.0 ns, so the
+       drain stops at bin 37 with the FIFO full and the next column writes overrun it, as the specification requires.
+       The model counts overruns with the stream ready and expects none, so the bench fails on ``axis_tuser``.
+     - 11.5 ns
+     - 11.49 ns
+   * - ``flags``
+     - The step for shot 0 (a 30-cycle ``pclk`` wait and the first interrupt case, about 2,180 ns) ends after shot
+       1's invalid sample, which comes 206 ``clk_core`` cycles (2,060 ns) into the shot. The bench then clears that
+       flag before it starts to watch ``irq`` and sees no interrupt for it. Between 10.4 and 13.3 ns the interrupt
+       trials fail or pass by the phase of shots to ``pclk`` (they pass at 10.45 to 10.6 ns and at 10.8 ns).
+     - 13.33 ns
+     - 13.325 ns
+   * - ``reset_apb``
+     - The bench reads ``STATUS`` a fixed time after ``presetn`` and expects ``CORE_ACTIVE``. The core goes idle 22
+       ``clk_core`` cycles after ``presetn``, which is before that read at 10.0 ns. The specification sets no least
+       time for that, and at 13.333 ns the read comes 8.6 ns before the core goes idle.
+     - 13.32 ns
+     - 13.31 ns
+
+No correct design passes the ``stall`` run at 10.0 ns, and the other two depend on timing that the specification
+leaves open. The three runs stay in the 100 MHz grade's list and stand in ``signoff/pending``, with the gate-level
+runs of the same names. The sign-off measures coverage and mutants only when every run passes, so those two are
+measured in the 75 MHz grade's sign-off, on the same RTL and with the same runs at 13.333 ns. ``reset_fab`` fails at
+9.9 ns alone, where ``rst_fab_n`` changes on a ``clk_fab`` edge in the bench, a race that cannot occur at 10.0 ns.
 
 Runs
 ----

@@ -6,7 +6,8 @@ SRAM_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 BENCH_FILES := tb/dph_tb_pkg.sv tb/dph_tb.sv
 CELL_MODELS := tb/cells/sky130_fd_sc_hd__sdlclkp_4.sv
 
-.PHONY: model-test bench bench-75 bench-build equivalence signoff-function ci views signoff readme-picture
+.PHONY: model-test bench bench-75 bench-build equivalence signoff-function signoff-function-75 grade-design-test ci views \
+  signoff readme-picture
 
 # Quiet run-time copies of the SRAM models, which print every access as shipped
 $(MODEL_DIR)/sram_models.v: $(call content,sram-models,$(wildcard $(SRAM_MODEL_DIR)/sky130_sram_*_1rw1r_32x*_8.v))
@@ -35,21 +36,28 @@ bench: $(BENCH_DIR)/obj/Vdph_tb
 equivalence: $(FLOW_DIR)/3_placed.v
 	$(run_equivalence)
 
-# Run the sign-off's function checks that every landing must pass
+# Run the sign-off's function checks that every landing must pass, at the 100 MHz grade and at the 75 MHz grade that
+# release 3.0 replaces, whose design file runs the same bench runs at 13.333 ns
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
+SLOW_SIGNOFF_CONFIG ?= signoff/dph_top.toml
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dph_top_100.function
 
-# Run the sign-off's twelve bench runs at the 75 MHz grade's clk_core period, which the 100 MHz grade replaces
-SLOW_GRADE_PERIOD_NS := 13.333
+signoff-function-75:
+	signoff run $(SLOW_SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dph_top.function
 
+# Run the twelve bench runs at the 75 MHz grade's clk_core period, outside the sign-off
 bench-75: $(BENCH_DIR)/obj/Vdph_tb
-	python3 scripts/run_bench.py --design design.json --program $< --out $(BENCH_DIR)/period_$(SLOW_GRADE_PERIOD_NS) \
-	  --period-ns $(SLOW_GRADE_PERIOD_NS)
+	python3 scripts/run_bench.py --design design.json --program $< --out $(BENCH_DIR)/period_13.333 --period-ns 13.333
+
+# Compare the two grades' design files, which must differ in the clk_core period alone
+grade-design-test:
+	python3 tests/test_grade_design.py --out build/grade_design
 
 # Run every step that a landing must pass, each to its end, and count them
-CI_STEPS ?= model-test signoff-function bench-75 bench-probes bench-checks-test flow-ci equivalence regs-test
+CI_STEPS ?= model-test grade-design-test signoff-function signoff-function-75 bench-probes bench-checks-test \
+  timing-study-test flow-ci equivalence regs-test
 
 ci:
 	@passed=0; failed=0; \
@@ -137,37 +145,48 @@ pin-table:
 	python3 scripts/pin_table.py --lef $(VIEW_DIR)/dph_top.lef --func-sdc $(VIEW_DIR)/func.sdc \
 	  --shift-sdc $(VIEW_DIR)/shift.sdc --run $(VIEW_RUN) --out doc/pins.inc
 
-# Rebuild every stage to GDS, then run the whole sign-off of the layout and the project's own checks, each to its end.
-# The own checks start once the sign-off has timed its bench runs, so that they do not load the timed runs.
+# Rebuild every stage to GDS, then run the whole sign-off of the layout at the 100 MHz grade and at the 75 MHz grade
+# side by side, and the project's own checks, each to its end. The own checks start once both sign-offs have timed
+# their bench runs, so that they do not load the timed runs.
 SIGNOFF_OUT ?= build/signoff/dph_top_100
+SLOW_SIGNOFF_OUT ?= build/signoff/dph_top
 SIGNOFF_FLAGS ?=
 
 # A release is judged with the sign-off's release bars, under which an open item fails. SIGNOFF_BARS= leaves them out
 # for a working run.
 SIGNOFF_BARS ?= --release
 OWN_CHECKS ?= checks-test bench-probes bench-checks-test check-floorplan scan-sim xcheck clock-report idle-power regs-test \
-  irq-check irq-check-test views views-test footprint-check footprint-test
+  irq-check irq-check-test timing-study-test grade-design-test views views-test footprint-check footprint-test
 
 signoff: gds
-	@passed=0; failed=0; mkdir -p build/signoff; \
-	echo "signoff: whole run of $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) into $(SIGNOFF_OUT), log $(SIGNOFF_OUT).log"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 & \
-	pid=$$!; \
-	until grep -qE '^[A-Z/]+ +bench ' $(SIGNOFF_OUT).log; do kill -0 $$pid 2>/dev/null || break; sleep 30; done; \
-	echo "signoff: the sign-off has timed its bench runs, the own checks start"; \
+	@passed=0; failed=0; pids=""; mkdir -p build/signoff; \
+	for run in $(SIGNOFF_CONFIG):$(SIGNOFF_OUT) $(SLOW_SIGNOFF_CONFIG):$(SLOW_SIGNOFF_OUT); do \
+	  echo "signoff: whole run of $${run%%:*} $(SIGNOFF_BARS) into $${run##*:}, log $${run##*:}.log"; \
+	  signoff run $${run%%:*} -j $(THREADS) --out $${run##*:} $(SIGNOFF_BARS) $(SIGNOFF_FLAGS) > $${run##*:}.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	until grep -qE '^[A-Z/]+ +bench ' $(SIGNOFF_OUT).log && grep -qE '^[A-Z/]+ +bench ' $(SLOW_SIGNOFF_OUT).log; do \
+	  running=0; for pid in $$pids; do kill -0 $$pid 2>/dev/null && running=1; done; \
+	  [ $$running -eq 1 ] || break; sleep 30; \
+	done; \
+	echo "signoff: both sign-offs have timed their bench runs, the own checks start"; \
 	$(MAKE) --no-print-directory $(CHECKS_MODELS); \
 	( for step in $(OWN_CHECKS); do \
 	    echo "signoff: make $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
 	    else echo "signoff: $$step FAILED"; fi; \
 	  done ) > build/signoff/own_checks.log 2>&1; \
-	if wait $$pid; then passed=1; else failed=1; fi; \
-	cat $(SIGNOFF_OUT).log; \
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || echo "signoff: the sign-off command FAILED into $(SIGNOFF_OUT)"; \
+	for pid in $$pids; do \
+	  if wait $$pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	for run in $(SIGNOFF_OUT) $(SLOW_SIGNOFF_OUT); do \
+	  cat $$run.log; \
+	  grep -q '^SIGNOFF PASS' $$run.log || echo "signoff: the sign-off command did not sign off into $$run"; \
+	done; \
 	cat build/signoff/own_checks.log; \
 	passed=$$((passed + $$(grep -c '^signoff: .* passed$$' build/signoff/own_checks.log))); \
 	failed=$$((failed + $$(grep -c '^signoff: .* FAILED$$' build/signoff/own_checks.log))); \
-	expected=$$((1 + $(words $(OWN_CHECKS)))); \
+	expected=$$((2 + $(words $(OWN_CHECKS)))); \
 	if [ $$((passed + failed)) -ne $$expected ]; then \
 	  echo "signoff: $$((expected - passed - failed)) steps gave no verdict"; failed=$$((expected - passed)); \
 	fi; \

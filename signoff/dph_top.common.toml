@@ -1,13 +1,5 @@
 # Wimborne-DPH sign-off settings of every layout
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"

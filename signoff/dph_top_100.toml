@@ -1,6 +1,15 @@
 include = ["signoff/dph_top_100.limits.toml", "signoff/dph_top.common.toml"]
 design = "design.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { DPH_CORE_GRADE = "100" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/flow/synth.v"
 def = "build/flow/7_eco.def"
