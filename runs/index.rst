@@ -470,3 +470,15 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      - 91.4%
      - 13.02% ss, 10.56% tt
      - :doc:`r36_release_run`
+   * - R37
+     - edc20ef
+     - timing study: release 2.1's routed layout (R36) timed at 10.0 ns, 764 path ends below +0.6 ns, 150 of them in or into loops, none at an SRAM pin, crossing or port; synthesis at 10 ns compared with 13.333 ns
+     - -2.54
+     - -742.61
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r37_timing_study`
