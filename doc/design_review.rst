@@ -472,3 +472,60 @@ cases found in its review.
        register fed from the next state of the flags and the mask would keep the old timing, but those registers are
        gated, and it needs about a dozen multiplexers that the spare cells do not hold.
      - bench checks of ``irq`` in the cycle after a clearing write and after a read-back, runs R34 and R36
+
+Review of release 3.0
+---------------------
+
+Release 3.0 runs ``clk_core`` at 10.0 ns with release 2.1's function, ports, die and pins, and is laid out anew. Its
+plan was read against the statement of work and against release 2.1's worst paths at 10 ns. The rows are the cases
+found in that review, with what the release did about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-13
+     - The worst paths are loops, where a register cannot go. Release 2.1's worst path at 10 ns (-2.54 ns) ends at
+       ``u_fft.g_radix2.u_stage2.delay_re[0]``, inside the butterfly's feedback, and the picker's ``total`` is
+       a loop taken every cycle.
+     - serious
+     - The timing study sorts every path end below +0.6 ns as a loop, into a loop or feed-forward. Synthesis at the
+       10 ns clock builds every sum in those loops with a carry network for speed, and no register is added in any
+       loop.
+     - timing study, run R37; sign-off slack on the 3.0 layout at 10 ns, runs R38 and later; the bench on the
+       unchanged registers
+   * - RR-14
+     - The peak picker uses all 16 cycles of a bin, so a cut that adds a step hands the converter and step counter
+       to the next bin under the workload.
+     - serious
+     - The picker keeps its schedule and its registers. Its 45-bit sums are built for speed by synthesis (output at
+       5.7 ns at 10 ns, against 9.2 ns when built for 13.333 ns).
+     - the workload run, with the picker's assertion that no bin finishes during the steps of the bin before (in
+       ``dph_peak``, active in every run); synthesis estimate in run R37
+   * - RR-15
+     - A path cut at 8.5 ns of data path leaves no room, since layouts move by about 3%, and enable flops and
+       clock-gate enables have less time than a plain register.
+     - moderate
+     - The study lists enable flops and clock-gate enables as groups of their own, and the layout is judged by its
+       placed timing before the clock tree.
+     - timing study (R37); placed timing of run R38 (-0.29 ns recovery before the reset tree, +0.04 ns on
+       ``clk_core`` with ideal clocks, both within 5% of the period)
+   * - RR-16
+     - Idle power judged at 100 MHz alone would pass a layout at 16.5% at 75 MHz, though release 3.0 replaces 2.1 in
+       75 MHz systems.
+     - moderate
+     - The idle bench and the power script take the period as a setting, and the check judges both periods at ss
+       and tt.
+     - ``make idle-power`` at 10.0 and 13.333 ns, and its bad-input tests in ``make checks-test``
+   * - RR-17
+     - The locked reset sweep covers result FIFO fills 0 to 15 only while the drain path stays within 16 cycles of
+       release 2.1's.
+     - moderate
+     - No cycle is added to the drain path (4,158 cycles at the ports at 10.0 ns against 4,155 at 13.333 ns, the
+       difference being the FIFO crossing). A probe records the fills that the sweep reaches.
+     - the reset sweep's fill probe in ``make bench-probes``; the frame drain figure of the workload run
