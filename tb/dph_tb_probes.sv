@@ -348,6 +348,102 @@ module dph_tb_probes;
       miss("irq", $sformatf("irq is %b just after presetn fell at %0t", dph_tb.irq, $realtime));
   end
 
+  // Record the result FIFO's fill at each reset assertion, as the clk_core side counts it
+  // The count is taken just after each rising edge of clk_core, so that a reset asserted at a rising edge, as
+  // presetn is in the reset_apb run, sees the fill of the edges before it and never a write that races its clear.
+  localparam int FIFO_DEPTH = 16;
+  localparam int RESETS = 3;
+  localparam int CORE_RESET = 0;
+  localparam int FAB_RESET = 1;
+  localparam int APB_RESET = 2;
+  string reset_names [RESETS] = '{"rst_core_n", "rst_fab_n", "presetn"};
+  int fifo_fill = -1;
+  bit [FIFO_DEPTH:0] fill_reached [RESETS];
+  int reset_assertions [RESETS];
+  int unknown_fills [RESETS];
+  int required_top [RESETS] = '{-1, -1, -1};
+  string run_name = "workload";
+
+  // The write side holds no entry while the core is in reset or while it is closed after a stream reset
+  always @(posedge dph_tb.clk_core) begin
+    logic [4:0] used;
+    #0.01;
+    used = dph_tb.dut.u_result_fifo.write_binary_q - dph_tb.dut.u_result_fifo.read_binary_seen;
+    if (dph_tb.dut.rst_core_sync_n === 1'b0 || dph_tb.dut.u_result_fifo.write_open_q === 1'b0) fifo_fill = 0;
+    else if (dph_tb.dut.rst_core_sync_n !== 1'b1 || dph_tb.dut.u_result_fifo.write_open_q !== 1'b1
+             || $isunknown(used) || used > FIFO_DEPTH) fifo_fill = -1;
+    else fifo_fill = int'(used);
+  end
+
+  // Count an assertion only after a release made while the bench judges. The bench's own assertions at the start
+  // of a part follow releases made before it judges, and the last of them can fall in the step that starts judging.
+  bit [RESETS-1:0] released_judging = '0;
+
+  always @(negedge dph_tb.judging) released_judging = '0;
+  always @(posedge dph_tb.rst_core_n) if (dph_tb.judging) released_judging[CORE_RESET] = 1'b1;
+  always @(posedge dph_tb.rst_fab_n) if (dph_tb.judging) released_judging[FAB_RESET] = 1'b1;
+  always @(posedge dph_tb.presetn) if (dph_tb.judging) released_judging[APB_RESET] = 1'b1;
+
+  function automatic void note_fill(input int index);
+    if (!released_judging[index]) return;
+    reset_assertions[index]++;
+    if (fifo_fill < 0) unknown_fills[index]++;
+    else fill_reached[index][fifo_fill] = 1'b1;
+  endfunction
+
+  always @(negedge dph_tb.rst_core_n) note_fill(CORE_RESET);
+  always @(negedge dph_tb.rst_fab_n) note_fill(FAB_RESET);
+  always @(negedge dph_tb.presetn) note_fill(APB_RESET);
+
+  // Set the fills that each run's reset sweep must reach. The sweep's last step finds 15 beats written, one of them
+  // held in the stalled stream's output register, so fill 15 is out of its reach.
+  localparam int SWEEP_TOP = FIFO_DEPTH - 2;
+
+  initial begin
+    void'($value$plusargs("test=%s", run_name));
+    if (run_name == "reset_core" || run_name == "reset_core_dc") required_top[CORE_RESET] = SWEEP_TOP;
+    if (run_name == "reset_fab" || run_name == "reset_fab_dc") required_top[FAB_RESET] = SWEEP_TOP;
+  end
+
+  // Write a set of fills as ranges, such as 0-13, 15
+  function automatic string fill_ranges(input bit [FIFO_DEPTH:0] fills);
+    string text;
+    int first;
+    text = "";
+    first = -1;
+    for (int f = 0; f <= FIFO_DEPTH + 1; f++) begin
+      bit in_set;
+      in_set = f <= FIFO_DEPTH && fills[f];
+      if (in_set && first < 0) first = f;
+      if (!in_set && first >= 0) begin
+        if (text != "") text = {text, ", "};
+        text = {text, first == f - 1 ? $sformatf("%0d", first) : $sformatf("%0d-%0d", first, f - 1)};
+        first = -1;
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic void report_fills();
+    for (int r = 0; r < RESETS; r++) begin
+      bit [FIFO_DEPTH:0] missing;
+      string unknown;
+      unknown = unknown_fills[r] > 0 ? $sformatf(", %0d of them with no count", unknown_fills[r]) : "";
+      if (reset_assertions[r] == 0)
+        dph_tb.note($sformatf("reset sweep: no %s assertion after the start of a part", reset_names[r]));
+      else
+        dph_tb.note($sformatf("reset sweep: result FIFO fills %s at %0d %s assertions%s",
+                              fill_reached[r] == '0 ? "none" : fill_ranges(fill_reached[r]), reset_assertions[r],
+                              reset_names[r], unknown));
+      if (required_top[r] < 0) continue;
+      missing = '0;
+      for (int f = 0; f <= required_top[r]; f++) missing[f] = !fill_reached[r][f];
+      if (missing != '0)
+        miss("reset sweep", $sformatf("no %s assertion at result FIFO fills %s, of the 0-%0d that the sweep must reach",
+                                      reset_names[r], fill_ranges(missing), required_top[r]));
+    end
+  endfunction
+
   // Report the counts before the verdict
   always @(posedge dph_tb.closing) begin
     string counts;
@@ -363,6 +459,7 @@ module dph_tb_probes;
                           reset_checks, RESET_LIST));
     dph_tb.note($sformatf("irq: %0d pclk edges checked, %0d of them high", irq_checks, irq_highs));
     if (irq_checks == 0) dph_tb.fail("irq: no pclk edge was checked");
+    report_fills();
     foreach (misses[key]) dph_tb.note($sformatf("%s: %0d misses", key, misses[key]));
   end
 

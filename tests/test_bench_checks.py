@@ -136,6 +136,33 @@ def test_lost_resets_fail_reset_check():
         assert any(f"reset: {register} " in line for line in found), f"no reset failure for {register}"
 
 
+def sweep_line(lines, reset):
+    found = [line for line in lines if "reset sweep: result FIFO fills" in line and f" {reset} assertions" in line]
+    for line in found[:1]:
+        print("  | " + line)
+    return found[0] if found else ""
+
+
+def test_late_drain_fails_reset_sweep():
+    # Bad input: tests/cases/drain_start_late.patch, each frame's first bin started 32 edges late, so every FIFO write
+    # comes two sweep steps later and the sweep's top fills 13 and 14 are lost. The ports stay right.
+    unchanged = patched_rtl("drain_start_unchanged", [])
+    folder = patched_rtl("drain_start_late", ["drain_start_late"])
+    for run, reset in [("reset_core", "rst_core_n"), ("reset_fab", "rst_fab_n")]:
+        plusargs = f"+test={run} +seed=1"
+        lines = run_bench(f"{run}_unchanged", unchanged, plusargs)
+        assert passes(lines) and not failures(lines, "reset sweep"), \
+            f"the reset sweep check fails on the unchanged RTL in {run}"
+        assert " fills 0-14" in sweep_line(lines, reset), f"no line of the fills reached at {reset} in {run}"
+        lines = run_bench(f"{run}_drain_start_late", folder, plusargs)
+        assert not passes(lines), f"the bench passed a drain 32 edges late in {run}"
+        found = failures(lines, "reset sweep")
+        assert any(f"no {reset} assertion at result FIFO fills 13-14," in line for line in found), \
+            f"no reset sweep failure for fills 13 and 14 at {reset}"
+        assert passes(run_bench(f"{run}_drain_start_late_ports", folder, plusargs, probes=False)), \
+            f"the ports show the late drain in {run}, so this bad input no longer isolates the reset sweep check"
+
+
 def test_reset_list_is_current():
     # The committed list equals the one written from the RTL as it stands
     with tempfile.TemporaryDirectory() as folder:
