@@ -118,7 +118,8 @@ checks-test: $(CHECKS_MODELS)
 irq-check-test:
 	THREADS=$(THREADS) CHECKS_DIR=$(CHECKS_DIR) SIMULATOR_HOOK=$(SIMULATOR_HOOK) python3 tests/test_irq_check.py
 
-# Build the testbench with its internal checks bound in, as the sign-off builds the bench, and run every run
+# Build the testbench with its internal checks bound in, as the sign-off builds the bench, and run every run at both
+# clk_core periods
 PROBE_DIR ?= $(CHECKS_DIR)/bench_probes
 PROBE_FILES := tb/dph_tb_probes.sv tb/dph_tb_resets.svh
 
@@ -129,7 +130,9 @@ $(PROBE_DIR)/obj/Vdph_tb: $(call content,bench-probes,$(RTL_FILES) $(BENCH_FILES
 	  $(BENCH_FILES) tb/dph_tb_probes.sv > $(PROBE_DIR)/build.log 2>&1 || (tail -20 $(PROBE_DIR)/build.log; exit 1)
 
 bench-probes: $(PROBE_DIR)/obj/Vdph_tb
-	python3 scripts/run_bench.py --design design.json --program $< --out $(PROBE_DIR)
+	python3 scripts/run_bench.py --design design.json --program $< --out $(PROBE_DIR) --misses $(BENCH_MISSES)
+	python3 scripts/run_bench.py --design design.json --program $< --out $(PROBE_DIR)/period_13.333 --period-ns 13.333 \
+	  --misses $(BENCH_MISSES)
 
 # See each internal check fail on its bad input, in the four-state simulator
 bench-checks-test: $(CHECKS_MODELS)

@@ -6,7 +6,7 @@ SRAM_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 BENCH_FILES := tb/dph_tb_pkg.sv tb/dph_tb.sv
 CELL_MODELS := tb/cells/sky130_fd_sc_hd__sdlclkp_4.sv
 
-.PHONY: model-test bench bench-75 bench-build equivalence signoff-function signoff-function-75 grade-design-test ci views \
+.PHONY: model-test bench bench-75 bench-misses-test bench-build equivalence signoff-function signoff-function-75 grade-design-test ci views \
   signoff readme-picture
 
 # Quiet run-time copies of the SRAM models, which print every access as shipped
@@ -28,9 +28,16 @@ $(BENCH_DIR)/obj/Vdph_tb: $(call content,bench-sources,$(RTL_FILES) $(BENCH_FILE
 
 bench-build: $(BENCH_DIR)/obj/Vdph_tb
 
-# Run every bench run of design.json and count the results
+# Run every bench run of design.json and count the results. A run that signoff/pending lists as a miss at the period
+# must fail there.
+BENCH_MISSES := signoff/pending
+
 bench: $(BENCH_DIR)/obj/Vdph_tb
-	python3 scripts/run_bench.py --design design.json --program $< --out $(BENCH_DIR)
+	python3 scripts/run_bench.py --design design.json --program $< --out $(BENCH_DIR) --misses $(BENCH_MISSES)
+
+# See a listed miss pass as listed, and an unlisted failure, a stale row, a row of no run and an unread row fail
+bench-misses-test:
+	python3 tests/test_bench_misses.py --out build/bench_misses
 
 # Prove the placed netlist equal to the RTL
 equivalence: $(FLOW_DIR)/3_placed.v
@@ -49,14 +56,15 @@ signoff-function-75:
 
 # Run the twelve bench runs at the 75 MHz grade's clk_core period, outside the sign-off
 bench-75: $(BENCH_DIR)/obj/Vdph_tb
-	python3 scripts/run_bench.py --design design.json --program $< --out $(BENCH_DIR)/period_13.333 --period-ns 13.333
+	python3 scripts/run_bench.py --design design.json --program $< --out $(BENCH_DIR)/period_13.333 --period-ns 13.333 \
+	  --misses $(BENCH_MISSES)
 
 # Compare the two grades' design files, which must differ in the clk_core period alone
 grade-design-test:
 	python3 tests/test_grade_design.py --out build/grade_design
 
 # Run every step that a landing must pass, each to its end, and count them
-CI_STEPS ?= model-test grade-design-test signoff-function signoff-function-75 bench-probes bench-checks-test \
+CI_STEPS ?= model-test grade-design-test bench-misses-test signoff-function signoff-function-75 bench-probes bench-checks-test \
   timing-study-test flow-ci equivalence regs-test
 
 ci:
@@ -156,7 +164,7 @@ SIGNOFF_FLAGS ?=
 # for a working run.
 SIGNOFF_BARS ?= --release
 OWN_CHECKS ?= checks-test bench-probes bench-checks-test check-floorplan scan-sim xcheck clock-report idle-power regs-test \
-  irq-check irq-check-test timing-study-test grade-design-test views views-test footprint-check footprint-test
+  irq-check irq-check-test timing-study-test grade-design-test bench-misses-test views views-test footprint-check footprint-test
 
 signoff: gds
 	@passed=0; failed=0; pids=""; mkdir -p build/signoff; \

@@ -11,6 +11,7 @@ import tempfile
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 from simulation import simulate  # noqa: E402
+from bench_misses import listed, listed_misses, run_name  # noqa: E402
 
 OUT = os.path.abspath(os.path.join(ROOT, os.environ.get("CHECKS_DIR", os.path.join("build", "checks")), "bench"))
 MODELS = os.path.abspath(os.path.join(ROOT, os.environ.get("MODEL_DIR", os.path.join("build", "models")),
@@ -37,7 +38,7 @@ def patched_rtl(name, patches):
     return folder
 
 
-def run_bench(name, rtl_folder, plusargs, probes=True):
+def run_bench(name, rtl_folder, plusargs, probes=True, period=PERIOD):
     """Run one bench run on an RTL folder and return the lines of its log."""
     os.makedirs(OUT, exist_ok=True)
     rtl = [os.path.join(rtl_folder, path) for path in DESIGN["files"]]
@@ -52,7 +53,7 @@ def run_bench(name, rtl_folder, plusargs, probes=True):
     try:
         lines = simulate(HOOK, DESIGN["bench"]["top"], log,
                          [MODELS, CELL_MODEL] + rtl + ["+incdir+" + os.path.join(ROOT, "tb")] + bench
-                         + plusargs.split() + [PERIOD], 600)
+                         + plusargs.split() + [period], 600)
     finally:
         os.chdir(here)
     verdict = [line for line in lines if line.startswith("BENCH ")]
@@ -72,12 +73,18 @@ def passes(lines):
 
 
 def test_good_rtl_passes_every_check():
-    # Every run of design.json on the RTL as it stands, with each internal check at work
-    for index, plusargs in enumerate(DESIGN["bench"]["plusargs"]):
-        lines = run_bench(f"good_{index}", ROOT, plusargs)
-        assert passes(lines), f"run {plusargs} fails on the RTL"
-        shots = [line for line in lines if "T_WB: " in line and "shots written" in line]
-        assert shots and not shots[0].split("T_WB: ")[1].startswith("0 "), f"run {plusargs} checked no shot"
+    # Every run of design.json on the RTL as it stands, with each internal check at work, at both clk_core periods.
+    # A run listed as a miss at a period in signoff/pending must still fail there.
+    for period in (DESIGN["clocks"][0]["period_ns"], 13.333):
+        misses = listed_misses(os.path.join(ROOT, "signoff", "pending"), period)
+        for index, plusargs in enumerate(DESIGN["bench"]["plusargs"]):
+            lines = run_bench(f"good_{period}_{index}", ROOT, plusargs, period=f"+period_ns={period}")
+            if listed(run_name(plusargs), misses):
+                assert not passes(lines), f"run {plusargs} is listed as a miss at {period} ns but passes"
+                continue
+            assert passes(lines), f"run {plusargs} fails on the RTL at {period} ns"
+            shots = [line for line in lines if "T_WB: " in line and "shots written" in line]
+            assert shots and not shots[0].split("T_WB: ")[1].startswith("0 "), f"run {plusargs} checked no shot"
 
 
 def test_late_presum_write_fails_t_wb():
