@@ -482,3 +482,15 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      -
      -
      - :doc:`r37_timing_study`
+   * - R38
+     - b5a7e8e
+     - first layout at 10.0 ns, release 2.1's RTL synthesised at the 10 ns clock, release 2.0's floorplan: every layout and timing check of ``dph_top_100`` passes; three locked bench runs fail at 10.0 ns by the bench's schedule
+     - +0.561
+     - 0
+     - +0.098
+     - 0
+     - 0
+     -
+     - 91.4%
+     - 11.57% ss, 9.60% tt at 10 ns; 13.08% ss, 10.53% tt at 13.333 ns
+     - :doc:`r38_first_layout_10ns`
