@@ -23,6 +23,7 @@ CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+$")
 TIE = re.compile(r"sky130_fd_sc_hd__conb_\d+$")
 AND2 = re.compile(r"sky130_fd_sc_hd__and2_\d+$")
 MUX2 = re.compile(r"sky130_fd_sc_hd__mux2_\d+$")
+MUX2_INVERTING = re.compile(r"sky130_fd_sc_hd__mux2i_\d+$")
 NAND2 = re.compile(r"sky130_fd_sc_hd__nand2_\d+$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
@@ -191,7 +192,11 @@ def trace_reset(netlist, net, sources, failures):
     say(f"reset: {netlist.describe(path) + ' <- ' if path else ''}{found}")
     if driver is None or driver[0] not in sources:
         failures.append(f"the AND's reset input comes from {found}, not from the synchronised {CLOCK_PORT} reset")
-    elif inversions % 2:
+        return
+    # Synthesis may build the test-mode select as an inverting mux and put the inverter in the reset tree.
+    if MUX2_INVERTING.match(netlist.master(driver[0])):
+        inversions += 1
+    if inversions % 2:
         failures.append(f"the AND's reset input is the synchronised {CLOCK_PORT} reset inverted")
 
 

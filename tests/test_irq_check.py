@@ -77,6 +77,18 @@ def test_irq_check_sees_wrong_reset():
     run_failing(check_irq(os.path.join(CASES, "irq_wrong_reset.v")), "reset input comes from port presetn")
 
 
+def test_irq_check_passes_inverting_select():
+    # Good input: tests/cases/irq_select_inverting.v, the register in u_regs and an and2 whose reset comes from an
+    # inverting test-mode select through an inverter, as synthesis builds it.
+    run_passing(check_irq(os.path.join(CASES, "irq_select_inverting.v")), "irq: u_regs.irq_q")
+
+
+def test_irq_check_sees_uninverted_select():
+    # Bad input: tests/cases/irq_select_uninverted.v, the same with a buffer for the inverter, so the AND takes the
+    # reset inverted.
+    run_failing(check_irq(os.path.join(CASES, "irq_select_uninverted.v")), "synchronised pclk reset inverted")
+
+
 def test_irq_check_sees_missing_and():
     # Bad input: tests/cases/irq_and_missing.v, the register driving the output chain with no AND.
     run_failing(check_irq(os.path.join(CASES, "irq_and_missing.v")), "which is no reset AND")
