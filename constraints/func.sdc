@@ -4,18 +4,18 @@ source /opt/signoff/sdc.tcl
 
 # Time the 100 MHz grade unless DPH_CORE_GRADE names the 75 MHz grade, which the same layout replaces. The setup
 # uncertainty is 3% of the clk_core period in either grade.
-set core_grade [expr {[info exists ::env(DPH_CORE_GRADE)] ? $::env(DPH_CORE_GRADE) : "100"}]
-switch -- $core_grade {
-  100 { set core_period 10.0; set core_uncertainty 0.3 }
-  75 { set core_period 13.333; set core_uncertainty 0.4 }
-  default { error "func.sdc: DPH_CORE_GRADE is $core_grade, not 100 or 75" }
+set clk_core_grade [expr {[info exists ::env(DPH_CORE_GRADE)] ? $::env(DPH_CORE_GRADE) : "100"}]
+switch -- $clk_core_grade {
+  100 { set clk_core_period 10.0; set clk_core_uncertainty 0.3 }
+  75 { set clk_core_period 13.333; set clk_core_uncertainty 0.4 }
+  default { error "func.sdc: DPH_CORE_GRADE is $clk_core_grade, not 100 or 75" }
 }
 
 # clocks
-create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name clk_fab -period 20.0 [get_ports clk_fab]
 create_clock -name pclk -period 40.0 [get_ports pclk]
-set_clock_uncertainty -setup $core_uncertainty [get_clocks clk_core]
+set_clock_uncertainty -setup $clk_core_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 0.6 [get_clocks clk_fab]
 set_clock_uncertainty -setup 1.2 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -82,8 +82,8 @@ $(FLOW_DIR)/3_placed.v: $(FLOW_DIR)/3_placed.def ;
 VIEW_DIR ?= build/views
 
 # The views come from the repaired routed layout.
-VIEW_FLOW_DIR = $(FLOW_DIR)
-VIEW_LAYOUT = 7_eco
+VIEW_FLOW_DIR := $(FLOW_DIR)
+VIEW_LAYOUT := 7_eco
 VIEW_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 VIEW_MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_CHECK_DIR = $(VIEW_DIR)/work/check

@@ -25,22 +25,20 @@ foreach lib [glob $macro_dir/*.lib] { read_liberty $lib }
 read_def $layout_def
 puts "power: cells at $corner, SRAM views typical only, so the figures that rest on the macro pins are estimates"
 
-# Read the functional constraints with clk_core at the simulated period, from a copy beside the report.
-set channel [open constraints/func.sdc]
-set constraints [read $channel]
-close $channel
-set pattern {(create_clock -name clk_core -period )\S+}
-if {[regsub -all -line $pattern $constraints "\\1$core_period" constraints] != 1} {
-  error "power: constraints/func.sdc does not define clk_core once with create_clock -period"
+# Read the functional constraints of the speed grade whose clk_core period was simulated.
+set grades {10.0 100 13.333 75}
+set grade ""
+dict for {period name} $grades {
+  if {abs($period - $core_period) < 0.0005} { set grade $name }
 }
-set power_sdc [file rootname $::env(POWER_REPORT)].sdc
-set channel [open $power_sdc w]
-puts -nonewline $channel $constraints
-close $channel
-read_sdc $power_sdc
+if {$grade eq ""} { error "power: no speed grade has a clk_core period of $core_period ns ([dict keys $grades])" }
+set ::env(DPH_CORE_GRADE) $grade
+set power_period $core_period
+read_sdc constraints/func.sdc
+set core_period $power_period
 set sdc_period [get_property [get_clocks clk_core] period]
 if {abs($sdc_period - $core_period) > 0.0005} {
-  error "power: clk_core has a period of $sdc_period ns in $power_sdc, not $core_period ns"
+  error "power: clk_core has a period of $sdc_period ns in constraints/func.sdc, not $core_period ns"
 }
 puts "power: clk_core at $core_period ns"
 
