@@ -402,6 +402,35 @@ proc pad_pin {iterm target name {measure ""}} {
   return $count
 }
 
+# Put in front of a pin the pad, of those listed, that brings the measure nearest the target, where one is nearer than
+# none, and return whether one went in.
+proc pad_nearest {iterm target name measure} {
+  estimate_parasitics -placement
+  set best_error [expr {abs([{*}$measure] - $target)}]
+  set best ""
+  lassign [inst_centre [$iterm getInst]] x y
+  foreach master $::pad_cells {
+    set input_net [$iterm getNet]
+    set pad [new_cell $master ${name}_try [expr {$x - 4}] $y $input_net [list $iterm]]
+    estimate_parasitics -placement
+    set error [expr {abs([{*}$measure] - $target)}]
+    set pad_net [output_net $pad]
+    $iterm disconnect
+    $iterm connect $input_net
+    set ::clock_cells [lrange $::clock_cells 0 end-1]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    if {$error < $best_error} { lassign [list $master $error] best best_error }
+  }
+  if {$best eq ""} {
+    estimate_parasitics -placement
+    return 0
+  }
+  new_cell $best ${name}_pad[incr ::pad_serial] [expr {$x - 4}] $y [$iterm getNet] [list $iterm]
+  estimate_parasitics -placement
+  return 1
+}
+
 # Time the clocks through the new cells, and pad with these cells and their delays at the slow corner.
 set_propagated_clock [all_clocks]
 set delay_steps {sky130_fd_sc_hd__clkdlybuf4s50_1 0.9 sky130_fd_sc_hd__clkbuf_2 0.25 sky130_fd_sc_hd__clkbuf_1 0.12}
@@ -488,17 +517,25 @@ foreach round {1 2} {
       [list leaf_middle $driver]
   }
 
-  # Take up the rest, which is less than the shortest pad, by the leaf driver's size: the smallest that keeps its
-  # clones within pad_tolerance of the target.
+  # Take up the rest, which is less than the shortest pad, by the leaf driver's size: the one that brings its clones
+  # nearest the target. A leaf that still lies early by more than pad_tolerance takes the pad that brings it nearest,
+  # even past the target: the pads above stop short of it, and routed trials left such leaves of two or three clones
+  # 0.13 ns early, which set the gate spread (run R39).
   foreach driver $leaf_drivers {
+    set goal [stage_target $target [dict get $leaf_stage $driver]]
     set best [$driver getMaster]
+    set best_error [expr {abs([leaf_middle $driver] - $goal)}]
     foreach master $leaf_sizes {
       $driver swapMaster [$db findMaster $master]
       estimate_parasitics -placement
-      if {[leaf_middle $driver] > [stage_target $target [dict get $leaf_stage $driver]] + $pad_tolerance} break
-      set best [$driver getMaster]
+      set error [expr {abs([leaf_middle $driver] - $goal)}]
+      if {$error < $best_error} { lassign [list [$driver getMaster] $error] best best_error }
     }
     $driver swapMaster $best
+    estimate_parasitics -placement
+    if {[leaf_middle $driver] < $goal - $pad_tolerance} {
+      pad_nearest [$driver findITerm A] $goal [$driver getName] [list leaf_middle $driver]
+    }
   }
   foreach inst $clock_cells { $inst setPlacementStatus PLACED }
   global_connect
