@@ -494,3 +494,15 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      - 91.4%
      - 11.57% ss, 9.60% tt at 10 ns; 13.08% ss, 10.53% tt at 13.333 ns
      - :doc:`r38_first_layout_10ns`
+   * - R39
+     - 97a0d3c
+     - whole run of both grades with the register file's ``pclk`` spares, without the release bars: 75 MHz grade passes but for ``record``; gate spread 0.286 ns and four own-check faults found and fixed (clock tree rerun on the same placement: 0.230 ns)
+     - +0.854
+     - 0
+     - +0.097
+     - 0
+     - 0
+     -
+     - 91.4%
+     - 11.53% ss, 9.56% tt at 10 ns; 13.04% ss, 10.48% tt at 13.333 ns
+     - :doc:`r39_work_tree_run`
