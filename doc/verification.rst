@@ -562,9 +562,10 @@ Release 2.1
 -----------
 
 Release 2.1 changes only ``irq``, which follows ``FLAGS & IRQ_MASK`` one ``pclk`` cycle late (see :doc:`interface`,
-Interrupt). Apart from the case generator's rule above, the sources of release 2.0 stay as they are. The changes of
-the RTL, the model and the testbench are patches in ``eco/``, which ``make eco-source`` applies in name order to a
-copy of the sources under ``build/eco/source``. The build then writes the cases with the patched model and stops if any released case file
+Interrupt). Apart from the case generator's rule above, the sources of release 2.0 stay as they are. At commit
+f6a8dfa the changes of the RTL, the model and the testbench are patches in ``eco/``, which ``make eco-source`` applies
+in name order to a copy of the sources under ``build/eco/source``. Release 3.0 folds them into ``rtl/``, ``model/``,
+``tb/`` and ``tests/``, and the rest of this section describes them as release 2.1 built them. The build then writes the cases with the patched model and stops if any released case file
 differs. ``eco/design.json`` lists the same twelve runs on the patched files, and ``signoff/dph_irq_eco.toml`` signs
 off the ECO'd layout with them.
 
@@ -613,14 +614,16 @@ cell's low output, or a ``nand2`` followed by an inverter. One input of the AND 
 reaches ``pclk`` through buffers and inverter pairs with no clock gate, and whose D cone reaches every flag and mask
 register and nothing else. The other input must be the synchronised ``pclk`` reset, the output of the second stage of
 ``u_reset_sync_pclk`` or of the cell that selects it or ``presetn`` under ``test_mode``. The check prints each cell
-that it traced. ``make irq-check-test`` (``tests/test_irq_check.py``) sees it pass a small netlist of the ECO and fail
-on release 2.0's routed netlist, whose ``irq`` is the OR of the flags and mask through buffers, and on small netlists
-with the register behind a clock gate, the AND on ``presetn``, no AND, and the AND fed from the OR instead of the
-register. The same test runs ``scan_shift.py`` and ``check_floorplan.py`` with ``--used-spares`` on a small ECO'd
+that it traced. ``make irq-check-test`` (``tests/test_irq_check.py``) sees it pass a small netlist of the ECO and one of the
+structure that synthesis builds in release 3.0 (the register in ``u_regs``, an ``and2``, and the reset from an
+inverting ``mux2i`` select through an inverter), and fail on small netlists with the register behind a clock gate, the
+AND on ``presetn``, no AND, the AND fed from the OR instead of the register, and the ``mux2i`` select without its
+inverter. Up to release 2.1 it also failed on release 2.0's routed netlist, which main no longer builds. The same test runs ``scan_shift.py`` and ``check_floorplan.py`` with ``--used-spares`` on a small ECO'd
 layout. Both pass with the right list and fail on a list that names a functional cell, one that leaves out a wired
 spare and one that is malformed, and the floorplan check also fails on a list that names a spare still tied.
 
-``make eco-checks`` runs the project's own checks on the patched sources and the ECO'd layout, each to its end:
+At commit f6a8dfa ``make eco-checks`` runs the project's own checks on the patched sources and the ECO'd layout, each to
+its end:
 
 .. list-table::
    :header-rows: 1
@@ -647,6 +650,41 @@ spare and one that is malformed, and the floorplan check also fails on a list th
      - idle against workload power of the ECO'd layout at ss and tt
    * - ``irq-check``
      - the structure of ``irq`` on the ECO'd routed netlist
+
+Release 3.0
+-----------
+
+Release 3.0 keeps release 2.1's function and its locked bench and cases, unchanged, and runs ``clk_core`` at 10.0 ns.
+The bench passes nine of its twelve runs at 10.0 ns and all twelve at 13.333 ns (see Clock ratios). Both grades are
+signed off on the same RTL and layout, ``signoff/dph_top_100.toml`` at 10.0 ns and ``signoff/dph_top.toml`` at
+13.333 ns, whose design file ``design_75.json`` differs from ``design.json`` in the ``clk_core`` period alone
+(``make grade-design-test`` compares them, and fails on a copy with one more run).
+
+The project's own bench steps read the three failing runs from ``signoff/pending``, in rows ``own:bench:10.0:RUN``.
+``make bench`` and ``make bench-probes`` run every run, require a listed run to fail and every other to pass, and fail
+on a listed run that passes, a row that names no run and a row they cannot read (``make bench-misses-test`` shows
+each on a stand-in bench). ``make bench-probes`` runs the probes at both periods, and the good-RTL test of ``make
+bench-checks-test`` runs every run at both periods in the four-state simulator.
+
+The probes record the result FIFO's fill at each reset assertion, as the ``clk_core`` side counts it, and print the
+fills that each reset met. In ``reset_core`` and ``reset_fab`` the sweep reaches fills 0 to 14 and 16 at both periods
+(38 assertions each), and the probes fail unless it reaches 0 to 14. Fill 15 is out of the sweep's reach: at its last
+step, 319 edges after the last column, 15 beats are written and one of them sits in the stalled stream's output
+register, so the sweep covers 0 to 15 beats written, as RR-17 asks. A drain held 32 edges longer
+(``tests/cases/drain_start_late.patch``) loses fills 13 and 14 and fails, while the ports alone still pass. Fills 0 to
+14 held with the drain 11 edges longer and were lost at 12. Release 3.0 adds no cycle to the drain path, so the sweep
+covers what it covered in release 2.1.
+
+``make regs-test`` gains an ``irq`` fault of its own and a directed check that isolates each ``IRQ_MASK`` bit. For
+each bit, with that mask bit alone set, the other flags leave ``irq`` low, and its own flag raises it one ``pclk``
+edge after the flag is set and lowers it one edge after the clearing write. With every mask bit but one set, that
+flag alone leaves ``irq`` low. It fails on ``irq`` without its register, ``irq`` clocked behind the FLAGS gate, an
+``irq`` term that ORs every flag under any mask bit, and one with two mask bits swapped. The last two also fail the
+random traffic at seed 1, so the directed check's gain is that it does not rest on the seed.
+
+``make idle-power`` runs the idle and workload simulations at each ``clk_core`` period in ``IDLE_PERIODS`` (10.0 and
+13.333 ns) and judges each period at ss and tt. It fails on a period list without 13.333 ns, a figure table that
+misses a period and corner, and a ratio over 15% at the slower grade alone.
 
 Limits
 ------
