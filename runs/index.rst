@@ -506,3 +506,15 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      - 91.4%
      - 11.53% ss, 9.56% tt at 10 ns; 13.04% ss, 10.48% tt at 13.333 ns
      - :doc:`r39_work_tree_run`
+   * - R40
+     - 2009320
+     - record run of both grades on release 3.0's layout with ``--record``: ``dph_top`` SIGNOFF PASS, ``dph_top_100`` SIGNOFF OPEN on the listed bench items alone; every own check run on the layout passes
+     - +0.723
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 377,284
+     - 91.4%
+     - 11.45% ss, 9.47% tt at 10 ns; 12.96% ss, 10.40% tt at 13.333 ns
+     - :doc:`r40_record_run`
