@@ -4,11 +4,12 @@ Integration notes
 ``dph_top`` is a hard block on sky130hd, a strip of 4,960.6 x 1,248.5 um with its long axis east-west. Its signals
 and clocks are routed on met1 to met4, and its power grid ends in supply straps on met5. The nine SRAM macros sit
 inside the outline. Every signal pin is on met3 on one of the two short edges, so you can abut other blocks along the
-long edges. The ports, registers and their behaviour are specified in :doc:`interface`, and the figures below come
-from the views of release 2.1's layout, release 2.0's routed layout with the metal-only ECO of the registered
-``irq``. The views were written and read back in run R36, the release run of release 2.1 (commit f6a8dfa). Tables
-that name run R30 give release 2.0's figures, which were not derived again for release 2.1: its change adds one
-``pclk`` sink inside the existing arrival band (insertion 2.755 against 2.754 ns, skew 0.366 ns in both) and no cell.
+long edges. The ports, registers and their behaviour are specified in :doc:`interface`.
+
+The figures below come from the views of release 3.0's layout, which were written and read back in run R40 (commit
+2009320). Release 3.0 runs ``clk_core`` at 10.0 ns (100 MHz) and also replaces release 2.1 in 75 MHz systems, so the
+same layout is signed off at both grades, at 10.0 ns and at 13.333 ns. Where a figure depends on the grade, both are
+given. Figures that name run R30 or R36 are those of release 2.0 or 2.1, kept for comparison.
 
 The block in the chip
 ---------------------
@@ -38,10 +39,12 @@ Pins
 
 Every signal pin is a met3 rectangle of 0.8 x 0.3 um at the edge of the outline. The y position is measured from the
 south edge. From release 2.0 the flow holds every pin at the position that it had in release 1.1.1
-(``flow/footprint_release_1_1_1.txt``), and ``make footprint-check`` compares the LEF with it. A budget is the latest arrival of an input after its clock edge, or the time that an output needs outside
-the block before the next edge, and counts from the mean clock arrival at the block's registers. A reset's budget is
-the bound on its path inside the block. A pin tied to a value is held there by case analysis in that mode. The table
-is generated from the LEF and the SDC of the views by ``make pin-table``.
+(``flow/footprint_release_1_1_1.txt``), and ``make footprint-check`` compares the LEF with it. It finds no
+difference in the LEF of run R40. A budget is the latest arrival of an input after its clock edge, or the time that an
+output needs outside the block before the next edge, and counts from the mean clock arrival at the block's registers.
+A reset's budget is the bound on its path inside the block. A pin tied to a value is held there by case analysis in
+that mode. The budgets are the same in both grades. The table is generated from the LEF and the SDC of the views by
+``make pin-table``.
 
 .. include:: pins.inc
 
@@ -53,7 +56,7 @@ synchroniser. In scan shift the chip drives the 25 MHz scan clock onto all three
 the block's delay from the clock pin to its registers' clock pins as the timing models give it without derates, over
 the range of input transitions and loads that their tables cover.
 
-.. list-table:: Clocks, run R30
+.. list-table:: Clocks, run R40
    :header-rows: 1
 
    * - Clock
@@ -63,19 +66,19 @@ the range of input transitions and loads that their tables cover.
      - Insertion at ff (ns)
    * - ``clk_core``
      - the front end's sample clock from the chip clock generator
-     - 13.333
-     - 2.92 to 3.65
-     - 1.06 to 1.29
+     - 10.0, or 13.333 in the 75 MHz grade
+     - 2.95 to 3.69
+     - 1.07 to 1.31
    * - ``clk_fab``
      - the stream fabric clock
      - 20.0
-     - 1.56 to 2.06
-     - 0.56 to 0.71
+     - 1.42 to 1.92
+     - 0.53 to 0.62
    * - ``pclk``
      - the APB clock
      - 40.0
-     - 2.16 to 2.88
-     - 0.80 to 1.02
+     - 1.73 to 2.34
+     - 0.63 to 0.80
    * - scan clock
      - the chip's test access, on all three ports
      - 40.0
@@ -83,10 +86,10 @@ the range of input transitions and loads that their tables cover.
      - as above
 
 The block's ``clk_core`` insertion meets its 4.0 ns target, as :doc:`clock_plan` gives by region, and setup and hold
-are met inside the block at every corner with these delays. The port budgets count from the block's own mean arrival, so
-clock the chip's registers that talk to the block about as late as the block's registers, or bring the clock to the
-block's pin correspondingly earlier. The timing models include the insertion delay in every arc, so a timing run of
-the chip shows the result directly.
+are met inside the block at every corner and in both grades with these delays. The port budgets count from the
+block's own mean arrival, so clock the chip's registers that talk to the block about as late as the block's
+registers, or bring the clock to the block's pin correspondingly earlier. The timing models include the insertion
+delay in every arc, so a timing run of the chip shows the result directly.
 
 Resets
 ------
@@ -122,9 +125,10 @@ Scan
 ----
 
 Every register except the SRAM contents is on one of six chains, and each chain holds registers of one clock only,
-so no lockup latch is needed. The chains were stitched by location after the first global placement.
+so no lockup latch is needed. The chains were stitched by location after the first global placement of release 3.0's
+own layout, so generate the patterns from its netlist rather than reuse those of release 2.1.
 
-.. list-table:: Scan chains, run R36, spare registers included (see Spare cells)
+.. list-table:: Scan chains, run R40, spare registers included (see Spare cells)
    :header-rows: 1
 
    * - Chain
@@ -141,12 +145,12 @@ so no lockup latch is needed. The chains were stitched by location after the fir
      - ``pclk``
      - ``scan_pclk_in``
      - ``scan_pclk_out``
-     - 503 (502 in release 2.0)
+     - 509 (503 in release 2.1)
    * - fab
      - ``clk_fab``
      - ``scan_fab_in``
      - ``scan_fab_out``
-     - 105 (106 in release 2.0)
+     - 106 (105 in release 2.1)
 
 .. list-table:: Scan settings
    :header-rows: 1
@@ -215,33 +219,36 @@ met4 over the whole outline.
 
 The SRAMs' own met4 supply pins are joined to the met5 straps that pass over them. The figures below are for the
 sustained workload (presum 16, 256 bins and back-to-back triggers) and for idle: all three clocks running, ``ENABLE``
-set, no trigger, and random samples with ``smp_valid`` set every cycle. The statement of work judges idle power at ss
-1.60 V 100 C, and tt is given beside it. The SRAMs have a typical view only, so every figure that rests on them is an
-estimate.
+set, no trigger, and random samples with ``smp_valid`` set every cycle. Each is given at both ``clk_core`` periods.
+The statement of work judges idle power at ss 1.60 V 100 C, and tt is given beside it. The SRAMs have a typical view
+only, so every figure that rests on them is an estimate, and in the sign-off each active SRAM is counted at 8 mW at
+13.333 ns and at 10.7 mW, the same figure scaled, at 10.0 ns.
 
-.. list-table:: Power, run R30
+.. list-table:: Power, run R40
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
-   * - whole block at tt, workload, with 8 mW for each of the nine SRAMs
-     - 85.4 mW (about 47 mA), estimate
-     - sign-off
+   * - whole block at tt, workload, with the nine SRAMs counted as above
+     - 114.0 mW (about 63 mA) at 10.0 ns and 85.5 mW (about 47 mA) at 13.333 ns, estimates
+     - sign-off of each grade
    * - standard cells, workload, at ss and at tt
-     - 7.85 mW and 9.51 mW
+     - 10.38 mW and 12.64 mW at 10.0 ns, 7.93 mW and 9.59 mW at 13.333 ns, estimates
      - ``make idle-power``
    * - standard cells, idle, at ss and at tt
-     - 1.02 mW (13.01% of the workload) and 1.00 mW (10.54%)
+     - 1.19 mW (11.45% of the workload) and 1.20 mW (9.47%) at 10.0 ns, 1.03 mW (12.96%) and 1.00 mW (10.40%) at
+       13.333 ns, estimates
      - ``make idle-power``
    * - SRAMs, idle (leakage of their typical view)
-     - 0.15 mW, estimate
+     - 0.15 mW at either period, estimate
      - ``make idle-power``
-   * - static IR drop, worst of ``VDD`` (0.72 mV) and ``VSS``, every strap fed, 8 mW for each active SRAM
-     - 0.054% (0.97 mV), estimate, against a limit of 3%
-     - sign-off
+   * - static IR drop, worst of ``VDD`` and ``VSS``, every strap fed, each active SRAM counted as above
+     - 0.072% (1.30 mV, ``VDD`` 0.97 mV) at 10.0 ns and 0.054% (0.97 mV, ``VDD`` 0.72 mV) at 13.333 ns, estimates,
+       against a limit of 3%
+     - sign-off of each grade
 
-The IR drop figure assumes that the chip feeds every met5 strap at the block's pins. If your grid feeds fewer, the
+The IR drop figures assume that the chip feeds every met5 strap at the block's pins. If your grid feeds fewer, the
 drop inside the block grows.
 
 For a power estimate of the chip at tt, ``dph_top.tt_025C_1v80.lib`` gives the block's typical port timing, and
@@ -251,11 +258,11 @@ so take the block's own power from the table above, or from a flat power run on 
 Views
 -----
 
-``make views`` builds every view into ``build/views`` from the final routed and ECO'd layout (``FLOW_DIR`` and
-``VIEW_DIR`` choose other folders) and then runs ``make views-check``. It never reruns a flow stage. The parasitics
-are extracted from the routed DEF with the kit's rules, as the sign-off extracts them, and the timing models are
-timed with them. ``make views-test`` shows the check failing on a LEF without a pin, on a truncated Liberty and on
-a GDS with a cell beside ``dph_top``.
+``make views`` builds every view into ``build/views`` from the final routed layout after the flow's repair stage
+(``7_eco``, and ``FLOW_DIR`` and ``VIEW_DIR`` choose other folders) and then runs ``make views-check``. It never
+reruns a flow stage. The parasitics are extracted from the routed DEF with the kit's rules, as the sign-off extracts
+them, and the timing models are timed with them. ``make views-test`` shows the check failing on a LEF without a pin,
+on a truncated Liberty and on a GDS with a cell beside ``dph_top``.
 
 .. list-table:: Views
    :header-rows: 1
@@ -270,19 +277,27 @@ a GDS with a cell beside ``dph_top``.
        ``VSS`` as met5 straps, and obstructions over the whole outline on li1 and met1 to met4
    * - ``dph_top.ss_100C_1v60.lib``, ``dph_top.tt_025C_1v80.lib``, ``dph_top.ff_n40C_1v95.lib``
      - timing models of the functional mode, each written in a session with only its corner loaded and timed with
-       its corner's SPEF, from ``func.sdc`` without its ``set_driving_cell`` lines. They hold the setup and hold of
-       every input, the delay to every output, the insertion delay, least period and pulse width of each clock. The
-       tt model (1.80 V, 25 C, the kit's nominal extraction rules) is meant for the chip's typical runs, such as its
-       power estimate. The file header names the figures that rest on the SRAMs' typical view, which at ff and at tt
-       is the ``clk_core`` least period. Those figures are estimates at tt as well.
+       its corner's SPEF, from ``func.sdc`` at the 100 MHz grade without its ``set_driving_cell`` lines. They hold
+       the setup and hold of every input, the delay to every output, the insertion delay, least period and pulse
+       width of each clock. The tt model (1.80 V, 25 C, the kit's nominal extraction rules) is meant for the chip's
+       typical runs, such as its power estimate. The file header names the figures whose worst path passes an SRAM
+       pin, which rest on the SRAMs' typical view and are estimates. In run R40 that is the ``clk_core`` least period
+       at ff, and no figure at ss or tt.
    * - ``dph_top.v``
      - the netlist without supplies, fill or tap cells
    * - ``dph_top.pg.v``
-     - the netlist with ``VDD`` and ``VSS`` on every cell, fill and taps included (460,119 instances in run R30)
+     - the netlist with ``VDD`` and ``VSS`` on every cell, fill and taps included (462,282 instances in run R40)
    * - ``dph_top.ss_100C_1v60.spef``, ``dph_top.tt_025C_1v80.spef``, ``dph_top.ff_n40C_1v95.spef``
      - parasitics with the kit's maximum, nominal and minimum rules, the corners of the sign-off
    * - ``func.sdc``, ``shift.sdc``
-     - the constraints of the functional and the scan shift mode, as the block was signed off with them
+     - the constraints of the functional and the scan shift mode, the same files that both grades were signed off
+       with
+
+``func.sdc`` times the 100 MHz grade unless the environment variable ``DPH_CORE_GRADE`` is 75, which sets the
+``clk_core`` period to 13.333 ns and its setup uncertainty to 0.4 ns in place of 10.0 ns and 0.3 ns. Every other
+constraint is the same in both grades, and a value other than 100 or 75 stops the read with an error. If you
+integrate the 75 MHz part, set ``DPH_CORE_GRADE=75`` in the environment of every tool that reads ``func.sdc``, as the
+sign-off of that grade does. ``shift.sdc`` has no grade. The timing models are written from the 100 MHz constraints.
 
 The SDC sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which gives each port budget a reference register
 at the mean clock arrival. Set ``::clock_tree_built`` to 1 before you read the SDC on the routed netlist, and read
@@ -294,9 +309,9 @@ How the views were read
 ``make views-check`` reads each view with the tool that integration would use and fails on anything missing or
 unread. The place-and-route tool reads the LEF and the three timing models as a macro in an empty top: a netlist that
 holds ``dph_top`` alone, a floorplan around it, the block placed, its pins reported and the top timed through it with
-``func.sdc``.
+``func.sdc``. The check reads ``func.sdc`` at its default, the 100 MHz grade.
 
-.. list-table:: Reads of the views of release 2.0, run R30
+.. list-table:: Reads of the views of release 3.0, run R40
    :header-rows: 1
 
    * - View
@@ -308,24 +323,24 @@ holds ``dph_top`` alone, a floorplan around it, the block placed, its pins repor
        the netlist's directions, 45 ``VDD`` and 46 ``VSS`` shapes on met5
    * - Liberty, ss, tt and ff
      - place-and-route tool, with the LEF
-     - the netlist's 196 port bits at every corner, and worst slack through the block of +5.150 ns setup and
-       +0.754 ns hold at ss, +6.706 ns and +0.412 ns at tt, +7.042 ns and +0.262 ns at ff
+     - the netlist's 196 port bits at every corner, and worst slack through the block of +1.830 ns setup and
+       +0.715 ns hold at ss, +3.528 ns and +0.360 ns at tt, +3.842 ns and +0.223 ns at ff
    * - netlist, SPEF and SDC
      - timer (``sta``), one session for each mode with all three corners
-     - worst setup at ss +0.695 ns in func and +4.209 ns in shift, worst hold at ff +0.101 ns in both, as at
-       sign-off. Every driver with a load has parasitics. The 610 drivers without them have no load, among them the
-       spare cells' outputs.
+     - worst setup at ss +0.723 ns in func and +2.413 ns in shift, worst hold at ff +0.073 ns in both, as at the
+       sign-off of the 100 MHz grade. Every driver with a load has parasitics. The 691 drivers without them have no
+       load, among them the spare cells' outputs and the input ports ``apb_paddr[1:0]``.
    * - netlist with supplies
      - place-and-route tool, against the kit's LEF
-     - 460,119 instances, the 28,026 of the plain netlist and the fill and tap cells, with no supply pin open
+     - 462,282 instances, the 30,980 of the plain netlist and the fill and tap cells, with no supply pin open
    * - GDS
      - KLayout
      - ``dph_top`` the only top cell and every cell of the file below it, outline equal to the LEF's, a label for
        every port and for ``VDD`` and ``VSS``
 
-The check does not run layout rules or LVS on the GDS, which is the file that the sign-off checked in run R30.
-It does not check the LEF's antenna figures, and it times the models only with ideal clocks in the empty top and the
-block's own constraints. No model covers the shift mode (see Scan).
+The check does not run layout rules or LVS on the GDS, which is the file that the sign-off of both grades checked in
+run R40. It does not check the LEF's antenna figures, and it times the models only with ideal clocks in the empty top
+and the block's own constraints. No model covers the shift mode (see Scan).
 
 Spare cells
 -----------
@@ -474,14 +489,14 @@ clock.
      -
 
 ``make check-floorplan`` counts the register file's clusters with the east end, and lists their registers apart with
-the clock of each. Release 2.0, without the register file's clusters, had 281 spares (240 gates and 41 registers) and
-48 tie cells, 1.1% of the 24,739 cells of its placement in run R30. Release 3.0 has 317 spares (270 gates and 47
-registers) and 54 tie cells, and its ``pclk`` chain is six registers longer. The share of ``clk_core`` registers
-behind a regional gate counts the functional registers only: 91.4% of 5,491 in run R30, as without spares. The 39
-spare ``clk_core`` registers are all behind a regional gate. The chains of that run, with the spares stitched in, are
-these:
+the clock of each. In run R40 release 3.0 has 317 spares (270 gates and 47 registers) and 54 tie cells, and the
+spares are 1.18% of the 26,850 cells of its placement. Release 2.0, without the register file's clusters, had 281
+spares (240 gates and 41 registers) and 48 tie cells, 1.1% of the 24,739 cells of its placement in run R30. The share
+of ``clk_core`` registers behind a regional gate counts the functional registers only, and is 91.4% of 5,491 in run
+R40 as in run R30. The 39 spare ``clk_core`` registers are all behind a regional gate. The chains of run R40, with the
+spares stitched in, are these:
 
-.. list-table:: Scan chains with spares, run R30
+.. list-table:: Scan chains with spares, run R40
    :header-rows: 1
 
    * - Chain
@@ -491,15 +506,14 @@ these:
      - 1,383, 1,382, 1,383, 1,382
      - 10, 9, 10, 10
    * - pclk
-     - 502
-     - 0
+     - 509
+     - 6
    * - fab
      - 106
      - 2
 
-Release 2.1's ECO moved ``spare_east_end_1_reg`` from the ``fab`` chain to the ``pclk`` chain as the ``irq``
-register, so there the ``pclk`` chain holds 503 registers, none of them a free spare, and the ``fab`` chain 105 with one
-free spare (run R36, ``make scan-sim`` on the ECO'd layout).
+The ``pclk`` chain holds 503 functional registers, as many as release 2.1's, and the register file's six spares.
+Release 2.0's ``pclk`` chain held 502 registers and no spare (run R30).
 
 A spare is named ``spare_<region>_<n>_<kind>``, where ``n`` numbers the clusters of its region, for example
 ``spare_bank_3_2_nand2`` or ``spare_doppler_4_reg``. The register file's clusters take ``regs`` as their region, so
@@ -518,35 +532,40 @@ that their ``pclk`` registers (``spare_regs_1_reg`` to ``spare_regs_6_reg``) are
    registers that you change. Moving CLK to another net changes the balance of the clock tree, so time the changed
    layout again.
 #. Keep each used spare's name, and list it with its new role in the change's list of used spares (one
-   ``instance<TAB>role`` a line, as ``build/eco/flow/used_spares.txt``). Give the list to ``make scan-sim`` and
-   ``make check-floorplan-layout`` with ``USED_SPARES=``, so that a used spare is judged as a functional cell and the
-   free spares as spares. The sign-off's frozen check counts a renamed cell as one cell removed
-   and one added (run R31), which a metal-only change must not show.
+   ``instance<TAB>role`` a line). Give the list to ``make scan-sim`` and ``make check-floorplan-layout`` with
+   ``USED_SPARES=``, so that a used spare is judged as a functional cell and the free spares as spares. The
+   sign-off's frozen check counts a renamed cell as one cell removed and one added (run R31), which a metal-only
+   change must not show.
 
-Release 2.1 used two spares of cluster ``spare_east_end_1`` for the registered ``irq``: its ``sdfxtp_1`` as the
-register, clocked from the ``clkbuf_4`` feed ``clock_pclk_feed_12`` of the free-running ``pclk`` registers and moved
-from the ``clk_fab`` chain to the ``pclk`` chain, and its ``mux2_2`` as the AND with the ``pclk`` domain's reset. The
-floorplan check on the ECO'd layout finds 279 free spares (239 gates and 40 registers) and 48 tie cells. By region they
-are as in the table above without the register file's row, except that the east end keeps 19 gates and one register
-(``spare_east_end_2_reg``).
-
-Release 2.0 placed no spare register on ``pclk``, although the register file is where software-visible changes
-land, so the ECO borrowed a ``clk_fab`` spare and moved its clock. Release 3.0 places the register file's six
-``pclk`` spare registers for such changes, so that a spare's clock need not be moved.
+Release 2.1 made its registered ``irq`` from two spares of cluster ``spare_east_end_1`` on release 2.0's layout
+(run R36). The ``sdfxtp_1`` became the register, clocked from a feed of the free-running ``pclk`` registers and moved
+from the ``clk_fab`` chain to the ``pclk`` chain, and the ``mux2_2`` became the AND with the ``pclk`` domain's reset.
+Release 2.0 placed no spare register on ``pclk``, although the register file is where software-visible changes land,
+so the ECO had to borrow a ``clk_fab`` spare and move its clock. In release 3.0 the register is ``u_regs.irq_q`` in
+the sources, so every spare of the layout is free, and the register file's six ``pclk`` spare registers take such
+changes without a clock being moved.
 
 Releases and changes
 --------------------
 
-Release 2.1 registers ``irq`` (see :doc:`interface`, Interrupt) as a metal-only change of release 2.0's routed
-layout: the die, cells, places, pins and supply layer are release 2.0's, and only wires and vias on met1 to met4
-differ. ``irq`` now follows ``FLAGS & IRQ_MASK`` one ``pclk`` cycle late, so your interrupt routine must read a
-register of the block back before it returns. The views are built by ``make views`` from the ECO'd layout, and
-``make views VIEW_RELEASE=2.0`` builds release 2.0's.
+Release 3.0 is release 2.1's function laid out anew with ``clk_core`` at 10.0 ns (100 MHz), on the same die and core
+and with the same pins. It also replaces release 2.1 in 75 MHz systems, so the same layout is signed off at both
+grades, by ``signoff/dph_top_100.toml`` at 10.0 ns and ``signoff/dph_top.toml`` at 13.333 ns. The registered ``irq``
+is in the sources and behaves as in release 2.1. For a chip that used release 2.1, the changes are the figures
+throughout these notes, longer ``pclk`` and ``fab`` scan chains, the grade setting of ``func.sdc`` (see Views) and a
+bound of 9.5 ns on each reset's path inside the block in place of 13.0 ns. The views are built by ``make views`` from
+its layout.
 
-Release 2.0 is a new layout of the function of release 1.1.1, with the same pins, layers and positions and the same
+Release 2.1 registered ``irq`` (see :doc:`interface`, Interrupt) as a metal-only change of release 2.0's routed
+layout. The die, cells, places, pins and supply layer were release 2.0's, and only wires and vias on met1 to met4
+differed. From release 2.1 on, ``irq`` follows ``FLAGS & IRQ_MASK`` one ``pclk`` cycle late, so your interrupt routine
+must read a register of the block back before it returns. At commit f6a8dfa ``make views`` builds release 2.1's views
+from its ECO'd layout, and ``make views VIEW_RELEASE=2.0`` builds release 2.0's.
+
+Release 2.0 was a new layout of the function of release 1.1.1, with the same pins, layers and positions and the same
 outline, which ``make footprint-check`` holds against a reference written from the LEF of release 1.1.1. It was
-re-implemented for idle power at ss 1.60 V 100 C and carries spare cells for metal-only changes. The views are built by
-``make views`` from its layout.
+re-implemented for idle power at ss 1.60 V 100 C and carries spare cells for metal-only changes. It is rebuilt by
+``make signoff`` at commit 5ac33a3.
 
 Release 1.1 added ``PEAK_CONTROL`` and DC exclusion in the peak search (see :doc:`interface`) as a functional ECO on the
 routed layout of release 1.0.1. Release 2.0 holds it in the sources. Release 1.1.1 is rebuilt by ``make signoff`` at
