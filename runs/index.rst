@@ -518,3 +518,15 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      - 91.4%
      - 11.45% ss, 9.47% tt at 10 ns; 12.96% ss, 10.40% tt at 13.333 ns
      - :doc:`r40_record_run`
+   * - R41
+     - 5717786
+     - release run of release 3.0 from a clean checkout, with the release bars: ``dph_top`` SIGNOFF PASS, ``dph_top_100`` SIGNOFF FAIL on the listed bench items alone, every own check (18 of 18), the layout of R40 byte for byte
+     - +0.723
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 377,284
+     - 91.4%
+     - 11.45% ss, 9.47% tt at 10 ns; 12.96% ss, 10.40% tt at 13.333 ns
+     - :doc:`r41_release_run`
