@@ -108,8 +108,18 @@ module dph_tb;
     end
   end
 
+  // The first rising edges of clk_fab and pclk; +fab_phase_ns and +pclk_phase_ns move them to sweep the phases
+  function automatic real phase_setting(input string name, input real default_ns);
+    real value;
+    if (!$value$plusargs({name, "=%f"}, value)) value = default_ns;
+    return value;
+  endfunction
+
+  real fab_phase = phase_setting("fab_phase_ns", 4.1);
+  real pclk_phase = phase_setting("pclk_phase_ns", 7.9);
+
   initial begin
-    #4.1;
+    #(fab_phase);
     forever begin
       clk_fab = 1'b1;
       #10.0;
@@ -119,7 +129,7 @@ module dph_tb;
   end
 
   initial begin
-    #7.9;
+    #(pclk_phase);
     forever begin
       pclk = 1'b1;
       #20.0;
@@ -1279,7 +1289,8 @@ module dph_tb;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("then=%s", then_name));
     void'($urandom(seed));
-    note($sformatf("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period));
+    note($sformatf("run %s, seed %0d, clk_core period %0.3f ns, first clk_fab edge %0.3f ns, first pclk edge %0.3f ns",
+                   test_name, seed, core_period, fab_phase, pclk_phase));
     if (then_name != "" && !known_run(then_name)) begin
       fail($sformatf("unknown run %s to follow %s", then_name, test_name));
     end else begin
