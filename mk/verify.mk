@@ -7,7 +7,7 @@ BENCH_FILES := tb/dph_tb_pkg.sv tb/dph_tb.sv
 CELL_MODELS := tb/cells/sky130_fd_sc_hd__sdlclkp_4.sv
 
 .PHONY: model-test bench bench-75 bench-misses-test bench-build equivalence signoff-function signoff-function-75 grade-design-test ci views \
-  signoff readme-picture
+  signoff readme-picture bench-sweep bench-sweep-ci bench-sweep-test
 
 # Quiet run-time copies of the SRAM models, which print every access as shipped
 $(MODEL_DIR)/sram_models.v: $(call content,sram-models,$(wildcard $(SRAM_MODEL_DIR)/sky130_sram_*_1rw1r_32x*_8.v))
@@ -39,6 +39,34 @@ bench: $(BENCH_DIR)/obj/Vdph_tb
 bench-misses-test:
 	python3 tests/test_bench_misses.py --out build/bench_misses
 
+# Run the twelve bench runs at every clk_core period from the 100 MHz grade to the 75 MHz grade with the bench's default
+# first edges of pclk and clk_fab, and at both grades with every pair of first edges below. None of these first edges
+# falls on a clk_core edge at 10.0 or 13.333 ns. The sweep reads no pending list, so every run must pass everywhere.
+BENCH_SWEEP_DIR ?= build/bench_sweep
+BENCH_SWEEP_GRID := 10.0:13.333:0.05
+BENCH_SWEEP_GRADES := 10.0 13.333
+BENCH_SWEEP_DEFAULT_PAIR := 7.9:4.1
+BENCH_SWEEP_PCLK_PHASES := 7.9 14.55 22.2 38.85
+BENCH_SWEEP_FAB_PHASES := 4.1 7.35 15.6 19.05
+BENCH_SWEEP_PAIRS := $(foreach pclk,$(BENCH_SWEEP_PCLK_PHASES),$(foreach fab,$(BENCH_SWEEP_FAB_PHASES),$(pclk):$(fab)))
+BENCH_SWEEP_CI_PAIR := 22.2:15.6
+BENCH_SWEEP_TIMEOUT ?= 120
+bench_sweep = python3 scripts/bench_sweep.py --design design.json --program $(BENCH_DIR)/obj/Vdph_tb --jobs $(THREADS) \
+  --timeout $(BENCH_SWEEP_TIMEOUT) --default-pair $(BENCH_SWEEP_DEFAULT_PAIR)
+
+bench-sweep: $(BENCH_DIR)/obj/Vdph_tb
+	$(bench_sweep) --out $(BENCH_SWEEP_DIR) --period-grid $(BENCH_SWEEP_GRID) --phase-periods "$(BENCH_SWEEP_GRADES)" \
+	  --phase-pairs "$(BENCH_SWEEP_PAIRS)"
+
+# Run the sweep at both grades, at the default first edges and at one other pair
+bench-sweep-ci: $(BENCH_DIR)/obj/Vdph_tb
+	$(bench_sweep) --out $(BENCH_SWEEP_DIR)/ci --periods "$(BENCH_SWEEP_GRADES)" --phase-periods "$(BENCH_SWEEP_GRADES)" \
+	  --phase-pairs $(BENCH_SWEEP_CI_PAIR)
+
+# See the sweep fail on a run that fails at one period, at one phase pair, that crashes, hangs or ends early
+bench-sweep-test:
+	python3 tests/test_bench_sweep.py --out build/bench_sweep_test
+
 # Prove the placed netlist equal to the RTL
 equivalence: $(FLOW_DIR)/3_placed.v
 	$(run_equivalence)
@@ -64,8 +92,8 @@ grade-design-test:
 	python3 tests/test_grade_design.py --out build/grade_design
 
 # Run every step that a landing must pass, each to its end, and count them
-CI_STEPS ?= model-test grade-design-test bench-misses-test signoff-function signoff-function-75 bench-probes bench-checks-test \
-  timing-study-test flow-ci equivalence regs-test
+CI_STEPS ?= model-test grade-design-test bench-misses-test bench-sweep-test bench-sweep-ci signoff-function \
+  signoff-function-75 bench-probes bench-checks-test timing-study-test flow-ci equivalence regs-test
 
 ci:
 	@passed=0; failed=0; \
@@ -164,7 +192,8 @@ SIGNOFF_FLAGS ?=
 # for a working run.
 SIGNOFF_BARS ?= --release
 OWN_CHECKS ?= checks-test bench-probes bench-checks-test check-floorplan scan-sim xcheck clock-report idle-power regs-test \
-  irq-check irq-check-test timing-study-test grade-design-test bench-misses-test views views-test footprint-check footprint-test
+  irq-check irq-check-test timing-study-test grade-design-test bench-misses-test bench-sweep views views-test \
+  footprint-check footprint-test
 
 signoff: gds
 	@passed=0; failed=0; pids=""; mkdir -p build/signoff; \
