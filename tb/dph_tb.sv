@@ -787,7 +787,6 @@ module dph_tb;
     if (!judging) begin
       held = 1'b0;
     end else if (rst_fab_n !== 1'b1) begin
-      if (axis_tvalid !== 1'b0) fail("axis_tvalid high while rst_fab_n is asserted");
       held = 1'b0;
     end else begin
       if ($isunknown(axis_tvalid)) fail("axis_tvalid unknown out of reset");
@@ -810,6 +809,13 @@ module dph_tb;
       held_beat = {axis_tlast, axis_tuser, axis_tdata};
     end
     fab_reset_since = 1'b0;
+  end
+
+  // Judge axis_tvalid under rst_fab_n 1 ps after each clk_fab edge. A reset asserted on the edge itself reaches the
+  // output register only after the edge's own events, in an order that the simulator chooses.
+  always @(posedge clk_fab) begin
+    #0.001;
+    if (judging && rst_fab_n !== 1'b1 && axis_tvalid !== 1'b0) fail("axis_tvalid high while rst_fab_n is asserted");
   end
 
   // APB protocol checks, mid-cycle. In test mode the reset synchronisers are bypassed, so apb_pready may rise at
@@ -1155,6 +1161,10 @@ module dph_tb;
     if (irq !== 1'b0) fail("irq high after reset");
     if (axis_tvalid !== 1'b0) fail("axis_tvalid high after reset");
   endtask
+
+  // pclk cycles for an event to cross once a transfer already under way has ended: two four-phase handshakes with
+  // their synchronisers on both sides, rounded up
+  localparam int EVENT_SETTLE_PCLK = 20;
 
   task automatic check_counts(input int invalid, input int ignored, input int frames, input int overrun = 0);
     expect_reg(REG_INVALID_COUNT, invalid);

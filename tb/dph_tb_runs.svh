@@ -408,6 +408,10 @@
     drive_phase(6);
     wait_delivered();
     frames++;
+
+    // Let the frame's done event cross before the count is read: it enters the handshake when the last result is
+    // written into the FIFO, which may be only a few clk_fab cycles before the stream delivers it
+    wait_pclk(EVENT_SETTLE_PCLK);
     expect_reg(REG_FRAME_COUNT, frames);
     disable_run();
     wait_config_open();
