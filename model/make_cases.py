@@ -133,21 +133,28 @@ def case_flags(rng):
             model.Phase(length=256, presum=16, seed=72, shots=silent)]
 
 
+# Release 3.0's sweep had 18 steps, and its queued phase took the seed after them. Later steps take the seeds after
+# the queued phase's, so that every phase of release 3.0 keeps its samples.
+RELEASE_3_0_STEPS = 18
+
+
 def reset_sweep_phases(rng, seed, count):
     coefficients = random_coefficients(rng)
-    phases = [model.Phase(length=20, presum=8, coefficients=coefficients, seed=seed + k,
+    phases = [model.Phase(length=20, presum=8, coefficients=coefficients, seed=seed + k + int(k >= RELEASE_3_0_STEPS),
                           shots=plain_shots(128)) for k in range(count)]
-    phases.append(model.Phase(length=20, presum=8, coefficients=coefficients, seed=seed + count,
+    phases.append(model.Phase(length=20, presum=8, coefficients=coefficients, seed=seed + RELEASE_3_0_STEPS,
                               shots=plain_shots(2 * 128)))
     return phases
 
 
+# Steps 18 and 19 find fills 15 and 16 with the stream stalled, so that fill 15 is still reached with every FIFO
+# write up to 27 edges later
 def case_reset_core(rng):
-    return reset_sweep_phases(rng, 100, 18)
+    return reset_sweep_phases(rng, 100, 20)
 
 
 def case_reset_fab(rng):
-    return reset_sweep_phases(rng, 200, 18)
+    return reset_sweep_phases(rng, 200, 20)
 
 
 def case_reset_apb(rng):

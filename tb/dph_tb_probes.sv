@@ -395,9 +395,9 @@ module dph_tb_probes;
   always @(negedge dph_tb.rst_fab_n) note_fill(FAB_RESET);
   always @(negedge dph_tb.presetn) note_fill(APB_RESET);
 
-  // Set the fills that each run's reset sweep must reach. The sweep's last step finds 15 beats written, one of them
-  // held in the stalled stream's output register, so fill 15 is out of its reach.
-  localparam int SWEEP_TOP = FIFO_DEPTH - 2;
+  // Set the fills that each run's reset sweep must reach, every fill at which the drain can still write. The sweep
+  // also reaches a full FIFO, with the drain waiting for room.
+  localparam int SWEEP_TOP = FIFO_DEPTH - 1;
 
   initial begin
     void'($value$plusargs("test=%s", run_name));
@@ -428,13 +428,15 @@ module dph_tb_probes;
     for (int r = 0; r < RESETS; r++) begin
       bit [FIFO_DEPTH:0] missing;
       string unknown;
+      string required;
       unknown = unknown_fills[r] > 0 ? $sformatf(", %0d of them with no count", unknown_fills[r]) : "";
+      required = required_top[r] < 0 ? "" : $sformatf(", 0-%0d required", required_top[r]);
       if (reset_assertions[r] == 0)
-        dph_tb.note($sformatf("reset sweep: no %s assertion after the start of a part", reset_names[r]));
+        dph_tb.note($sformatf("reset sweep: no %s assertion after the start of a part%s", reset_names[r], required));
       else
-        dph_tb.note($sformatf("reset sweep: result FIFO fills %s at %0d %s assertions%s",
+        dph_tb.note($sformatf("reset sweep: result FIFO fills %s at %0d %s assertions%s%s",
                               fill_reached[r] == '0 ? "none" : fill_ranges(fill_reached[r]), reset_assertions[r],
-                              reset_names[r], unknown));
+                              reset_names[r], unknown, required));
       if (required_top[r] < 0) continue;
       missing = '0;
       for (int f = 0; f <= required_top[r]; f++) missing[f] = !fill_reached[r][f];

@@ -3,6 +3,7 @@
 import filecmp
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -152,7 +153,7 @@ def sweep_line(lines, reset):
 
 def test_late_drain_fails_reset_sweep():
     # Bad input: tests/cases/drain_start_late.patch, each frame's first bin started 32 edges late, so every FIFO write
-    # comes two sweep steps later and the sweep's top fills 13 and 14 are lost. The ports stay right.
+    # comes two sweep steps later and the sweep's top required fill, 15, is lost. The ports stay right.
     unchanged = patched_rtl("drain_start_unchanged", [])
     folder = patched_rtl("drain_start_late", ["drain_start_late"])
     for run, reset in [("reset_core", "rst_core_n"), ("reset_fab", "rst_fab_n")]:
@@ -160,12 +161,13 @@ def test_late_drain_fails_reset_sweep():
         lines = run_bench(f"{run}_unchanged", unchanged, plusargs)
         assert passes(lines) and not failures(lines, "reset sweep"), \
             f"the reset sweep check fails on the unchanged RTL in {run}"
-        assert " fills 0-14" in sweep_line(lines, reset), f"no line of the fills reached at {reset} in {run}"
+        assert re.search(r" fills 0-1[56] at .*, 0-15 required$", sweep_line(lines, reset)), \
+            f"no line of fills 0-15 reached at {reset} in {run}"
         lines = run_bench(f"{run}_drain_start_late", folder, plusargs)
         assert not passes(lines), f"the bench passed a drain 32 edges late in {run}"
         found = failures(lines, "reset sweep")
-        assert any(f"no {reset} assertion at result FIFO fills 13-14," in line for line in found), \
-            f"no reset sweep failure for fills 13 and 14 at {reset}"
+        assert any(f"no {reset} assertion at result FIFO fills 15," in line for line in found), \
+            f"no reset sweep failure for fill 15 at {reset}"
         assert passes(run_bench(f"{run}_drain_start_late_ports", folder, plusargs, probes=False)), \
             f"the ports show the late drain in {run}, so this bad input no longer isolates the reset sweep check"
 
