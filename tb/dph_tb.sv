@@ -142,6 +142,15 @@ module dph_tb;
   always @(posedge clk_fab) fab_cycle <= fab_cycle + 1;
   always @(posedge pclk) pclk_cycle <= pclk_cycle + 1;
 
+  // Time of the last clk_core edge and its distance from the one before
+  realtime core_edge_time = 0;
+  realtime core_edge_period = 0;
+
+  always @(posedge clk_core) begin
+    core_edge_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
   // Report a failure
   function automatic void fail(input string message);
     errors++;
@@ -402,6 +411,9 @@ module dph_tb;
   longint last_sample_cycle [int];
   longint invalid_sample_cycle = -1;
 
+  // Edge after which each shot's first invalid sample is driven, by phase * 65536 + shot
+  realtime invalid_edge_time [int];
+
   task automatic drive_junk(input bit valid);
     logic [31:0] junk;
     junk = hash32(32'hA5A5_0000 ^ 32'(seed), 32'(core_cycle));
@@ -460,8 +472,11 @@ module dph_tb;
       smp_trigger = (b < hold) || (ignored_at != 0 && b == hold + ignored_at);
       smp_valid = !(window_invalid || (invalid_a != 0 && b == invalid_a - 1)
                     || (invalid_b != 0 && b == invalid_b - 1));
-      if ((invalid_a != 0 && b == invalid_a - 1) || (invalid_b != 0 && b == invalid_b - 1))
+      if ((invalid_a != 0 && b == invalid_a - 1) || (invalid_b != 0 && b == invalid_b - 1)) begin
         invalid_sample_cycle = core_cycle;
+        if (!invalid_edge_time.exists(phase * 65536 + shot))
+          invalid_edge_time[phase * 65536 + shot] = core_edge_time;
+      end
       smp_i = value[11:0];
       smp_q = value[23:12];
       if (b == length - 1 && (shot + 1) % (16 * ph_presum[phase]) == 0)
@@ -1241,6 +1256,7 @@ module dph_tb;
     drv_busy = 1'b0;
     last_sample_cycle.delete();
     invalid_sample_cycle = -1;
+    invalid_edge_time.delete();
 
     // stream sink and scoreboard
     ready_mode = READY_ALWAYS;

@@ -420,11 +420,122 @@
     expect_reg(REG_PEAK_CONTROL, {31'h0, ph_dc[6]});
   endtask
 
-  // Place a write on the pclk edge at which a shot's invalid sample reaches FLAGS. That edge is found from irq in
-  // the shots before and after the trial. The shots keep their phase to pclk within 0.1 ns from one to the next, so
-  // the trial is on the edge when the two agree.
+  // Place a write on the pclk edge at which a shot's invalid sample reaches FLAGS. That edge is learnt from the
+  // earlier shots: the event leaves the core at a clk_core edge a fixed number of edges after the sample, and reaches
+  // FLAGS a fixed number of pclk edges after the last pclk edge up to that one. Every pair of delays that gives the
+  // edges seen so far is kept, and a write is placed only where all of them give the same edge.
   localparam int IRQ_FIRST_SHOT = 121;
   localparam int EVENT_SETTLE = 10;
+  localparam int IRQ_SEEN_LIMIT = 25;
+  localparam int EVENT_CORE_EDGES = 32;
+  localparam int EVENT_PCLK_EDGES = 8;
+  localparam longint PCLK_PS = 40000;
+
+  longint core_period_ps = 0;
+  longint pclk_first_ps = 0;
+  bit event_fits [EVENT_CORE_EDGES + 1][EVENT_PCLK_EDGES + 1];
+  int events_seen = 0;
+
+  function automatic longint to_ps(input realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  // pclk edges up to and including a time
+  function automatic longint pclk_edges_by(input longint time_ps);
+    return (time_ps - pclk_first_ps) / PCLK_PS + 1;
+  endfunction
+
+  // Invalid samples of the shots of phase 0
+  function automatic bit invalid_driven(input int s);
+    return invalid_edge_time.exists(s);
+  endfunction
+
+  // Check before reading, since a read of a missing entry would add it
+  function automatic longint invalid_ps(input int s);
+    if (!invalid_edge_time.exists(s)) begin
+      fail($sformatf("shot %0d: no invalid sample driven yet", s));
+      return 0;
+    end
+    return to_ps(invalid_edge_time[s]);
+  endfunction
+
+  function automatic int invalid_bin(input int s);
+    return int'(stim_mem[ph_stim[0] + 6 + s][48:40]) - 1;
+  endfunction
+
+  // Time at which shot s's invalid sample is due, from that of the shot before
+  function automatic longint invalid_due_ps(input int s);
+    int edges;
+    edges = ph_length[0] - invalid_bin(s - 1) + int'(stim_mem[ph_stim[0] + 6 + s][15:0]) + invalid_bin(s);
+    return invalid_ps(s - 1) + edges * core_period_ps;
+  endfunction
+
+  // Flag edge of an event under one pair of delays. Where a pclk edge meets the clk_core edge at which the event
+  // leaves, either may be taken first, and tie is set.
+  function automatic longint event_edge(input longint sample_ps, input int core_edges, input int pclk_edges,
+                                        output bit tie);
+    longint leave_ps;
+    leave_ps = sample_ps + core_edges * core_period_ps;
+    tie = ((leave_ps - pclk_first_ps) % PCLK_PS) == 0;
+    return pclk_edges_by(leave_ps) + pclk_edges;
+  endfunction
+
+  // Take the clock grid and start with every pair of delays
+  task automatic event_model_start();
+    wait_pclk(1);
+    pclk_first_ps = to_ps($realtime - 1.0) - PCLK_PS * (pclk_cycle - 1);
+    core_period_ps = to_ps(core_edge_period);
+    foreach (event_fits[m, j]) event_fits[m][j] = m > 0 && j > 0;
+    events_seen = 0;
+  endtask
+
+  // Give the edge that every fitting pair gives for a sample, or -1 where they differ or none is left
+  function automatic longint event_predict(input longint sample_ps, output int fits);
+    longint candidate;
+    longint found;
+    bit tie;
+    bit differ;
+    found = -1;
+    differ = 1'b0;
+    fits = 0;
+    foreach (event_fits[m, j]) begin
+      if (!event_fits[m][j]) continue;
+      fits++;
+      candidate = event_edge(sample_ps, m, j, tie);
+      if (tie || (found >= 0 && candidate != found)) differ = 1'b1;
+      found = candidate;
+    end
+    return (fits == 0 || differ) ? -1 : found;
+  endfunction
+
+  // Check the edge at which shot s's event reached FLAGS against the earlier shots, then keep the pairs that give it
+  function automatic void event_seen(input int s, input longint flag_edge);
+    longint predicted;
+    longint candidate;
+    int fits;
+    int left;
+    bit tie;
+    predicted = event_predict(invalid_ps(s), fits);
+    if (predicted >= 0 && predicted != flag_edge)
+      fail($sformatf("shot %0d: the event reached FLAGS at pclk edge %0d, the earlier shots give edge %0d", s,
+                     flag_edge, predicted));
+    left = 0;
+    foreach (event_fits[m, j]) begin
+      if (!event_fits[m][j]) continue;
+      candidate = event_edge(invalid_ps(s), m, j, tie);
+      if (candidate != flag_edge && !(tie && candidate - 1 == flag_edge)) event_fits[m][j] = 1'b0;
+      else left++;
+    end
+    events_seen++;
+    if (left == 0 && fits > 0 && predicted < 0)
+      fail($sformatf("shot %0d: no delay of up to %0d clk_core and %0d pclk edges gives the %0d events seen", s,
+                     EVENT_CORE_EDGES, EVENT_PCLK_EDGES, events_seen));
+  endfunction
+
+  // Fail where a step has not kept ahead of a shot's invalid sample
+  function automatic void before_event(input int s, input string step);
+    if (invalid_driven(s)) fail($sformatf("schedule: %s came after the invalid sample of shot %0d", step, s));
+  endfunction
 
   // Prepare a case in the gap before shot s, once the event of the shot before has arrived, and give the pclk edge
   // at which shot s reaches bin 6
@@ -432,50 +543,82 @@
     while (drv_shot < s) @(posedge clk_core);
     wait_pclk(EVENT_SETTLE);
     irq_prepare(number);
+    before_event(s, $sformatf("interrupt case %s", irq_case_name(number)));
     while (drv_shot == s && drv_bin < 6) @(posedge clk_core);
     if (drv_shot != s) fail($sformatf("interrupt case %s was not ready before shot %0d", irq_case_name(number), s));
     reference = pclk_cycle;
   endtask
 
-  function automatic void irq_placed(input int s, input int earlier, input int later);
-    if (earlier != later)
-      fail($sformatf("the event came %0d pclk edges after bin 6 in the shot before shot %0d and %0d in the shot after",
-                     earlier, s, later));
-    else
-      note($sformatf("shot %0d: write placed on the edge of the event, %0d pclk edges after bin 6", s, earlier));
-  endfunction
+  // Find the edge of shot s's event from irq and check it against the earlier shots
+  task automatic irq_found(input int s, input int number, input longint reference);
+    longint zero;
+    if (irq !== 1'b0) fail($sformatf("schedule: irq was already high when the watch for shot %0d began", s));
+    irq_find(number, reference, zero);
+    if (zero >= 0) event_seen(s, zero);
+  endtask
+
+  // Run a case with its write on the edge that the earlier shots give for shot s's event
+  task automatic irq_placed(input int s, input int number, input longint reference);
+    longint zero;
+    int fits;
+    zero = event_predict(invalid_ps(s), fits);
+    if (zero < 0) begin
+      fail($sformatf("shot %0d: the %0d delays that fit the earlier events differ on its edge, case %s not placed",
+                     s, fits, irq_case_name(number)));
+      return;
+    end
+    note($sformatf("shot %0d: write placed on the edge of the event, %0d pclk edges after bin 6, %0d delays fit",
+                   s, zero - reference, fits));
+    irq_run(number, zero);
+  endtask
+
+  // Run the cases of events on the shots from IRQ_FIRST_SHOT, with one shot to spare. Where the earlier shots do
+  // not determine the edge of a placed case's shot, that shot repeats the case before it, which leaves FLAGS and
+  // IRQ_MASK as the placed case needs them, and the placed case moves to the next shot.
+  localparam int IRQ_LAST_SHOT = IRQ_FIRST_SHOT + 5;
+  localparam int IRQ_EVENT_CASES = 5;
 
   task automatic irq_event_trials();
+    int cases [IRQ_EVENT_CASES] = '{IRQ_EVENT_IGNORED_HELD, IRQ_CLEAR_WITH_EVENT, IRQ_EVENT, IRQ_MASK_WITH_EVENT,
+                                    IRQ_EVENT};
     longint reference;
-    longint zero;
-    int earlier;
-    int later;
+    int next;
+    int number;
+    int fits;
+    int last;
+    bit placed;
+    bit repeated;
 
     // IGNORED is still set from shot 119
-    irq_shot(IRQ_FIRST_SHOT, IRQ_EVENT_IGNORED_HELD, reference);
-    irq_find(IRQ_EVENT_IGNORED_HELD, reference, zero);
-    earlier = int'(zero - reference);
-
-    irq_shot(IRQ_FIRST_SHOT + 1, IRQ_CLEAR_WITH_EVENT, reference);
-    irq_run(IRQ_CLEAR_WITH_EVENT, reference + earlier);
-
-    irq_shot(IRQ_FIRST_SHOT + 2, IRQ_EVENT, reference);
-    irq_find(IRQ_EVENT, reference, zero);
-    later = int'(zero - reference);
-    irq_placed(IRQ_FIRST_SHOT + 1, earlier, later);
-
-    irq_shot(IRQ_FIRST_SHOT + 3, IRQ_MASK_WITH_EVENT, reference);
-    irq_run(IRQ_MASK_WITH_EVENT, reference + later);
-    earlier = later;
-
-    irq_shot(IRQ_FIRST_SHOT + 4, IRQ_EVENT, reference);
-    irq_find(IRQ_EVENT, reference, zero);
-    later = int'(zero - reference);
-    irq_placed(IRQ_FIRST_SHOT + 3, earlier, later);
+    next = 0;
+    last = IRQ_FIRST_SHOT;
+    for (int s = IRQ_FIRST_SHOT; s <= IRQ_LAST_SHOT && next < IRQ_EVENT_CASES; s++) begin
+      number = cases[next];
+      placed = number == IRQ_CLEAR_WITH_EVENT || number == IRQ_MASK_WITH_EVENT;
+      repeated = 1'b0;
+      if (placed) begin
+        if (event_predict(invalid_due_ps(s), fits) < 0) begin
+          note($sformatf("shot %0d: %0d delays fit the earlier events and differ on its edge, so it repeats case %s",
+                         s, fits, irq_case_name(cases[next - 1])));
+          number = cases[next - 1];
+          placed = 1'b0;
+          repeated = 1'b1;
+        end
+      end
+      if (!repeated) next++;
+      irq_shot(s, number, reference);
+      if (placed) irq_placed(s, number, reference);
+      else irq_found(s, number, reference);
+      last = s;
+    end
+    if (next < IRQ_EVENT_CASES)
+      fail($sformatf("only %0d of the %0d interrupt cases of events were run by shot %0d", next, IRQ_EVENT_CASES,
+                     last));
 
     // Clear the last event's flag and read back, as an interrupt routine does before it returns
     irq_prepare(IRQ_CLEAR_READ_BACK);
     irq_run(IRQ_CLEAR_READ_BACK, pclk_cycle + 3);
+    before_event(last + 1, "the end of interrupt case clear_read_back");
   endtask
 
   // Flags, counters and the interrupt against single events
@@ -505,6 +648,9 @@
     expect_reg(REG_IGNORED_COUNT, 32'h0);
     expect_reg(REG_FLAGS, 32'h0);
 
+    // Each step below must end before the next shot's invalid sample, which comes 206 clk_core cycles after the
+    // shot ends, only 2,060 ns at 10.0 ns
+    event_model_start();
     enable_run();
     expect_phase(0);
     irq_delay = 0;
@@ -521,11 +667,12 @@
         if (s == 0) begin
           // Take the edges from a flag to irq from the model, to find each event's edge, and check them
           while (drv_shot == 0) @(posedge clk_core);
-          wait_pclk(30);
+          wait_pclk(EVENT_SETTLE);
           irq_prepare(IRQ_MASK_RISE);
           irq_run(IRQ_MASK_RISE, pclk_cycle + 3);
           irq_delay = irq_rise(IRQ_MASK_RISE);
           note($sformatf("irq follows FLAGS after %0d pclk edges", irq_delay));
+          before_event(1, "the end of interrupt case mask_rise");
           continue;
         end
         if ((s % 8) == 7) begin
@@ -535,6 +682,7 @@
           wait_pclk(30);
           expect_reg(REG_INVALID_COUNT, before_invalid + 2);
           expect_reg(REG_IGNORED_COUNT, before_ignored + 1);
+          before_event(s + 1, $sformatf("the end of shot %0d's step", s));
           continue;
         end
         write_ok(REG_FLAGS, 32'h3F);
@@ -542,18 +690,23 @@
         if (irq !== 1'b0) fail("irq high after every flag was cleared");
         read_reg(REG_INVALID_COUNT, before_invalid);
         irq_high_time = -1;
+        before_event(s, "the irq watch");
         while (drv_shot == s && drv_bin < 6) @(posedge clk_core);
         wait_pclk(offset);
         if (flag_trial) write_ok(REG_FLAGS, FLAG_INVALID);
         else write_ok(REG_INVALID_COUNT, 32'h0);
         clear_time = apb_done_time;
-        wait_pclk(25);
+
+        // Wait for irq, which has often risen before the write ended
+        for (int w = 0; w < IRQ_SEEN_LIMIT && irq_high_time < 0; w++) wait_pclk(1);
         if (irq_high_time < 0) begin
           fail($sformatf("shot %0d: no irq for an invalid sample", s));
           continue;
         end
+
         // edge at which the flag was set
         flag_time = irq_high_time - 40.0 * (1 + irq_delay);
+        event_seen(s, pclk_edges_by(to_ps(flag_time)));
         if (flag_trial) begin
           read_reg(REG_FLAGS, value);
           if (flag_time < clear_time - 1.0) begin
@@ -567,6 +720,7 @@
           note($sformatf("shot %0d: counter cleared %0.0f ns after the event", s, clear_time - flag_time));
           expect_reg(REG_INVALID_COUNT, (flag_time < clear_time - 1.0) ? 32'h0 : 32'h1);
         end
+        before_event(s + 1, $sformatf("the end of shot %0d's step", s));
       end
       irq_event_trials();
     join
