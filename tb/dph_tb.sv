@@ -98,7 +98,8 @@ module dph_tb;
   initial begin
     real half;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 13.333;
-    half = core_period / 2.0;
+    // Round the high phase down to the picosecond, so that an odd period such as 13.333 ns is kept exactly
+    half = $floor(core_period * 500.0 + 1.0e-6) / 1000.0;
     #1.3;
     forever begin
       clk_core = 1'b1;
