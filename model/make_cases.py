@@ -158,8 +158,10 @@ def case_reset_fab(rng):
 
 
 def case_reset_apb(rng):
+    # Frame 1 starts 138 edges after frame 0 is complete, so that presetn 160 edges after it falls in shot 129. A
+    # gap of 128 or more keeps frame 1's column 0 behind frame 0's drain.
     first = model.Phase(length=16, presum=8, coefficients=random_coefficients(rng), seed=81,
-                        shots=plain_shots(128 + 60, frame_gap=240, shots_per_frame=128))
+                        shots=plain_shots(128 + 60, frame_gap=144, shots_per_frame=128))
     second = model.Phase(length=24, presum=8, coefficients=random_coefficients(rng), seed=82,
                          shots=plain_shots(128))
     silent = model.Phase(length=256, presum=16, seed=83,

@@ -415,6 +415,9 @@ module dph_tb;
   // Edge after which each shot's first invalid sample is driven, by phase * 65536 + shot
   realtime invalid_edge_time [int];
 
+  // clk_core edge that takes bin 0 of each shot, by phase * 65536 + shot
+  longint shot_edge [int];
+
   task automatic drive_junk(input bit valid);
     logic [31:0] junk;
     junk = hash32(32'hA5A5_0000 ^ 32'(seed), 32'(core_cycle));
@@ -469,6 +472,7 @@ module dph_tb;
         #1;
       end
       drv_bin = b;
+      if (b == 0) shot_edge[phase * 65536 + shot] = core_cycle + 1;
       value = sample_value(ph_seed[phase], ph_pattern[phase], shot, b, column);
       smp_trigger = (b < hold) || (ignored_at != 0 && b == hold + ignored_at);
       smp_valid = !(window_invalid || (invalid_a != 0 && b == invalid_a - 1)
@@ -557,6 +561,9 @@ module dph_tb;
   int drain_figure = -1;
   longint tlast_seen_cycle = -1;
   bit tlast_seen = 1'b0;
+
+  // core_cycle at which each beat was taken, by candidate * 256 + bin
+  longint beat_taken_cycle [int];
 
   // counts of the parts already ended
   int ended_beats_total = 0;
@@ -662,6 +669,7 @@ module dph_tb;
 
     length = candidates[sb_current].length;
     frame_beats++;
+    beat_taken_cycle[sb_current * 256 + range_bin] = core_cycle;
     if (last !== (range_bin == length - 1))
       fail($sformatf("tlast %b on bin %0d of a %0d-bin frame", last, range_bin, length));
     if (sb_user && !user) fail($sformatf("tuser fell inside a frame at bin %0d", range_bin));
@@ -1258,6 +1266,7 @@ module dph_tb;
     last_sample_cycle.delete();
     invalid_sample_cycle = -1;
     invalid_edge_time.delete();
+    shot_edge.delete();
 
     // stream sink and scoreboard
     ready_mode = READY_ALWAYS;
@@ -1274,6 +1283,7 @@ module dph_tb;
     drain_figure = -1;
     tlast_seen_cycle = -1;
     tlast_seen = 1'b0;
+    beat_taken_cycle.delete();
 
     // stream checks, interrupt and quiet phase
     held = 1'b0;

@@ -77,8 +77,61 @@
     wait_config_open();
   endtask
 
-  // A 5,000-cycle stall in mid-frame
+  // Stream stall in mid-frame, sized in clk_core edges so that it means the same at either period.
+  // +stall_core_edges changes it and +stall_fab_cycles sets it in clk_fab cycles instead, as release 2.1 did.
+  localparam int STALL_BEAT = 20;
+  localparam int STALL_CORE_EDGES = 7500;
+
+  // Result FIFO entries and the stream's output register (specification, Data flow)
+  localparam int STREAM_HELD_BEATS = 17;
+
+  // Edges beyond 16 reads a bin that the drain may take (specification, Latencies)
+  localparam int DRAIN_BUDGET = 62;
+
+  // Bound the overrunning writes of frame 1's columns into frame 0 (specification, Frame queue and overrun). Bin
+  // unread and the later ones cannot be read before the stall ends, and are then read one a cycle in column order
+  // (Corner turn), so a write no later than that is an overrun. A write after its bin's beat was taken finds the
+  // slot read, so it is no overrun.
+  function automatic void stall_overrun_bounds(input longint stall_end, input int unread, output int lowest,
+                                               output int highest);
+    int presum;
+    longint write;
+    presum = ph_presum[0];
+    lowest = 0;
+    highest = 0;
+    for (int c = 0; c < 16; c++) begin
+      int shot;
+      shot = 16 * presum + c * presum + presum - 1;
+      if (!shot_edge.exists(shot)) continue;
+      for (int b = 0; b < ph_length[0]; b++) begin
+        write = shot_edge[shot] + b + T_COL;
+        if (b >= unread && write <= stall_end + 16 * (b - unread) + c) lowest++;
+        if (!beat_taken_cycle.exists(b) || write <= beat_taken_cycle[b]) highest++;
+      end
+    end
+  endfunction
+
   task automatic run_stall();
+    int stall_edges;
+    int stall_cycles;
+    int length;
+    int column_shot;
+    longint complete;
+    longint stall_end;
+    longint column_start;
+    longint reads_end;
+    int taken;
+    int unread;
+    bit overrun_due;
+    bit overrun_barred;
+    int lowest;
+    int highest;
+    if (!$value$plusargs("stall_core_edges=%d", stall_edges)) stall_edges = STALL_CORE_EDGES;
+    if (!$value$plusargs("stall_fab_cycles=%d", stall_cycles)) stall_cycles = 0;
+    length = ph_length[0];
+
+    // last shot of frame 1's first group, which writes its column 0
+    column_shot = 16 * ph_presum[0] + ph_presum[0] - 1;
     power_on_reset();
     configure(0);
     ready_mode = READY_RANDOM;
@@ -88,24 +141,74 @@
     fork
       drive_phase(0);
       begin
-        while (beats_total < 20) @(posedge clk_fab);
-        note("stream stalled for 5,000 cycles");
+        while (beats_total < STALL_BEAT) @(posedge clk_fab);
         ready_mode = READY_STALL;
-        wait_fab(5000);
+        complete = last_sample_cycle[0] + 1 + T_COL;
+        if (stall_cycles > 0) begin
+          note($sformatf("stream stalled for %0d clk_fab cycles, %0d clk_core edges after frame 0 was complete",
+                         stall_cycles, core_cycle - complete));
+          wait_fab(stall_cycles);
+        end else begin
+          note($sformatf("stream stalled for %0d clk_core edges, %0d edges after frame 0 was complete",
+                         stall_edges, core_cycle - complete));
+          wait_core(stall_edges);
+        end
+        stall_end = core_cycle;
+        taken = beats_total;
         ready_mode = READY_RANDOM;
+
+        // Mark frame 0 damaged if column 0 of frame 1 has already written a bin that the drain cannot have read.
+        // The drain starts a bin only with room for it in the FIFO (Corner turn), so it is held to the beats taken
+        // and those that the FIFO and the output register hold.
+        unread = taken + STREAM_HELD_BEATS;
+        overrun_due = unread < length && shot_edge.exists(column_shot)
+                      && shot_edge[column_shot] + T_COL + unread <= stall_end;
+        candidates[0].damage = overrun_due ? 1 : 2;
+        note($sformatf("stall ended %0d edges after frame 0 was complete, %0d beats taken, bins from %0d unread",
+                       stall_end - complete, taken, unread));
       end
     join
+
+    // Judge the schedule once column 0 of frame 1 has been written. With no overrun due, the stall must end in time
+    // for the reads of every bin not yet taken to end before that column's first write.
+    column_start = shot_edge[column_shot] + T_COL;
+    reads_end = stall_end + 16 * (length - taken) + DRAIN_BUDGET;
+    overrun_barred = !overrun_due && reads_end < column_start;
+    if (overrun_due)
+      note($sformatf("overrun required: column 0 of frame 1 wrote bin %0d at edge %0d, before the stall ended",
+                     unread, column_start + unread - complete));
+    else if (overrun_barred)
+      note($sformatf("no overrun allowed: the reads of frame 0 end by edge %0d, column 0 of frame 1 starts at %0d",
+                     reads_end - complete, column_start - complete));
+    else
+      fail({$sformatf("stall schedule: the stall ended at edge %0d, too late for the reads of frame 0 to end ",
+                      stall_end - complete),
+            $sformatf("before edge %0d and too early to overrun bin %0d of column 0 (edge %0d)",
+                      column_start - complete, unread, column_start + unread - complete)});
     wait_delivered();
-    check_counts(0, 0, 2);
-    expect_reg(REG_FLAGS, FLAG_DONE);
+    expect_reg(REG_INVALID_COUNT, 32'h0);
+    expect_reg(REG_IGNORED_COUNT, 32'h0);
+    expect_reg(REG_FRAME_COUNT, 32'h2);
+    if (overrun_due) begin
+      stall_overrun_bounds(stall_end, unread, lowest, highest);
+      check_range(REG_OVERRUN_COUNT, lowest, highest, "overrunning writes into frame 0");
+      expect_reg(REG_FLAGS, FLAG_OVERRUN | FLAG_DONE);
+      if (candidates[0].delivered && candidates[0].last_user) note("frame 0 marked damaged on its last beat");
+    end else if (overrun_barred) begin
+      expect_reg(REG_OVERRUN_COUNT, 32'h0);
+      expect_reg(REG_FLAGS, FLAG_DONE);
+      if (candidates[0].last_user) fail("frame 0 marked damaged, though its reads were due to end before frame 1");
+    end
     disable_run();
     wait_config_open();
 
-    // clear a flag while the core is idle
-    write_ok(REG_FLAGS, FLAG_DONE);
+    // clear the flags and counters while the core is idle
+    write_ok(REG_FLAGS, FLAG_OVERRUN | FLAG_DONE);
     expect_reg(REG_FLAGS, 32'h0);
     write_ok(REG_FRAME_COUNT, 32'h0);
     expect_reg(REG_FRAME_COUNT, 32'h0);
+    write_ok(REG_OVERRUN_COUNT, 32'h0);
+    expect_reg(REG_OVERRUN_COUNT, 32'h0);
 
     note("disable with the stream stalled and a frame queued");
     enable_run();
@@ -916,10 +1019,23 @@
     reset_sweep(1'b0);
   endtask
 
+  // presetn falls this many clk_core edges after frame 0 is complete, inside shot 129 of frame 1
+  localparam int APB_RESET_EDGE = 160;
+
+  // pclk edges of the core-active flag's synchroniser
+  localparam int SYNC_EDGES = 2;
+
   // presetn alone in mid-window, then a run on new settings
   task automatic run_reset_apb();
     logic [31:0] value;
     bit error;
+    longint complete;
+    longint idle_edge;
+    longint idle_pclk;
+    bit idle_passed;
+    longint release_pclk;
+    longint read_pclk;
+    int polls;
     power_on_reset();
     configure(0);
     write_ok(REG_IRQ_MASK, FLAG_DONE);
@@ -927,17 +1043,42 @@
     ready_percent = 50;
     enable_run();
     expect_phase(0);
+    complete = -1;
+    idle_passed = 1'b0;
     fork
       drive_phase(0);
       begin
-        while (drv_shot < 131 || drv_bin < 8) @(posedge clk_core);
-        note("presetn asserted in mid-window with frame 0 draining");
+        // Assert presetn at a clk_core edge counted from the write of bin L-1 of column 15 of frame 0
+        while (!last_sample_cycle.exists(0)) @(posedge clk_core);
+        complete = last_sample_cycle[0] + 1 + T_COL;
+        wait_core_since(complete, APB_RESET_EDGE - 1);
+        @(posedge clk_core);
+        if (drv_shot < 16 * ph_presum[0] || drv_bin < 1 || drv_bin > ph_length[0] - 2)
+          fail($sformatf("reset_apb schedule: presetn due at bin %0d of shot %0d, not inside a window of frame 1",
+                         drv_bin, drv_shot));
+        note($sformatf("presetn asserted %0d edges after frame 0 was complete, at bin %0d of shot %0d",
+                       APB_RESET_EDGE, drv_bin, drv_shot));
         presetn = 1'b0;
         #(160.0);
         presetn = 1'b1;
+        release_pclk = pclk_cycle;
         apb_read(REG_CONTROL, value, error);
         if (error || value !== 32'h0) fail($sformatf("CONTROL read in the first cycle after presetn gives %08h", value));
         apb_read(REG_STATUS, value, error);
+        read_pclk = pclk_cycle;
+
+        // presetn acts as a disable that lets frame 0 drain (Enable and disable), and the drain needs 16 reads a
+        // bin once the frame is complete (Corner turn), so the core stays active up to idle_edge. The read's last
+        // access cycle must start after the synchroniser has left reset and passed the flag, and before it can pass
+        // the fall (interface, APB and Registers).
+        note($sformatf("STATUS read ends at pclk edge %0d after presetn rose, %0d edges after frame 0 was complete",
+                       read_pclk - release_pclk, core_cycle - complete));
+        if (read_pclk - 1 - release_pclk < PREADY_EDGES + SYNC_EDGES)
+          fail($sformatf("reset_apb schedule: STATUS read starts its access at pclk edge %0d after presetn, before %0d",
+                         read_pclk - 1 - release_pclk, PREADY_EDGES + SYNC_EDGES));
+        if (idle_passed && read_pclk > idle_pclk + SYNC_EDGES)
+          fail($sformatf("reset_apb schedule: STATUS read ends %0d pclk edges after the core may be idle, over %0d",
+                         read_pclk - idle_pclk, SYNC_EDGES));
         if (value !== (STATUS_CONFIG_OPEN | STATUS_CORE_ACTIVE))
           fail($sformatf("STATUS reads %08h after presetn with frame 0 draining, CONFIG_OPEN and CORE_ACTIVE expected",
                          value));
@@ -947,8 +1088,28 @@
         expect_reg(REG_COEFF_BASE, 32'hFFFF);
         expect_reg(REG_PEAK_CONTROL, 32'h0);
       end
+      begin
+        // Note pclk's edges at the first clk_core edge where the core may be idle
+        while (complete < 0) @(posedge clk_core);
+        idle_edge = complete + 16 * ph_length[0];
+        wait_core_since(idle_edge - 1, 0);
+        @(posedge clk_core);
+        idle_pclk = pclk_cycle;
+        idle_passed = 1'b1;
+      end
     join
     wait_delivered();
+
+    // Frame 0 has left and the partial frame is discarded, so CORE_ACTIVE must clear
+    polls = 0;
+    do begin
+      read_reg(REG_STATUS, value);
+      polls++;
+    end while (value[0] !== 1'b0 && polls < 8);
+    if (value !== STATUS_CONFIG_OPEN)
+      fail($sformatf("STATUS reads %08h after frame 0 was delivered, CONFIG_OPEN alone expected", value));
+    else
+      note($sformatf("CORE_ACTIVE clear at STATUS read %0d after frame 0 was delivered", polls));
     wait_config_open();
     expect_reg(REG_INVALID_COUNT, 32'h0);
     expect_reg(REG_IGNORED_COUNT, 32'h0);
