@@ -36,7 +36,8 @@ First review
      - serious
      - Drain control, FIFO pointers and room run behind the trunk gate only, and the trunk gate stays on while the FIFO
        is not empty. Flags and counters live in the ``pclk`` register file.
-     - run ``stall``: ``axis_tready`` low for 5,000 cycles in mid-frame, every result once, a flag clear while idle
+     - run ``stall``: ``axis_tready`` low for 7,500 ``clk_core`` cycles in mid-frame, every result once, a flag
+       clear while idle
    * - DR-4
      - A bank's chain select and the column bus valid, registered at a gated region's last edge, stayed set after the
        gate closed and passed stale data or rewrote a slot.
@@ -527,5 +528,7 @@ found in that review, with what the release did about each.
        release 2.1's.
      - moderate
      - No cycle is added to the drain path (4,158 cycles at the ports at 10.0 ns against 4,155 at 13.333 ns, the
-       difference being the FIFO crossing). A probe records the fills that the sweep reaches.
-     - the reset sweep's fill probe in ``make bench-probes``; the frame drain figure of the workload run
+       difference being the FIFO crossing). A probe records the fills that the sweep reaches. From release 3.0.1
+       two more steps reach fills 15 and 16, and the probe requires 0 to 15, which holds with the drain up to 27
+       cycles later.
+     - the reset sweep's fill probe in ``make bench-probes``; the frame drain figure of the workload run; run R42

@@ -35,10 +35,10 @@ Testbench
 ---------
 
 ``clk_core`` runs at the period given by ``+period_ns``, ``clk_fab`` at 20 ns and ``pclk`` at 40 ns, at unrelated
-phases. The bench changes its inputs 1 ns after the edge of their clock. The bench and its case files are release
-2.1's, unchanged. The sign-off of the 100 MHz grade (``signoff/dph_top_100.toml``) runs them at 10.0 ns, and that of
-the 75 MHz grade (``signoff/dph_top.toml``, on the same RTL and layout) at 13.333 ns. See Clock ratios for the three
-runs that cannot pass at 10.0 ns.
+phases that ``+fab_phase_ns`` and ``+pclk_phase_ns`` can move. The bench changes its inputs 1 ns after the edge of
+their clock. The sign-off of the 100 MHz grade (``signoff/dph_top_100.toml``) runs the bench at 10.0 ns, and that of
+the 75 MHz grade (``signoff/dph_top.toml``, on the same RTL and layout) at 13.333 ns. Release 3.0.1 corrects the
+schedule of the runs that could not pass at 10.0 ns (see Clock ratios).
 
 Every run starts the same way. The three resets are asserted at 0.5 ns, before the first clock edge, released after
 160 ns for two edges of their own clock, and asserted again. Verilator starts from zeros, from all ones
@@ -86,11 +86,95 @@ otherwise. After all three resets together the count must read zero.
 Clock ratios
 ------------
 
-The case files count in ``clk_core`` edges, and the design behaves the same in ``clk_core`` cycles at either
-period. The bench times its APB accesses in ``pclk`` cycles and nanoseconds and its stream stalls in ``clk_fab``
-cycles, so the 100 MHz grade moves every event of the core by a quarter against them. Nine of the twelve runs pass at
-every period from 8.0 to 13.333 ns. Three fail at 10.0 ns on release 2.1's RTL as well, for reasons of the bench's own
-schedule (run R38, with the failing period of each found by a sweep of ``+period_ns``):
+The case files count in ``clk_core`` edges, and the design behaves the same in ``clk_core`` cycles at either period.
+The bench's APB accesses take ``pclk`` cycles and its stream runs on ``clk_fab``, so a faster core moves every core
+event against them. From release 3.0.1 the bench orders every step that meets a core event in ``clk_core`` edges, or
+by waiting for what it observes, and it fails with a ``schedule`` message wherever a step has not kept ahead of the
+event that it must precede. Each run is meant to hold at any ``clk_core`` period from 10.0 to 13.333 ns and at any
+phase of ``pclk`` and ``clk_fab``, and the bench sweep below checks that at 98 points (run R42). ``+pclk_phase_ns``
+and ``+fab_phase_ns`` set the first rising edge of each (7.9 and 4.1 ns by default).
+
+The steps that changed, each with the section of :doc:`specification` or :doc:`interface` that decides it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 38 22
+
+   * - Run
+     - Release 2.1 and 3.0
+     - Release 3.0.1
+     - Decided by
+   * - ``stall``
+     - The stream stalls for 5,000 ``clk_fab`` cycles once beat 20 of frame 0 is taken, and the model's case, which
+       has the stream ready, expects no overrun.
+     - The stall lasts 7,500 ``clk_core`` edges (``+stall_core_edges``, or ``+stall_fab_cycles`` for a stall in
+       ``clk_fab`` cycles). At its end the bench takes the drain to have read no bin past the beats taken plus 17
+       (the FIFO and the output register). If column 0 of frame 1 has already written such a bin, the overrun is
+       required: ``OVERRUN`` and ``FRAME_DONE`` in ``FLAGS``, ``OVERRUN_COUNT`` within bounds from the write times,
+       frame 0 marked on its last beat and frame 1 exact. If the reads left (16 a bin, plus 62 edges) end before
+       column 0's first write, no overrun is allowed. A stall that ends between the two fails as a schedule error.
+     - Corner turn, Frame queue and overrun, Damage marking on the stream, Latencies
+   * - ``flags``
+     - The step of shot 0 waits for the shot to end and 30 ``pclk`` cycles before its interrupt case.
+     - It waits 10 ``pclk`` cycles after shot 0 ends, enough for the shot's event to reach ``FLAGS``, which is all
+       the case needs.
+     - Events
+   * - ``flags``
+     - Each shot's trial waits a fixed 25 ``pclk`` cycles for ``irq`` before its reads.
+     - It waits until ``irq`` is seen, with 25 cycles as the bound that fails. The run fails if a step ends after
+       the next shot's invalid sample or a watch of ``irq`` starts after its event.
+     - Interrupt, Latencies
+   * - ``flags``
+     - The event trials take the edge at which an event reaches ``FLAGS`` from the shots before and after, and
+       require the two to agree, which holds only where 216 ``clk_core`` periods are a whole number of ``pclk``
+       periods.
+     - The bench keeps every pair of delays (``clk_core`` edges for the event to leave, ``pclk`` edges to reach
+       ``FLAGS``) that fits every shot seen so far, places a write only where all of them give the same edge, and
+       checks each shot that it observes against them. A spare shot repeats a case whose edge is not determined.
+     - Events, and Where requests meet in :doc:`interface`
+   * - ``reset_apb``
+     - ``presetn`` falls at bin 8 of shot 131, and ``STATUS`` read a fixed time later must show ``CORE_ACTIVE``,
+       although frame 0's drain may have ended by then.
+     - ``presetn`` falls 160 ``clk_core`` edges after frame 0 is complete, at bin 6 of shot 129 (the case's gap
+       before frame 1 is 144 edges instead of 240). The read of ``STATUS`` must end within 16 reads for each bin of
+       frame 0 plus the two ``pclk`` edges of the synchroniser, or the run fails as a schedule error. ``STATUS`` is
+       then read until ``CORE_ACTIVE`` is clear, once frame 0 has been delivered.
+     - Enable and disable, Corner turn, ``STATUS`` in :doc:`interface`
+   * - ``config``
+     - ``FRAME_COUNT`` is read as soon as the last frame has been delivered.
+     - It is read 20 ``pclk`` cycles later, since the frame's done event starts its transfer only a few ``clk_fab``
+       cycles before the stream delivers the frame.
+     - Events
+   * - every run
+     - ``axis_tvalid`` under ``rst_fab_n`` is judged at each ``clk_fab`` edge, which races a reset asserted on
+       that edge.
+     - It is judged 1 ps after each edge.
+     - Result FIFO and the resets
+   * - every run
+     - The high phase of ``clk_core`` is half the period rounded up to the picosecond, so 13.333 ns ran at
+       13.334 ns.
+     - The high phase is rounded down, and the period is exact.
+     -
+   * - ``reset_core``, ``reset_fab``
+     - The reset sweep has 18 steps and reaches fills 0 to 14 and 16.
+     - Two steps, 335 and 351 edges after the last column, reach fills 15 and 16 (see Release 3.0.1).
+     - Result FIFO and the resets
+
+No check was removed or loosened, and no step left its run.
+
+``make bench-sweep`` runs the twelve runs of ``design.json`` at every ``clk_core`` period from 10.0 to 13.333 ns in
+0.05 ns steps, and at 10.0 and 13.333 ns at every pair of first ``pclk`` edges (7.9, 14.55, 22.2 and 38.85 ns) and
+first ``clk_fab`` edges (4.1, 7.35, 15.6 and 19.05 ns), which avoid the ``clk_core`` edges at both periods. That is
+1,176 runs at 98 points, with ``THREADS`` runs side by side. It fails on any run that fails, and prints each with its
+period, phases and first error. It is among the own checks of ``make signoff``, and ``make bench-sweep-ci`` runs both
+grades at two phase pairs each in CI. ``make bench-sweep-test`` sees it fail on a stand-in bench that fails at one
+period, at one phase pair, crashes, hangs or ends without its last line.
+
+Release 3.0's record
+~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 ran release 2.1's bench unchanged, and three runs failed at 10.0 ns on release 2.1's RTL as well (run
+R38):
 
 .. list-table::
    :header-rows: 1
@@ -121,11 +205,12 @@ schedule (run R38, with the failing period of each found by a sweep of ``+period
      - 13.32 ns
      - 13.31 ns
 
-No correct design passes the ``stall`` run at 10.0 ns, and the other two depend on timing that the specification
-leaves open. The three runs stay in the 100 MHz grade's list and stand in ``signoff/pending``, with the gate-level
-runs of the same names. The sign-off measures coverage and mutants only when every run passes, so those two are
-measured in the 75 MHz grade's sign-off, on the same RTL and with the same runs at 13.333 ns. ``reset_fab`` fails at
-9.9 ns alone, where ``rst_fab_n`` changes on a ``clk_fab`` edge in the bench, a race that cannot occur at 10.0 ns.
+The sweep on release 2.1's bench and release 3.0's RTL (run R42), at the default phases, failed 154 of 816 runs on
+the 0.05 ns grid. ``stall`` failed at 10.0 to 11.45 ns, ``flags`` at 49 periods between 10.0 and 13.3 ns and at
+13.325 ns, and ``reset_apb`` at 10.0 to 13.25 ns. It also found two runs that R38's sweep had passed: ``config`` at
+10.25, 12.4 and 12.85 ns, where ``FRAME_COUNT`` was read 85 ns after the frame's delivery, and ``reset_fab`` at 10.6,
+11.8, 11.9, 12.2, 12.7 and 12.9 ns, where ``rst_fab_n`` fell on a ``clk_fab`` edge. Both are bench races, corrected
+above.
 
 Runs
 ----
@@ -152,9 +237,10 @@ bound of ``T_DRAIN``, and the run fails above 4,212.
        ``axis_tready``, then 37 bins at presum 16 after a re-enable
      - 0.3
    * - ``+test=stall +seed=1``
-     - 64 bins at presum 8, random ``axis_tready`` and a 5,000-cycle stall in mid-frame, every result once, no
-       overrun, flag and counter cleared while the core is idle, then a disable with the stream stalled and a
-       frame queued (``CORE_ACTIVE`` high and the configuration locked until the frame has left)
+     - 64 bins at presum 8, random ``axis_tready`` and a 7,500-edge stall in mid-frame, every result once, no
+       overrun (or, with a longer stall that holds the drain past the next frame's column 0, the overrun that
+       follows, see Clock ratios), flags and counters cleared while the core is idle, then a disable with the stream
+       stalled and a frame queued (``CORE_ACTIVE`` high and the configuration locked until the frame has left)
      - 0.3
    * - ``+test=overrun +seed=1``
      - Slow shots (no flag), column 0 overtaking the drain at 16 bins with its start swept over 15 edges (each
@@ -175,24 +261,26 @@ bound of ``T_DRAIN``, and the run fails above 4,212.
      - 0.3
    * - ``+test=flags +seed=1``
      - Two invalid samples in adjacent cycles, ignored triggers, triggers while disabled, a flag clear and a
-       counter clear swept across the arrival of an event, irq against ``FLAGS & IRQ_MASK``, counter clears, a
+       counter clear swept across the arrival of an event, writes placed on the edge of an event's arrival, irq
+       against ``FLAGS & IRQ_MASK``, counter clears, a
        disable inside a 64-bin window followed by a trigger in that window (not counted) and invalid samples inside
        and after it (one counted), then 256 shots of 256 invalid samples (``INVALID_COUNT`` saturated at 0xFFFF, a
        frame of zero powers compared)
      - 0.9
    * - ``+test=reset_core +seed=1``
-     - ``rst_core_n`` alone at every FIFO fill level with a beat held, the held beat kept until taken, an APB
-       access and a trigger in the first cycle after the reset, abandoned frames by the ``clk_fab`` rule, then a
-       reset with a frame queued (all lost)
+     - ``rst_core_n`` alone at every FIFO fill level (0 to 16) with a beat held, the held beat kept until taken,
+       an APB access and a trigger in the first cycle after the reset, abandoned frames by the ``clk_fab`` rule,
+       then a reset with a frame queued (all lost)
      - 0.7
    * - ``+test=reset_fab +seed=1``
-     - ``rst_fab_n`` alone at every FIFO fill level, an abandoned frame counted each time, ``axis_tready`` high in
-       the first cycle after the reset, then the queued frame delivered whole from bin 0
+     - ``rst_fab_n`` alone at every FIFO fill level (0 to 16), an abandoned frame counted each time,
+       ``axis_tready`` high in the first cycle after the reset, then the queued frame delivered whole from bin 0
      - 0.6
    * - ``+test=reset_apb +seed=1``
      - ``presetn`` alone in mid-window while a frame drains: the frame intact, the partial frame discarded, an
        access started in the first cycle after the reset waiting for ``apb_pready``, register reset values,
-       ``STATUS`` with ``CONFIG_OPEN`` and ``CORE_ACTIVE`` both high while the frame drains, then a run on settings
+       ``STATUS`` with ``CONFIG_OPEN`` and ``CORE_ACTIVE`` both high while the frame must still drain, and
+       ``CORE_ACTIVE`` clear once it has been delivered, then a run on settings
        written afterwards, ``presetn`` held through a window of 256 invalid samples that gather behind a pending
        transfer (255 counted, the saturated count of one transfer), ``rst_fab_n`` under ``presetn``, and the three
        resets with ``test_mode`` high, where ``apb_pready`` rises at the first ``pclk`` edge
@@ -352,7 +440,7 @@ Review cases
    * - DR-2 overrun flagged on odd columns
      - ``overrun`` (slow shots, overtaking column 0), ``workload`` (presum 16 back-to-back, no flag)
    * - DR-3 stalled stream froze the drain
-     - ``stall`` (5,000-cycle stall, every result once, flag cleared while idle)
+     - ``stall`` (7,500-edge stall, every result once, flags cleared while idle)
    * - DR-4 stale select and valid after gating
      - every run compares every bin, consecutive bins included, with the model, and the internal ``gate`` check
        needs an edge while any valid or select register of a region is still high
@@ -654,26 +742,22 @@ its end:
 Release 3.0
 -----------
 
-Release 3.0 keeps release 2.1's function and its locked bench and cases, unchanged, and runs ``clk_core`` at 10.0 ns.
-The bench passes nine of its twelve runs at 10.0 ns and all twelve at 13.333 ns (see Clock ratios). Both grades are
+Release 3.0 kept release 2.1's function and its locked bench and cases, unchanged, and runs ``clk_core`` at 10.0 ns.
+That bench passed nine of its twelve runs at 10.0 ns and all twelve at 13.333 ns (see Clock ratios). Both grades are
 signed off on the same RTL and layout, ``signoff/dph_top_100.toml`` at 10.0 ns and ``signoff/dph_top.toml`` at
 13.333 ns, whose design file ``design_75.json`` differs from ``design.json`` in the ``clk_core`` period alone
 (``make grade-design-test`` compares them, and fails on a copy with one more run).
 
-The project's own bench steps read the three failing runs from ``signoff/pending``, in rows ``own:bench:10.0:RUN``.
-``make bench`` and ``make bench-probes`` run every run, require a listed run to fail and every other to pass, and fail
-on a listed run that passes, a row that names no run and a row they cannot read (``make bench-misses-test`` shows
-each on a stand-in bench). ``make bench-probes`` runs the probes at both periods, and the good-RTL test of ``make
-bench-checks-test`` runs every run at both periods in the four-state simulator.
+The project's own bench steps read the runs that fail at a period from ``signoff/pending``, in rows
+``own:bench:PERIOD:RUN``. ``make bench`` and ``make bench-probes`` run every run, require a listed run to fail and
+every other to pass, and fail on a listed run that passes, a row that names no run and a row they cannot read (``make
+bench-misses-test`` shows each on a stand-in bench). Release 3.0 listed the three failing runs at 10.0 ns there.
+``make bench-probes`` runs the probes at both periods, and the good-RTL test of ``make bench-checks-test`` runs every
+run at both periods in the four-state simulator.
 
 The probes record the result FIFO's fill at each reset assertion, as the ``clk_core`` side counts it, and print the
-fills that each reset met. In ``reset_core`` and ``reset_fab`` the sweep reaches fills 0 to 14 and 16 at both periods
-(38 assertions each), and the probes fail unless it reaches 0 to 14. Fill 15 is out of the sweep's reach: at its last
-step, 319 edges after the last column, 15 beats are written and one of them sits in the stalled stream's output
-register, so the sweep covers 0 to 15 beats written, as RR-17 asks. A drain held 32 edges longer
-(``tests/cases/drain_start_late.patch``) loses fills 13 and 14 and fails, while the ports alone still pass. Fills 0 to
-14 held with the drain 11 edges longer and were lost at 12. Release 3.0 adds no cycle to the drain path, so the sweep
-covers what it covered in release 2.1.
+fills that each reset met. In release 3.0 the sweep of ``reset_core`` and ``reset_fab`` reached fills 0 to 14 and 16
+at both periods, and fill 15 was out of its reach.
 
 ``make regs-test`` gains an ``irq`` fault of its own and a directed check that isolates each ``IRQ_MASK`` bit. For
 each bit, with that mask bit alone set, the other flags leave ``irq`` low, and its own flag raises it one ``pclk``
@@ -685,6 +769,41 @@ random traffic at seed 1, so the directed check's gain is that it does not rest 
 ``make idle-power`` runs the idle and workload simulations at each ``clk_core`` period in ``IDLE_PERIODS`` (10.0 and
 13.333 ns) and judges each period at ss and tt. It fails on a period list without 13.333 ns, a figure table that
 misses a period and corner, and a ratio over 15% at the slower grade alone.
+
+Release 3.0.1
+-------------
+
+Release 3.0.1 corrects the bench and leaves the design, its constraints and its layout as they are. Every step that
+meets a core event is ordered in ``clk_core`` edges or by what the bench observes (see Clock ratios), and the twelve
+runs pass at every period and phase of ``make bench-sweep``. ``signoff/pending`` lists no bench run, so the own bench
+steps expect every run to pass at both periods.
+
+The reset sweep gains two steps, 335 and 351 edges after the last column, and reaches fills 0 to 16 at both resets,
+both periods and every phase pair of the bench sweep (42 assertions each). The probes fail unless it reaches 0 to 15,
+every fill at which the drain can still write, as RR-17 asks. The 18 earlier steps keep their samples. A drain held
+32 edges longer (``tests/cases/drain_start_late.patch``) loses fill 15 and fails, while the ports alone still pass.
+Fill 15 holds with the drain up to 27 edges later and is lost at 28, which covers the 16 cycles that RR-17 allows.
+
+.. list-table:: What was run for release 3.0.1 (run R42)
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make bench-sweep``
+     - 1,176 of 1,176 runs pass at 98 points, in 163 s with 8 side by side after a 12-minute build
+   * - ``make bench-probes``
+     - 12 of 12 runs pass at 10.0 ns and 12 of 12 at 13.333 ns with every internal check, fills 0 to 16 at both
+       resets
+   * - ``make bench-checks-test``
+     - 9 of 9 tests pass in the four-state simulator
+   * - ``make bench-sweep-test``
+     - 8 of 8 tests pass
+   * - ``make signoff`` (both configurations)
+     - bench, gate-level runs, coverage, mutants and faults pass at both grades, and ``lock`` fails
+
+The locked copy of the bench still holds release 2.1's, so ``signoff lock`` and each configuration's ``lock`` check
+fail until it is renewed from release 3.0.1. The sign-off does not accept a pending row for its lock, so
+``signoff/pending`` carries this as a row of the project's own.
 
 Limits
 ------

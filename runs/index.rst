@@ -530,3 +530,15 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      - 91.4%
      - 11.45% ss, 9.47% tt at 10 ns; 12.96% ss, 10.40% tt at 13.333 ns
      - :doc:`r41_release_run`
+   * - R42
+     - 3830b46
+     - both grades on release 3.0's layout with release 3.0.1's bench, in a clone beside the locked files: ``dph_top_100`` and ``dph_top`` SIGNOFF FAIL on ``lock`` alone, 30 checks passed each (bench, gate-level runs, coverage, mutants and faults at 10.0 ns among them); every own check (19 of 19), the bench sweep's 1,176 runs included; the layout of R40 byte for byte
+     - +0.723
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 377,284
+     - 91.4%
+     - 11.45% ss, 9.47% tt at 10 ns; 12.96% ss, 10.40% tt at 13.333 ns
+     - :doc:`r42_corrected_bench`

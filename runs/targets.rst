@@ -1,5 +1,6 @@
 .. list-table:: Targets of release 2.1 (run R36) and release 3.0 at both grades (record run R40, release run R41 on the
-   same layout; figures resting on the SRAMs' typical-only views are estimates)
+   same layout, and run R42 of the same layout with release 3.0.1's bench; figures resting on the SRAMs' typical-only
+   views are estimates)
    :header-rows: 1
 
    * - Target
@@ -119,26 +120,28 @@
    * - coverage of lines and branches
      - at least 2.1's
      - 100%, 99.4%
-     - not measured at 10.0 ns (pending: three locked runs fail)
+     - not measured at 10.0 ns in 3.0 (three runs of release 2.1's bench fail); 100% (845 of 845), 99.4% (358 of
+       360) with 3.0.1's bench (R42)
      - 100% (845 of 845), 99.4% (358 of 360)
      - sign-off
    * - mutants caught, all and control
      - at least 2.1's (27 of 30, 18 of 20)
      - 27 of 30, 18 of 20
-     - not drawn at 10.0 ns (pending)
+     - not drawn at 10.0 ns in 3.0; 27 of 30, 18 of 20, release 2.1's five survivors, with 3.0.1's bench (R42)
      - 27 of 30, 18 of 20, release 2.1's five survivors
      - sign-off
    * - testbench runs
      - every run passes
      - 12 of 12
-     - 9 of 12 (``stall``, ``flags``, ``reset_apb`` fail by the locked bench's schedule, pending)
+     - 9 of 12 in 3.0 (``stall``, ``flags``, ``reset_apb`` fail by release 2.1's bench's schedule); 12 of 12 with
+       3.0.1's bench, and 1,176 of 1,176 in the bench sweep (R42)
      - 12 of 12
      - sign-off
    * - twelve RTL runs, as the sign-off timed them
      - within ``design.json``'s 24 s and 40 s
      - 19.3 s
-     - 15.7 s
-     - 16.7 s
+     - 15.7 s; 16.0 s with 3.0.1's bench (R42)
+     - 16.7 s; 15.9 s with 3.0.1's bench (R42)
      - sign-off
    * - spare cells
      - about 1% of the placed cells, in every region, ``pclk`` spares among the register file (3.0)
