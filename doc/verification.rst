@@ -167,7 +167,7 @@ No check was removed or loosened, and no step left its run.
 first ``clk_fab`` edges (4.1, 7.35, 15.6 and 19.05 ns), which avoid the ``clk_core`` edges at both periods. That is
 1,176 runs at 98 points, with ``THREADS`` runs side by side. It fails on any run that fails, and prints each with its
 period, phases and first error. It is among the own checks of ``make signoff``, and ``make bench-sweep-ci`` runs both
-grades at two phase pairs each in CI. ``make bench-sweep-test`` sees it fail on a stand-in bench that fails at one
+grades at two phase pairs each in CI, on the build with the internal checks that CI makes for ``make bench-probes``. ``make bench-sweep-test`` sees it fail on a stand-in bench that fails at one
 period, at one phase pair, crashes, hangs or ends without its last line.
 
 Release 3.0's record

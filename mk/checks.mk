@@ -134,6 +134,12 @@ bench-probes: $(PROBE_DIR)/obj/Vdph_tb
 	python3 scripts/run_bench.py --design design.json --program $< --out $(PROBE_DIR)/period_13.333 --period-ns 13.333 \
 	  --misses $(BENCH_MISSES)
 
+# Run the bench sweep at both grades, at the default first edges and at one other pair. CI takes the bench with its
+# internal checks, which it builds for bench-probes, to spare a second build of the same runs.
+bench-sweep-ci: $(PROBE_DIR)/obj/Vdph_tb
+	$(bench_sweep) --program $< --out $(BENCH_SWEEP_DIR)/ci --periods "$(BENCH_SWEEP_GRADES)" \
+	  --phase-periods "$(BENCH_SWEEP_GRADES)" --phase-pairs $(BENCH_SWEEP_CI_PAIR)
+
 # See each internal check fail on its bad input, in the four-state simulator
 bench-checks-test: $(CHECKS_MODELS)
 	THREADS=$(THREADS) CHECKS_DIR=$(CHECKS_DIR) MODEL_DIR=$(MODEL_DIR) SIMULATOR_HOOK=$(SIMULATOR_HOOK) \

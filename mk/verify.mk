@@ -51,17 +51,12 @@ BENCH_SWEEP_FAB_PHASES := 4.1 7.35 15.6 19.05
 BENCH_SWEEP_PAIRS := $(foreach pclk,$(BENCH_SWEEP_PCLK_PHASES),$(foreach fab,$(BENCH_SWEEP_FAB_PHASES),$(pclk):$(fab)))
 BENCH_SWEEP_CI_PAIR := 22.2:15.6
 BENCH_SWEEP_TIMEOUT ?= 120
-bench_sweep = python3 scripts/bench_sweep.py --design design.json --program $(BENCH_DIR)/obj/Vdph_tb --jobs $(THREADS) \
-  --timeout $(BENCH_SWEEP_TIMEOUT) --default-pair $(BENCH_SWEEP_DEFAULT_PAIR)
+bench_sweep = python3 scripts/bench_sweep.py --design design.json --jobs $(THREADS) --timeout $(BENCH_SWEEP_TIMEOUT) \
+  --default-pair $(BENCH_SWEEP_DEFAULT_PAIR)
 
 bench-sweep: $(BENCH_DIR)/obj/Vdph_tb
-	$(bench_sweep) --out $(BENCH_SWEEP_DIR) --period-grid $(BENCH_SWEEP_GRID) --phase-periods "$(BENCH_SWEEP_GRADES)" \
-	  --phase-pairs "$(BENCH_SWEEP_PAIRS)"
-
-# Run the sweep at both grades, at the default first edges and at one other pair
-bench-sweep-ci: $(BENCH_DIR)/obj/Vdph_tb
-	$(bench_sweep) --out $(BENCH_SWEEP_DIR)/ci --periods "$(BENCH_SWEEP_GRADES)" --phase-periods "$(BENCH_SWEEP_GRADES)" \
-	  --phase-pairs $(BENCH_SWEEP_CI_PAIR)
+	$(bench_sweep) --program $< --out $(BENCH_SWEEP_DIR) --period-grid $(BENCH_SWEEP_GRID) \
+	  --phase-periods "$(BENCH_SWEEP_GRADES)" --phase-pairs "$(BENCH_SWEEP_PAIRS)"
 
 # See the sweep fail on a run that fails at one period, at one phase pair, that crashes, hangs or ends early
 bench-sweep-test:
