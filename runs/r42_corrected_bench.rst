@@ -144,6 +144,14 @@ and 411, as before. The frame drain at 13.333 ns is one cycle longer than R41's 
 13.333 ns rather than 13.334 ns and the FIFO crossing meets ``clk_fab`` at another phase. The layout figures equal
 R41's: setup +0.723 ns at 10.0 ns and +2.413 ns at 13.333 ns, hold +0.073 ns, IR drop 0.072% and 0.054%.
 
+CI
+--
+
+``.ci/run`` of commit a33e9fa in a clean clone with an empty ``HOME`` passed 13 of 13 steps in 40 minutes, among
+them ``bench-sweep-test``, ``bench-sweep-ci`` (48 runs at both grades and two phase pairs, on the build with the
+internal checks), the function checks of both configurations (``lock`` not applicable away from the locked files)
+and the equivalence proof of the placed netlist.
+
 Open
 ----
 
