@@ -44,10 +44,16 @@ module dph_core_control (
   localparam logic [2:0] STEP_COEFF = 3'd3;
   localparam logic [2:0] STEP_CLEAR_OPEN = 3'd4;
   localparam logic [2:0] STEP_CLEAR = 3'd5;
+  localparam logic [2:0] STEP_SETTLE = 3'd6;
+
+  // Edges after the last load edge at which the synchronised enable must
+  // stay high before the run enable rises
+  localparam logic [1:0] SETTLE_LAST = 2'd3;
 
   logic        enable_sync;
   logic        fab_reset_sync_n;
   logic [2:0]  step_q;
+  logic [1:0]  settle_q;
   logic        run_enable_q;
   logic        core_active_q;
   logic        collect_q;
@@ -85,10 +91,14 @@ module dph_core_control (
 
   // Step through the load and the clear
   // The load opens the trunk, then the presum and window gates, and
-  // writes the copies at two edges before the run enable rises.
+  // writes the copies at two edges. A presetn that reaches a copy during
+  // its capture clears ENABLE with it, and the cleared ENABLE reaches the
+  // synchronised enable by the fourth edge after the last load edge, so the
+  // run enable rises only if the synchronised enable stays high up to then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_q <= STEP_IDLE;
+      settle_q <= 2'd0;
       run_enable_q <= 1'b0;
     end else begin
       case (step_q)
@@ -109,8 +119,17 @@ module dph_core_control (
           step_q <= STEP_COEFF;
         end
         STEP_COEFF: begin
-          run_enable_q <= enable_sync;
-          step_q <= STEP_IDLE;
+          settle_q <= 2'd0;
+          step_q <= STEP_SETTLE;
+        end
+        STEP_SETTLE: begin
+          settle_q <= settle_q + 2'd1;
+          if (!enable_sync) begin
+            step_q <= STEP_IDLE;
+          end else if (settle_q == SETTLE_LAST) begin
+            run_enable_q <= 1'b1;
+            step_q <= STEP_IDLE;
+          end
         end
         STEP_CLEAR_OPEN: begin
           step_q <= STEP_CLEAR;

@@ -350,8 +350,10 @@ module dph_drain (
   assign abandoned_event = fab_reset_seen & ~abandon_q & delivering;
   assign done_event = write_valid_q & write_last_q & write_ready & ~fab_reset_seen;
 
+  // A held stream reset alone leaves the drain idle: abandon_q starts no bin,
+  // and bins in flight keep it busy while their results are discarded.
   assign busy = mirror_valid_q | holding | bin_active_q | command_valid_q | port_valid_q | capture_valid_q
-              | chain_valid_q | (tag_count_q != 4'd0) | write_valid_q | written_q | abandon_q;
+              | chain_valid_q | (tag_count_q != 4'd0) | write_valid_q | written_q;
 
   // Check that the reads of a bin follow the bank schedule
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -48,6 +48,7 @@
     check_reset(moment, "u_core_control.count_q[5]", dph_tb.dut.u_core_control.count_q[5] === 8'h0);
     check_reset(moment, "u_core_control.request_q", dph_tb.dut.u_core_control.request_q === 1'h0);
     check_reset(moment, "u_core_control.run_enable_q", dph_tb.dut.u_core_control.run_enable_q === 1'h0);
+    check_reset(moment, "u_core_control.settle_q", dph_tb.dut.u_core_control.settle_q === 2'h0);
     check_reset(moment, "u_core_control.step_q", dph_tb.dut.u_core_control.step_q === 3'h0);
     check_reset(moment, "u_core_control.u_acknowledge_sync.sync_first_q",
                         dph_tb.dut.u_core_control.u_acknowledge_sync.sync_first_q === 1'h1);
@@ -341,4 +342,4 @@
     check_reset(moment, "u_regs.write_allowed_q", dph_tb.dut.u_regs.write_allowed_q === 1'h0);
   endfunction
 
-  localparam string RESET_LIST = "271 registers: 177 on the core side, 20 on the fab side, 74 on the apb side";
+  localparam string RESET_LIST = "272 registers: 178 on the core side, 20 on the fab side, 74 on the apb side";
