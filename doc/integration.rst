@@ -106,7 +106,8 @@ domain is reset alone. The full effect is in :doc:`specification`.
      - At the ports, when asserted alone
    * - ``rst_core_n``
      - 80 ns
-     - A beat that is valid on the stream stays valid until the sink takes it, and no further beat comes until both
+     - A beat that is valid on the stream stays valid until the sink takes it. Beats may still be presented at the
+       first two ``clk_fab`` edges after ``rst_core_n`` falls. After that, no further beat comes until both
        ``clk_core`` and ``clk_fab`` are out of reset. The APB registers keep their values. Queued frames and pending
        events are lost, and a frame that was being delivered is counted as abandoned. The next beat is bin 0 of a
        new frame. While ``ENABLE`` is set, triggers are ignored until the configuration has been loaded again, at
@@ -114,7 +115,8 @@ domain is reset alone. The full effect is in :doc:`specification`.
    * - ``rst_fab_n``
      - 80 ns
      - ``axis_tvalid`` is low while the reset is asserted. The rest of the frame being delivered is discarded and
-       counted in ``ABANDONED_COUNT``, and the next beat is bin 0 of the next queued frame.
+       counted in ``ABANDONED_COUNT`` if the frame's last result had not yet entered the result FIFO, and the next
+       beat is bin 0 of the next queued frame.
    * - ``presetn``
      - 160 ns
      - Every register returns to its reset value, so ``ENABLE`` clears, the core stops after its open window and

@@ -259,7 +259,8 @@ Unused bits read as zero and ignore writes, except in ``WINDOW_LENGTH`` and ``PR
 word is judged, so that 0x00010100 is refused rather than taken as 256. The counters saturate at 0xFFFF. ``CORE_ACTIVE`` is the core-active flag of
 :doc:`specification` after its synchroniser. It is high while the core's run enable is high, and after a disable until
 the core is idle. ``CONFIG_OPEN`` is high while ``ENABLE`` is low and ``CORE_ACTIVE`` has been
-seen low since the last write of ``CONTROL`` that set or cleared ``ENABLE``. It is high after ``presetn``.
+seen low since the last write of ``CONTROL``, whatever its value. It is high after ``presetn``. An access that starts
+before the fourth ``pclk`` edge after ``presetn`` rises reads ``CORE_ACTIVE`` as 0.
 
 ``PEAK_CONTROL`` is part of the configuration from release 1.1. It is reset by ``presetn`` and takes effect at the
 next configuration load, as ``WINDOW_LENGTH`` and ``PRESUM_COUNT`` do. In release 1.0 the address 0x030 holds no
@@ -316,10 +317,11 @@ Where requests meet
    * - The result FIFO is empty
      - ``axis_tvalid`` is low.
    * - ``rst_core_n`` while a beat is held with ``axis_tready`` low
-     - The beat stays valid until it is accepted. No further beat is presented until both domains are out of reset.
+     - The beat stays valid until it is accepted. Beats may still be presented at the first two ``clk_fab`` edges
+       after ``rst_core_n`` falls. After that, no further beat is presented until both domains are out of reset.
    * - ``rst_fab_n`` while a frame is being delivered
-     - The rest of that frame is discarded and one abandoned frame is counted. The next beat is bin 0 of the next
-       queued frame.
+     - The rest of that frame is discarded and one abandoned frame is counted if the frame's last result had not yet
+       entered the result FIFO. The next beat is bin 0 of the next queued frame.
    * - ``presetn`` while ``irq`` is high
      - ``irq`` falls at once, without a ``pclk`` edge, and stays low after the release (see Interrupt).
    * - ``presetn`` while a window is open

@@ -128,8 +128,9 @@ that the 16 samples of a bin reach the window in 16 consecutive cycles. The read
 to the window input, whichever bank it reads.
 
 The drain starts a bin only when the result FIFO has room for that bin and for every bin already in flight (started but
-not yet written into the FIFO). No result is ever dropped for want of room. Between bins the drain may leave gaps of
-any length, but the 16 reads of one bin are always issued in 16 consecutive cycles.
+not yet written into the FIFO). The result path holds 17 beats, 16 in the FIFO and one in the stream output register.
+No result is ever dropped for want of room. Between bins the drain may leave gaps of any length, but the 16 reads of
+one bin are always issued in 16 consecutive cycles.
 
 Frame queue and overrun
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,7 +324,7 @@ Latencies
      - sample of bin ``b`` taken on the last shot of a group
      - write of bin ``b`` into its bank
    * - ``T_DRAIN``
-     - at most 4,200
+     - at most 16 L + 104 for L bins (4,200 for 256)
      - write of bin ``L - 1`` of column 15
      - write of the frame's last result into the result FIFO, with ``axis_tready`` high
    * - ``irq``
@@ -386,9 +387,11 @@ core's run enable, which lets triggers in. The ``pclk`` registers are static at 
 write is refused while ``ENABLE`` is set (see :doc:`interface`). The load is repeated at every enable and after every
 release of ``rst_core_n``.
 
-When the synchronised enable falls, the run enable falls at once and no further trigger is accepted. A window already
-open finishes and its bins are written back. Then the partial presum group and the partial frame are discarded, their
-counters are cleared with the presum gate open, and the next run starts with shot 0 of column 0. Complete frames in the
+When the synchronised enable falls, the run enable falls at once and no further trigger is accepted. It falls at most
+4 ``clk_core`` cycles after the ``pclk`` edge that ends the ``CONTROL`` write, or after ``presetn`` falls. A trigger
+sampled at a later edge is ignored and not counted. A window already open finishes and its bins are written back.
+Then the partial presum group and the partial frame are discarded, their counters are cleared with the presum gate
+open, and the next run starts with shot 0 of column 0. Complete frames in the
 queue still drain and are delivered. Once the core is idle it lowers its core-active flag, which reaches ``pclk`` through
 a synchroniser. A ``presetn`` alone clears ``ENABLE`` and so acts as a disable. It never changes the ``clk_core`` copies.
 
@@ -417,7 +420,8 @@ so it is acknowledged and not recorded. Its events are lost with the counters th
    * - dropped frame
      - each waiting frame replaced by a newer one
    * - abandoned frame
-     - each frame whose delivery a reset cut short, counted by the side that was not reset
+     - each frame whose delivery a reset cut short, counted by the side that was not reset (after ``rst_fab_n``, only
+       if its last result had not yet entered the result FIFO)
    * - frame done
      - each frame whose last result entered the result FIFO
 
@@ -479,8 +483,8 @@ and shows no room to the drain until it has seen the ``clk_fab`` side leave rese
 together.
 
 When the ``clk_fab`` side first sees ``rst_core_n``, it counts one abandoned frame if the last beat that it moved to
-the output had ``axis_tlast`` low, or if the FIFO held beats in the cycle before. At most one is counted for each
-``rst_core_n``.
+the output since the previous ``rst_core_n`` had ``axis_tlast`` low, or if the FIFO held beats in the cycle before. At
+most one is counted for each ``rst_core_n``.
 
 When the ``clk_core`` side sees ``rst_fab_n``, the drain abandons the frame being delivered: it starts no further bin of
 that frame, and every result still in the Doppler pipeline is discarded as it arrives. The drain starts the next frame in
