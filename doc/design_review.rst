@@ -48,8 +48,9 @@ First review
      - A trigger in the gap after a disable opened a window while a second configuration write was accepted, and a
        ``presetn`` alone changed the settings under the sequencer.
      - serious
-     - ``clk_core`` copies loaded by handshake at each enable, a core-active flag, writes refused until the flag has been
-       seen low, and ``presetn`` never touches the copies.
+     - ``clk_core`` copies loaded at each enable, a core-active flag, and writes refused until the flag has been seen
+       low. ``presetn`` changes the copies only during a load, and the run enable then stays low, because it rises
+       only if the synchronised enable stays high for four edges after the last load edge.
      - runs ``config`` (triggers in the first five cycles after a disable, PSLVERR while active) and ``reset_apb``
        (``presetn`` alone in mid-window)
    * - DR-6

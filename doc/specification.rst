@@ -382,10 +382,17 @@ run.
 ``ENABLE`` crosses to ``clk_core`` through a synchroniser. The run enable rises at most 16 ``clk_core`` cycles after
 the ``pclk`` edge that ends the ``CONTROL`` write, or after ``rst_core_n`` rises while ``ENABLE`` is set. When the synchronised enable is high and the core is idle (no
 window, no partial group or frame, nothing in the frame queue, the drain or the Doppler pipeline), ``dph_core_control``
-opens the clock gates of the copies, loads the whole configuration from the ``pclk`` registers, and only then raises the
-core's run enable, which lets triggers in. The ``pclk`` registers are static at that moment, because a configuration
-write is refused while ``ENABLE`` is set (see :doc:`interface`). The load is repeated at every enable and after every
-release of ``rst_core_n``.
+opens the clock gates of the copies and loads the whole configuration from the ``pclk`` registers at two edges. It
+raises the core's run enable, which lets triggers in, at the fourth edge after the last load edge, and only if the
+synchronised enable has stayed high until then. The load is repeated at every enable and after every release of
+``rst_core_n``.
+
+A configuration write is refused while ``ENABLE`` is set (see :doc:`interface`), so the ``pclk`` registers are static
+during the load unless ``presetn`` returns them to their reset values. A ``presetn`` during the load can leave the
+copies with any mix of the written and the reset values. It also clears ``ENABLE``, and the cleared ``ENABLE`` reaches
+the synchronised enable by the third edge after the last load edge, even after a metastable first sample, because the
+crossing is bounded at 9.5 ns. The run enable then stays low, so no trigger uses such copies, and the next enable loads
+them again.
 
 When the synchronised enable falls, the run enable falls at once and no further trigger is accepted. It falls at most
 4 ``clk_core`` cycles after the ``pclk`` edge that ends the ``CONTROL`` write, or after ``presetn`` falls. A trigger
@@ -393,7 +400,8 @@ sampled at a later edge is ignored and not counted. A window already open finish
 Then the partial presum group and the partial frame are discarded, their counters are cleared with the presum gate
 open, and the next run starts with shot 0 of column 0. Complete frames in the
 queue still drain and are delivered. Once the core is idle it lowers its core-active flag, which reaches ``pclk`` through
-a synchroniser. A ``presetn`` alone clears ``ENABLE`` and so acts as a disable. It never changes the ``clk_core`` copies.
+a synchroniser. A ``presetn`` alone clears ``ENABLE`` and so acts as a disable. Outside a load it never changes the
+``clk_core`` copies.
 
 Events
 ------
@@ -465,7 +473,8 @@ synchroniser in its own domain. In ``shift`` mode ``test_mode`` bypasses the syn
    * - ``presetn``
      - 160 ns
      - Returns every register to its reset value, which clears ``ENABLE`` and so disables the core as above. The
-       ``clk_core`` copies keep their values until the next load. ``irq`` is held low from the assertion on.
+       ``clk_core`` copies keep their values until the next load. A ``presetn`` during a load can change them, and no
+       run then starts on them. ``irq`` is held low from the assertion on.
 
 The minimum lengths cover at least three cycles of the slowest clock that must see each reset, plus one cycle of
 margin, and the internal handshakes below. The three resets may overlap in any way.
@@ -490,7 +499,9 @@ When the ``clk_core`` side sees ``rst_fab_n``, the drain abandons the frame bein
 that frame, and every result still in the Doppler pipeline is discarded as it arrives. The drain starts the next frame in
 the queue from bin 0 once the pipeline is empty and both sides of the FIFO are out of reset. One abandoned-frame event is
 counted if the drain had started a frame and not yet written its last result into the FIFO. Beats already in the FIFO
-are lost with the ``clk_fab`` side's reset and are not counted again.
+are lost with the ``clk_fab`` side's reset and are not counted again. A held ``rst_fab_n`` does not make the core
+active: with no bin in flight the core is idle, so an enable starts a run, frames complete and queue, and a disable
+opens the configuration.
 
 After any reset the first beat on the stream is bin 0 of a frame. A sink that was not reset discards a partly
 delivered frame when it sees bin 0 arrive without a ``axis_tlast`` before it.

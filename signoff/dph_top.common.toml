@@ -57,12 +57,12 @@ reason = "the enable and core-active levels, the request and acknowledge of the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.window_length_q", "u_regs.presum_16_q", "u_regs.gen_coeff[*].coeff_q"]
-reason = "the configuration is static while ENABLE is set, and the clk_core copies load only after the synchronised enable has risen"
+reason = "the configuration is static while ENABLE is set, except that presetn returns it to its reset values and clears ENABLE with it; the clk_core copies load only after the synchronised enable has risen, and the run enable rises only if the synchronised enable stays high for four edges after the last load edge, which the cleared ENABLE reaches within three, so no run starts on a copy that a presetn reached during its capture"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.dc_exclude_q"]
-reason = "PEAK_CONTROL is configuration: static while ENABLE is set, and its clk_core copy loads only after the synchronised enable has risen"
+reason = "PEAK_CONTROL is configuration, loaded with the coefficient copies: static while ENABLE is set except under presetn, which clears ENABLE with it, and the run enable rises only if the synchronised enable stays high for four edges after the last load edge, so no run starts on a copy that a presetn reached during its capture"
 
 [[crossing]]
 scheme = "qualified"
