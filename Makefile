@@ -82,9 +82,8 @@ check-floorplan: $(FLOW_DIR)/3_placed.def
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FLOW_DIR)/3_placed.def
 
 # Run synthesis through global placement and its legalisation, with the checks that stop a landing.
-# The early run judges lock too, and its verdict is read as in the function steps (mk/verify.mk).
 flow-ci: $(FLOW_DIR)/3_placed.def check-floorplan
-	$(call ci_signoff,$(SIGNOFF_CONFIG),--early $(FLOW_DIR)/3_placed.def,build/signoff/dph_top.early)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/3_placed.def --out build/signoff/dph_top.early
 
 picture: $(FLOW_DIR)/3_placed.png
 

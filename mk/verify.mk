@@ -6,7 +6,7 @@ SRAM_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
 BENCH_FILES := tb/dph_tb_pkg.sv tb/dph_tb.sv
 CELL_MODELS := tb/cells/sky130_fd_sc_hd__sdlclkp_4.sv
 
-.PHONY: model-test ci-verdict-test bench bench-75 bench-misses-test bench-build equivalence signoff-function signoff-function-75 grade-design-test ci views \
+.PHONY: model-test bench bench-75 bench-misses-test bench-build equivalence signoff-function signoff-function-75 grade-design-test ci views \
   signoff readme-picture bench-sweep bench-sweep-ci bench-sweep-test
 
 # Quiet run-time copies of the SRAM models, which print every access as shipped
@@ -66,27 +66,16 @@ bench-sweep-test:
 equivalence: $(FLOW_DIR)/3_placed.v
 	$(run_equivalence)
 
-# Run the sign-off's function checks that every landing must pass, at the 100 MHz grade and at the 75 MHz grade that
-# release 3.0 replaces, whose design file runs the same bench runs at 13.333 ns
-#
-# While signoff/pending holds the project's own lock row, a verdict that fails on the lock's files alone passes the step,
-# and the step prints the row (scripts/ci_verdict.py): a release that changes locked files lands before the locked copy
-# is renewed from it. Every other failure fails the step, and make signoff takes the verdict as it is.
+# Run the sign-off's function checks that every landing must pass, at the 100 MHz grade and at the 75 MHz grade,
+# whose design file runs the same bench runs at 13.333 ns
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 SLOW_SIGNOFF_CONFIG ?= signoff/dph_top.toml
-# $(call ci_signoff,CONFIGURATION,OPTIONS,OUT)
-ci_signoff = status=0; signoff run $(1) -j $(THREADS) $(2) --out $(3) || status=$$?; \
-  python3 scripts/ci_verdict.py --status $$status --report $(3)/report.json --pending signoff/pending
 
 signoff-function:
-	$(call ci_signoff,$(SIGNOFF_CONFIG),--only $(SIGNOFF_CI_CHECKS),build/signoff/dph_top_100.function)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dph_top_100.function
 
 signoff-function-75:
-	$(call ci_signoff,$(SLOW_SIGNOFF_CONFIG),--only $(SIGNOFF_CI_CHECKS),build/signoff/dph_top.function)
-
-# See the CI verdict fail on every sign-off result but a lock that fails on its files alone under the own lock row
-ci-verdict-test:
-	python3 tests/test_ci_verdict.py --out build/ci_verdict_test
+	signoff run $(SLOW_SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/dph_top.function
 
 # Run the twelve bench runs at the 75 MHz grade's clk_core period, outside the sign-off
 bench-75: $(BENCH_DIR)/obj/Vdph_tb
@@ -98,7 +87,7 @@ grade-design-test:
 	python3 tests/test_grade_design.py --out build/grade_design
 
 # Run every step that a landing must pass, each to its end, and count them
-CI_STEPS ?= model-test grade-design-test ci-verdict-test bench-misses-test bench-sweep-test bench-sweep-ci signoff-function \
+CI_STEPS ?= model-test grade-design-test bench-misses-test bench-sweep-test bench-sweep-ci signoff-function \
   signoff-function-75 bench-probes bench-checks-test timing-study-test flow-ci equivalence regs-test
 
 ci:
