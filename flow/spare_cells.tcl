@@ -37,9 +37,10 @@ lappend spare_clusters {doppler 0.65 0.22 u_gate_window} {doppler 0.45 0.30 u_ga
 
 # Put four register file clusters on the free-running pclk, in the patches of its synchronisers, of irq_q, of the
 # control registers and of the reset synchroniser, where the pclk tree runs anyway. Put two more behind the
-# u_gate_irq_mask and u_gate_flags gates, beside the registers that those gates clock.
+# u_gate_irq_mask and u_gate_flags gates, among the registers that those gates clock. Those registers sit about
+# 100 um north of their gates, so the clusters follow the registers rather than the gates.
 lappend spare_clusters {regs 0.20 0.37 clock:pclk} {regs 0.27 0.53 clock:pclk} {regs 0.37 0.61 clock:pclk} \
-  {regs 0.90 0.50 clock:pclk} {regs 0.18 0.42 u_regs.u_gate_irq_mask} {regs 0.26 0.45 u_regs.u_gate_flags}
+  {regs 0.90 0.50 clock:pclk} {regs 0.13 0.50 u_regs.u_gate_irq_mask} {regs 0.19 0.49 u_regs.u_gate_flags}
 
 # cluster contents
 set db [ord::get_db]
