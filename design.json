@@ -81,8 +81,8 @@
       "+test=config +seed=1 +then=config_dc +cases=tests/cases",
       "+test=flags +seed=1 +then=flags_dc +cases=tests/cases",
       "+test=reset_core +seed=1 +then=reset_core_dc +cases=tests/cases",
-      "+test=reset_fab +seed=1 +then=reset_fab_dc +cases=tests/cases",
-      "+test=reset_apb +seed=1 +then=reset_apb_dc +cases=tests/cases",
+      "+test=reset_fab +seed=1 +then=reset_fab_dc,reset_fab_held +cases=tests/cases",
+      "+test=reset_apb +seed=1 +then=reset_apb_dc,reset_apb_load +cases=tests/cases",
       "+test=reset_min +seed=1 +verilator+rand+reset+1",
       "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+12"
     ]

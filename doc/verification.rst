@@ -285,6 +285,20 @@ bound of ``T_DRAIN``, and the run fails above 4,212.
        transfer (255 counted, the saturated count of one transfer), ``rst_fab_n`` under ``presetn``, and the three
        resets with ``test_mode`` high, where ``apb_pready`` rises at the first ``pclk`` edge
      - 0.1
+   * - ``+test=reset_fab_held``, the third part of ``reset_fab``
+     - ``rst_fab_n`` held with the core idle: ``STATUS`` 0x2 after 20 ``pclk`` cycles, an enable whose window of 16
+       invalid samples is counted, and a disable that opens the configuration again. Still under the reset, a frame
+       that waits in the queue with ``CORE_ACTIVE`` high after a disable and leaves whole from bin 0 after the
+       release, then three frames that overrun and drop by the queue rule (512 overruns, one frame dropped), the
+       head marked on every beat and the third frame compared
+     - 0.1
+   * - ``+test=reset_apb_load``, the third part of ``reset_apb``
+     - ``presetn`` across the configuration load at 498 points: in each ``clk_core`` cycle from the ``CONTROL``
+       write to the 20th cycle after it, at 0.3 and 0.7 of the cycle, with one trigger at each edge where the run
+       enable may be high and one 5 cycles after ``presetn``. ``INVALID_COUNT`` at most 16 (0 for the late trigger),
+       no ignored trigger, ``FLAGS`` and ``STATUS``, then an enable whose window of 16 is counted and a disable that
+       clears ``CORE_ACTIVE``. A frame on settings written after the sweep is compared at the end
+     - 1.4
    * - ``+test=reset_min +seed=1 +verilator+rand+reset+1``
      - From a start of all ones, the three resets at 80, 80 and 160 ns together and a ``STATUS`` read started as
        ``presetn`` rises, then each reset alone and all together across an event transfer and across a beat
@@ -298,20 +312,56 @@ bound of ``T_DRAIN``, and the run fails above 4,212.
      - 0.9
 
 The seconds are Verilator's processor times of the RTL on one thread, the best of five, about 7.4 s for all twelve
-runs. The bench also runs in the team's four-state simulator (see ``tools/``) with the clock gate model
-``tb/cells/sky130_fd_sc_hd__sdlclkp_4.sv`` and the kit's SRAM models, where each run takes 0.2 to 0.7 s, build
-included.
+runs before ``reset_fab_held`` and ``reset_apb_load`` were added. Those two were timed alone in the same way for this
+change, when the twelve runs with them took 12.7 s together. The bench also runs in the team's four-state simulator
+(see ``tools/``) with the clock gate model ``tb/cells/sky130_fd_sc_hd__sdlclkp_4.sv`` and the kit's SRAM models,
+where each run takes 0.2 to 0.7 s, build included, and the ``reset_fab`` and ``reset_apb`` runs with their third
+parts about 1.1 s.
+
+Faults of the run enable
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two runs check the run enable against faults of release 3.0, which both fail there. The design file already holds
+the twelve runs that the sign-off allows, so each follows the ``_dc`` part of a reset run in ``+then=`` (see DC
+exclusion) and starts from its own power-on reset. Both read only the ports, so the sign-off also runs them on the
+netlists.
+
+``reset_fab_held`` follows Enable and disable and Result FIFO and the resets in :doc:`specification`, and
+``STATUS`` in :doc:`interface`. A held ``rst_fab_n`` does not make the core active, so with ``rst_fab_n`` held and
+the core idle, ``STATUS`` must read 0x2, the run enable must rise within 16 cycles of an enable, and a disable must
+open the configuration again. Release 3.0 reads 0x3, opens no window and keeps the configuration locked. The rest of
+the run keeps ``rst_fab_n`` held while frames complete, where the drain starts no bin. A frame in the queue keeps
+``CORE_ACTIVE`` high after a disable and leaves whole from bin 0 after the release. With the drain stopped, every
+column write of the next two frames overruns (Frame queue and overrun), and the third frame replaces the second. The
+head is damaged before its first beat is written, so every one of its beats carries ``axis_tuser``, and the third
+frame is compared with the model.
+
+``reset_apb_load`` follows the paragraph of Enable and disable on ``presetn`` during the load and the effect of
+``presetn`` in Resets. Each point resets all three domains, writes ``WINDOW_LENGTH`` = 16, ``PRESUM_COUNT`` = 8, a
+coefficient and ``DC_EXCLUDE``, and enables. Call the ``pclk`` edge that ends the ``CONTROL`` write P. ``presetn``
+falls in one ``clk_core`` cycle counted from P (cycle 0 runs from P to the first ``clk_core`` edge), at 0.3 or 0.7
+of the cycle, and is held for 160 ns. Cycles 0 to 19 reach past the 16-cycle bound of the run enable. ``smp_valid``
+stays low, and one trigger is sampled at an edge counted from P. The triggers take every edge from the 2nd up to the
+17th (where the run enable must be high) or up to 4 cycles after ``presetn`` (after which it must be low), whichever
+comes first, so that a window opens whenever the run enable rises. One more trigger, 5 cycles after ``presetn``,
+must be ignored. Once a window could have ended, ``INVALID_COUNT`` must read at most 16, since a run that starts
+uses the written length, and ``presetn`` may lose some of its events. The late trigger must leave it at 0. No
+trigger may be ignored, ``FLAGS`` must agree with the count and ``STATUS`` must read 0x2. The point then writes the
+length again, enables, and requires the next window of 16 to be counted and ``CORE_ACTIVE`` to clear after the
+disable, so a window that never ends fails there. Every wait is bounded, and the sweep stops after six failing
+points. On release 3.0 a ``presetn`` in cycle 4 or 5 opens a window of the reset length 256 for a trigger at edge 6
+or 7.
 
 Internal checks
 ---------------
 
-Some rules live inside the block: the latency to the presum macro, the clock gates and the reset values. Their checks
-are in ``tb/dph_tb_probes.sv``, a module that binds itself into ``dph_tb`` and reads the design by hierarchical
-reference. The sign-off's bench must not reach inside the design, and its gate-level runs have no hierarchy to reach, so
-``design.json`` leaves this file out. ``make bench-probes`` builds the bench with it in Verilator, as the sign-off
-builds the bench, and runs the twelve runs of ``design.json``. Every check is active in every run, the ``idle`` check in
-the quiet phases of ``workload`` and ``reset_min``. A miss counts as a bench failure, so the run ends with
-``BENCH FAIL``, and each check prints its counts before the verdict.
+Some rules live inside the block: the latency to the presum macro, the clock gates, the reset values and the copies that
+a run starts from. Their checks are in ``tb/dph_tb_probes.sv``, a module that binds itself into ``dph_tb`` and reads the
+design by hierarchical reference. The sign-off's bench must not reach inside the design, and its gate-level runs have no
+hierarchy to reach, so ``design.json`` leaves this file out. ``make bench-probes`` builds the bench with it in
+Verilator, as the sign-off builds the bench, and runs the twelve runs of ``design.json``. Every check is active in every
+run, the ``idle`` check in the quiet phases of ``workload`` and ``reset_min``. A miss counts as a bench failure, so the
+run ends with ``BENCH FAIL``, and each check prints its counts before the verdict.
 
 The checks sample the design mid-cycle, at the falling edge of ``clk_core``, where every register holds what the
 next rising edge samples. A gate passes that edge when its enable register is high, or ``test_mode`` is high, and a
@@ -343,6 +393,10 @@ gate on the trunk needs the trunk gate to pass it too.
        falls at its pin, and again 1 ps after it is released. The reset synchronisers' own registers are judged at
        the fall only. A release is judged only after a fall, since a register whose reset pin has been low since
        time zero keeps its start value in simulation.
+   * - ``config copies``
+     - Whenever the run enable (``u_core_control.run_enable_q``) rises, the ``clk_core`` copies, that is the
+       sequencer's window length and presum count and the window unit's 16 coefficients and ``DC_EXCLUDE``, equal
+       the ``pclk`` registers as they stood 1 ps after the ``pclk`` edge at which ``ENABLE`` last rose.
 
 .. list-table::
    :header-rows: 1
@@ -424,6 +478,11 @@ whether the bench without the internal checks fails too.
      - ``reset_min``
      - ``reset``, once for each register
      - passes
+   * - ``run_enable_unsettled``
+     - the run enable raised at the last load edge, without the four edges of settling, as in release 3.0
+     - ``reset_apb_load``
+     - ``config copies`` (window length 256 for 16)
+     - fails
 
 Review cases
 ------------
@@ -469,7 +528,12 @@ Review cases
    * - ``WINDOW_LENGTH`` and ``PRESUM_COUNT`` judged on the whole word
      - ``config``
    * - ``CORE_ACTIVE`` stays high after a disable until the core is idle
-     - ``stall`` (disable with a frame queued), ``reset_apb`` (``presetn`` while a frame drains)
+     - ``stall`` (disable with a frame queued), ``reset_apb`` (``presetn`` while a frame drains),
+       ``reset_fab_held`` (disable with a frame queued under ``rst_fab_n``)
+   * - A held ``rst_fab_n`` leaves an idle core idle, and an enable under it starts a run
+     - ``reset_fab_held``
+   * - A ``presetn`` during the configuration load starts no run on the reset values and leaves no window open
+     - ``reset_apb_load``, and the internal ``config copies`` check at every rise of the run enable
    * - Abandoned frames counted by the side that was not reset
      - ``reset_fab``, ``reset_core``, ``reset_min``
    * - Bin 0 of every shot written back ``T_WB`` edges after its trigger
@@ -584,20 +648,22 @@ The DC exclusion of ``PEAK_CONTROL`` (release 1.1) is tested by nine more cases,
        a refused ``PEAK_CONTROL`` write while each phase runs, and the register's reset value after each reset
 
 The sign-off allows twelve runs in the design file, so the new cases share runs with those of release 1.0. The
-testbench takes a second case in ``+then=``. Once the first part has ended, it returns its scoreboard, drivers and
-stream checks to the state of a fresh run, reseeds its random numbers from ``+seed``, loads the second case and runs
-it from its own power-on reset. Each part prints its own count of beats and frames. ``design.json`` lists these
-twelve runs:
+testbench takes further cases in ``+then=``, separated by commas. Once a part has ended, it returns its scoreboard,
+drivers and stream checks to the state of a fresh run, reseeds its random numbers from ``+seed``, loads the next
+case and runs it from its own power-on reset. Each part prints its own count of beats and frames. ``design.json``
+lists these twelve runs:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Second part
+     - Later parts
    * - ``workload`` and both ``reset_min`` runs
      - none
-   * - ``short``, ``stall``, ``drop``, ``config``, ``flags``, ``reset_core``, ``reset_fab``, ``reset_apb``
+   * - ``short``, ``stall``, ``drop``, ``config``, ``flags``, ``reset_core``
      - the ``_dc`` case of the same name
+   * - ``reset_fab``, ``reset_apb``
+     - the ``_dc`` case of the same name, then ``reset_fab_held`` or ``reset_apb_load``
    * - ``overrun``
      - ``dc_exclude``
 
@@ -801,21 +867,26 @@ Fill 15 holds with the drain up to 27 edges later and is lost at 28, which cover
    * - ``make signoff`` (both configurations)
      - bench, gate-level runs, coverage, mutants and faults pass at both grades, and ``lock`` fails
 
-The locked copy of the bench still holds release 2.1's, so ``signoff lock`` and each configuration's ``lock`` check
-fail until it is renewed from release 3.0.1. The sign-off does not accept a pending row for its lock, so
-``signoff/pending`` carries this as a row of the project's own.
-
 Limits
 ------
 
 A few rules cannot be told apart at the ports. A column write in the same cycle as the drain's read of its slot
 counts the same as a drain that starts one edge later, so that case is covered by the sweep but not isolated. The
 FIFO's fill is not visible, so after ``rst_core_n`` with no beat of an unfinished frame at the output the abandoned
-count is only bounded to zero or one. The specification gives no number for the fall of the run enable after a
-disable, and ``config`` takes five ``clk_core`` cycles as the latest trigger that may still be accepted. The
+count is only bounded to zero or one. The specification lets the run enable fall up to 4 ``clk_core`` cycles after
+the ``CONTROL`` write that disables, but ``config`` still accepts a trigger up to five cycles after it, so a fall one
+cycle late passes there. ``reset_apb_load`` holds the 4-cycle bound after ``presetn``. The
 specification does not say whether a transfer that is pending when ``presetn`` is asserted is recorded after it, so
 ``reset_apb`` allows the ignored trigger and the abandoned frame that wait across ``presetn`` to be counted or lost,
 and judges only the saturated count of 255 behind them. The counters' saturation is reached for
 ``INVALID_COUNT`` alone. Only the default ``DOPPLER_CMULT`` is simulated, and the model covers the other structure.
 The internal checks name registers of the RTL, so they run on the RTL alone, and the sign-off's mutant and coverage
 figures do not count them.
+
+The run enable is not visible at the ports. In ``reset_apb_load`` a window whose events ``presetn`` has taken away
+reads like no window, so the ports bound ``INVALID_COUNT`` by 16 and require an exact count only for the late
+trigger and for the enable after each point. The presum count, the coefficients and ``DC_EXCLUDE`` that a run starts
+with are not seen at the ports within the sweep. The internal ``config copies`` check covers them, and the frame at
+the end of the run covers the last load. In simulation every bit of a copy takes its register at the same edge, so
+the mixed values that a ``presetn`` close to a load edge can leave in silicon appear only as whole copies of the
+written or the reset values.

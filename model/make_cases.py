@@ -176,6 +176,19 @@ def case_reset_min(rng):
     return phases
 
 
+# A frame and then three frames back to back at 16 bins, both while rst_fab_n is held
+def case_reset_fab_held(rng):
+    coefficients = random_coefficients(rng)
+    return [model.Phase(length=16, presum=8, coefficients=coefficients, seed=401, shots=plain_shots(128)),
+            model.Phase(length=16, presum=8, coefficients=coefficients, seed=402, shots=plain_shots(3 * 128))]
+
+
+# One frame at the length and presum count of the presetn sweep, with DC exclusion, once the sweep has ended
+def case_reset_apb_load(rng):
+    return [model.Phase(length=16, presum=8, coefficients=random_coefficients(rng), seed=411, shots=plain_shots(128),
+                        dc_exclude=True)]
+
+
 # Zero-Doppler exclusion, clear and set, around presetn and rst_core_n
 def case_dc_exclude(rng):
     tone = model.PATTERN_ZERO_DOPPLER
@@ -227,6 +240,8 @@ CASES = {
     "reset_apb": case_reset_apb,
     "reset_min": case_reset_min,
     "dc_exclude": case_dc_exclude,
+    "reset_fab_held": case_reset_fab_held,
+    "reset_apb_load": case_reset_apb_load,
 }
 
 # Runs of random configuration again, with DC_EXCLUDE drawn into the configuration

@@ -1205,7 +1205,7 @@ module dph_tb;
     case (name)
       "workload", "short", "stall", "overrun", "drop", "config", "flags", "reset_core", "reset_fab", "reset_apb",
       "reset_min", "dc_exclude", "short_dc", "stall_dc", "drop_dc", "config_dc", "flags_dc", "reset_core_dc",
-      "reset_fab_dc", "reset_apb_dc": return 1'b1;
+      "reset_fab_dc", "reset_apb_dc", "reset_fab_held", "reset_apb_load": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -1222,6 +1222,8 @@ module dph_tb;
       "reset_core", "reset_core_dc": run_reset_core();
       "reset_fab", "reset_fab_dc": run_reset_fab();
       "reset_apb", "reset_apb_dc": run_reset_apb();
+      "reset_fab_held": run_reset_fab_held();
+      "reset_apb_load": run_reset_apb_load();
       "reset_min": run_reset_min();
       "dc_exclude": run_dc_exclude();
       default: fail($sformatf("unknown run %s", name));
@@ -1306,12 +1308,26 @@ module dph_tb;
     void'($urandom(seed));
   endfunction
 
+  // Split the list of +then at its commas
+  function automatic void split_runs(input string list, inout string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start) names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   // Watchdog, with the limit given to each part
   initial begin
     real limit_ms;
     string second;
+    string later [$];
     if (!$value$plusargs("limit_ms=%f", limit_ms)) limit_ms = 40.0;
-    if ($value$plusargs("then=%s", second)) limit_ms = 2.0 * limit_ms;
+    if ($value$plusargs("then=%s", second)) split_runs(second, later);
+    limit_ms = (1 + later.size()) * limit_ms;
     #(limit_ms * 1.0e6);
     fail($sformatf("watchdog: run %s%s still going after %0.1f ms", test_name,
                    then_name == "" ? "" : {" then ", then_name}, limit_ms));
@@ -1320,6 +1336,8 @@ module dph_tb;
   end
 
   initial begin
+    string later [$];
+    bit unknown;
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1328,11 +1346,18 @@ module dph_tb;
     void'($urandom(seed));
     note($sformatf("run %s, seed %0d, clk_core period %0.3f ns, first clk_fab edge %0.3f ns, first pclk edge %0.3f ns",
                    test_name, seed, core_period, fab_phase, pclk_phase));
-    if (then_name != "" && !known_run(then_name)) begin
-      fail($sformatf("unknown run %s to follow %s", then_name, test_name));
-    end else begin
+    // Take the parts that follow in the order given
+    split_runs(then_name, later);
+    unknown = 1'b0;
+    foreach (later[i]) begin
+      if (!known_run(later[i])) begin
+        fail($sformatf("unknown run %s to follow %s", later[i], test_name));
+        unknown = 1'b1;
+      end
+    end
+    if (!unknown) begin
       parts.push_back(test_name);
-      if (then_name != "") parts.push_back(then_name);
+      foreach (later[i]) parts.push_back(later[i]);
     end
 
     // Run each part from a fresh bench and a reset design

@@ -348,6 +348,61 @@ module dph_tb_probes;
       miss("irq", $sformatf("irq is %b just after presetn fell at %0t", dph_tb.irq, $realtime));
   end
 
+  // Compare the clk_core copies with the registers that ENABLE last started from, whenever the run enable rises. The
+  // registers are taken just after the pclk edge at which ENABLE rises, since a configuration write is refused while
+  // ENABLE is set and only presetn changes them then.
+  bit enable_seen = 1'b0;
+  bit config_taken = 1'b0;
+  logic [8:0] taken_length = '0;
+  logic taken_presum_16 = 1'b0;
+  logic taken_dc_exclude = 1'b0;
+  logic [255:0] taken_coefficients = '0;
+  bit run_enable_before = 1'b0;
+  int copy_checks = 0;
+
+  always @(posedge dph_tb.pclk) begin
+    #0.001;
+    if (dph_tb.dut.enable === 1'b1 && !enable_seen) begin
+      taken_length = dph_tb.dut.window_length;
+      taken_presum_16 = dph_tb.dut.presum_16;
+      taken_dc_exclude = dph_tb.dut.dc_exclude;
+      taken_coefficients = dph_tb.dut.coeff_values;
+      config_taken = 1'b1;
+    end
+    enable_seen = dph_tb.dut.enable === 1'b1;
+  end
+
+  function automatic string copy_differences();
+    string text;
+    text = "";
+    if (dph_tb.dut.u_sequencer.length_q !== taken_length)
+      text = {text, $sformatf(" window length %0d for %0d,", dph_tb.dut.u_sequencer.length_q, taken_length)};
+    if (dph_tb.dut.u_sequencer.presum_16_q !== taken_presum_16)
+      text = {text, $sformatf(" presum count %0d for %0d,", dph_tb.dut.u_sequencer.presum_16_q ? 16 : 8,
+                              taken_presum_16 ? 16 : 8)};
+    if (dph_tb.dut.u_window.dc_exclude_q !== taken_dc_exclude)
+      text = {text, $sformatf(" DC_EXCLUDE %b for %b,", dph_tb.dut.u_window.dc_exclude_q, taken_dc_exclude)};
+    for (int n = 0; n < 16; n++)
+      if (dph_tb.dut.u_window.coefficient[n] !== taken_coefficients[16 * n +: 16])
+        text = {text, $sformatf(" coefficient %0d %04h for %04h,", n, dph_tb.dut.u_window.coefficient[n],
+                                taken_coefficients[16 * n +: 16])};
+    return text;
+  endfunction
+
+  always @(negedge dph_tb.clk_core) begin
+    bit rising;
+    string differences;
+    rising = dph_tb.dut.run_enable === 1'b1 && !run_enable_before;
+    run_enable_before = dph_tb.dut.run_enable === 1'b1;
+    if (rising && dph_tb.judging && core_running()) begin
+      copy_checks++;
+      differences = config_taken ? copy_differences() : " no ENABLE seen,";
+      if (differences != "")
+        miss("config copies", $sformatf("the run enable rose at edge %0d with%s, against the registers at ENABLE",
+                                        dph_tb.core_cycle, differences.substr(0, differences.len() - 2)));
+    end
+  end
+
   // Record the result FIFO's fill at each reset assertion, as the clk_core side counts it
   // The count is taken just after each rising edge of clk_core, so that a reset asserted at a rising edge, as
   // presetn is in the reset_apb run, sees the fill of the edges before it and never a write that races its clear.
@@ -460,6 +515,7 @@ module dph_tb_probes;
     dph_tb.note($sformatf("idle: %0d quiet phases, reset: %0d register values checked (%s)", quiet_phases,
                           reset_checks, RESET_LIST));
     dph_tb.note($sformatf("irq: %0d pclk edges checked, %0d of them high", irq_checks, irq_highs));
+    dph_tb.note($sformatf("config copies: %0d rises of the run enable checked", copy_checks));
     if (irq_checks == 0) dph_tb.fail("irq: no pclk edge was checked");
     report_fills();
     foreach (misses[key]) dph_tb.note($sformatf("%s: %0d misses", key, misses[key]));

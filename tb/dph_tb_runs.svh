@@ -1019,6 +1019,118 @@
     reset_sweep(1'b0);
   endtask
 
+  task automatic expect_status(input logic [31:0] value, input string moment);
+    logic [31:0] status;
+    read_reg(REG_STATUS, status);
+    if (status !== value) fail($sformatf("STATUS reads %08h %s, %08h expected", status, moment, value));
+  endtask
+
+  task automatic expect_count(input logic [11:0] address, input int value, input string what, input string moment);
+    logic [31:0] count;
+    read_reg(address, count);
+    if (count !== value) fail($sformatf("%s reads %0d %s, %0d expected", what, count, moment, value));
+  endtask
+
+  // Open one window with smp_valid low at every bin, its trigger at the next edge
+  task automatic drive_invalid_window(input int length);
+    smp_valid = 1'b0;
+    smp_trigger = 1'b1;
+    wait_core(1);
+    smp_trigger = 1'b0;
+    wait_core(length + 2);
+    drive_junk(1'b1);
+  endtask
+
+  // Every column write of the second and third frames of phase 1 overruns while the drain reads nothing
+  localparam int HELD_OVERRUNS = 2 * 16 * 16;
+
+  // rst_fab_n held while the core is idle, then frames that complete behind it
+  task automatic run_reset_fab_held();
+    int length;
+    int compared;
+    power_on_reset();
+    configure(0);
+    length = ph_length[0];
+    expect_status(STATUS_CONFIG_OPEN, "with the core idle and disabled");
+
+    // Hold rst_fab_n with the core idle, which must leave it idle
+    note("rst_fab_n held with the core idle and disabled");
+    rst_fab_n = 1'b0;
+    wait_pclk(20);
+    expect_status(STATUS_CONFIG_OPEN, "20 pclk cycles into a held rst_fab_n with the core idle");
+
+    // Enable, then give one window of invalid samples well after the run enable must have risen
+    write_ok(REG_CONTROL, 32'h1);
+    wait_core_since(apb_done_core_cycle, 100);
+    drive_invalid_window(length);
+    wait_core(8);
+    wait_pclk(EVENT_SETTLE_PCLK);
+    expect_count(REG_INVALID_COUNT, length, "INVALID_COUNT", "after one window of invalid samples under rst_fab_n");
+    expect_count(REG_IGNORED_COUNT, 0, "IGNORED_COUNT", "after one window under rst_fab_n");
+    expect_status(STATUS_CORE_ACTIVE, "while enabled under rst_fab_n");
+    disable_run();
+    wait_pclk(40);
+    expect_status(STATUS_CONFIG_OPEN, "40 pclk cycles after a disable under rst_fab_n with nothing queued");
+
+    // Queue a frame under the held reset. The lone shot's partial group was discarded, so the frame starts from
+    // shot 0.
+    note("a frame completes under the held rst_fab_n and waits in the queue");
+    write_ok(REG_FLAGS, 32'h3F);
+    expect_phase(0);
+    enable_run();
+    drive_phase(0);
+    wait_core(T_COL + 200);
+    expect_status(STATUS_CORE_ACTIVE, "with a frame queued under rst_fab_n");
+    disable_run();
+    wait_pclk(40);
+    expect_status(STATUS_CORE_ACTIVE, "40 pclk cycles after a disable with a frame queued under rst_fab_n");
+
+    // Release the stream side and take the queued frame whole from bin 0
+    rst_fab_n = 1'b1;
+    wait_delivered(16 * length + 1000);
+    wait_config_open(40);
+    wait_pclk(EVENT_SETTLE_PCLK);
+    check_counts(length, 0, 1);
+    expect_count(REG_DROPPED_COUNT, 0, "DROPPED_COUNT", "after the frame queued under rst_fab_n");
+    expect_count(REG_ABANDONED_COUNT, 0, "ABANDONED_COUNT", "after a frame that started after rst_fab_n");
+    expect_reg(REG_FLAGS, FLAG_DONE);
+
+    // Complete three frames under the reset. With the drain stopped, every column write of the second and third
+    // frames overruns, and the third frame replaces the second. The head is damaged before its first beat is
+    // written, so every beat of it carries axis_tuser.
+    note("three frames under a held rst_fab_n: the second damages the head and the third replaces the second");
+    rst_fab_n = 1'b0;
+    wait_pclk(4);
+    write_ok(REG_FLAGS, 32'h3F);
+    expect_frame(1, 0);
+    candidates[candidates.size() - 1].damage = 1;
+    expect_frame(1, 2);
+    candidates[candidates.size() - 1].damage = 0;
+    enable_run();
+    drive_phase(1);
+    wait_core(T_COL + 200);
+    wait_pclk(EVENT_SETTLE_PCLK);
+    expect_count(REG_OVERRUN_COUNT, HELD_OVERRUNS, "OVERRUN_COUNT", "after three frames under rst_fab_n");
+    expect_count(REG_DROPPED_COUNT, 1, "DROPPED_COUNT", "after three frames under rst_fab_n");
+    expect_count(REG_FRAME_COUNT, 1, "FRAME_COUNT", "before the release");
+    expect_reg(REG_FLAGS, FLAG_OVERRUN | FLAG_DROPPED);
+    expect_status(STATUS_CORE_ACTIVE, "with two frames queued under rst_fab_n");
+    compared = beats_compared;
+    rst_fab_n = 1'b1;
+    wait_delivered(2 * 16 * length + 1000);
+    if (beats_compared - compared != length)
+      fail($sformatf("%0d beats compared after the release, %0d expected (the head marked on every beat)",
+                     beats_compared - compared, length));
+    disable_run();
+    wait_config_open(40);
+    wait_pclk(EVENT_SETTLE_PCLK);
+    check_counts(length, 0, 3, HELD_OVERRUNS);
+    expect_count(REG_DROPPED_COUNT, 1, "DROPPED_COUNT", "after the release");
+    expect_count(REG_ABANDONED_COUNT, 0, "ABANDONED_COUNT", "after frames that started after rst_fab_n");
+    expect_reg(REG_FLAGS, FLAG_OVERRUN | FLAG_DROPPED | FLAG_DONE);
+    expect_status(STATUS_CONFIG_OPEN, "at the end of the run");
+  endtask
+
   // presetn falls this many clk_core edges after frame 0 is complete, inside shot 129 of frame 1
   localparam int APB_RESET_EDGE = 160;
 
@@ -1183,6 +1295,183 @@
     wait_delivered();
     disable_run();
     wait_config_open();
+  endtask
+
+  // presetn across the configuration load. A point asserts presetn in one clk_core cycle, counted from the pclk edge
+  // P that ends the CONTROL write (cycle 0 runs from P to the first clk_core edge after it), and gives one trigger at
+  // an edge counted the same way. The triggers take every edge at which the run enable may be high, up to the 17th
+  // edge or 4 cycles after presetn falls, whichever comes first. One more trigger, 5 cycles after presetn, must be
+  // ignored.
+  localparam int LOAD_RESET_CYCLES = 20;
+  localparam int LOAD_FIRST_TRIGGER = 2;
+  localparam int LOAD_LENGTH = 16;
+
+  // Stop the sweep after a few failing points, so that a faulty load ends the run quickly
+  localparam int LOAD_FAILING_POINTS = 6;
+
+  // Wait for the pclk edge that ends a write to an address, for as long as the APB driver waits
+  task automatic wait_write_end(input logic [11:0] address, output bit found);
+    found = 1'b0;
+    for (int edges = 0; edges < APB_WAIT_LIMIT + 4 && !found; edges++) begin
+      @(posedge pclk);
+      found = apb_psel && apb_penable && apb_pwrite && apb_paddr == address && apb_pready === 1'b1;
+    end
+  endtask
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) #(moment - $realtime);
+  endtask
+
+  task automatic load_point(input int cycle, input real fraction, input int trigger, output bit window);
+    logic [31:0] invalid;
+    logic [31:0] ignored;
+    logic [31:0] flags;
+    logic [31:0] status;
+    logic [31:0] value;
+    realtime write_end;
+    realtime first_edge;
+    realtime reset_time;
+    realtime trigger_time;
+    realtime settled_time;
+    string point;
+    bit found;
+    int polls;
+    point = $sformatf("presetn in cycle %0d at %0.1f, trigger at edge %0d", cycle, fraction, trigger);
+
+    // Reset every domain and write the settings
+    pulse_reset(1'b1, 1'b1, 1'b1);
+    smp_valid = 1'b0;
+    smp_trigger = 1'b0;
+    write_ok(REG_WINDOW_LENGTH, LOAD_LENGTH);
+    write_ok(REG_PRESUM_COUNT, 32'd8);
+    write_ok(REG_COEFF_BASE + 12'd60, 32'h5A5A);
+    write_ok(REG_PEAK_CONTROL, 32'h1);
+
+    // Place presetn and the trigger from the clk_core edges after P
+    fork
+      write_ok(REG_CONTROL, 32'h1);
+      begin
+        wait_write_end(REG_CONTROL, found);
+        if (!found) fail($sformatf("%s: no pclk edge ended the CONTROL write", point));
+        write_end = $realtime;
+        first_edge = core_edge_time + core_period;
+        if (first_edge <= write_end) first_edge += core_period;
+        reset_time = cycle == 0 ? write_end + fraction * (first_edge - write_end)
+                                : first_edge + (cycle - 1 + fraction) * core_period;
+        trigger_time = first_edge + (trigger - 2) * core_period + 1.0;
+        fork
+          begin
+            wait_until(reset_time);
+            presetn = 1'b0;
+            #(160.0);
+            presetn = 1'b1;
+          end
+          begin
+            wait_until(trigger_time);
+            smp_trigger = 1'b1;
+            #(core_period);
+            smp_trigger = 1'b0;
+          end
+        join
+      end
+    join
+
+    // Let a window that the trigger opened end, and its events reach the counters
+    settled_time = first_edge + (trigger + LOAD_LENGTH + 8) * core_period;
+    wait_until(settled_time);
+    wait_pclk(EVENT_SETTLE_PCLK);
+    read_reg(REG_INVALID_COUNT, invalid);
+    read_reg(REG_IGNORED_COUNT, ignored);
+    read_reg(REG_FLAGS, flags);
+    read_reg(REG_STATUS, status);
+    window = invalid != 0;
+
+    // Judge the counts. A window that opens has the 16 bins written, though presetn may lose some of its events.
+    if (invalid > LOAD_LENGTH)
+      fail($sformatf("%s: INVALID_COUNT reads %0d, at most the %0d bins written expected", point, invalid,
+                     LOAD_LENGTH));
+    if (trigger > cycle + 4 && invalid != 0)
+      fail($sformatf("%s: a trigger 5 cycles after presetn opened a window (INVALID_COUNT %0d)", point, invalid));
+    if (ignored != 0) fail($sformatf("%s: IGNORED_COUNT reads %0d, 0 expected", point, ignored));
+    if (flags !== (window ? FLAG_INVALID : 32'h0))
+      fail($sformatf("%s: FLAGS reads %08h with INVALID_COUNT %0d", point, flags, invalid));
+    if (status !== STATUS_CONFIG_OPEN)
+      fail($sformatf("%s: STATUS reads %08h once a window could have ended, CONFIG_OPEN alone expected", point,
+                     status));
+
+    // Check that the configuration opens again and that a fresh enable runs a window that ends
+    write_ok(REG_WINDOW_LENGTH, LOAD_LENGTH);
+    write_ok(REG_PRESUM_COUNT, 32'd8);
+    write_ok(REG_CONTROL, 32'h1);
+    wait_core_since(apb_done_core_cycle, RUN_ENABLE_EDGES);
+    drive_invalid_window(LOAD_LENGTH);
+    wait_core(8);
+    disable_run();
+    wait_pclk(EVENT_SETTLE_PCLK);
+    read_reg(REG_INVALID_COUNT, value);
+    if (value !== invalid + LOAD_LENGTH)
+      fail($sformatf("%s: INVALID_COUNT reads %0d after the next enable's window, %0d expected", point, value,
+                     invalid + LOAD_LENGTH));
+    read_reg(REG_IGNORED_COUNT, value);
+    if (value !== 0)
+      fail($sformatf("%s: IGNORED_COUNT reads %0d after the next enable's window, 0 expected", point, value));
+    polls = 0;
+    do begin
+      read_reg(REG_STATUS, status);
+      polls++;
+    end while (status !== STATUS_CONFIG_OPEN && polls < 8);
+    if (status !== STATUS_CONFIG_OPEN)
+      fail($sformatf("%s: STATUS reads %08h after the next enable's window and disable, CONFIG_OPEN alone expected",
+                     point, status));
+  endtask
+
+  task automatic run_reset_apb_load();
+    int points;
+    int windows;
+    int failing;
+    int last;
+    int trigger;
+    int errors_before;
+    bit window;
+    real fraction;
+    string opened;
+    power_on_reset();
+    points = 0;
+    windows = 0;
+    failing = 0;
+    for (int cycle = 0; cycle < LOAD_RESET_CYCLES && failing < LOAD_FAILING_POINTS; cycle++) begin
+      for (int place = 0; place < 2 && failing < LOAD_FAILING_POINTS; place++) begin
+        fraction = place == 0 ? 0.3 : 0.7;
+        last = cycle + 4 < RUN_ENABLE_EDGES + 1 ? cycle + 4 : RUN_ENABLE_EDGES + 1;
+        opened = "";
+        for (int step = LOAD_FIRST_TRIGGER; step <= last + 1 && failing < LOAD_FAILING_POINTS; step++) begin
+          trigger = step <= last ? step : cycle + 5;
+          errors_before = errors;
+          load_point(cycle, fraction, trigger, window);
+          points++;
+          if (window) begin
+            windows++;
+            opened = {opened, $sformatf(" %0d", trigger)};
+          end
+          if (errors != errors_before) failing++;
+        end
+        note($sformatf("presetn in cycle %0d at %0.1f: windows at trigger edges%s of %0d to %0d and %0d", cycle,
+                       fraction, opened == "" ? " none" : opened, LOAD_FIRST_TRIGGER, last, cycle + 5));
+      end
+    end
+    if (failing >= LOAD_FAILING_POINTS)
+      fail($sformatf("presetn sweep of the load stopped after %0d failing points", failing));
+    note($sformatf("presetn sweep of the load: %0d points, %0d of them with a window", points, windows));
+
+    // Compare a frame on settings written after the sweep, which the next load takes whole
+    note("a frame on the settings written after the sweep");
+    configure(0);
+    expect_phase(0);
+    enable_run();
+    drive_phase(0);
+    wait_delivered(16 * ph_length[0] + 1000);
+    disable_run();
+    wait_config_open(40);
   endtask
 
   // Minimum-length resets from a random start and across every crossing

@@ -144,6 +144,15 @@ def test_lost_resets_fail_reset_check():
         assert any(f"reset: {register} " in line for line in found), f"no reset failure for {register}"
 
 
+def test_unsettled_run_enable_fails_copy_check():
+    # Bad input: tests/cases/run_enable_unsettled.patch, the run enable raised at the last load edge without the four
+    # edges of settling, as release 3.0 did, so that a presetn in the load starts a run on the reset values
+    folder = patched_rtl("run_enable_unsettled", ["run_enable_unsettled"])
+    lines = run_bench("run_enable_unsettled", folder, "+test=reset_apb_load +seed=1")
+    assert any("window length 256 for 16" in line for line in failures(lines, "config copies")), \
+        "no config copies failure"
+
+
 def sweep_line(lines, reset):
     found = [line for line in lines if "reset sweep: result FIFO fills" in line and f" {reset} assertions" in line]
     for line in found[:1]:
