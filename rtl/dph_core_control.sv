@@ -93,8 +93,8 @@ module dph_core_control (
   // The load opens the trunk, then the presum and window gates, and
   // writes the copies at two edges. A presetn that reaches a copy during
   // its capture clears ENABLE with it, and the cleared ENABLE reaches the
-  // synchronised enable by the fourth edge after the last load edge, so the
-  // run enable rises only if the synchronised enable stays high up to then.
+  // synchronised enable by the third edge after the last load edge, so the
+  // run enable rises at the fourth only if the synchronised enable stayed high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_q <= STEP_IDLE;
