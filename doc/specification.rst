@@ -499,9 +499,10 @@ When the ``clk_core`` side sees ``rst_fab_n``, the drain abandons the frame bein
 that frame, and every result still in the Doppler pipeline is discarded as it arrives. The drain starts the next frame in
 the queue from bin 0 once the pipeline is empty and both sides of the FIFO are out of reset. One abandoned-frame event is
 counted if the drain had started a frame and not yet written its last result into the FIFO. Beats already in the FIFO
-are lost with the ``clk_fab`` side's reset and are not counted again. A held ``rst_fab_n`` does not make the core
-active: with no bin in flight the core is idle, so an enable starts a run, frames complete and queue, and a disable
-opens the configuration.
+are lost with the ``clk_fab`` side's reset and are not counted again. A held ``rst_fab_n`` alone does not make the
+core active. With nothing in the frame queue, the drain or the Doppler pipeline the core is idle, so an enable starts a
+run and a disable opens the configuration. Frames completed under the reset wait in the queue by the queue rule, and
+the core stays active until they have drained after the release.
 
 After any reset the first beat on the stream is bin 0 of a frame. A sink that was not reset discards a partly
 delivered frame when it sees bin 0 arrive without a ``axis_tlast`` before it.
