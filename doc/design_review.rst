@@ -51,8 +51,8 @@ First review
      - ``clk_core`` copies loaded at each enable, a core-active flag, and writes refused until the flag has been seen
        low. ``presetn`` changes the copies only during a load, and the run enable then stays low, because it rises
        only if the synchronised enable stays high for four edges after the last load edge.
-     - runs ``config`` (triggers in the first five cycles after a disable, PSLVERR while active) and ``reset_apb``
-       (``presetn`` alone in mid-window)
+     - runs ``config`` (triggers in the first five cycles after a disable, PSLVERR while active), ``reset_apb``
+       (``presetn`` alone in mid-window) and ``reset_apb_load`` (``presetn`` in every cycle of the load)
    * - DR-6
      - With beats waiting, ``rst_fab_n`` alone made the read side see 20 words in a 16-word store, and ``rst_core_n``
        alone let the read side send stale beats.

@@ -542,3 +542,15 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      - 91.4%
      - 11.45% ss, 9.47% tt at 10 ns; 12.96% ss, 10.40% tt at 13.333 ns
      - :doc:`r42_corrected_bench`
+   * - R43 record run of release 3.0.2
+     - ce734cd
+     - routed, ECO, GDS, signed off at both grades without the release bars
+     - +0.027
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 377,322
+     - 91.4%
+     - 11.07% ss, 9.13% tt at 10 ns; 12.51% ss, 9.99% tt at 13.333 ns
+     - :doc:`r43_run_enable_repair`
