@@ -6,9 +6,9 @@ and clocks are routed on met1 to met4, and its power grid ends in supply straps 
 inside the outline. Every signal pin is on met3 on one of the two short edges, so you can abut other blocks along the
 long edges. The ports, registers and their behaviour are specified in :doc:`interface`.
 
-The figures below come from the views of release 3.0's layout, which were written and read back in run R40 (commit
-2009320). Release 3.0 runs ``clk_core`` at 10.0 ns (100 MHz) and also replaces release 2.1 in 75 MHz systems, so the
-same layout is signed off at both grades, at 10.0 ns and at 13.333 ns. Where a figure depends on the grade, both are
+The figures below come from the views of release 3.0.2's layout, the layout of run R43 (commit ce734cd), written and
+read back by ``make views`` on that layout. Release 3.0.2 runs ``clk_core`` at 10.0 ns (100 MHz) and also replaces release 2.1 in 75 MHz systems, so
+the same layout is signed off at both grades, at 10.0 ns and at 13.333 ns. Where a figure depends on the grade, both are
 given. Figures that name run R30 or R36 are those of release 2.0 or 2.1, kept for comparison.
 
 The block in the chip
@@ -40,7 +40,7 @@ Pins
 Every signal pin is a met3 rectangle of 0.8 x 0.3 um at the edge of the outline. The y position is measured from the
 south edge. From release 2.0 the flow holds every pin at the position that it had in release 1.1.1
 (``flow/footprint_release_1_1_1.txt``), and ``make footprint-check`` compares the LEF with it. It finds no
-difference in the LEF of run R40. A budget is the latest arrival of an input after its clock edge, or the time that an
+difference in the LEF of run R43. A budget is the latest arrival of an input after its clock edge, or the time that an
 output needs outside the block before the next edge, and counts from the mean clock arrival at the block's registers.
 A reset's budget is the bound on its path inside the block. A pin tied to a value is held there by case analysis in
 that mode. The budgets are the same in both grades. The table is generated from the LEF and the SDC of the views by
@@ -56,7 +56,7 @@ synchroniser. In scan shift the chip drives the 25 MHz scan clock onto all three
 the block's delay from the clock pin to its registers' clock pins as the timing models give it without derates, over
 the range of input transitions and loads that their tables cover.
 
-.. list-table:: Clocks, run R40
+.. list-table:: Clocks, run R43
    :header-rows: 1
 
    * - Clock
@@ -67,18 +67,18 @@ the range of input transitions and loads that their tables cover.
    * - ``clk_core``
      - the front end's sample clock from the chip clock generator
      - 10.0, or 13.333 in the 75 MHz grade
-     - 2.95 to 3.69
-     - 1.07 to 1.31
+     - 3.03 to 3.81
+     - 1.10 to 1.33
    * - ``clk_fab``
      - the stream fabric clock
      - 20.0
-     - 1.42 to 1.92
-     - 0.53 to 0.62
+     - 1.72 to 2.33
+     - 0.61 to 0.84
    * - ``pclk``
      - the APB clock
      - 40.0
-     - 1.73 to 2.34
-     - 0.63 to 0.80
+     - 2.09 to 2.89
+     - 0.76 to 1.02
    * - scan clock
      - the chip's test access, on all three ports
      - 40.0
@@ -127,10 +127,10 @@ Scan
 ----
 
 Every register except the SRAM contents is on one of six chains, and each chain holds registers of one clock only,
-so no lockup latch is needed. The chains were stitched by location after the first global placement of release 3.0's
-own layout, so generate the patterns from its netlist rather than reuse those of release 2.1.
+so no lockup latch is needed. The chains were stitched by location after the first global placement of release
+3.0.2's own layout, so generate the patterns from its netlist rather than reuse those of release 3.0 or 2.1.
 
-.. list-table:: Scan chains, run R40, spare registers included (see Spare cells)
+.. list-table:: Scan chains, run R43, spare registers included (see Spare cells)
    :header-rows: 1
 
    * - Chain
@@ -142,7 +142,7 @@ own layout, so generate the patterns from its netlist rather than reuse those of
      - ``clk_core``
      - ``scan_core_in[3:0]``
      - ``scan_core_out[3:0]``
-     - 1,383, 1,382, 1,383, 1,382
+     - 1,383, 1,383, 1,383, 1,383
    * - pclk
      - ``pclk``
      - ``scan_pclk_in``
@@ -226,20 +226,20 @@ The statement of work judges idle power at ss 1.60 V 100 C, and tt is given besi
 only, so every figure that rests on them is an estimate, and in the sign-off each active SRAM is counted at 8 mW at
 13.333 ns and at 10.7 mW, the same figure scaled, at 10.0 ns.
 
-.. list-table:: Power, run R40
+.. list-table:: Power, run R43
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
    * - whole block at tt, workload, with the nine SRAMs counted as above
-     - 114.0 mW (about 63 mA) at 10.0 ns and 85.5 mW (about 47 mA) at 13.333 ns, estimates
+     - 114.1 mW (about 63 mA) at 10.0 ns and 85.5 mW (about 48 mA) at 13.333 ns, estimates
      - sign-off of each grade
    * - standard cells, workload, at ss and at tt
-     - 10.38 mW and 12.64 mW at 10.0 ns, 7.93 mW and 9.59 mW at 13.333 ns, estimates
+     - 10.47 mW and 12.75 mW at 10.0 ns, 7.99 mW and 9.67 mW at 13.333 ns, estimates
      - ``make idle-power``
    * - standard cells, idle, at ss and at tt
-     - 1.19 mW (11.45% of the workload) and 1.20 mW (9.47%) at 10.0 ns, 1.03 mW (12.96%) and 1.00 mW (10.40%) at
+     - 1.16 mW (11.07% of the workload) and 1.16 mW (9.13%) at 10.0 ns, 1.00 mW (12.51%) and 0.97 mW (9.99%) at
        13.333 ns, estimates
      - ``make idle-power``
    * - SRAMs, idle (leakage of their typical view)
@@ -283,12 +283,12 @@ on a truncated Liberty and on a GDS with a cell beside ``dph_top``.
        the setup and hold of every input, the delay to every output, the insertion delay, least period and pulse
        width of each clock. The tt model (1.80 V, 25 C, the kit's nominal extraction rules) is meant for the chip's
        typical runs, such as its power estimate. The file header names the figures whose worst path passes an SRAM
-       pin, which rest on the SRAMs' typical view and are estimates. In run R40 that is the ``clk_core`` least period
+       pin, which rest on the SRAMs' typical view and are estimates. In run R43 that is the ``clk_core`` least period
        at ff, and no figure at ss or tt.
    * - ``dph_top.v``
      - the netlist without supplies, fill or tap cells
    * - ``dph_top.pg.v``
-     - the netlist with ``VDD`` and ``VSS`` on every cell, fill and taps included (462,282 instances in run R40)
+     - the netlist with ``VDD`` and ``VSS`` on every cell, fill and taps included (462,205 instances in run R43)
    * - ``dph_top.ss_100C_1v60.spef``, ``dph_top.tt_025C_1v80.spef``, ``dph_top.ff_n40C_1v95.spef``
      - parasitics with the kit's maximum, nominal and minimum rules, the corners of the sign-off
    * - ``func.sdc``, ``shift.sdc``
@@ -313,7 +313,7 @@ unread. The place-and-route tool reads the LEF and the three timing models as a 
 holds ``dph_top`` alone, a floorplan around it, the block placed, its pins reported and the top timed through it with
 ``func.sdc``. The check reads ``func.sdc`` at its default, the 100 MHz grade.
 
-.. list-table:: Reads of the views of release 3.0, run R40
+.. list-table:: Reads of the views of release 3.0.2, run R43
    :header-rows: 1
 
    * - View
@@ -325,23 +325,23 @@ holds ``dph_top`` alone, a floorplan around it, the block placed, its pins repor
        the netlist's directions, 45 ``VDD`` and 46 ``VSS`` shapes on met5
    * - Liberty, ss, tt and ff
      - place-and-route tool, with the LEF
-     - the netlist's 196 port bits at every corner, and worst slack through the block of +1.830 ns setup and
-       +0.715 ns hold at ss, +3.528 ns and +0.360 ns at tt, +3.842 ns and +0.223 ns at ff
+     - the netlist's 196 port bits at every corner, and worst slack through the block of +2.729 ns setup and
+       +0.835 ns hold at ss, +3.642 ns and +0.426 ns at tt, +3.914 ns and +0.276 ns at ff
    * - netlist, SPEF and SDC
      - timer (``sta``), one session for each mode with all three corners
-     - worst setup at ss +0.723 ns in func and +2.413 ns in shift, worst hold at ff +0.073 ns in both, as at the
-       sign-off of the 100 MHz grade. Every driver with a load has parasitics. The 691 drivers without them have no
+     - worst setup at ss +0.027 ns in func and +2.327 ns in shift, worst hold at ff +0.087 ns in both, as at the
+       sign-off of the 100 MHz grade. Every driver with a load has parasitics. The 654 drivers without them have no
        load, among them the spare cells' outputs and the input ports ``apb_paddr[1:0]``.
    * - netlist with supplies
      - place-and-route tool, against the kit's LEF
-     - 462,282 instances, the 30,980 of the plain netlist and the fill and tap cells, with no supply pin open
+     - 462,205 instances, the 30,804 of the plain netlist and the fill and tap cells, with no supply pin open
    * - GDS
      - KLayout
      - ``dph_top`` the only top cell and every cell of the file below it, outline equal to the LEF's, a label for
        every port and for ``VDD`` and ``VSS``
 
 The check does not run layout rules or LVS on the GDS, which is the file that the sign-off of both grades checked in
-run R40. It does not check the LEF's antenna figures, and it times the models only with ideal clocks in the empty top
+run R43. It does not check the LEF's antenna figures, and it times the models only with ideal clocks in the empty top
 and the block's own constraints. No model covers the shift mode (see Scan).
 
 Spare cells
@@ -369,7 +369,7 @@ beside the registers of those gates. The floorplan check requires at least four 
 ``pclk`` and at least two behind the register file's gates, each within 50 um of a ``u_regs`` register on the same
 clock.
 
-.. list-table:: Spare cells by region in release 3.0
+.. list-table:: Spare cells by region in release 3.0.2
    :header-rows: 1
 
    * - Region
@@ -491,21 +491,21 @@ clock.
      -
 
 ``make check-floorplan`` counts the register file's clusters with the east end, and lists their registers apart with
-the clock of each. In run R40 release 3.0 has 317 spares (270 gates and 47 registers) and 54 tie cells, and the
-spares are 1.18% of the 26,850 cells of its placement. Release 2.0, without the register file's clusters, had 281
+the clock of each. In run R43 release 3.0.2 has 317 spares (270 gates and 47 registers) and 54 tie cells, and the
+spares are 1.18% of the 26,870 cells of its placement. Release 2.0, without the register file's clusters, had 281
 spares (240 gates and 41 registers) and 48 tie cells, 1.1% of the 24,739 cells of its placement in run R30. The share
-of ``clk_core`` registers behind a regional gate counts the functional registers only, and is 91.4% of 5,491 in run
-R40 as in run R30. The 39 spare ``clk_core`` registers are all behind a regional gate. The chains of run R40, with the
+of ``clk_core`` registers behind a regional gate counts the functional registers only, and is 91.4% of 5,493 in run
+R43 as in run R30. The 39 spare ``clk_core`` registers are all behind a regional gate. The chains of run R43, with the
 spares stitched in, are these:
 
-.. list-table:: Scan chains with spares, run R40
+.. list-table:: Scan chains with spares, run R43
    :header-rows: 1
 
    * - Chain
      - Length (registers)
      - Spare registers
    * - core 0 to 3
-     - 1,383, 1,382, 1,383, 1,382
+     - 1,383, 1,383, 1,383, 1,383
      - 10, 9, 10, 10
    * - pclk
      - 509
@@ -550,13 +550,20 @@ changes without a clock being moved.
 Releases and changes
 --------------------
 
-Release 3.0 is release 2.1's function laid out anew with ``clk_core`` at 10.0 ns (100 MHz), on the same die and core
+Release 3.0.2 repairs two faults of the run enable (see :doc:`specification`, Enable and disable) and is laid out
+again on the same die and core, with the same pins. A held ``rst_fab_n`` no longer keeps an idle core active, and a
+``presetn`` during the configuration load no longer starts a run. The run enable now rises at most 16 ``clk_core``
+cycles after the ``CONTROL`` write as before, but about four cycles later than in release 3.0. For a chip that used
+release 3.0, the changes are the figures throughout these notes and the scan chains, whose patterns must be generated
+again from release 3.0.2's netlist. The views are built by ``make views`` from its layout.
+
+Release 3.0 was release 2.1's function laid out anew with ``clk_core`` at 10.0 ns (100 MHz), on the same die and core
 and with the same pins. It also replaces release 2.1 in 75 MHz systems, so the same layout is signed off at both
 grades, by ``signoff/dph_top_100.toml`` at 10.0 ns and ``signoff/dph_top.toml`` at 13.333 ns. The registered ``irq``
 is in the sources and behaves as in release 2.1. For a chip that used release 2.1, the changes are the figures
 throughout these notes, longer ``pclk`` and ``fab`` scan chains, the grade setting of ``func.sdc`` (see Views) and a
-bound of 9.5 ns on each reset's path inside the block in place of 13.0 ns. The views are built by ``make views`` from
-its layout.
+bound of 9.5 ns on each reset's path inside the block in place of 13.0 ns. At commit 5717786 ``make views`` builds
+its views from its layout.
 
 Release 2.1 registered ``irq`` (see :doc:`interface`, Interrupt) as a metal-only change of release 2.0's routed
 layout. The die, cells, places, pins and supply layer were release 2.0's, and only wires and vias on met1 to met4

@@ -26,6 +26,12 @@
      - +0.087 ns
      - +0.087 ns
      - sign-off
+   * - paths into and out of every SRAM pin at ss
+     - at least 1.0 ns (own figure)
+     - none below +1.0 ns (35 path ends below +1.0 ns, all at registers)
+     - none below +1.0 ns (291 path ends below +1.0 ns, all at registers and enable flops)
+     - as at 10.0 ns, with 3.333 ns more
+     - ``make timing-study STUDY_SLACK=1.0``
    * - port budgets, drivers, loads, slew, capacitance, fanout
      - as locked
      - all met
