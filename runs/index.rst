@@ -554,3 +554,15 @@ The records of R21 and R22 name the files of release 1.1's functional ECO (``eco
      - 91.4%
      - 11.07% ss, 9.13% tt at 10 ns; 12.51% ss, 9.99% tt at 13.333 ns
      - :doc:`r43_run_enable_repair`
+   * - R44 release run of release 3.0.2
+     - d4c810d
+     - rebuilt R43's layout byte for byte, signed off at both grades with the release bars
+     - +0.027
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 377,322
+     - 91.4%
+     - 11.07% ss, 9.13% tt at 10 ns; 12.51% ss, 9.99% tt at 13.333 ns
+     - :doc:`r44_release_run`

@@ -1,5 +1,6 @@
-.. list-table:: Targets of release 3.0.2 at both grades (record run R43), beside release 3.0 at 10.0 ns (release run
-   R41, and run R42 with release 3.0.1's bench); figures resting on the SRAMs' typical-only views are estimates
+.. list-table:: Targets of release 3.0.2 at both grades (record run R43, release run R44 on the same layout), beside
+   release 3.0 at 10.0 ns (release run R41, and run R42 with release 3.0.1's bench); figures resting on the SRAMs'
+   typical-only views are estimates
    :header-rows: 1
 
    * - Target
@@ -155,6 +156,6 @@
    * - own checks
      - every one, on the layout
      - 18 of 18 (R41)
-     - the release run follows
+     - 19 of 19 (R44)
      - the same
      - ``make signoff``
